@@ -1,0 +1,733 @@
+Hoki-NDA interface
+==================
+
+This is the behaviour of ``hoki_nda`` as seen at its ports and registers.
+It is written so that a testbench and a host-side replica can be built from it
+alone. Timing parameters and encodings are given once, in the tables below.
+
+Conventions
+-----------
+
+- A *cycle* is a ``clk_mc`` cycle. A value is "in cycle t" when it is present at
+  a port during cycle t and sampled at the rising edge that ends it. Outputs
+  are driven from registers, so an output "in cycle t" changes just after the
+  edge that starts cycle t.
+- The DRAM clock (CK) runs at four times ``clk_mc`` (DDR5-6800, CK = 3.4 GHz).
+  CK number ``4T + s`` is slot ``s`` (0 to 3) of *DRAM cycle* T.
+- All timing parameters are in CK and are fixed in the design.
+- Bit fields are written ``[msb:lsb]``. Reserved register bits read 0.
+
+Ports
+-----
+
+South edge, ``clk_mc`` domain. Every input is registered at its pin and every
+output comes from a register at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_mc``
+     - in
+     - 1
+     - 850 MHz, DRAM CK/4 from the PHY
+   * - ``rst_mc_n``
+     - in
+     - 1
+     - reset of the ``clk_mc`` domain, active low, asynchronous at the pin
+   * - ``snoop_valid``
+     - in
+     - 4
+     - bit s: a host command in slot s
+   * - ``snoop_cmd``
+     - in
+     - 16
+     - ``[4s+3:4s]``: command code of slot s
+   * - ``snoop_rank``
+     - in
+     - 4
+     - bit s: rank of slot s
+   * - ``snoop_bank``
+     - in
+     - 20
+     - ``[5s+4:5s]``: bank of slot s, ``{bg[2:0], ba[1:0]}``
+   * - ``snoop_row``
+     - in
+     - 72
+     - ``[18s+17:18s]``: row of slot s (ACT), or mode register address in ``[7:0]`` (MRR, MRW)
+   * - ``snoop_col``
+     - in
+     - 44
+     - ``[11s+10:11s]``: column of slot s (RD, WR), or MRW data in ``[7:0]``
+   * - ``accel_valid`` ... ``accel_col``
+     - out
+     - 160
+     - the accelerator's commands, same fields as ``snoop_``; at most one slot valid per cycle, every field of an idle slot 0
+   * - ``rank0_rd_data``, ``rank1_rd_data``
+     - in
+     - 256
+     - read data of each rank, one half of a 64-byte line per cycle
+   * - ``rank0_rd_valid``, ``rank1_rd_valid``
+     - in
+     - 1
+     - the PHY has read data in this cycle
+   * - ``rank0_wr_data``, ``rank1_wr_data``
+     - out
+     - 256
+     - accelerator write data, one half line per cycle
+   * - ``rank0_wr_valid``, ``rank1_wr_valid``
+     - out
+     - 1
+     - accelerator write data in this cycle
+
+North edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_mac``, ``rst_mac_n``
+     - in
+     - 1
+     - 1.0 GHz array clock and its reset, active low
+   * - ``clk_reg``, ``rst_reg_n``
+     - in
+     - 1
+     - 100 MHz register clock and its reset, active low
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1
+     - register request and direction
+   * - ``reg_addr``
+     - in
+     - 12
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is 1
+   * - ``clk_scan``
+     - in
+     - 1
+     - 100 MHz test clock
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test mode and scan shift enable; both 0 in functional operation
+   * - ``capture_trigger``
+     - in
+     - 1
+     - each rising edge asks both clock controllers for one launch and capture pulse pair
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS``
+     - scan chain ends; the chains are stitched after placement, and ``scan_out`` is 0 in the RTL
+
+Host commands
+-------------
+
+Command codes on ``snoop_cmd`` and ``accel_cmd``. The length is the number of
+CK that the command occupies on the command bus, starting at its slot. A
+two-CK command in slot 3 also occupies slot 0 of the next DRAM cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - CK
+     - effect on the tracked state
+   * - 0
+     - DES
+     - 0
+     - none (same as an invalid slot)
+   * - 1
+     - ACT
+     - 2
+     - opens ``row`` in the bank
+   * - 2
+     - RD
+     - 2
+     - read burst
+   * - 3
+     - RDA
+     - 2
+     - read burst, then auto-precharge
+   * - 4
+     - WR
+     - 2
+     - write burst
+   * - 5
+     - WRA
+     - 2
+     - write burst, then auto-precharge
+   * - 6
+     - PREpb
+     - 1
+     - closes the bank
+   * - 7
+     - PREsb
+     - 1
+     - closes bank ``ba`` in all eight bank groups
+   * - 8
+     - PREab
+     - 1
+     - closes every bank of the rank
+   * - 9
+     - REFab
+     - 1
+     - all-bank refresh of the rank
+   * - 10
+     - REFsb
+     - 1
+     - same-bank refresh of bank ``ba`` in all eight bank groups
+   * - 11
+     - MRR
+     - 2
+     - mode register read (a read burst on the data bus)
+   * - 12
+     - MRW
+     - 2
+     - mode register write
+   * - 13
+     - WRP
+     - 2
+     - write pattern (bank timing of a write, no data burst)
+   * - 14, 15
+     - MPC, reserved
+     - 1
+     - none
+
+A host command in cycle t at the snoop port reaches the DRAM in DRAM cycle
+t + 6. The accelerator drives its command for DRAM cycle T at ``accel_`` in
+cycle T. The host controller keeps its own commands legal against every
+accelerator command, which its replica of this block predicts.
+
+The *start marker* is an MRW whose mode register address (``row[7:0]``) is
+127, on either rank. It is an ordinary MRW for the tracker.
+
+A *host access* to a rank is any valid host command to it other than REFab and
+REFsb.
+
+DRAM timing
+-----------
+
+Fixed parameters, DDR5-6800 at 16 Gb, in CK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - CK
+     - name
+     - CK
+   * - RL
+     - 56
+     - WL
+     - 54
+   * - burst (BL16)
+     - 8
+     - tRCD
+     - 56
+   * - tRP
+     - 56
+     - tRAS
+     - 109
+   * - tRC
+     - 165
+     - tRTP
+     - 26
+   * - tWR
+     - 102
+     - tRRD_S
+     - 8
+   * - tRRD_L
+     - 17
+     - tFAW
+     - 46
+   * - tCCD_S
+     - 8
+     - tCCD_L
+     - 17
+   * - tCCD_L_WR
+     - 68
+     - tWTR_S
+     - 9
+   * - tWTR_L
+     - 34
+     - tRFC1
+     - 1003
+   * - tRFCsb
+     - 442
+     - PHY read delay
+     - 8 (2 cycles)
+   * - PHY write delay
+     - 8 (2 cycles)
+     -
+     -
+
+A read at CK q has its burst on the rank's data bus in CK q+RL to q+RL+7, and
+a write in CK q+WL to q+WL+7. Read data of DRAM data cycle k appears at
+``rankN_rd_data`` in cycle k+2. Write data driven at ``rankN_wr_data`` in cycle
+k reaches the data bus in DRAM data cycle k+2.
+
+Accelerator operations
+----------------------
+
+Software pushes 28-bit operations into a 64-entry queue (``QUEUE_PUSH``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[27:26]``
+     - type: 0 READ_SAMPLES, 1 LOAD_WEIGHTS, 2 CLEAR_GRAD, 3 WRITE_GRAD
+   * - ``[25]``
+     - rank
+   * - ``[24:23]``
+     - bank group pair p: bank groups 2p and 2p+1
+   * - ``[22:21]``
+     - bank within the group, ``ba``
+   * - ``[20:5]``
+     - row ``[15:0]`` (row ``[17:16]`` is 0)
+   * - ``[4:0]``
+     - count: the operation moves 2 x (count + 1) lines
+
+Line i of an operation (i from 0) lies in bank group 2p + (i mod 2), bank
+``ba``, column (i div 2) x 16, so consecutive lines alternate between the two
+bank groups. WRITE_GRAD always moves 64 lines and ignores count. CLEAR_GRAD
+moves no line and ignores the other fields.
+
+A line is 64 bytes. Its first half (bits ``[255:0]``) is the first of the two
+data words; element e of a line is bits ``[16e+15:16e]`` (BF16) or
+``[32e+31:32e]`` (FP32).
+
+- READ_SAMPLES: the lines form a stream of samples of d/32 lines each
+  (``FEATURES``). A sample may run over into the next READ_SAMPLES operation.
+- LOAD_WEIGHTS: the lines are the snapshot weights w[0] onwards, 32 per line.
+- CLEAR_GRAD: the gradient becomes all zero, and valid.
+- WRITE_GRAD: line L carries g[16L] to g[16L+15] as FP32.
+
+Batches
+-------
+
+Operations run in batches. Pushes are counted; a write of ``ARM_READ`` or
+``ARM_WRITE`` to ``CTRL`` makes the operations pushed since the previous arm
+into the armed batch, and loads the working copies of every setting register
+(``MASK_RANK0`` to ``SCALE``). The arm is acknowledged once the count and the
+settings are stored in ``clk_mc``; a push after that belongs to the next batch.
+Setting registers written later take effect at the next arm, so a batch always
+runs on the values that were current when it was armed.
+
+- An arm is refused (``ARM_ERROR``) when a batch is already armed and not
+  started, when no operation was pushed since the previous arm, and for
+  ``ARM_WRITE`` when a batch is running.
+- ``ARM_WRITE`` arms a write-back batch, whose single operation must be
+  WRITE_GRAD. The array first streams the gradient into the result FIFO, and
+  the arm is acknowledged only when the result FIFO is full. The acknowledgement
+  therefore takes a few hundred ``clk_mac`` cycles after the array finishes its
+  work.
+- The armed batch starts at the next start marker. Its first command can be in
+  DRAM cycle M + 1, where M is the marker's DRAM cycle. A marker with no armed
+  batch, or during a running batch, does nothing.
+- The batch runs its operations strictly in order and ends in the DRAM cycle
+  that issues the last line's RD or WR (or at once, for CLEAR_GRAD alone).
+
+Issue rules
+-----------
+
+The issue rules decide, for each DRAM cycle T of a running batch, whether the
+accelerator sends a command, which, and in which slot. They use only the host
+commands of DRAM cycles up to and including T, the accelerator's own commands
+of earlier cycles, the batch's operations, the working copies of the settings,
+the credit counter and the LFSR. The host's replica evaluates the same rules.
+
+Tracked state
+~~~~~~~~~~~~~
+
+For each of the 64 banks: a state (UNKNOWN, CLOSED, OPEN with its row) and
+three ready times ``act_ready``, ``col_ready`` and ``pre_ready``. For each
+rank: ``rd_ready_s``, ``wr_ready_s``, ``act_ready_s``, the CKs of its last four
+ACTs, and for each of its 8 bank groups ``rd_ready_l``, ``wr_ready_l`` and
+``act_ready_l``. For each rank and each future cycle: the data bus flags
+``rd_busy``, ``wr_busy``, ``rd_block`` and ``wr_block``. "x = max(x, v)" is
+written ``x ^= v``. A command at CK q (host or accelerator) updates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command at q
+     - update
+   * - ACT
+     - bank OPEN(row); ``act_ready ^= q+tRC``; ``col_ready ^= q+tRCD``; ``pre_ready ^= q+tRAS``;
+       rank ``act_ready_s ^= q+tRRD_S``; group ``act_ready_l ^= q+tRRD_L``; q joins the last four ACTs
+   * - RD, MRR
+     - ``pre_ready ^= q+tRTP`` (RD only); rank ``rd_ready_s ^= q+tCCD_S``; group ``rd_ready_l ^= q+tCCD_L``; read burst
+   * - RDA
+     - as RD, then bank CLOSED and ``act_ready ^= q+tRTP+tRP``
+   * - WR, WRP
+     - ``pre_ready ^= q+WL+8+tWR``; rank ``wr_ready_s ^= q+tCCD_S`` and ``rd_ready_s ^= q+WL+8+tWTR_S``;
+       group ``wr_ready_l ^= q+tCCD_L_WR`` and ``rd_ready_l ^= q+WL+8+tWTR_L``; write burst (WR only)
+   * - WRA
+     - as WR, then bank CLOSED and ``act_ready ^= q+WL+8+tWR+tRP``
+   * - PREpb, PREsb, PREab
+     - each bank named: CLOSED, ``act_ready ^= q+tRP``
+   * - REFab, REFsb
+     - each bank named: CLOSED, ``act_ready ^= q+tRFC1`` (REFsb: ``q+tRFCsb``)
+   * - MRW, MPC
+     - none
+
+MRR, MRW, REFab, PREab and MPC name no bank group for the group timers, and
+MRR counts as a read of group 0 for ``rd_ready_l``. A bank leaves UNKNOWN only
+through a PREpb, PREsb, PREab, REFab or REFsb that names it; an ACT, RDA or WRA
+to an UNKNOWN bank leaves it UNKNOWN.
+
+A data burst in CK x to x+7 occupies cycles ``x div 4`` to ``(x+7) div 4`` of
+its rank's data bus. A read burst sets ``rd_busy`` on those cycles and
+``wr_block`` on them and on one cycle either side; a write burst sets
+``wr_busy`` and ``rd_block`` likewise.
+
+Command choice
+~~~~~~~~~~~~~~
+
+The current operation is the first one of the batch with lines not yet issued,
+and line i is its first line whose RD or WR is not yet issued. For a line, the
+*needed* command in its bank is: nothing if the bank is UNKNOWN, ACT of the
+operation's row if CLOSED, PREpb if OPEN with another row, and RD (WR in a
+write-back batch) if OPEN with the operation's row.
+
+In DRAM cycle T, candidate A is line i's needed command. Candidate B is line
+i+1's needed command if line i+1 exists in the same operation and that command
+is ACT or PREpb. The accelerator sends A if A is legal, else B if B is legal,
+else nothing. An operation whose two banks are not both set in the shared-bank
+mask is skipped in the cycle it becomes current, with ``BAD_OP``. CLEAR_GRAD
+is complete in the cycle it becomes current. The next operation becomes
+current in the cycle after the last line's RD or WR.
+
+A command at CK p = 4T + s is legal when all of these hold:
+
+- the bank is set in the shared-bank mask, and the rank had no host access in
+  DRAM cycles T - W to T, where W is ``IDLE_WINDOW``;
+- the command bus is free in the CKs the command needs: RD only in slot 0 and
+  WR only in slot 2 (the slots whose burst starts on a cycle boundary), ACT in
+  the lowest slot s of 0 to 2 with s and s+1 free, PREpb in the lowest free
+  slot;
+- ACT: the bank is CLOSED, p >= ``act_ready``, p >= rank ``act_ready_s``, p >=
+  group ``act_ready_l``, and p >= (fourth-last ACT of the rank) + tFAW;
+- PREpb: the bank is OPEN and p >= ``pre_ready``;
+- RD: p >= ``col_ready``, rank ``rd_ready_s``, group ``rd_ready_l``; the
+  burst's two cycles are free of ``rd_busy`` and ``rd_block``; no accelerator
+  RD in DRAM cycle T-1; and the credit count is at least 1;
+- WR: p >= ``col_ready``, rank ``wr_ready_s``, group ``wr_ready_l``; the
+  burst's two cycles are free of ``wr_busy`` and ``wr_block``; no accelerator WR
+  in DRAM cycles T-3 to T-1; and ``lfsr[7:0] < WRITE_PROB``.
+
+Read credits and LFSR
+~~~~~~~~~~~~~~~~~~~~~
+
+The credit count c and an 8-bit accumulator a start at 0 in the batch's first
+DRAM cycle T0, and the LFSR starts at ``LFSR_SEED`` (0 is taken as 1). After
+each DRAM cycle T of the batch:
+
+- a' = a + RATE; the carry k is 1 when a' >= 256, and a becomes a' mod 256;
+- c becomes min(DEPTH, c - r + k), where r is 1 if T sent an RD;
+- the LFSR steps once: ``lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}``.
+
+RATE = 73 gives one line every 3.51 cycles (4.13 ns), 97% of the array's line
+rate at d of 256 or less. DEPTH of 8 lets the issue catch up after a row change.
+
+Data
+~~~~
+
+An accelerator RD in DRAM cycle T takes its line from ``rankN_rd_data`` in
+cycles T+16 (first half) and T+17. The block expects ``rankN_rd_valid`` in both
+cycles; where it is 0 the word is taken as it is and ``RD_MISSING`` is set.
+Read data in other cycles is ignored.
+
+An accelerator WR in DRAM cycle T drives its line at ``rankN_wr_data`` in cycles
+T+12 (first half) and T+13, with ``rankN_wr_valid``. The data come from the
+result FIFO. Where the FIFO holds less than the line, the missing words are
+sent as zero and ``RES_UNDERFLOW`` is set; a write is never delayed for data.
+Because the FIFO is full at the arm and WRs are four cycles apart, this
+happens only after a ``rst_mac_n``.
+
+Read lines go into the 32-line read FIFO without any back-pressure. A line that
+finds it full is dropped and ``RD_OVERFLOW`` is set.
+
+Array
+-----
+
+The array processes samples of d BF16 elements (d = 32 x (``FEATURES`` + 1),
+64 to 1,024). Element d-1 of each sample is its label y (0.0 or 1.0), and
+x' is the sample with element d-1 replaced by 1.0 (the bias input). For each
+sample, with snapshot weights w and gradient g:
+
+- z = sum over j of w[j] x x'[j], in FP32, in the order below;
+- s = BF16(``SCALE`` x BF16(sigmoid_table(z) - y));
+- g[j] = g[j] + s x x'[j] for every j < d, in FP32.
+
+Arithmetic
+~~~~~~~~~~
+
+- BF16 x BF16 products are formed exactly in FP32 and then flushed: a result
+  below the smallest normal FP32 becomes +0, one above the largest finite value
+  becomes the largest finite value with its sign.
+- FP32 additions round to nearest, ties to even. A zero result is +0. A result
+  below the smallest normal becomes +0; an overflow becomes the largest finite
+  value with its sign.
+- Every input with a zero exponent field is read as +0. An input with an
+  exponent field of 255 is read as the largest finite value with its sign.
+- BF16(v) rounds FP32 v to nearest even at bit 16, with the same flushes.
+
+Summation order
+~~~~~~~~~~~~~~~
+
+With LANES lanes (8 unless stated), the dot pass takes P = d / LANES cycles.
+In dot cycle c (0 to P-1) lane l forms p = w[j] x x'[j] for j = LANES x c + l
+and adds it into its partial sum ``ps[l][c mod 4]``; the partial sums start at
++0. Then ``L[l] = (ps[l][0] + ps[l][1]) + (ps[l][2] + ps[l][3])``, lanes above
+LANES give +0, and z = ((L0 + L1) + (L2 + L3)) + ((L4 + L5) + (L6 + L7)).
+
+Sigmoid table
+~~~~~~~~~~~~~
+
+The index is k = floor(16 z) clamped to -128 to 127, plus 128. Entry k is
+BF16(1 / (1 + exp(-(k - 128 + 0.5) / 16))), rounded to nearest even from the
+exact value. The table is generated by ``rtl/gen/sigmoid_table.py``.
+
+Update
+~~~~~~
+
+The update pass of a sample adds s x x'[j] into g[j] for j = 0 to d-1 in the
+same lane order. Gradient words beyond d keep their values.
+
+Registers
+---------
+
+The register port is a four-phase handshake in ``clk_reg``: the host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them;
+the block raises ``reg_ack`` when the access is done (with ``reg_rdata`` for a
+read) and holds it until ``reg_req`` falls; then it lowers ``reg_ack``, and the
+next request may start in the cycle after. A read takes 2 cycles; a write to
+``CTRL`` or ``QUEUE_PUSH`` waits for ``clk_mc`` and takes about 6 cycles, or
+longer while ``clk_mc`` is in reset or an arm waits for the result FIFO.
+Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x4E44_4101
+     - block identifier
+   * - 0x001
+     - ``CTRL``
+     - W
+     -
+     - bit 0 ``ARM_READ``, bit 1 ``ARM_WRITE``, bit 2 ``CLEAR_ERRORS``; one bit at a time, reads 0
+   * - 0x002
+     - ``STATUS``
+     - R
+     - 0x40
+     - see below
+   * - 0x003
+     - ``QUEUE_PUSH``
+     - W
+     -
+     - ``[27:0]`` operation
+   * - 0x004
+     - ``MASK_RANK0``
+     - RW
+     - 0
+     - bit b: bank b (``{bg, ba}``) of rank 0 may be used by the accelerator
+   * - 0x005
+     - ``MASK_RANK1``
+     - RW
+     - 0
+     - the same for rank 1
+   * - 0x006
+     - ``IDLE_WINDOW``
+     - RW
+     - 16
+     - ``[11:0]`` W, in cycles
+   * - 0x007
+     - ``CREDIT``
+     - RW
+     - 0x0849
+     - ``[7:0]`` RATE, ``[13:8]`` DEPTH (0 is taken as 1)
+   * - 0x008
+     - ``WRITE_PROB``
+     - RW
+     - 64
+     - ``[8:0]``: a WR may go when ``lfsr[7:0]`` is below it (256 and above: always)
+   * - 0x009
+     - ``LFSR_SEED``
+     - RW
+     - 0xACE1
+     - ``[15:0]``
+   * - 0x00A
+     - ``FEATURES``
+     - RW
+     - 7
+     - ``[4:0]``: d = 32 x (value + 1); 0 is taken as 1
+   * - 0x00B
+     - ``SCALE``
+     - RW
+     - 0x3F80
+     - ``[15:0]`` BF16 scale (1.0 at reset)
+
+``STATUS`` bits. Each bit is brought into ``clk_reg`` by its own synchronizer,
+so it shows a change within three ``clk_reg`` cycles; bits are not sampled
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``ARMED``
+     - a batch is armed and waits for its marker
+   * - 1
+     - ``RUNNING``
+     - a batch is running
+   * - 2
+     - ``WRITE_BATCH``
+     - the armed or running batch is a write-back
+   * - 3
+     - ``ARRAY_BUSY``
+     - the array holds work (an operation, a sample or a gradient stream in progress)
+   * - 4
+     - ``GRAD_VALID``
+     - the gradient holds only completed samples since the last CLEAR_GRAD
+   * - 5
+     - ``QUEUE_FULL``
+     - the queue holds 64 operations
+   * - 6
+     - ``QUEUE_EMPTY``
+     - the queue is empty
+   * - 8
+     - ``RD_OVERFLOW``
+     - sticky: a read line found the read FIFO full
+   * - 9
+     - ``RES_UNDERFLOW``
+     - sticky: a write found the result FIFO short
+   * - 10
+     - ``RD_MISSING``
+     - sticky: ``rankN_rd_valid`` was 0 in an expected cycle
+   * - 11
+     - ``BAD_OP``
+     - sticky: an operation was skipped
+   * - 12
+     - ``ARM_ERROR``
+     - sticky: an arm was refused
+   * - 13
+     - ``QUEUE_OVERFLOW``
+     - sticky: a push found the queue full and was dropped
+   * - 14
+     - ``MAC_ABORT``
+     - sticky: a ``rst_mac_n`` cut a running batch
+   * - 15
+     - ``DESC_OVERFLOW``
+     - sticky: more than 16 operations were in flight to the array
+
+Sticky bits clear on ``CLEAR_ERRORS`` and on the reset of the domain that holds
+them (bits 8 to 15: ``clk_mc``).
+
+Where requests meet
+-------------------
+
+- Host and accelerator commands to one bank or rank: the accelerator's command
+  for DRAM cycle T is legal against every host command up to T and against its
+  own earlier commands (issue rules). Host commands after T are the host's to
+  keep legal; its replica knows every accelerator command.
+- Rank-wide commands (PREab, REFab) and REFsb or PREsb close every bank they
+  name in the cycle of their DRAM slot. An accelerator operation whose bank is
+  closed by one simply issues ACT again when legal.
+- Refresh does not count as a host access, so it does not restart the idle
+  window. An all-bank refresh on the rank the accelerator reads holds its reads
+  for about tRP + tRFC1 + tRCD (about 340 ns); the read FIFO covers much less,
+  so the array idles for about 300 ns in every tREFI (3.9 us) and the rate falls
+  by about 8%. Same-bank refresh of a bank that an operation does not use costs
+  nothing.
+- Two accelerator bursts never overlap on the return path: RDs are at least two
+  cycles apart.
+- Queue full: a push to a full queue is acknowledged and dropped, with
+  ``QUEUE_OVERFLOW``. Queue empty: an arm with no new operation is refused.
+- Read FIFO full: the line is dropped (``RD_OVERFLOW``); the issue never waits on
+  FIFO space. Result FIFO empty at a WR: zeros are sent (``RES_UNDERFLOW``).
+- Register writes during a batch change the registers at once and the batch's
+  working copies only at the next arm. A push during a batch joins the next
+  batch. A read of ``STATUS`` is always allowed.
+- Marker and arm: the batch is fixed at the arm's acknowledgement, so a push
+  that crosses near a marker never joins the batch that the marker starts.
+
+Resets
+------
+
+Each reset is asserted and released through a two-stage synchronizer of its
+own domain, so the domain enters and leaves reset on one clock edge, two to
+three cycles after the pin. Its clock must run during reset. In ``test_mode``
+the synchronizers are bypassed.
+
+``rst_mc_n`` alone
+  The queue, batch, credits, tracker and the ``clk_mc`` sides of the crossings
+  clear. Every bank becomes UNKNOWN. ``accel_valid`` and ``rankN_wr_valid`` are
+  0 from the reset until the next batch starts, and the issue unit sends nothing
+  for 16 cycles after the reset ends (longer than any burst or rank timer that
+  a snoop lost in the synchronizer could hold). The host knows of the slice
+  reset and resets its replica with it. The array drops its samples in progress
+  and the FIFO contents, and ``GRAD_VALID`` falls.
+
+``rst_mac_n`` alone
+  The lanes, partial sums, scale queue, sequencer and the ``clk_mac`` sides of
+  the crossings clear, and ``GRAD_VALID`` falls until the next CLEAR_GRAD. The
+  running batch in ``clk_mc`` carries on to its end, exactly as the replica
+  predicts: its read data is dropped, its writes send zeros, and ``MAC_ABORT``
+  is set. Its remaining operations are not passed to the array.
+
+``rst_reg_n`` alone
+  The registers return to their reset values and the handshake ends. A batch
+  that is armed or running keeps its working copies and carries on. A push or an
+  arm whose handshake is cut is either completed once, whole, or not at all;
+  ``STATUS`` shows which.
+
+Crossing FIFOs
+  The side entering reset holds its pointers and asks the far side to clear;
+  both sides clear only after that handshake, so no pointer jumps while the far
+  side reads it. Neither side accepts a transfer until both are out of reset and
+  the handshake is complete.
+
+Test modes
+----------
+
+In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every scan flop is clocked by
+``clk_scan``. In ``capture`` (``test_mode`` = 1, ``scan_en`` = 0) each fast
+clock controller gives exactly two functional-rate pulses for each rising edge
+of ``capture_trigger``, and the register domain runs on ``clk_scan``. Memories
+are not written while ``scan_en`` is 1.

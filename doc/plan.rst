@@ -1,0 +1,326 @@
+Hoki-NDA design plan
+====================
+
+Hoki-NDA is the near-data accelerator slice of a DDR5 buffered-module buffer
+device. One slice sits on one DDR5 subchannel and serves two ranks through
+separate DRAM-side ports. It snoops the host memory controller's decoded
+commands, keeps a copy of the host's bank and rank timing state, and places its
+own reads into command slots that the host leaves free on idle ranks. The data
+feeds an array of BF16 multiply and FP32 accumulate lanes that computes the
+full gradient of variance-reduced logistic regression (SVRG). The gradient goes
+back to DRAM through accelerator writes.
+
+The block is one flat level, ``hoki_nda``, in ASAP7. What it does at its ports
+is in the interface specification (doc/interface.rst); this plan covers how it
+is built.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - used in
+   * - ``clk_mc``
+     - PHY, DRAM CK/4, south edge
+     - 1.1765 ns
+     - func, capture
+   * - ``clk_mac``
+     - device PLL, north edge
+     - 1.000 ns
+     - func, capture
+   * - ``clk_reg``
+     - sideband controller, north edge
+     - 10 ns
+     - func
+   * - ``clk_scan``
+     - test pin, north edge
+     - 10 ns
+     - shift, and the register domain in capture
+
+The three functional clocks are asynchronous to each other. Every path between
+them is a synchronized crossing, bounded by ``set_max_delay
+-ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``. There are no
+clock groups.
+
+- ``func``: ``test_mode`` = 0, ``scan_en`` = 0.
+- ``shift``: ``test_mode`` = 1, ``scan_en`` = 1; every scan flop runs on
+  ``clk_scan``.
+- ``capture``: ``test_mode`` = 1, ``scan_en`` = 0; each clock controller gives a
+  launch and capture pulse pair at the functional rate. Paths between domains
+  are not captured (the patterns mask them) and keep their functional bound.
+
+Each fast clock passes through its own clock controller (``occ_mc``,
+``occ_mac``) next to its port. The controller holds a glitch-free clock mux
+built from the kit's clock-gate cells (shift clock or gated functional clock),
+a two-stage synchronizer for ``capture_trigger``, and a pulse counter that
+opens the functional gate for exactly two cycles per trigger edge. The register
+domain has a plain glitch-free mux to ``clk_scan``. Controller flops are not
+scanned.
+
+Resets are active low. Each goes through a two-flop synchronizer in its own
+domain for both assertion and release, so that every flop of the domain enters
+and leaves reset on the same edge; all flops use this synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. In ``test_mode`` the
+synchronizer is bypassed so that the tester drives reset.
+
+Insertion delay, port to flop through the controller, at SS on the extracted
+layout with the 5% derates: ``clk_mc`` 300 to 350 ps at every PHY-facing flop,
+so nominal arrivals there lie within about 316 to 333 ps; ``clk_mac`` at most
+350 ps late. Skew at most 80 ps in each domain. The PHY-facing flops get a
+balanced structure of their own along the I/O band.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ``snoop_in``
+     - clk_mc
+     - snoop registers at the pins, slot decode
+   * - ``cmd_tracker``
+     - clk_mc
+     - bank state for 2 ranks x 32 banks, rank and group timers, data-bus flags
+   * - ``issue_unit``
+     - clk_mc
+     - batch control, operation walk, command choice, credits, LFSR
+   * - ``cmd_queue``
+     - clk_mc
+     - one ``fakeram7_64x28``, 64 operations
+   * - ``rd_capture``, ``wr_stage``
+     - clk_mc
+     - read data capture into the read FIFO; write data from the result FIFO
+   * - ``read_xfer``
+     - clk_mc to clk_mac
+     - four ``fakeregfile_64x64``, a 64 x 256-bit FIFO with Gray pointers
+   * - ``result_xfer``
+     - clk_mac to clk_mc
+     - two ``fakeregfile_64x64``, a 64 x 128-bit FIFO with Gray pointers
+   * - ``desc_xfer``
+     - clk_mc to clk_mac
+     - 16-entry flop FIFO of operation descriptors
+   * - ``mac_sequencer``
+     - clk_mac
+     - descriptor walk, sample framing, dot and update pass control
+   * - ``mac_array``
+     - clk_mac
+     - LANES lanes, each a dot MAC and an update MAC
+   * - ``weight_mem``
+     - clk_mac
+     - two ``fakeram7_128x64`` (1,024 BF16)
+   * - ``grad_mem``
+     - clk_mac
+     - four ``fakeregfile_128x64`` 1R1W (1,024 FP32), with a valid bit per word
+   * - ``reduce_sigmoid``
+     - clk_mac
+     - partial-sum reduction, sigmoid table, scale
+   * - ``reg_port``
+     - clk_reg
+     - register file, handshakes to ``clk_mc``
+   * - ``occ_mc``, ``occ_mac``
+     - own
+     - clock controllers
+
+Command path
+------------
+
+The host's commands reach the DRAM exactly 6 cycles after the snoop port, and
+the block drives its command for the same DRAM cycle at cycle t+6, so the
+snoop-to-command latency is six registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register at end of cycle
+     - work
+   * - S0
+     - t
+     - snoop registers at the pins (640 ps input budget)
+   * - S1
+     - t+1
+     - decode rank, bank, command class and CK occupancy of the 4 slots
+   * - S2
+     - t+2
+     - bank, group and rank state update from the host commands (4 slots to 64 banks)
+   * - S3
+     - t+3
+     - readiness of the candidates' banks, groups, rank, data bus and slots
+   * - S4
+     - t+4
+     - command choice, credit and LFSR, slot choice
+   * - S5
+     - t+5
+     - command output registers at the pins (470 ps output budget)
+
+The command for DRAM cycle T = t+6 takes account of every host command up to
+DRAM cycle t+6, which S2 has folded into the state by the time S3 reads it.
+The accelerator's own decisions for DRAM cycles T-1 and T-2 are still in S4
+and S5 when S3 evaluates cycle T, so they are bypassed into S3 and S4; the
+state update with the accelerator's own command happens in the same cycle as
+the host update of the snoop that shares its DRAM cycle.
+
+Timers are kept as countdowns relative to the current DRAM cycle, in CK, and
+saturate at 0, so every "p >= ready" test is a compare of a countdown against
+the slot offset.
+
+Determinism
+~~~~~~~~~~~
+
+The host's replica must predict every accelerator command, so the choice
+depends only on snooped host commands, the accelerator's own commands, working
+copies loaded at the arm, the batch's operations, the credit counter and an
+LFSR that starts at the batch's first cycle. Read pacing never looks at FIFO
+space, and write-back data is in the result FIFO before the batch is armed.
+Overflow and underflow are sticky errors rather than stalls.
+
+Accelerator
+-----------
+
+With LANES = 8 the array takes one 64-byte line every 4 ``clk_mac`` cycles for
+d from 64 to 256. Each lane has a BF16 multiplier and a 3-stage FP32 adder for
+the dot pass, and the same pair for the update pass.
+
+- The dot pass reads a 256-bit FIFO word every other cycle and keeps 4
+  interleaved partial sums per lane, so the adder's three-cycle loop never
+  stalls.
+- ``reduce_sigmoid`` takes the 32 partial sums at the end of each dot pass and
+  reduces them in the fixed order of the specification with five pipelined
+  adders on a static schedule that repeats every 8 cycles (the shortest pass).
+  Its latency R, from the last product to the scale value, is about 40 cycles.
+- The update pass reads and writes ``grad_mem`` 8 FP32 at a time. Its
+  read-to-write distance is at most 7 cycles, and a pass takes at least 8, so a
+  second read of the same word never falls inside the loop.
+- The two passes run on different samples at once. The dot pass runs ahead by
+  up to ceil(R/P) + 1 samples, and the scale values wait in an 8-entry queue.
+  The passes take turns at the FIFO read port (dot on even cycles, update on
+  odd ones), and each FIFO word is released when the update pass has read it.
+
+FIFO occupancy at d = 256 (16 words a sample, P = 32): one sample in update,
+one in reduction or dot, and the next arriving, about 48 words; the remaining
+16 words cover the reads in flight (at most DEPTH + 4 lines).
+
+Gradient clear is lazy: CLEAR_GRAD clears the 128 valid bits of ``grad_mem``
+in one cycle, and a word whose bit is clear reads as zero.
+
+Interfaces
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - prefix
+     - signals
+     - clock
+     - budget
+   * - south
+     - ``snoop_``
+     - 4 slots: valid, command, rank, bank, row, column (160 pins)
+     - clk_mc
+     - input 640 ps
+   * - south
+     - ``rank0_rd_``, ``rank1_rd_``
+     - 256-bit data and valid
+     - clk_mc
+     - input 420 ps
+   * - south
+     - ``rank0_wr_``, ``rank1_wr_``
+     - 256-bit data and valid
+     - clk_mc
+     - output 470 ps
+   * - south
+     - ``accel_``
+     - 4 slots, as the snoop (160 pins)
+     - clk_mc
+     - output 470 ps
+   * - north
+     - ``reg_``
+     - request, acknowledge, write, 12-bit address, 32-bit data each way
+     - clk_reg
+     - 4.5 ns in and out
+   * - north
+     - test
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``capture_trigger``, ``clk_scan``
+     - clk_scan
+     -
+
+The south edge follows the PHY's byte-lane order, lane 0 at the west. For byte
+lane k the pins run rank 0 read, rank 1 read, rank 0 write, rank 1 write, 8 bits
+each. Lanes 0 to 15 take the west part, the command group (``clk_mc``,
+``rst_mc_n``, snoop, accel, valids) the middle, lanes 16 to 31 the east part.
+Port delays count from the mean clock arrival at the registers.
+
+Unit boundaries
+---------------
+
+The top level ``hoki_nda`` holds the clock controllers, the reset
+synchronizers, the three crossings and three cores, one per domain. Internal
+resets are synchronous and active high (``rst``), taken from the reset
+synchronizer of the domain. Names below are the module ports.
+
+``mc_core`` (``clk_mc``): ``snoop_in``, ``cmd_tracker``, ``issue_unit``,
+``cmd_queue``, ``rd_capture``, ``wr_stage`` and the south-edge registers.
+
+.. code-block:: text
+
+   clk, rst
+   south ports as in the interface specification (snoop_*, accel_*, rank*_rd_*, rank*_wr_*)
+   push_req, push_data[27:0] -> push_ack            four-phase, from clk_reg (raw, synchronized here)
+   ctrl_req, ctrl_cmd[2:0]   -> ctrl_ack            CTRL bits 2:0, four-phase, from clk_reg
+   cfg_mask[63:0], cfg_idle[11:0], cfg_rate[7:0], cfg_depth[5:0], cfg_prob[8:0],
+   cfg_seed[15:0], cfg_features[4:0], cfg_scale[15:0]   held stable by reg_port while ctrl_req is 1
+   status_mc[15:0]                                  STATUS bit positions 0-2, 5-6, 8-15; others 0
+   rdf_wr_en, rdf_wr_data[255:0]; rdf_full, rdf_ready
+   resf_rd_en; resf_rd_data[127:0] (the cycle after rd_en), resf_count[6:0], resf_ready
+   desc_push, desc_data[29:0]; desc_full, desc_ready
+
+A descriptor is ``{type[1:0], lines[6:0], features[4:0], scale[15:0]}``, pushed
+when an operation becomes current (WRITE_GRAD: at the arm). ``lines`` is the
+number of lines (0 to 64). ``*_ready`` is 1 when both ends of that crossing are
+out of reset and its clear handshake is done; while it is 0 writes are dropped,
+reads return 0 and counts read 0. A fall of ``rdf_ready`` during a batch is a
+``rst_mac_n``: ``mc_core`` sets ``MAC_ABORT`` and drops the rest of the batch's
+data.
+
+``mac_core`` (``clk_mac``): ``mac_sequencer``, ``mac_array``,
+``reduce_sigmoid``, ``weight_mem``, ``grad_mem``.
+
+.. code-block:: text
+
+   clk, rst
+   rdf_words[6:0], rdf_head[5:0], rdf_rd_en, rdf_rd_addr[5:0], rdf_rd_data[255:0] (the cycle after rd_en),
+   rdf_release (frees the oldest word), rdf_ready
+   resf_wr_en, resf_wr_data[127:0]; resf_full, resf_ready
+   desc_valid, desc_data[29:0], desc_pop; desc_ready
+   array_busy, grad_valid
+
+A fall of ``rdf_ready`` or ``desc_ready`` while ``clk_mac`` is out of reset is a
+``rst_mc_n``: the array drops its work and ``grad_valid`` falls.
+
+``reg_port`` (``clk_reg``): register file and handshakes.
+
+.. code-block:: text
+
+   clk, rst, reg_req, reg_write, reg_addr[11:0], reg_wdata[31:0] -> reg_ack, reg_rdata[31:0]
+   push_req, push_data[27:0] <- push_ack;  ctrl_req, ctrl_cmd[2:0] <- ctrl_ack
+   cfg_* as above;  status_mc[15:0], array_busy, grad_valid (raw, synchronized here)
+
+A request is raised only while the matching acknowledgement, as synchronized,
+is 0, and its data is held until that acknowledgement rises. ``push_data`` and
+``ctrl_cmd`` have no reset, so that ``rst_reg_n`` never changes them under a
+request that ``clk_mc`` may already have seen.
+
+Crossings: ``read_xfer``, ``result_xfer`` and ``desc_xfer`` each take both
+clocks and both internal resets and run the clear handshake themselves.
+Macros stand behind wrappers (``sram_64x28``, ``sram_128x64``, ``rf_64x64``,
+``rf_128x64``) with registered reads: data is valid in the cycle after the read
+enable. Clock gates stand behind ``clock_gate`` (the kit's ICG cell) and
+synchronizers behind ``sync_2ff``.
