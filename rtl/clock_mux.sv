@@ -1,0 +1,75 @@
+// Glitch-free clock mux of the register domain, clk_scan in test mode.
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // FUNCTIONAL SIDE
+  logic test_mode_func;
+  logic func_open;
+
+  sync_2ff u_sync_test_mode_func (
+    .clk (clk_func),
+    .rst (1'b0),
+    .d   (test_mode),
+    .q   (test_mode_func)
+  );
+
+  always_ff @(posedge clk_func) begin
+    func_open <= ~test_mode_func;
+  end
+
+  logic clk_func_gated;
+
+  clock_gate u_func_gate (
+    .clk         (clk_func),
+    .enable      (func_open),
+    .test_enable (1'b0),
+    .gated_clk   (clk_func_gated)
+  );
+
+  // SCAN SIDE
+  // Opens only once the functional gate is seen closed. test_mode also cuts
+  // the enable directly, so the scan clock stops at its next low phase when
+  // test mode ends, well before the functional side opens.
+  logic test_mode_scan;
+  logic func_on_scan;
+  logic scan_open;
+
+  sync_2ff u_sync_test_mode_scan (
+    .clk (clk_scan),
+    .rst (1'b0),
+    .d   (test_mode),
+    .q   (test_mode_scan)
+  );
+
+  sync_2ff u_sync_func_on (
+    .clk (clk_scan),
+    .rst (1'b0),
+    .d   (func_open),
+    .q   (func_on_scan)
+  );
+
+  always_ff @(posedge clk_scan) begin
+    scan_open <= test_mode_scan & ~func_on_scan;
+  end
+
+  logic clk_scan_gated;
+
+  clock_gate u_scan_gate (
+    .clk         (clk_scan),
+    .enable      (scan_open & test_mode),
+    .test_enable (1'b0),
+    .gated_clk   (clk_scan_gated)
+  );
+
+  // OUTPUT
+  clock_or u_or (
+    .clk_a   (clk_func_gated),
+    .clk_b   (clk_scan_gated),
+    .clk_out (clk_out)
+  );
+
+endmodule
