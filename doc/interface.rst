@@ -337,18 +337,28 @@ Setting registers written later take effect at the next arm, so a batch always
 runs on the values that were current when it was armed.
 
 - An arm is refused (``ARM_ERROR``) when a batch is already armed and not
-  started, when no operation was pushed since the previous arm, and for
-  ``ARM_WRITE`` when a batch is running.
+  started, when no operation was pushed since the previous arm, when both arm
+  bits are set, and for ``ARM_WRITE`` when a batch is running, when other than
+  exactly one operation was pushed, or while the result FIFO or the descriptor
+  crossing is not ready. A ``CTRL`` write with bits 2 to 0 all 0 is
+  acknowledged and does nothing.
 - ``ARM_WRITE`` arms a write-back batch, whose single operation must be
   WRITE_GRAD. The array first streams the gradient into the result FIFO, and
   the arm is acknowledged only when the result FIFO is full. The acknowledgement
   therefore takes a few hundred ``clk_mac`` cycles after the array finishes its
-  work.
+  work. If either crossing loses its ready state while the arm waits, the arm
+  is acknowledged with ``ARM_ERROR`` and nothing is armed.
+- The working copies are taken when ``clk_mc`` first sees the arm, while the
+  register port still holds the settings.
 - The armed batch starts at the next start marker. Its first command can be in
   DRAM cycle M + 1, where M is the marker's DRAM cycle. A marker with no armed
-  batch, or during a running batch, does nothing.
+  batch, or during a running batch, does nothing. A marker at the snoop port in
+  cycle t starts only a batch whose arm ``clk_mc`` had completed by cycle t;
+  software that waits for ``reg_ack`` always meets this.
 - The batch runs its operations strictly in order and ends in the DRAM cycle
   that issues the last line's RD or WR (or at once, for CLEAR_GRAD alone).
+- An operation stays in the queue, and counts towards ``QUEUE_FULL``, until it
+  is complete.
 
 Issue rules
 -----------
@@ -417,9 +427,15 @@ In DRAM cycle T, candidate A is line i's needed command. Candidate B is line
 i+1's needed command if line i+1 exists in the same operation and that command
 is ACT or PREpb. The accelerator sends A if A is legal, else B if B is legal,
 else nothing. An operation whose two banks are not both set in the shared-bank
-mask is skipped in the cycle it becomes current, with ``BAD_OP``. CLEAR_GRAD
-is complete in the cycle it becomes current. The next operation becomes
-current in the cycle after the last line's RD or WR.
+mask is skipped in the cycle it becomes current, with ``BAD_OP``, and so is a
+WRITE_GRAD in a read batch or any other operation in a write-back batch.
+CLEAR_GRAD is complete in the cycle it becomes current. A skipped operation or
+a CLEAR_GRAD is current for that one DRAM cycle and sends nothing in it. The
+next operation becomes current in the cycle after the last line's RD or WR, or
+after the one cycle of a skipped operation or CLEAR_GRAD.
+
+The slot of a command is chosen from the command bus alone. The other
+conditions are then checked at that slot, and a later slot is not tried.
 
 A command at CK p = 4T + s is legal when all of these hold:
 
@@ -463,13 +479,17 @@ Read data in other cycles is ignored.
 
 An accelerator WR in DRAM cycle T drives its line at ``rankN_wr_data`` in cycles
 T+12 (first half) and T+13, with ``rankN_wr_valid``. The data come from the
-result FIFO. Where the FIFO holds less than the line, the missing words are
-sent as zero and ``RES_UNDERFLOW`` is set; a write is never delayed for data.
+result FIFO, which is looked at once for each line, 7 cycles after its WR. The
+words that it then holds, up to four, are sent, the rest of the line is zero,
+and ``RES_UNDERFLOW`` is set if any word was missing; a write is never delayed
+for data.
 Because the FIFO is full at the arm and WRs are four cycles apart, this
 happens only after a ``rst_mac_n``.
 
-Read lines go into the 32-line read FIFO without any back-pressure. A line that
-finds it full is dropped and ``RD_OVERFLOW`` is set.
+Read lines go into the 32-line read FIFO without any back-pressure. A line is
+kept or dropped as a whole, by the FIFO's state at its first half; a dropped
+line sets ``RD_OVERFLOW``. After ``RD_OVERFLOW`` the array's sample framing is
+lost, and a later operation may wait until a reset of either fast domain.
 
 Array
 -----
@@ -482,6 +502,20 @@ sample, with snapshot weights w and gradient g:
 - z = sum over j of w[j] x x'[j], in FP32, in the order below;
 - s = BF16(``SCALE`` x BF16(sigmoid_table(z) - y));
 - g[j] = g[j] + s x x'[j] for every j < d, in FP32.
+
+Operations reach the array in order.
+
+- LOAD_WEIGHTS, CLEAR_GRAD and WRITE_GRAD, and a READ_SAMPLES operation with
+  other ``FEATURES`` or ``SCALE``, take effect only after every complete sample
+  ahead of them has updated the gradient. A sample that is still incomplete at
+  that point is dropped, with its lines.
+- Lines of a LOAD_WEIGHTS operation past the 32nd are discarded, and weights
+  that it does not reach keep their values.
+- WRITE_GRAD sends the gradient as it stands, also while ``GRAD_VALID`` is 0.
+  After a ``rst_mac_n`` every gradient word reads as +0 until a sample updates
+  it.
+- With the read FIFO kept full, d of 64 to 256 runs at one line every 4
+  ``clk_mac`` cycles, d = 512 at one every 5.4 and d = 1,024 at one every 9.4.
 
 Arithmetic
 ~~~~~~~~~~
@@ -701,15 +735,18 @@ the synchronizers are bypassed.
   0 from the reset until the next batch starts, and the issue unit sends nothing
   for 16 cycles after the reset ends (longer than any burst or rank timer that
   a snoop lost in the synchronizer could hold). The host knows of the slice
-  reset and resets its replica with it. The array drops its samples in progress
+  reset and resets its replica with it. After the reset every tracked ready time
+  is clear and each rank counts as having had no host access. The array drops its samples in progress
   and the FIFO contents, and ``GRAD_VALID`` falls.
 
 ``rst_mac_n`` alone
   The lanes, partial sums, scale queue, sequencer and the ``clk_mac`` sides of
   the crossings clear, and ``GRAD_VALID`` falls until the next CLEAR_GRAD. The
   running batch in ``clk_mc`` carries on to its end, exactly as the replica
-  predicts: its read data is dropped, its writes send zeros, and ``MAC_ABORT``
-  is set. Its remaining operations are not passed to the array.
+  predicts: its read data is dropped, also for its reads still in flight after
+  it ends, its writes send zeros, and ``MAC_ABORT`` is set (only when the
+  crossing's ready state falls while a batch runs). Its remaining operations are
+  not passed to the array.
 
 ``rst_reg_n`` alone
   The registers return to their reset values and the handshake ends. A batch
@@ -721,7 +758,8 @@ Crossing FIFOs
   The side entering reset holds its pointers and asks the far side to clear;
   both sides clear only after that handshake, so no pointer jumps while the far
   side reads it. Neither side accepts a transfer until both are out of reset and
-  the handshake is complete.
+  the handshake is complete. Each crossing is ready again at most 20 ``clk_mc``
+  cycles after the later of the two resets ends.
 
 Test modes
 ----------
@@ -731,3 +769,10 @@ In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every scan flop is clocked by
 clock controller gives exactly two functional-rate pulses for each rising edge
 of ``capture_trigger``, and the register domain runs on ``clk_scan``. Memories
 are not written while ``scan_en`` is 1.
+
+Test mode is entered and left through capture: ``scan_en`` falls before
+``test_mode``, and ``clk_scan`` runs or is held low while either changes. The
+first ``capture_trigger`` edge comes at least four ``clk_scan`` cycles after
+``scan_en`` falls, or four functional cycles after ``test_mode`` rises, and the
+trigger holds each level for at least three functional cycles. In functional
+mode the fast clocks do not depend on ``clk_scan``, which may be stopped.

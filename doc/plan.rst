@@ -162,10 +162,13 @@ snoop-to-command latency is six registers.
 
 The command for DRAM cycle T = t+6 takes account of every host command up to
 DRAM cycle t+6, which S2 has folded into the state by the time S3 reads it.
-The accelerator's own decisions for DRAM cycles T-1 and T-2 are still in S4
-and S5 when S3 evaluates cycle T, so they are bypassed into S3 and S4; the
-state update with the accelerator's own command happens in the same cycle as
-the host update of the snoop that shares its DRAM cycle.
+S2 folds the accelerator's own command of DRAM cycle t+3 together with the
+host commands of t+6; a host command of the two cycles between them that sets
+the same bank's state takes precedence. The own commands of T-2 and T-1 are
+not in the state yet when S3 and S4 evaluate T, so they reach S3 and S4 as
+blocking conditions: an own ACT or PREpb blocks every command to its bank, an
+own RD or WR blocks a further RD, WR or PREpb to that bank, and an own ACT
+blocks any ACT on that rank.
 
 Timers are kept as countdowns relative to the current DRAM cycle, in CK, and
 saturate at 0, so every "p >= ready" test is a compare of a countdown against
@@ -193,10 +196,12 @@ the dot pass, and the same pair for the update pass.
   stalls.
 - ``reduce_sigmoid`` takes the 32 partial sums at the end of each dot pass and
   reduces them in the fixed order of the specification with five pipelined
-  adders on a static schedule that repeats every 8 cycles (the shortest pass).
-  Its latency R, from the last product to the scale value, is about 40 cycles.
+  adders on a static schedule that accepts a new sample every 8 cycles (the
+  shortest pass). Its latency R, from the last product to the scale value, is
+  35 cycles, and the update pass of a sample starts P + 39 cycles after its dot
+  pass.
 - The update pass reads and writes ``grad_mem`` 8 FP32 at a time. Its
-  read-to-write distance is at most 7 cycles, and a pass takes at least 8, so a
+  read-to-write distance is 5 cycles (at most 7 allowed), and a pass takes at least 8, so a
   second read of the same word never falls inside the loop.
 - The two passes run on different samples at once. The dot pass runs ahead by
   up to ceil(R/P) + 1 samples, and the scale values wait in an 8-entry queue.
@@ -205,7 +210,10 @@ the dot pass, and the same pair for the update pass.
 
 FIFO occupancy at d = 256 (16 words a sample, P = 32): one sample in update,
 one in reduction or dot, and the next arriving, about 48 words; the remaining
-16 words cover the reads in flight (at most DEPTH + 4 lines).
+16 words cover the reads in flight (at most DEPTH + 4 lines). A simulation of
+the array alone with random arrivals at 97% of its rate peaked at 63 of the 64
+words at d = 256 (43 to 55 for d up to 192), so d = 256 has almost no headroom
+against bursts of reads after a stall.
 
 Gradient clear is lazy: CLEAR_GRAD clears the 128 valid bits of ``grad_mem``
 in one cycle, and a word whose bit is clear reads as zero.
@@ -266,12 +274,13 @@ synchronizers, the three crossings and three cores, one per domain. Internal
 resets are synchronous and active high (``rst``), taken from the reset
 synchronizer of the domain. Names below are the module ports.
 
-``mc_core`` (``clk_mc``): ``snoop_in``, ``cmd_tracker``, ``issue_unit``,
-``cmd_queue``, ``rd_capture``, ``wr_stage`` and the south-edge registers.
+``mc_core`` (``clk_mc``): ``snoop_in``, ``cmd_tracker``, ``bank_check``,
+``issue_unit``, ``cmd_queue``, ``batch_ctrl``, ``rd_capture``, ``wr_stage`` and
+the south-edge registers, with the timing parameters in ``dram_timing_pkg``.
 
 .. code-block:: text
 
-   clk, rst
+   clk, rst, scan_en (holds the queue macro in shift)
    south ports as in the interface specification (snoop_*, accel_*, rank*_rd_*, rank*_wr_*)
    push_req, push_data[27:0] -> push_ack            four-phase, from clk_reg (raw, synchronized here)
    ctrl_req, ctrl_cmd[2:0]   -> ctrl_ack            CTRL bits 2:0, four-phase, from clk_reg
@@ -281,6 +290,13 @@ synchronizer of the domain. Names below are the module ports.
    rdf_wr_en, rdf_wr_data[255:0]; rdf_full, rdf_ready
    resf_rd_en; resf_rd_data[127:0] (the cycle after rd_en), resf_count[6:0], resf_ready
    desc_push, desc_data[29:0]; desc_full, desc_ready
+
+A line is written into the read FIFO as two words with ``rdf_wr_en`` in
+consecutive cycles, whole or not at all: its first word needs two free words,
+and ``rdf_full`` is 1 in the cycle of a word that the FIFO refuses. The
+``*_ready`` flags, ``rdf_words``, ``resf_count`` and ``desc_valid`` are
+registers, and a read of address ``rdf_head + k``, for k below ``rdf_words``,
+returns the k-th oldest word.
 
 A descriptor is ``{type[1:0], lines[6:0], features[4:0], scale[15:0]}``, pushed
 when an operation becomes current (WRITE_GRAD: at the arm). ``lines`` is the
@@ -295,7 +311,7 @@ data.
 
 .. code-block:: text
 
-   clk, rst
+   clk, rst, scan_en (holds the memories in shift)
    rdf_words[6:0], rdf_head[5:0], rdf_rd_en, rdf_rd_addr[5:0], rdf_rd_data[255:0] (the cycle after rd_en),
    rdf_release (frees the oldest word), rdf_ready
    resf_wr_en, resf_wr_data[127:0]; resf_full, resf_ready

@@ -116,6 +116,7 @@ module batch_ctrl (
   logic gradient_in;
   logic wait_lost;
   logic arm_error;
+  logic ctrl_cut;
 
   assign ctrl_new = ctrl_seen & ~ctrl_ack & ~waiting;
   assign arm_read_cmd = ctrl_new & ctrl_cmd[0] & ~ctrl_cmd[1];
@@ -147,7 +148,7 @@ module batch_ctrl (
         ctrl_ack <= ~(arm_write_cmd & write_ok);
         waiting <= arm_write_cmd & write_ok;
       end else if (gradient_in || wait_lost) begin
-        ctrl_ack <= 1'b1;
+        ctrl_ack <= ctrl_seen & ~ctrl_cut;
         waiting <= 1'b0;
       end else if (!ctrl_seen) begin
         ctrl_ack <= 1'b0;
@@ -165,6 +166,16 @@ module batch_ctrl (
       end else if (push_write && push_done) begin
         pushed <= pushed + 7'd1;
       end
+    end
+  end
+
+  // A write-back arm whose request was cut by rst_reg_n still completes, but
+  // is not acknowledged, so that the next request is never taken as answered.
+  always_ff @(posedge clk) begin
+    if (rst || !waiting) begin
+      ctrl_cut <= 1'b0;
+    end else if (!ctrl_seen) begin
+      ctrl_cut <= 1'b1;
     end
   end
 
