@@ -64,7 +64,7 @@
   "model": null,
   "macros": ["fakeram7_64x28", "fakeram7_128x64", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "array_line_rate", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,6 +1,6 @@
 // Hoki-NDA near-data accelerator slice: clock control, resets, the three domain cores and their crossings.
 module hoki_nda #(
-  parameter int SCAN_CHAINS = 32
+  parameter int SCAN_CHAINS = 40
 ) (
   // South edge
   input  logic                   clk_mc,

@@ -1,0 +1,3 @@
+# PORT LOADS AND DRIVERS
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -1,0 +1,51 @@
+# MODE
+# Shift: the clock controllers and the register domain's mux select clk_scan.
+set_case_analysis 1 [get_ports test_mode]
+# Shift: every scan flop takes its SI input.
+set_case_analysis 1 [get_ports scan_en]
+
+# CLOCKS
+# clk_mc and clk_mac keep running into the controllers' trigger synchronizers and pulse counters.
+# clk_reg stops at the register domain's mux, which test_mode turns to clk_scan.
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+create_clock -name clk_mc -period 1176.5 [get_ports clk_mc]
+create_clock -name clk_mac -period 1000 [get_ports clk_mac]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# CLOCK CONTROLLERS
+# In shift the functional side of each controller and of the register domain's mux stays shut.
+# Its enable passes the controller's own flops, which case analysis on the ports does not cross,
+# so the gate output is held here and the functional clocks end inside the controllers.
+set_case_analysis 0 [get_pins {u_occ_mc.u_func_gate.u_icg/GCLK u_occ_mac.u_func_gate.u_icg/GCLK u_clkmux_reg.u_func_gate.u_icg/GCLK}]
+
+source constraints/ports.sdc
+source constraints/derates.sdc
+
+# INTERFACES
+source /opt/signoff/sdc.tcl
+set register_clock clk_scan
+source constraints/asynchronous.sdc
+
+# DATA AND SCAN PORTS
+# The tester holds every functional input still while it shifts, because the scan flops take SI
+# and what the inputs carry is never captured.
+set_case_analysis 0 [get_ports {snoop_* rank0_rd_* rank1_rd_* reg_req reg_write reg_addr* reg_wdata*}]
+
+set tester_inputs [get_ports scan_in*]
+set tester_outputs [get_ports {scan_out* accel_* rank0_wr_* rank1_wr_* reg_ack reg_rdata*}]
+set_input_delay -clock clk_scan 0 $tester_inputs
+set_output_delay -clock clk_scan 0 $tester_outputs
+
+# The tester drives scan_in and strobes every output on clk_scan with a whole period to spare.
+# The ports have no budget of their own in this mode, so each path is bounded like an
+# asynchronous one; the chains themselves are timed flop to flop on clk_scan.
+set_max_delay 1000 -ignore_clock_latency -from $tester_inputs
+# No hold requirement from scan_in in shift, for the same reason.
+set_false_path -hold -from $tester_inputs
+# The paths into the output ports, bounded for the same reason.
+set_max_delay 1000 -ignore_clock_latency -to $tester_outputs
+# No hold requirement into the output ports in shift, for the same reason.
+set_false_path -hold -to $tester_outputs

@@ -1,0 +1,69 @@
+source flow/platform.tcl
+source flow/settings.tcl
+
+set design $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# LIBRARIES
+foreach file [concat $slow_libs $macro_libs] {
+  read_liberty $file
+}
+
+# DESIGN
+if {[info exists stage_input]} {
+  read_db $results/$stage_input
+} else {
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+  }
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $design
+}
+
+# CONSTRAINTS AND WIRES
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+if {[info exists stage_input]} {
+  set_routing_layers -signal $signal_layers
+}
+set_thread_count $::env(NUM_CORES)
+
+# Options that only the present layout tool takes come from its hook.
+set clock_tree_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
+# SUPPLIES
+# Every supply pin of every cell on its net, also of the cells that the stage added.
+proc connect_supplies {} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] cells have an open supply pin, such as [lindex $open 0]"
+  }
+}
+
+# CONSTRAINTS
+# Every endpoint constrained, every input and output with a delay, one clock on each register.
+proc check_constraints {} {
+  global reports
+  set file $reports/check_setup_[file rootname [file tail [info script]]].txt
+  check_setup -verbose > $file
+  set channel [open $file]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} {
+    error "check_setup finds gaps in the constraints, see $file:\n[lindex [split $text \n] 0]"
+  }
+}
