@@ -21,7 +21,7 @@ PLACED_DEF := $(LAYOUT_DIR)/$(PLACED_STAGE).def
 
 export DESIGN_NAME NUM_CORES PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts ir-estimate early equiv check-floorplan bench sim model ci signoff clean FORCE
+.PHONY: all synth floorplan place cts ir-estimate early equiv check-floorplan bench sim model ci picture signoff clean FORCE
 
 all: place
 
@@ -40,7 +40,7 @@ define stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(BUILD)
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) $(FLOW_COMMON) tools/synth.tcl)
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(FLOW_COMMON) tools/synth.tcl)
 
 $(LAYOUT_DIR)/floorplan.sha256: FORCE | $(BUILD)
 	$(call stamp,$(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl)
@@ -104,6 +104,11 @@ signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 ci: bench place equiv early check-floorplan
+
+# PICTURE
+# Placed cells coloured by owner, for the README.
+picture: $(PLACED_DEF)
+	python3 scripts/layout_picture.py $(PLACED_DEF) doc/img/layout.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench

@@ -340,3 +340,59 @@ Macros stand behind wrappers (``sram_64x28``, ``sram_128x64``, ``rf_64x64``,
 ``rf_128x64``) with registered reads: data is valid in the cycle after the read
 enable. Clock gates stand behind ``clock_gate`` (the kit's ICG cell) and
 synchronizers behind ``sync_2ff``.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle with its long edge south, sized for 52% starting
+utilization (cells, taps and macros over the core) from the synthesized and
+scan-swapped netlist. The first such netlist (runs/r02) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - cells, each scanned flop counted as its scan twin
+     - 11,789
+   * - 13 macros
+     - 3,338
+   * - taps
+     - 148
+   * - total
+     - 15,275
+
+At 52% the core needs 29,375 um2. With a 2.16 um margin and the core height a
+multiple of 2.16 um, so that macros flush with the north edge keep their pins on
+M4 tracks, the die is 250.56 x 125.28 um and the utilization at the floorplan
+51.3%. This is larger than the first estimate of 205 x 103 um because the RTL
+holds about 14,300 registers against the 9,500 first assumed (the tracker's
+per-bank rows and timers, and the lane and reduction pipelines).
+
+- South band: the I/O registers along the whole edge. The tracker, issue unit
+  and command queue sit above the command group in the middle.
+- The four read-FIFO macros stand just north of the I/O band, macro m above
+  byte lanes 8m to 8m+7, pins facing the channel between their write side
+  (south) and read side (north). The two result-FIFO macros stand one in each
+  half.
+- North half: the lanes, with the four ``grad_mem`` macros and two
+  ``weight_mem`` macros along the north edge above the lanes that they serve.
+  Reduction, sigmoid and scale sit in the middle, the register port at the
+  north edge centre.
+- Macros keep a 2 um halo, and their pins face the logic that they serve.
+
+Signals route on M2 to M7 (M1 carries the cell pins and rails). M8 and M9 carry
+only power. The grid is M1/M2 rails, M5 and M6 straps, and an M7/M8/M9 mesh fed
+from bumps at a 40 um pitch, each modelled as a 16 um line of source points on
+the M9 straps under its pad. At 51.6 mW (activity 0.1, 2 mW per macro) the
+trial placement drops 1.83% on VDD and 1.59% on VSS against 3% (runs/r03).
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by placement
+after a first global placement. With at most 400 flops a chain and one domain a
+chain, 14,216 scan flops need 18 chains on ``clk_mc``, 18 on ``clk_mac`` and 1
+on ``clk_reg``, so the block has 40 chains. The scan flop has QN only, so chains
+invert. Controller flops and the first stage of each reset synchronizer stay
+plain, and no chain ends on a synchronizer's first stage.

@@ -1,0 +1,69 @@
+import os
+import re
+import struct
+import sys
+import zlib
+
+import numpy as np
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+def_file, png_file = sys.argv[1], sys.argv[2]
+width = 1200
+
+# CELL SIZES
+sizes = {}
+for name in os.listdir(platform):
+    if not name.endswith(".lef"):
+        continue
+    macro = None
+    for line in open(os.path.join(platform, name)):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif len(words) >= 4 and words[0] == "SIZE" and macro:
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+# PLACEMENT
+text = open(def_file).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placed = re.findall(r"- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components)
+
+# COLOURS
+# By owner: command path, array, register port, crossings, and macros of any owner.
+colours = [("u_mc.", (70, 110, 200)), ("u_mac.", (230, 140, 50)), ("u_reg.", (60, 170, 80)),
+           ("u_read_xfer", (150, 80, 170)), ("u_result_xfer", (150, 80, 170)), ("u_desc_xfer", (150, 80, 170))]
+scale = width / (die[2] - die[0])
+height = int(round((die[3] - die[1]) * scale))
+image = np.full((height, width, 3), 255, dtype=np.uint8)
+
+for name, master, x, y, orient in placed:
+    if master not in sizes:
+        continue
+    w, h = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        w, h = h, w
+    colour = (200, 200, 200)
+    if master.startswith("fake"):
+        colour = (40, 40, 40)
+    else:
+        for prefix, rgb in colours:
+            if name.replace("\\", "").startswith(prefix):
+                colour = rgb
+                break
+    x0 = int((float(x) / units - die[0]) * scale)
+    y0 = int((float(y) / units - die[1]) * scale)
+    x1 = max(x0 + 1, int(x0 + w * scale))
+    y1 = max(y0 + 1, int(y0 + h * scale))
+    image[height - y1:height - y0, x0:x1] = colour
+
+# PNG
+rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+with open(png_file, "wb") as out:
+    out.write(b"\x89PNG\r\n\x1a\n")
+    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+    out.write(chunk(b"IEND", b""))
