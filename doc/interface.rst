@@ -354,7 +354,9 @@ runs on the values that were current when it was armed.
   DRAM cycle M + 1, where M is the marker's DRAM cycle. A marker with no armed
   batch, or during a running batch, does nothing. A marker at the snoop port in
   cycle t starts only a batch whose arm ``clk_mc`` had completed by cycle t;
-  software that waits for ``reg_ack`` always meets this.
+  software that waits for ``reg_ack`` always meets this. The host sends no
+  start marker between the write of ``ARM_READ`` or ``ARM_WRITE`` and its
+  acknowledgement.
 - The batch runs its operations strictly in order and ends in the DRAM cycle
   that issues the last line's RD or WR (or at once, for CLEAR_GRAD alone).
 - An operation stays in the queue, and counts towards ``QUEUE_FULL``, until it
@@ -465,6 +467,9 @@ each DRAM cycle T of the batch:
 - a' = a + RATE; the carry k is 1 when a' >= 256, and a becomes a' mod 256;
 - c becomes min(DEPTH, c - r + k), where r is 1 if T sent an RD;
 - the LFSR steps once: ``lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}``.
+
+A batch with RATE = 0 never sends an RD, and one with ``WRITE_PROB`` = 0 never
+sends a WR, so neither ends before a reset of ``clk_mc``.
 
 RATE = 73 gives one line every 3.51 cycles (4.13 ns), 97% of the array's line
 rate at d of 256 or less. DEPTH of 8 lets the issue catch up after a row change.
@@ -711,6 +716,8 @@ Where requests meet
   nothing.
 - Two accelerator bursts never overlap on the return path: RDs are at least two
   cycles apart.
+- The accelerator's command for cycle T never makes a host command of cycle T
+  illegal, so the host needs its prediction for T only for later cycles.
 - Queue full: a push to a full queue is acknowledged and dropped, with
   ``QUEUE_OVERFLOW``. Queue empty: an arm with no new operation is refused.
 - Read FIFO full: the line is dropped (``RD_OVERFLOW``); the issue never waits on
@@ -735,7 +742,15 @@ the synchronizers are bypassed.
   0 from the reset until the next batch starts, and the issue unit sends nothing
   for 16 cycles after the reset ends (longer than any burst or rank timer that
   a snoop lost in the synchronizer could hold). The host knows of the slice
-  reset and resets its replica with it. After the reset every tracked ready time
+  reset and resets its replica with it. Where ``rst_mc_n`` falls in cycle f, the
+  accelerator's commands for DRAM cycles f and f+1 are sent, the one for f+2 is
+  sent or not depending on the synchronizer, and none after it; the host
+  asserts ``rst_mc_n`` only in a cycle for which its replica predicts no command
+  for f+2. Where ``rst_mc_n`` rises in cycle u, the tracker takes the snoops
+  from cycle u+2 or u+3 on, so the host sends no command to a rank with shared
+  banks in snoop cycle u+2, and its replica restarts with every bank UNKNOWN
+  from the snoop of cycle u+3. The host precharges the shared banks (one PREab
+  a rank, say) after every ``rst_mc_n``. After the reset every tracked ready time
   is clear and each rank counts as having had no host access. The array drops its samples in progress
   and the FIFO contents, and ``GRAD_VALID`` falls.
 

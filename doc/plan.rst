@@ -168,7 +168,10 @@ the same bank's state takes precedence. The own commands of T-2 and T-1 are
 not in the state yet when S3 and S4 evaluate T, so they reach S3 and S4 as
 blocking conditions: an own ACT or PREpb blocks every command to its bank, an
 own RD or WR blocks a further RD, WR or PREpb to that bank, and an own ACT
-blocks any ACT on that rank.
+blocks any ACT on that rank. The late fold of the own command is correct
+because tRP, tRAS, tRTP and WL+8+tWR are all 16 CK or more, so no host command
+of the cycles between can depend on it. The start marker is matched against the
+armed batch in S1.
 
 Timers are kept as countdowns relative to the current DRAM cycle, in CK, and
 saturate at 0, so every "p >= ready" test is a compare of a countdown against
