@@ -472,7 +472,11 @@ A batch with RATE = 0 never sends an RD, and one with ``WRITE_PROB`` = 0 never
 sends a WR, so neither ends before a reset of ``clk_mc``.
 
 RATE = 73 gives one line every 3.51 cycles (4.13 ns), 97% of the array's line
-rate at d of 256 or less. DEPTH of 8 lets the issue catch up after a row change.
+rate at d of 256 or less. DEPTH lets the issue catch up after a row change, but
+its burst of reads lands in the read FIFO on top of the samples held there. At
+d = 256 the FIFO holds about 50 words in steady state, so DEPTH must be 4 or
+less: with DEPTH 8 the ``workload`` and ``refab_rate`` runs overflow it, with 4
+they pass at a rate of 0.965, and with 3 the rate falls to 0.950.
 
 Data
 ~~~~
@@ -616,7 +620,7 @@ Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
    * - 0x007
      - ``CREDIT``
      - RW
-     - 0x0849
+     - 0x0449
      - ``[7:0]`` RATE, ``[13:8]`` DEPTH (0 is taken as 1)
    * - 0x008
      - ``WRITE_PROB``

@@ -155,7 +155,7 @@ module reg_port (
       cfg_mask <= 64'd0;
       cfg_idle <= 12'd16;
       cfg_rate <= 8'h49;
-      cfg_depth <= 6'd8;
+      cfg_depth <= 6'd4;
       cfg_prob <= 9'd64;
       cfg_seed <= 16'hACE1;
       cfg_features <= 5'd7;
