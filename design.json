@@ -54,11 +54,31 @@
   ],
   "bench": {
     "top": "hoki_nda_tb",
-    "files": ["tb/hoki_nda_tb.sv"],
+    "files": [
+      "tb/ref/hoki_ddr5_pkg.sv",
+      "tb/ref/hoki_fp_pkg.sv",
+      "tb/ref/hoki_replica_pkg.sv",
+      "tb/hoki_dram_check_pkg.sv",
+      "tb/hoki_host_pkg.sv",
+      "tb/hoki_nda_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": ["+test=smoke"]
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=rate_d64",
+      "+test=host_mix",
+      "+test=refab_rate",
+      "+test=one_pair",
+      "+test=reset_mc",
+      "+test=reset_mac",
+      "+test=reset_reg",
+      "+test=limits",
+      "+test=determinism +mac_phase_ps=370",
+      "+test=determinism +mac_period_ps=830 +mac_phase_ps=120",
+      "+test=determinism +mac_period_ps=1000 +mac_phase_ps=910"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,

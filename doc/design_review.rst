@@ -68,7 +68,7 @@ First review
      - medium
      - Consecutive lines of an operation alternate between two bank groups, and
        the shared-bank mask covers both.
-     - ``workload``; ``one_pair`` records the lower rate.
+     - ``workload``; ``one_pair`` (one bank pair with a row change per operation) records the lower rate, since an operation always alternates two bank groups.
    * - 7
      - Passes in lockstep lose the reduction latency on every sample (25% of the
        rate at d = 64).

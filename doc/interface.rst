@@ -66,7 +66,7 @@ output comes from a register at its pin.
    * - ``accel_valid`` ... ``accel_col``
      - out
      - 160
-     - the accelerator's commands, same fields as ``snoop_``; at most one slot valid per cycle, every field of an idle slot 0
+     - the accelerator's commands, same fields as ``snoop_``; at most one slot valid per cycle; in a valid slot row is significant for ACT and col for RD and WR, and the other fields are 0; every field of an idle slot is 0
    * - ``rank0_rd_data``, ``rank1_rd_data``
      - in
      - 256
@@ -223,7 +223,8 @@ The *start marker* is an MRW whose mode register address (``row[7:0]``) is
 127, on either rank. It is an ordinary MRW for the tracker.
 
 A *host access* to a rank is any valid host command to it other than REFab and
-REFsb.
+REFsb. A valid DES is treated exactly as an invalid slot: it occupies no CK and
+is not a host access.
 
 DRAM timing
 -----------
@@ -358,7 +359,8 @@ runs on the values that were current when it was armed.
   start marker between the write of ``ARM_READ`` or ``ARM_WRITE`` and its
   acknowledgement.
 - The batch runs its operations strictly in order and ends in the DRAM cycle
-  that issues the last line's RD or WR (or at once, for CLEAR_GRAD alone).
+  that issues the last line's RD or WR (or at once, for CLEAR_GRAD alone). A
+  marker in that last cycle does nothing.
 - An operation stays in the queue, and counts towards ``QUEUE_FULL``, until it
   is complete.
 
@@ -409,7 +411,8 @@ written ``x ^= v``. A command at CK q (host or accelerator) updates:
 MRR, MRW, REFab, PREab and MPC name no bank group for the group timers, and
 MRR counts as a read of group 0 for ``rd_ready_l``. A bank leaves UNKNOWN only
 through a PREpb, PREsb, PREab, REFab or REFsb that names it; an ACT, RDA or WRA
-to an UNKNOWN bank leaves it UNKNOWN.
+to an UNKNOWN bank updates its ready times as in the table and leaves it
+UNKNOWN.
 
 A data burst in CK x to x+7 occupies cycles ``x div 4`` to ``(x+7) div 4`` of
 its rank's data bus. A read burst sets ``rd_busy`` on those cycles and
@@ -520,6 +523,7 @@ Operations reach the array in order.
   that point is dropped, with its lines.
 - Lines of a LOAD_WEIGHTS operation past the 32nd are discarded, and weights
   that it does not reach keep their values.
+- ``weight_mem`` keeps its contents through ``rst_mc_n`` and ``rst_mac_n``.
 - WRITE_GRAD sends the gradient as it stands, also while ``GRAD_VALID`` is 0.
   After a ``rst_mac_n`` every gradient word reads as +0 until a sample updates
   it.
@@ -750,7 +754,8 @@ the synchronizers are bypassed.
   accelerator's commands for DRAM cycles f and f+1 are sent, the one for f+2 is
   sent or not depending on the synchronizer, and none after it; the host
   asserts ``rst_mc_n`` only in a cycle for which its replica predicts no command
-  for f+2. Where ``rst_mc_n`` rises in cycle u, the tracker takes the snoops
+  for f+2. ``rankN_wr_valid`` may be 1 up to cycle f+5 and is 0 from f+6 until
+  the next batch starts. Where ``rst_mc_n`` rises in cycle u, the tracker takes the snoops
   from cycle u+2 or u+3 on, so the host sends no command to a rank with shared
   banks in snoop cycle u+2, and its replica restarts with every bank UNKNOWN
   from the snoop of cycle u+3. The host precharges the shared banks (one PREab

@@ -1,0 +1,393 @@
+Verification
+============
+
+The testbench ``hoki_nda_tb`` plays the host memory controller, the PHY, the
+DRAM and the register master around one ``hoki_nda``, and checks the block at
+its ports only. Its models are written from the interface specification
+(doc/interface.rst) and not from the RTL. It runs in Verilator
+(``--binary --timing``, as the sign-off command builds it) and in the
+simulator of tools/, with the same results and the same command checksums in
+both.
+
+Bench
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - contents
+   * - ``tb/ref/hoki_ddr5_pkg.sv``
+     - command codes, the timing parameters of the specification, the command
+       record
+   * - ``tb/ref/hoki_replica_pkg.sv``
+     - the host's replica: tracked state, batches, issue rules, credits, LFSR,
+       marker, rank idle window and the reset behaviour of ``rst_mc_n``
+   * - ``tb/ref/hoki_fp_pkg.sv``
+     - BF16 and FP32 arithmetic, the sigmoid table, and the array model that
+       keeps weights and gradient
+   * - ``tb/hoki_dram_check_pkg.sv``
+     - DDR5 checker of the stream that reaches the DRAM
+   * - ``tb/hoki_host_pkg.sv``
+     - host controller: random traffic, refresh, scripted commands and markers
+   * - ``tb/hoki_nda_tb.sv``
+     - clocks and resets, PHY and DRAM contents, register driver, the runs
+
+Every clock is generated in the bench. ``clk_mc`` takes ``+period_ns``,
+``clk_mac`` is 1.0 ns unless ``+mac_period_ps`` or ``+mac_phase_ps`` say
+otherwise, and ``clk_reg`` and ``clk_scan`` are 10 ns. The ``clk_reg`` edges
+are placed off the grid of the ``clk_mc`` edges, so that no register access
+coincides with a ``clk_mc`` edge. ``test_mode``, ``scan_en``,
+``capture_trigger`` and ``scan_in`` are 0 in every run.
+
+Cycle scheme
+~~~~~~~~~~~~
+
+The bench works at the falling edge of ``clk_mc``. In cycle t it
+
+- reads ``accel_`` and ``rankN_wr_`` of cycle t and compares them with the
+  replica and the array model;
+- gives the checker DRAM cycle t: the host commands snooped in cycle t - 6
+  and the block's own command of cycle t, in slot order;
+- lets the host choose its commands for DRAM cycle t + 6 and drives them on
+  ``snoop_``;
+- lets the replica evaluate DRAM cycle t + 6 with those host commands, which
+  gives the command that ``accel_`` must show six cycles later;
+- drives ``rankN_rd_data`` and ``rankN_rd_valid`` of cycle t.
+
+The host keeps its own commands legal as a real controller would. It takes a
+copy of the checker's state, applies its commands of DRAM cycles t + 1 to
+t + 5 and the replica's predictions for the same cycles, and places a command
+only where the checker's rules allow it. The accelerator's command of the same
+DRAM cycle is chosen after the host's, by the issue rules, so the host never
+needs it.
+
+The test sequence itself moves on rising edges of ``clk_mc`` and on falling
+edges of ``clk_reg``, so that it never races the cycle process.
+
+What is compared
+~~~~~~~~~~~~~~~~
+
+- ``accel_`` in every cycle after reset: valid, command, rank, bank and slot,
+  the row of an ACT and the column of an RD or WR. At most one slot may be
+  valid, and every field of an idle slot must be 0. Unknown bits fail.
+- Write data: ``rankN_wr_valid`` must be 1 in cycles T + 12 and T + 13 of each
+  accelerator WR in cycle T and 0 in all other cycles. The line must equal the
+  model's gradient bit for bit.
+- Registers: reset values, read-back of written values with reserved bits 0,
+  unlisted addresses, and ``STATUS`` at points where its value follows from the
+  state (after the array is idle, sticky bits as caused by the run).
+- Every host and accelerator command is checked by the DRAM checker.
+
+A run stops at its first error and prints the cycle, the expected and the
+observed value. ``+max_errors=N`` lets it go on, and ``+trace`` prints every
+command, the replica's credits and the reason each waiting candidate waits.
+``+seed=N`` draws other data and host traffic, ``+host_load=N`` sets the host's
+chance per free slot on rank 1 in 1/1000 (300 by default), and ``+quiet_host``
+leaves rank 1 without host traffic or refresh.
+
+Reference models
+----------------
+
+The replica follows the issue rules of the specification literally, including
+the conservative parts (data-bus guard cycles, slot choice from the command
+bus alone, the start of credits and LFSR at the batch's first cycle). It keeps
+the tracked state in absolute CK numbers rather than countdowns, so it shares
+no structure with the RTL.
+
+The arithmetic model computes each sample whole, in the lane order of the
+specification, and the sigmoid table from ``real`` arithmetic, rounded once to
+BF16. We checked it once against an independent float32 implementation of the
+same rules: 250,000 additions, products and roundings, the 256 table entries
+(none lies near a rounding tie), and the gradient of 40 samples at d = 256
+agreed bit for bit.
+
+The array model is fed with each operation when it becomes current in the
+replica, with the lines it names from the DRAM contents. The gradient of a
+write-back is the model's at the moment the WRITE_GRAD becomes current. After
+``rst_mc_n`` the gradient is not compared until the next CLEAR_GRAD, because
+the samples that completed before the reset depend on the array's timing.
+After ``rst_mac_n`` it is all +0, as specified.
+
+DRAM checker
+~~~~~~~~~~~~
+
+The checker is written from the DDR5 rules and the parameter table, not from
+the issue rules. It checks each command at its CK against everything before
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - rule
+     - check
+   * - command bus
+     - one command per CK, two CKs for ACT, RD, RDA, WR, WRA, MRR, MRW and WRP,
+       a two-CK command in slot 3 holding slot 0 of the next cycle
+   * - bank state
+     - ACT to a closed bank, column commands to an open one, refresh of closed
+       banks only
+   * - bank timing
+     - tRCD, tRP, tRAS, tRC, tRTP, tWR; RDA and WRA precharge at the later of
+       their own delay and tRAS
+   * - rank and group timing
+     - tRRD_S and tRRD_L, tFAW, tCCD_S and tCCD_L for reads, tCCD_S and
+       tCCD_L_WR for writes, tWTR_S and tWTR_L from the end of the write burst
+   * - refresh
+     - tRFC1 after REFab and tRFCsb after REFsb for the banks named
+   * - data bus
+     - no two bursts of one rank overlap in any CK (reads at RL, writes at WL,
+       MRR as a read)
+
+Not checked, because the parameter table does not give them: read-to-write
+turnaround beyond burst overlap, tPPD, tREFSBRD and tMRR.
+
+Host, PHY and DRAM
+~~~~~~~~~~~~~~~~~~
+
+The host issues random ACT, RD, RDA, WR, WRA, WRP and PREpb to the banks that a
+run gives it, and now and then PREsb, PREab, REFsb, MRR, MRW, MPC, the reserved
+code and a valid DES. REFsb and REFab come on a schedule per rank. A REFab
+closes the rank with PREab first, and a REFsb of banks that the accelerator has
+open closes them with PREsb, where the run allows the host to close them. Host
+rows have row bit 17 set, so they differ from every accelerator row, except
+that in ``host_mix`` the host opens accelerator rows now and then. Fields of
+empty snoop slots carry random values.
+
+The PHY returns data for every read burst of either rank, host reads
+included, at the specified latency, with ``rankN_rd_valid`` in each cycle that
+the burst touches. Accelerator lines come from the bench's DRAM contents, host
+reads return random data, and ``rankN_rd_data`` carries random values in all
+other cycles. Accelerator writes are captured into the DRAM contents.
+
+Runs
+----
+
+The runs below are the ``bench`` entry of design.json. Each ends with
+``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of 40 us (``+watchdog_us``).
+Simulated times are rounded to the microsecond. Every run starts with the
+bench's self-test (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 10
+
+   * - ``+test=``
+     - checks
+     - sim.
+   * - ``workload``
+     - d = 256, 8 lines of weights and 7 operations of 64 lines on rank 0, host
+       traffic on rank 1 and REFsb of banks that no operation uses. Prints the
+       figures, then writes the gradient back at the default ``WRITE_PROB``.
+     - 5 us
+   * - ``rate_d64``
+     - d = 64, 576 lines, with w[0] = 1.0, the other weights near 0 and x[0]
+       set so that z passes through all 256 entries of the sigmoid table
+     - 5 us
+   * - ``host_mix``
+     - traffic on both ranks in phases, host bursts on the accelerator's rank,
+       REFab, REFsb, PREab, PREsb, two-CK commands in every slot, a marker on
+       rank 0, an operation on rank 1, samples across operation boundaries, a
+       skipped operation, an incomplete sample dropped by the CLEAR_GRAD after
+       it, special BF16 inputs, setting writes during a batch that must act
+       only at the next arm, a batch armed while another runs and a marker
+       that must do nothing
+     - 6 us
+   * - ``refab_rate``
+     - the workload with one REFab on the accelerator's rank, closed by PREab;
+       prints the lower rate
+     - 4 us
+   * - ``one_pair``
+     - twelve operations on one bank pair, each in another row; prints the
+       lower rate
+     - 4 us
+   * - ``reset_mc``
+     - ``rst_mc_n`` for 20 cycles in a read batch: commands for f and f + 1
+       still sent and none later, queue, batch and sticky bits cleared, a push
+       raised during the reset done after it, a PREsb during the reset
+       forgotten, a PREsb in cycle u + 3 tracked, and an operation on the
+       forgotten banks held until the host closes them
+     - 3 us
+   * - ``reset_mac``
+     - ``rst_mac_n`` in a read batch (``MAC_ABORT``, ``GRAD_VALID`` falls, the
+       batch's commands unchanged, a ``STATUS`` read right after the reset), a
+       write-back of the all-zero gradient, recovery with CLEAR_GRAD, and
+       ``rst_mac_n`` in a write-back (zero words, ``RES_UNDERFLOW``)
+     - 6 us
+   * - ``reset_reg``
+     - ``rst_reg_n`` during a batch while a write waits, a request raised in the
+       cycle the reset ends, reset values, the batch's working copies kept, a
+       cut push, a cut ARM_READ and an ARM_WRITE cut while it waits for the
+       result FIFO, each followed through ``STATUS``
+     - 6 us
+   * - ``limits``
+     - register map, CTRL corner cases, refused arms (nothing pushed, both arm
+       bits, two operations for ARM_WRITE, armed and not started, ARM_WRITE
+       during a batch), a WRITE_GRAD skipped in a read batch, 64 pushes
+       (``QUEUE_FULL``), a 65th (``QUEUE_OVERFLOW``), a batch of 64 operations
+       with a skipped one, a sample whose product, z and gradient word saturate,
+       a missing ``rankN_rd_valid`` (``RD_MISSING``), a read FIFO overflow at
+       d = 1,024 (``RD_OVERFLOW``) and ``CLEAR_ERRORS``
+     - 13 us
+   * - ``determinism``, three runs
+     - d = 128 with host traffic, at ``clk_mac`` 1.0 ns with phases of 370 and
+       910 ps and at 0.83 ns
+     - 3 us
+
+All runs together take 2.7 s of processor time in Verilator.
+
+Figures
+~~~~~~~
+
+The rate is measured at the ports over a window of the read batch. The window
+opens at an accelerator RD given by the run (RD 72 in ``workload``, after the
+weights and the first operation) and closes at the batch's last RD.
+
+- ``FIGURE lines``: accelerator RDs after the opening one, up to the last.
+- ``FIGURE mac_cycles``: rising edges of ``clk_mac`` between the two RDs.
+- ``FIGURE lanes``: 8.
+
+The rate is lines x 32 / (mac_cycles x lanes), one line every four ``clk_mac``
+cycles being 1.0. The other runs print the same quantities on ``RATE`` lines.
+
+Determinism
+~~~~~~~~~~~
+
+The replica does not know ``clk_mac``, so a passing replica compare at each
+``clk_mac`` phase and period shows that the command stream does not depend on
+it. Each run also prints a checksum of each batch's commands, with cycles
+counted from the batch's first cycle. The read batch of the three
+``determinism`` runs gave 142 commands with checksum ``511626d6`` in each. The
+write-back batch starts after an ARM_WRITE, whose acknowledgement waits for
+the array, so the host traffic around it differs between the runs. Its
+commands still match the replica in each.
+
+Self-test and negative cases
+----------------------------
+
+At time 0 every run feeds 20 illegal command pairs (one per rule, for example
+an ACT one CK inside tRRD_L, a RD one CK inside tWTR_S, a fifth ACT inside
+tFAW) to a fresh checker and fails unless all 20 are flagged. It also checks
+fixed cases of the arithmetic (ties to even, flushes, the sigmoid index and
+two table entries). A checker with its tFAW test removed made every run fail
+with "19 of 20 illegal streams flagged".
+
+``+inject_illegal`` makes the host send an RD to a closed bank in DRAM cycle
+700. The checker stops the run there with "read of a closed bank".
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench reads it as follows.
+
+- A valid DES is an empty slot: no bus use and no host access.
+- Timer updates of the tracked-state table apply to UNKNOWN banks too; only
+  the state stays UNKNOWN.
+- ``rankN_wr_valid`` may still be 1 for write data due up to five cycles after
+  ``rst_mc_n`` falls at the pin, and is 0 afterwards.
+- Weights are kept across ``rst_mc_n`` and ``rst_mac_n``.
+- After a write-back is cut by ``rst_mac_n``, each 128-bit word of a line is
+  either the gradient's or zero, and the words written after the cut are
+  mostly zero (at least 40 of the 256-bit halves).
+- The quiet time of 16 cycles after ``rst_mc_n`` cannot be reached from the
+  ports, since a batch needs a push and an arm after the reset. The replica
+  models it but no run observes it.
+
+Not checked
+-----------
+
+- Scan shift, capture and the clock controllers (their own simulations).
+- ``DESC_OVERFLOW``: no run is known to set it for certain, so its bit is only
+  printed.
+- A stream confined to one bank group: an operation always alternates two
+  groups, so ``one_pair`` (one bank pair with a row change per operation) is
+  the nearest case.
+- Read-to-write turnaround and the DDR5 parameters missing from the table (see
+  the checker).
+- Netlist runs, coverage and mutants, which the sign-off command runs. A line
+  coverage run of the twelve runs in Verilator reached every RTL line but the
+  test-mode branches of the clock controllers and reset synchronizers and the
+  default item of the sigmoid ROM, which no 8-bit index reaches.
+
+Results
+-------
+
+All twelve runs pass, in Verilator and in the simulator of tools/, and over
+six seeds each (``+seed``). The workload gives 384 lines in 1,597 ``clk_mac``
+cycles, a rate of 0.962.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lines
+     - ``clk_mac`` cycles
+     - rate
+   * - ``workload``
+     - 384
+     - 1,597
+     - 0.962
+   * - ``rate_d64``
+     - 512
+     - 2,158
+     - 0.949
+   * - ``refab_rate``
+     - 256
+     - 1,387
+     - 0.738
+   * - ``one_pair``
+     - 176
+     - 1,006
+     - 0.700
+   * - ``determinism``
+     - 96
+     - 396 to 397 (477 at 0.83 ns)
+     - 0.967 to 0.970 (0.805 at 0.83 ns)
+
+With the earlier ``CREDIT`` default of DEPTH 8 the read FIFO overflowed at
+d = 256 (``STATUS`` 0x0118). Each operation boundary holds the reads for about
+16 cycles (ACT and tRCD of the next pair), a slot taken by the host holds
+single reads, and the saved credits then come back as reads two to three
+cycles apart (34 RDs in 100 cycles against 28.5 at the steady rate). The
+workload gave these results by host load on rank 1 and DEPTH, over six seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - host load (per slot)
+     - DEPTH
+     - passing seeds
+     - rate
+   * - 0 to 20%
+     - 8
+     - 6
+     - 0.970
+   * - 25%
+     - 8
+     - 4
+     - 0.970
+   * - 30%
+     - 8
+     - 2
+     - 0.970
+   * - 40%
+     - 8
+     - 4
+     - 0.970
+   * - 30% and 40%
+     - 6
+     - 2 and 4
+     - 0.970
+   * - 30%
+     - 4
+     - 6
+     - 0.965 to 0.968
+   * - 40%
+     - 4
+     - 6
+     - 0.959 to 0.967
+
+The runs use 30% on rank 1. After an overflow the array keeps a partial
+sample and ``ARM_WRITE`` is not acknowledged, as the specification allows.
