@@ -121,7 +121,7 @@ North edge.
    * - ``reg_rdata``
      - out
      - 32
-     - read data, valid while ``reg_ack`` is 1
+     - read data while ``reg_ack`` answers a read, 0 at every other time
    * - ``clk_scan``
      - in
      - 1
@@ -793,6 +793,12 @@ In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every scan flop is clocked by
 clock controller gives exactly two functional-rate pulses for each rising edge
 of ``capture_trigger``, and the register domain runs on ``clk_scan``. Memories
 are not written while ``scan_en`` is 1.
+
+In functional mode (``test_mode`` = 0) ``scan_en`` only holds the memories
+(queue, weights, gradient and the crossing FIFOs); every clock keeps running and
+the tracker keeps following the snoop port. In capture mode the register domain
+runs on ``clk_scan`` and its reset pin acts directly, so register accesses
+complete on ``clk_scan`` edges.
 
 Test mode is entered and left through capture: ``scan_en`` falls before
 ``test_mode``, and ``clk_scan`` runs or is held low while either changes. The

@@ -169,6 +169,9 @@ module cmd_queue
   logic [ENTRY_W-1:0]      new_entry;
   logic [3:0]              entry_valid;
   logic [1:0]              arrive_slot;
+  logic [3:0]              valid_shifted;
+
+  assign valid_shifted = {1'b0, entry_valid[3:1]};
 
   assign arrive_slot = 2'(window_count - {2'd0, pop});
 
@@ -180,9 +183,12 @@ module cmd_queue
       entry_valid <= '0;
     end else begin
       window_count <= window_count + {2'd0, arriving} - {2'd0, pop};
-      entry_valid <= pop ? {1'b0, entry_valid[3:1]} : entry_valid;
-      if (arriving) begin
-        entry_valid[arrive_slot] <= 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (arriving && (2'(j) == arrive_slot)) begin
+          entry_valid[j] <= 1'b1;
+        end else if (pop) begin
+          entry_valid[j] <= valid_shifted[j];
+        end
       end
     end
   end

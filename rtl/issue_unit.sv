@@ -415,16 +415,20 @@ module issue_unit
       accel_bank <= '0;
       accel_row <= '0;
       accel_col <= '0;
-      if (own_valid) begin
-        accel_valid[own_slot] <= 1'b1;
-        accel_cmd[4*own_slot +: 4] <= out_code;
-        accel_rank[own_slot] <= own_rank;
-        accel_bank[5*own_slot +: 5] <= {own_bg, own_ba};
-        if (own_kind == KIND_ACT) begin
-          accel_row[18*own_slot +: 18] <= {2'b00, own_row};
-        end
-        if ((own_kind == KIND_RD) || (own_kind == KIND_WR)) begin
-          accel_col[11*own_slot +: 11] <= {2'b00, own_column, 4'b0000};
+      // Slots by constant index: a variable part-select after the clear is read
+      // differently by some tools.
+      for (int s = 0; s < 4; s++) begin
+        if (own_valid && (own_slot == 2'(s))) begin
+          accel_valid[s] <= 1'b1;
+          accel_cmd[4*s +: 4] <= out_code;
+          accel_rank[s] <= own_rank;
+          accel_bank[5*s +: 5] <= {own_bg, own_ba};
+          if (own_kind == KIND_ACT) begin
+            accel_row[18*s +: 18] <= {2'b00, own_row};
+          end
+          if ((own_kind == KIND_RD) || (own_kind == KIND_WR)) begin
+            accel_col[11*s +: 11] <= {2'b00, own_column, 4'b0000};
+          end
         end
       end
       out_rd <= own_valid & (own_kind == KIND_RD);
