@@ -21,7 +21,7 @@ PLACED_DEF := $(LAYOUT_DIR)/$(PLACED_STAGE).def
 
 export DESIGN_NAME NUM_CORES PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts ir-estimate early equiv check-floorplan bench sim model ci picture signoff clean FORCE
+.PHONY: all synth floorplan place cts ir-estimate early equiv check-floorplan bench sim model ci picture occ-sim signoff clean FORCE
 
 all: place
 
@@ -94,10 +94,14 @@ check-floorplan: $(PLACED_DEF)
 	  grep -E '^(PASS|FAIL|CHECK)' $(LAYOUT_DIR)/check_floorplan.log || tail -20 $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
 bench: | $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 model:
 	$(MAKE) -C model
+
+# Clock controller simulation on the RTL; tests/occ/run.sh --netlist takes a netlist instead.
+occ-sim:
+	sh tests/occ/run.sh --seed 1
 
 # The whole sign-off on whatever has been built.
 signoff: place
