@@ -179,7 +179,8 @@ Second review
      - high
      - The batch's operation count is fixed at the arm, acknowledged only once
        stored in ``clk_mc``.
-     - ``limits`` (pushes during a batch join the next batch).
+     - ``host_mix`` (operations pushed and armed while another batch runs
+       form the next batch; the replica compare shows the count).
 
 Checked and held
 ----------------

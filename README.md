@@ -66,7 +66,12 @@ Open:
 - At d = 256 the read FIFO holds about 50 of its 64 words in steady state, so
   DEPTH must stay at 4 or less (doc/interface.rst); at DEPTH 4 the d = 64 run
   measures 0.949.
-- Further items are listed in signoff/pending.
+- The mutant analysis catches 24 of 30 over all modules against a bar of 26
+  (signoff/pending); its survivors lie where the bench does not reach yet.
+- The counterexamples of the protocol models (doc/models.rst) are not all
+  directed bench cases yet, and no bench run exercises the test modes.
+- The [[crossing]] entries of the sign-off configuration have not been checked
+  against a final netlist.
 
 ## Use
 
