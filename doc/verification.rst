@@ -38,8 +38,10 @@ Every clock is generated in the bench. ``clk_mc`` takes ``+period_ns``,
 ``clk_mac`` is 1.0 ns unless ``+mac_period_ps`` or ``+mac_phase_ps`` say
 otherwise, and ``clk_reg`` and ``clk_scan`` are 10 ns. The ``clk_reg`` edges
 are placed off the grid of the ``clk_mc`` edges, so that no register access
-coincides with a ``clk_mc`` edge. ``test_mode``, ``scan_en``,
-``capture_trigger`` and ``scan_in`` are 0 in every run.
+coincides with a ``clk_mc`` edge. ``capture_trigger`` and ``scan_in`` are 0 in
+every run. ``scan_en`` is 1 for 50 cycles of ``reset_mc`` in functional mode,
+and ``test_mode`` is 1 at the end of ``reset_reg`` (capture mode); both are 0
+everywhere else.
 
 Cycle scheme
 ~~~~~~~~~~~~
@@ -78,6 +80,9 @@ What is compared
 - Registers: reset values, read-back of written values with reserved bits 0,
   unlisted addresses, and ``STATUS`` at points where its value follows from the
   state (after the array is idle, sticky bits as caused by the run).
+- ``reg_rdata`` in every ``clk_reg`` cycle after the first reset: 0 unless
+  ``reg_ack`` answers a read, and unchanged while it does. Unknown bits of
+  ``reg_ack`` or ``reg_rdata`` fail.
 - Every host and accelerator command is checked by the DRAM checker.
 
 A run stops at its first error and prints the cycle, the expected and the
@@ -207,21 +212,28 @@ bench's self-test (below).
      - ``rst_mc_n`` for 20 cycles in a read batch: commands for f and f + 1
        still sent and none later, queue, batch and sticky bits cleared, a push
        raised during the reset done after it, a PREsb during the reset
-       forgotten, a PREsb in cycle u + 3 tracked, and an operation on the
-       forgotten banks held until the host closes them
-     - 3 us
+       forgotten, a PREsb in cycle u + 3 tracked, a PREsb taken while
+       ``scan_en`` is 1 in functional mode (the next batch reads those banks
+       first), and an operation on the forgotten banks held until the host
+       closes them
+     - 4 us
    * - ``reset_mac``
      - ``rst_mac_n`` in a read batch (``MAC_ABORT``, ``GRAD_VALID`` falls, the
        batch's commands unchanged, a ``STATUS`` read right after the reset), a
-       write-back of the all-zero gradient, recovery with CLEAR_GRAD, and
-       ``rst_mac_n`` in a write-back (zero words, ``RES_UNDERFLOW``)
-     - 6 us
+       write-back of the all-zero gradient, a batch at ``FEATURES`` 1 and
+       ``SCALE`` +0 (the array's own values after its reset), recovery with
+       CLEAR_GRAD in a batch at d = 512 whose write-back covers g[504] to
+       g[511], and ``rst_mac_n`` in a write-back (zero words,
+       ``RES_UNDERFLOW``)
+     - 7 us
    * - ``reset_reg``
      - ``rst_reg_n`` during a batch while a write waits, a request raised in the
        cycle the reset ends, reset values, the batch's working copies kept, a
        cut push, a cut ARM_READ and an ARM_WRITE cut while it waits for the
-       result FIFO, each followed through ``STATUS``
-     - 6 us
+       result FIFO, each followed through ``STATUS``; then capture mode:
+       ``rst_reg_n`` acting without its synchronizer, reset values, and
+       writes and reads on ``clk_scan``
+     - 7 us
    * - ``limits``
      - register map, CTRL corner cases, refused arms (nothing pushed, both arm
        bits, two operations for ARM_WRITE, armed and not started, ARM_WRITE
@@ -236,7 +248,7 @@ bench's self-test (below).
        910 ps and at 0.83 ns
      - 3 us
 
-All runs together take 2.7 s of processor time in Verilator.
+All runs together take 3.0 s of processor time in Verilator.
 
 Figures
 ~~~~~~~
@@ -298,7 +310,11 @@ Where the specification leaves a choice, the bench reads it as follows.
 Not checked
 -----------
 
-- Scan shift, capture and the clock controllers (their own simulations).
+- Scan shift, capture pulses of the fast clocks and the clock controllers'
+  switching (their own simulations). The runs check two points only:
+  the tracker keeps following the snoop port while ``scan_en`` is 1 in
+  functional mode, and the register domain works on ``clk_scan`` in capture
+  mode.
 - ``DESC_OVERFLOW``: no run is known to set it for certain, so its bit is only
   printed.
 - A stream confined to one bank group: an operation always alternates two
@@ -307,16 +323,20 @@ Not checked
 - Read-to-write turnaround and the DDR5 parameters missing from the table (see
   the checker).
 - Netlist runs, coverage and mutants, which the sign-off command runs. A line
-  coverage run of the twelve runs in Verilator reached every RTL line but the
-  test-mode branches of the clock controllers and reset synchronizers and the
-  default item of the sigmoid ROM, which no 8-bit index reaches.
+  coverage run of the twelve runs in Verilator, before the test-mode checks
+  were added, reached every RTL line but the test-mode branches of the clock
+  controllers and reset synchronizers and the default item of the sigmoid
+  ROM, which no 8-bit index reaches.
 
 Results
 -------
 
 All twelve runs pass, in Verilator and in the simulator of tools/, and over
-six seeds each (``+seed``). The workload gives 384 lines in 1,597 ``clk_mac``
-cycles, a rate of 0.962.
+six seeds each (``+seed``). The checks added since then (``reg_rdata`` in
+every cycle, ``scan_en`` in ``reset_mc``, the two new batches of
+``reset_mac`` and capture mode in ``reset_reg``) have run with seed 1 in
+Verilator, where all twelve runs pass. The workload gives 384 lines in 1,597
+``clk_mac`` cycles, a rate of 0.962.
 
 .. list-table::
    :header-rows: 1

@@ -81,6 +81,8 @@ module hoki_nda_tb;
   logic [31:0]  reg_wdata = '0;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
+  logic         test_mode = 0;
+  logic         scan_en   = 0;
 
   hoki_nda dut (
     .clk_mc          (clk_mc),
@@ -116,8 +118,8 @@ module hoki_nda_tb;
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .clk_scan        (clk_scan),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .capture_trigger (1'b0),
     .scan_in         ('0),
     .scan_out        ()
@@ -730,6 +732,26 @@ module hoki_nda_tb;
   // Four-phase handshake, driven and sampled at the falling edge of clk_reg.
   bit reg_cut = 0;
 
+  // READ DATA IN EVERY CYCLE
+  // reg_rdata carries data only while reg_ack answers a read, and it holds
+  // still for the whole acknowledgement.
+  bit          rdata_watch = 0;
+  bit          ack_before = 0;
+  logic [31:0] rdata_before = '0;
+
+  always @(negedge clk_reg) begin
+    if (rdata_watch && !finished) begin
+      if ($isunknown(reg_ack) || $isunknown(reg_rdata))
+        fail($sformatf("reg_ack or reg_rdata unknown (%b, %08h)", reg_ack, reg_rdata));
+      else if (!(reg_ack && !reg_write) && reg_rdata != 0)
+        fail($sformatf("reg_rdata %08h outside the acknowledgement of a read", reg_rdata));
+      else if (reg_ack && !reg_write && ack_before && reg_rdata != rdata_before)
+        fail($sformatf("reg_rdata moves from %08h to %08h during reg_ack", rdata_before, reg_rdata));
+    end
+    ack_before = reg_ack === 1'b1 && !reg_write;
+    rdata_before = reg_rdata;
+  end
+
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     int waited;
@@ -1157,6 +1179,7 @@ module hoki_nda_tb;
     rst_mac_n = 1;
     while (cycle < checks_from)
       @(posedge clk_mc);
+    rdata_watch = 1;
     expect_register(REG_ID, ID_VALUE, "ID after reset");
     expect_status(16'hFF7F, 16'h0040, "STATUS after reset");
   endtask
@@ -1590,12 +1613,22 @@ module hoki_nda_tb;
         push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
       end
     join
-    // the host closes the rows that the cut batch left open
+    // The host closes the rows that the cut batch left open while scan_en
+    // is 1 in functional mode. The tracker must still take this PREsb, or
+    // the first operation below waits on UNKNOWN banks.
     c = make_cmd(CMD_PRESB, 0, 0, 0, 0);
     host.add_script(c, cycle + 30 + SNOOP_LAG);
+    wait_mc(10);
+    scan_en = 1;
+    wait_mc(50);
+    scan_en = 0;
+    wait_mc(10);
     settle_reg(4);
     expect_status(16'hFF57, 16'h0000, "reset_mc, after the reset");
 
+    op = make_op(OP_READ_SAMPLES, 0, 1, 0, 16'h7102, 15);
+    put_samples(op, 128);
+    push(op);
     op = make_op(OP_READ_SAMPLES, 0, 1, 2, 16'h7100, 15);
     put_samples(op, 128);
     push(op);
@@ -1607,10 +1640,10 @@ module hoki_nda_tb;
       run_batch(1, "reset_mc batch after the reset");
       begin
         rds = rd_count;
-        while (rd_count < rds + 32)
+        while (rd_count < rds + 64)
           @(posedge clk_mc);
         wait_mc(60);
-        if (rd_count != rds + 32)
+        if (rd_count != rds + 64)
           fail("reset_mc: reads of banks that were never seen closed after the reset");
         c = make_cmd(CMD_PRESB, 0, 0, 3, 0);
         host.add_script(c, cycle + SNOOP_LAG + 1);
@@ -1672,11 +1705,28 @@ module hoki_nda_tb;
     settle_reg(4);
     expect_status(16'hFF00, 16'h0000, "reset_mac, after CLEAR_ERRORS");
 
+    // FEATURES 1 and SCALE +0 are also the array's own values after its
+    // reset. The first READ_SAMPLES must still take them as its settings.
     stream_position = 0;
+    reg_write_word(REG_FEATURES, 32'd1);
+    reg_write_word(REG_SCALE, 32'h0);
+    op = make_op(OP_READ_SAMPLES, 0, 3, 1, 16'h7280, 1);
+    put_samples(op, 64);
+    push(op);
+    arm_ok(0);
+    run_batch(1, "reset_mac, samples at the array's reset settings");
+    expect_quiet("reset_mac, after the samples at the reset settings");
+
+    // d = 512 after the reset, so the write-back covers g[504] to g[511]
+    // as well; RATE 32 and DEPTH 1 keep the reads below the array's rate.
+    stream_position = 0;
+    reg_write_word(REG_FEATURES, 32'd15);
+    reg_write_word(REG_SCALE, 32'h3E00);
+    reg_write_word(REG_CREDIT, 32'h0120);
     push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
     for (int k = 0; k < 2; k++) begin
       op = make_op(OP_READ_SAMPLES, 0, k, 1, 16'h7300 + k, 15);
-      put_samples(op, 128);
+      put_samples(op, 512);
       push(op);
     end
     arm_ok(0);
@@ -1845,6 +1895,27 @@ module hoki_nda_tb;
     if (grad_lines_done != '1)
       fail($sformatf("reset_reg: write-back left lines out (%016h)", grad_lines_done));
     expect_quiet("reset_reg end");
+    capture_registers();
+  endtask
+
+  // CAPTURE MODE
+  // The register domain runs on clk_scan and rst_reg_n acts without its
+  // synchronizer. The fast clocks stop without capture_trigger edges, so the
+  // block stays idle and the cycle process keeps comparing its outputs.
+  task automatic capture_registers();
+    settle_reg(2);
+    test_mode = 1;
+    settle_reg(8);
+    reg_reset_pulse(2);
+    settle_reg(2);
+    expect_register(REG_ID, ID_VALUE, "capture mode, ID after rst_reg_n");
+    expect_register(REG_CTRL, 32'h0, "capture mode, CTRL after rst_reg_n");
+    expect_settings("capture mode, reset values");
+    reg_write_word(REG_SEED, 32'h0000_5A5A);
+    reg_write_word(REG_FEATURES, 32'h0000_0013);
+    expect_settings("capture mode, after two writes");
+    reg_reset_pulse(1);
+    expect_settings("capture mode, after a second rst_reg_n");
   endtask
 
   // Register map, queue limits, refused arms and every sticky bit.
