@@ -25,19 +25,19 @@ accelerator writes.
 ## Targets and results
 
 Figures of the flow come from the run named, on the RTL of commit
-`f63cfd2 (work tree of r04)`. Timing at placement uses ideal clocks; every figure bounded by
+`a1b3b73` (the RTL is unchanged since). Timing at placement uses ideal clocks; every figure bounded by
 the SRAM macros rests on their typical-only Liberty and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_mc setup at placement, SS, 5% OCV, 35 ps uncertainty | WNS no worse than -59 ps | +141.0 ps | r04 |
-| clk_mac setup at placement, SS, 5% OCV, 30 ps uncertainty | WNS no worse than -50 ps | +41.1 ps | r04 |
-| hold at placement | | +17.7 ps | r04 |
+| clk_mc setup at placement, SS, 5% OCV, 35 ps uncertainty | WNS no worse than -59 ps | +149.9 ps | r06 |
+| clk_mac setup at placement, SS, 5% OCV, 30 ps uncertainty | WNS no worse than -50 ps | +39.9 ps | r06 |
+| hold at placement | | +17.8 ps | r06 |
 | outline | 2:1, long edge south | 250.56 x 125.28 um | r02 |
-| starting utilization | 52% | 51.3% at floorplan, 53.3% placed | r04 |
-| cells | about 50,000 (ceiling 100,000) | 80,365 synthesized, 86,600 placed | r04 |
-| Vt mix | SLVT at most 32% | SLVT 4.9%, LVT 30.1%, RVT 64.9% | r04 |
-| scan chains | at most 400 flops, one domain a chain | 40 chains, longest 366 | r04 |
+| starting utilization | 52% | 51.4% at floorplan, 53.1% placed | r06 |
+| cells | about 50,000 (ceiling 100,000) | 80,354 synthesized, 86,298 placed | r06 |
+| Vt mix | SLVT at most 32% | SLVT 4.3%, LVT 30.3%, RVT 65.4% | r06 |
+| scan chains | at most 400 flops, one domain a chain | 40 chains, longest 366 | r06 |
 | snoop to command latency | 6 clk_mc cycles | 6 (replica compare in every bench run) | bench |
 | sustained line rate at d = 256 | at least 0.95 of one line per 4 clk_mac cycles | 0.962 (384 lines in 1,597 clk_mac cycles) | bench `workload` |
 | clk_mc insertion at PHY-facing flops | 300 to 350 ps | 218 to 261 ps, trial tree (estimate) | r03 |
@@ -66,8 +66,8 @@ Open:
 - At d = 256 the read FIFO holds about 50 of its 64 words in steady state, so
   DEPTH must stay at 4 or less (doc/interface.rst); at DEPTH 4 the d = 64 run
   measures 0.949.
-- The mutant analysis catches 24 of 30 over all modules against a bar of 26
-  (signoff/pending); its survivors lie where the bench does not reach yet.
+- The mutant analysis passes (27 of 30 over all modules, 14 of 20 in control
+  logic, r07), with nine survivors still to answer (doc/verification.rst).
 - The counterexamples of the protocol models (doc/models.rst) are not all
   directed bench cases yet, and no bench run exercises the test modes.
 - The [[crossing]] entries of the sign-off configuration have not been checked
