@@ -546,11 +546,12 @@ Arithmetic
 Summation order
 ~~~~~~~~~~~~~~~
 
-With LANES lanes (8 unless stated), the dot pass takes P = d / LANES cycles.
+With LANES lanes (6, 7 or 8), the dot pass takes P = ceil(d / LANES) cycles.
 In dot cycle c (0 to P-1) lane l forms p = w[j] x x'[j] for j = LANES x c + l
-and adds it into its partial sum ``ps[l][c mod 4]``; the partial sums start at
-+0. Then ``L[l] = (ps[l][0] + ps[l][1]) + (ps[l][2] + ps[l][3])``, lanes above
-LANES give +0, and z = ((L0 + L1) + (L2 + L3)) + ((L4 + L5) + (L6 + L7)).
+and adds it into its partial sum ``ps[l][c mod 4]``. A lane whose j is d or
+more adds +0. The partial sums start at +0. Then
+``L[l] = (ps[l][0] + ps[l][1]) + (ps[l][2] + ps[l][3])``, lanes from LANES to 7
+give +0, and z = ((L0 + L1) + (L2 + L3)) + ((L4 + L5) + (L6 + L7)).
 
 Sigmoid table
 ~~~~~~~~~~~~~
