@@ -46,7 +46,7 @@ module occ_tb;
   // DESIGN
 `ifdef NETLIST
   // The whole block, with the controller outputs reached by the paths given at compile time.
-  logic [31:0] scan_out;
+  logic [39:0] scan_out;
 
   hoki_nda dut (
     .clk_mc          (clk_mc),

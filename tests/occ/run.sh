@@ -1,13 +1,14 @@
 #!/bin/sh
-set -e
-
 cd "$(dirname "$0")/../.."
 
 simulate=${SIMULATE:-tools/simulate.sh}
 seed=1
 netlist=""
+work=""
+limit=${SIM_TIMEOUT:-900}
 
-# Output pin of each controller's OR cell, as synthesis names the flattened instances.
+# Output pin of each controller's OR cell. The instances come from the RTL and keep their
+# names through synthesis and layout, where buffers only follow them.
 probe_mc='dut.\u_occ_mc.u_or.u_or .Y'
 probe_mac='dut.\u_occ_mac.u_or.u_or .Y'
 probe_reg='dut.\u_clkmux_reg.u_or.u_or .Y'
@@ -16,19 +17,19 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --seed) seed=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
+    --out) work=$2; shift 2 ;;
     --probe-mc) probe_mc=$2; shift 2 ;;
     --probe-mac) probe_mac=$2; shift 2 ;;
     --probe-reg) probe_reg=$2; shift 2 ;;
-    *) echo "usage: $0 [--seed N] [--netlist FILE.v [--probe-mc PATH] [--probe-mac PATH] [--probe-reg PATH]]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--seed N] [--out DIR] [--netlist FILE.v [--probe-mc PATH] [--probe-mac PATH] [--probe-reg PATH]]" >&2; exit 2 ;;
   esac
 done
-
-work=build/occ
-mkdir -p $work
 
 # RTL
 # occ_check.sv comes first because its timescale then holds for the files without one.
 if [ -z "$netlist" ]; then
+  work=${work:-build/occ}
+  mkdir -p $work || exit 2
   cat > $work/files.f <<LIST
 tests/occ/occ_check.sv
 rtl/sync_2ff.sv
@@ -40,31 +41,33 @@ tb/models/ICGx2_ASAP7_75t_L.sv
 tb/models/OR2x2_ASAP7_75t_L.sv
 tests/occ/occ_tb.sv
 LIST
-  "$simulate" $work/files.f occ_tb "$seed" rtl | tee $work/seed$seed.log
-  grep -q "^OCC PASS" $work/seed$seed.log
-  exit 0
+  "$simulate" $work/files.f occ_tb "$seed" rtl > $work/seed$seed.log 2>&1
+  status=$?
+  cat $work/seed$seed.log
+  [ $status -eq 0 ] && grep -q "^OCC PASS" $work/seed$seed.log
+  exit $?
 fi
 
 # NETLIST
-# The kit has cell models for the R flavour only, each file with its own copy of the
-# primitives. One library is made of them here, with the modules repeated for L and SL.
-python3 - "$FLOW_HOME/platforms/asap7/verilog/stdcell" $work/cells.v <<'PY'
-import pathlib, re, sys
-source = pathlib.Path(sys.argv[1])
-primitives = {}
-modules = []
-for path in sorted(source.glob("asap7sc7p5t_*.v")):
-    text = path.read_text()
-    for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
-        primitives.setdefault(match.group(1), match.group(0))
-    modules += re.findall(r"^module\s+\w+_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S)
-with open(sys.argv[2], "w") as out:
-    out.write("`timescale 1ns/10ps\n")
-    out.write("\n".join(primitives.values()) + "\n")
-    for flavour in ("R", "L", "SL"):
-        for module in modules:
-            out.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, module) + "\n")
-PY
+work=${work:-build/checks/occ}
+mkdir -p $work || exit 2
+if [ ! -s "$netlist" ]; then
+  echo "OCC FAIL: no netlist at '$netlist'" >&2
+  exit 2
+fi
+
+# Probed instances
+for probe in "$probe_mc" "$probe_mac" "$probe_reg"; do
+  instance=${probe#dut.}
+  instance=${instance% .*}
+  if ! grep -qF -- "$instance " "$netlist"; then
+    echo "OCC FAIL: no instance '$instance' in $netlist" >&2
+    exit 1
+  fi
+done
+
+python3 tests/scan/cell_library.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell" $work/cells.v \
+  --clock-to-q 0.01 || exit 2
 
 # Escaped net names end in a space, so the probes go in as text rather than as options.
 {
@@ -83,5 +86,17 @@ PY
   echo tests/occ/occ_tb.sv
 } > $work/files.f
 
-"$simulate" $work/files.f occ_tb "$seed" netlist | tee $work/seed$seed.log
-grep -q "^OCC PASS" $work/seed$seed.log
+log=$work/seed$seed.log
+timeout $limit tools/netlist_simulate.sh $work/files.f occ_tb "$seed" > $log 2>&1
+status=$?
+
+grep -E '^(ERROR|OCC)' $log | head -40
+if [ $status -eq 124 ]; then
+  echo "OCC FAIL: no result within $limit s" >&2
+  exit 1
+fi
+if [ $status -ne 0 ] || ! grep -q "^OCC PASS" $log; then
+  grep -q '^OCC' $log || tail -20 $log
+  echo "OCC FAIL: see $log (exit $status)" >&2
+  exit 1
+fi
