@@ -43,6 +43,7 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha256
 	@test -f $@
 
 $(LAYOUT_DIR)/place_detail.def: $(LAYOUT_DIR)/place_detail.odb ;
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
 
 ir-estimate: $(LAYOUT_DIR)/cts.odb
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/ir_estimate.tcl > $(LAYOUT_DIR)/logs/ir_estimate.log 2>&1 \
