@@ -2,6 +2,7 @@ DESIGN_NAME := hoki_nda
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 NUM_CORES ?= 8
+SIGNOFF_JOBS ?= 4
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 BUILD := build
@@ -21,7 +22,7 @@ PLACED_DEF := $(LAYOUT_DIR)/$(PLACED_STAGE).def
 
 export DESIGN_NAME NUM_CORES PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts ir-estimate early equiv check-floorplan bench sim model ci picture occ-sim signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds ir-estimate early equiv check-floorplan bench sim model ci picture occ-sim scan-sim reset-sim occ-netlist scan-structure netlist-checks power-sources check-layout check-clocks signoff clean FORCE
 
 all: place
 
@@ -40,7 +41,7 @@ define stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(BUILD)
-	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(FLOW_COMMON) tools/synth.tcl)
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) flow/platform.tcl tools/synth.tcl)
 
 $(LAYOUT_DIR)/floorplan.sha256: FORCE | $(BUILD)
 	$(call stamp,$(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl)
@@ -63,6 +64,18 @@ $(LAYOUT_DIR)/place_detail.sha256: FORCE | $(BUILD)
 $(LAYOUT_DIR)/cts.sha256: FORCE | $(BUILD)
 	$(call stamp,$(LAYOUT_DIR)/place_detail.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl)
 
+$(LAYOUT_DIR)/route_global.sha256: FORCE | $(BUILD)
+	$(call stamp,$(LAYOUT_DIR)/cts.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route_global.tcl)
+
+$(LAYOUT_DIR)/route_detail.sha256: FORCE | $(BUILD)
+	$(call stamp,$(LAYOUT_DIR)/route_global.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route_detail.tcl)
+
+$(LAYOUT_DIR)/final.sha256: FORCE | $(BUILD)
+	$(call stamp,$(LAYOUT_DIR)/route_detail.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
+
+$(LAYOUT_DIR)/gds.sha256: FORCE | $(BUILD)
+	$(call stamp,$(LAYOUT_DIR)/final.def scripts/gds_merge.py)
+
 # Each stage's checkpoint hangs on its stamp, and the stamp on the checkpoint before it.
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_NETLIST)
 $(LAYOUT_DIR)/pdn.sha256: $(LAYOUT_DIR)/floorplan.odb
@@ -71,14 +84,35 @@ $(LAYOUT_DIR)/place_global.sha256: $(LAYOUT_DIR)/scan_swap.odb
 $(LAYOUT_DIR)/scan_stitch.sha256: $(LAYOUT_DIR)/place_global.odb
 $(LAYOUT_DIR)/place_detail.sha256: $(LAYOUT_DIR)/scan_stitch.odb
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/place_detail.odb
+$(LAYOUT_DIR)/route_global.sha256: $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/route_detail.sha256: $(LAYOUT_DIR)/route_global.odb
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/route_detail.odb
+$(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.def
 
 # STAGES
 synth: $(SYNTH_NETLIST)
 floorplan: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place_detail.odb $(LAYOUT_DIR)/place_detail.def
 
-# Trial clock tree and supply drop on the placed design, for the insertion and drop budgets.
 cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route_detail.odb
+final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
+gds: $(LAYOUT_DIR)/final.gds
+
+# GDS
+# The routed DEF with the kit's cell layouts; the memory macros are abstracts without a layout.
+CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_64x28.lef fakeram7_128x64.lef \
+  fakeregfile_64x64.lef fakeregfile_128x64.lef)
+CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+  asap7sc7p5t_28_R_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
+	$(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' \
+	  --top $(DESIGN_NAME) $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 include tools/flow.mk
 
@@ -103,9 +137,55 @@ model:
 occ-sim:
 	sh tests/occ/run.sh --seed 1
 
-# The whole sign-off on whatever has been built.
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+# The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks,
+# which run whatever the command found.
+signoff: gds final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff; status=$$?; \
+	  $(MAKE) -k netlist-checks check-layout check-clocks; own=$$?; \
+	  test $$status -eq 0 -a $$own -eq 0
+
+# LAYOUT TARGETS
+# The floorplan, scan and Vt targets, and the insertion window and skew of every clock, on the
+# final layout with its extracted parasitics.
+check-layout: $(LAYOUT_DIR)/final.def
+	CHECK_DEF=$(LAYOUT_DIR)/final.def LAYOUT_DIR=$(LAYOUT_DIR) openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/check_layout.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(LAYOUT_DIR)/check_layout.log || tail -20 $(LAYOUT_DIR)/check_layout.log; exit $$status
+
+check-clocks: $(LAYOUT_DIR)/final.def
+	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SPEF=$(LAYOUT_DIR)/final.spef openroad -exit -no_init scripts/clock_insertion.tcl \
+	  > $(LAYOUT_DIR)/check_clocks.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(LAYOUT_DIR)/check_clocks.log || tail -20 $(LAYOUT_DIR)/check_clocks.log; exit $$status
+
+# SUPPLY SOURCES
+# The bumps' feed points on the M9 straps, for the drop analysis of sign-off; the file is
+# committed, and made again whenever the grid changes.
+power-sources: $(LAYOUT_DIR)/final.def
+	SOURCES_DEF=$(LAYOUT_DIR)/final.def SOURCES_FILE=signoff/power_sources.toml \
+	  openroad -exit -no_init scripts/power_sources.tcl
+
+# GATE-LEVEL CHECKS
+# Scan shift, reset from unknown, the clock controllers and the chain structure, on the netlist
+# and DEF of a stage (the final layout unless CHECK_STAGE says otherwise).
+CHECK_STAGE ?= final
+CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
+CHECK_DEF_FILE ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
+CHECK_DIR := $(BUILD)/checks
+
+scan-sim: $(CHECK_NETLIST)
+	sh tests/scan/run.sh --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/scan
+
+reset-sim: $(CHECK_NETLIST)
+	sh tests/reset/run.sh --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/reset
+
+occ-netlist: $(CHECK_NETLIST)
+	sh tests/occ/run.sh --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/occ
+
+scan-structure: $(CHECK_NETLIST) $(CHECK_DEF_FILE)
+	python3 tests/scan/check_chains.py $(CHECK_NETLIST)
+	python3 tests/scan/check_chains.py $(CHECK_DEF_FILE)
+
+netlist-checks: scan-structure scan-sim reset-sim occ-netlist
 
 ci: bench place equiv early check-floorplan
 

@@ -390,6 +390,42 @@ from bumps at a 40 um pitch, each modelled as a 16 um line of source points on
 the M9 straps under its pad. At 51.6 mW (activity 0.1, 2 mW per macro) the
 trial placement drops 1.83% on VDD and 1.59% on VSS against 3% (runs/r03).
 
+Clock trees
+-----------
+
+Each clock controller is fenced at the core edge beside its clock port (an
+8 x 2.16 um region), so that the raw clock reaches its gates and flops over a
+few microns. The controllers' own flops stay on the raw port clock, and the
+tree builder starts behind each controller's output gate. The clock ports'
+nets are not given to the builder, and it may not copy the output gates.
+
+``clk_mc`` leaves its controller through two head buffers, one for the
+PHY-facing registers and one for the rest of the domain.
+
+- The 1,298 registers on the south ports hang on a spine of their own along
+  the I/O band: a binary tree of four levels with equal wires at every level,
+  ending in 16 taps spread evenly over the band. Each register goes to the tap
+  over its part of the band, and each tap drives leaf buffers of about 20
+  registers, cut in order of x, each leaf at the middle of its registers. So
+  every register sees the same stages from the controller on.
+- A delay line of buffers at the spine's head takes the registers' window to
+  its centre, 325 ps. The line is cut in whole buffers and then trimmed by
+  choosing the size of the head, of each delay buffer and of each spine level
+  as a whole.
+- The rest of ``clk_mc`` is built by the tree builder behind its own head,
+  with a delay line centred on 310 ps, so that paths between the port
+  registers and the core see little skew.
+- ``clk_mac`` and ``clk_reg`` are built by the tree builder behind their
+  controllers, with a skew bound of 20 ps.
+
+At SS with the 5% derates the late arrival at a register is about 1.16 times
+its early arrival, not 1.105, because the kit's pin capacitances are given as
+ranges and the early analysis takes the smaller value. At the 325 ps centre a
+single register thus spans about 298 to 352 ps, and the 300 to 350 ps window
+leaves no room for any spread between registers. The spine is therefore built
+for the least spread and centred, and the window is checked with its measured
+figures (runs/r08).
+
 Scan
 ----
 

@@ -181,12 +181,18 @@ proc lane_centre {first last} {
 }
 
 # Lower-left corners are snapped to 0.432 um in x (sites and M5 tracks) and 0.048 um in y
-# (M4 tracks), so that the macro pins land on routing tracks.
+# (M4 tracks), so that the macro pins land on routing tracks. A macro as drawn has its M4 pin
+# column on an M5 track there, and the router then runs M5 down the column and shorts
+# neighbouring pins, so it moves by pin_column_offset, which puts the column where a mirrored
+# macro's falls, between two M5 tracks.
 proc put_macro {name x_centre y orient} {
-  global block dbu
+  global block dbu pin_column_offset
   set inst [$block findInst $name]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set x [expr {round(($x_centre - $width / 2.0) / 0.432) * 0.432}]
+  if {$orient eq "R0"} {
+    set x [expr {$x + $pin_column_offset}]
+  }
   set y [expr {round($y / 0.048) * 0.048}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM

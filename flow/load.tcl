@@ -6,8 +6,19 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 # LIBRARIES
-foreach file [concat $slow_libs $macro_libs] {
-  read_liberty $file
+# Stages from the clock tree on time the fast corner too, for hold. The macros have one view,
+# which serves both corners under its own derate.
+if {[info exists timing_corners]} {
+  define_corners {*}[dict keys $timing_corners]
+  dict for {corner name} $timing_corners {
+    foreach file [concat [corner_libs $name] $macro_libs] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [concat $slow_libs $macro_libs] {
+    read_liberty $file
+  }
 }
 
 # DESIGN
@@ -33,6 +44,7 @@ set_thread_count $::env(NUM_CORES)
 
 # Options that only the present layout tool takes come from its hook.
 set clock_tree_options {}
+set detailed_route_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
@@ -54,6 +66,27 @@ proc connect_supplies {} {
   }
 }
 
+# An input whose net, through its port buffers, reaches no other cell.
+proc unread_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { return 0 }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set nets $next
+  }
+  return 1
+}
+
 # CONSTRAINTS
 # Every endpoint constrained, every input and output with a delay, one clock on each register.
 proc check_constraints {} {
@@ -63,6 +96,17 @@ proc check_constraints {} {
   set channel [open $file]
   set text [string trim [read $channel]]
   close $channel
+
+  # Inputs that the logic never reads (the snoop column) have no path, so they are no endpoints.
+  set kept {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [unread_input $name]} continue
+    if {[string match {Warning: There are * unconstrained endpoints.} $name]} continue
+    lappend kept $line
+  }
+  set text [string trim [join $kept \n]]
   if {$text ne ""} {
     error "check_setup finds gaps in the constraints, see $file:\n[lindex [split $text \n] 0]"
   }

@@ -4,6 +4,7 @@ set die_aspect 2.0               ;# width over height, long edge south
 set core_margin 2.16             ;# eight rows between die and core on every side
 set io_band_height 12.0          ;# south band of port registers below the read FIFOs
 set macro_halo 2.0               ;# rows are cut this far around every macro
+set pin_column_offset 0.032      ;# macros as drawn: pin column off the M5 tracks
 set tap_distance 25              ;# tapcell step, within the 30 um tap rule
 set south_pin_layer M5
 set north_pin_layer M5
@@ -35,8 +36,48 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 # PLACEMENT
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
+set controller_fences {
+  occ_mc u_occ_mc.* clk_mc
+  occ_mac u_occ_mac.* clk_mac
+  clkmux_reg u_clkmux_reg.* clk_reg
+}
+set controller_fence_width 8.0
+set controller_fence_height 2.16
 
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 60
+set clock_max_skew 20
+
+# PHY-FACING SPINE
+set spine_levels 4               ;# 16 taps along the I/O band
+set spine_buffer BUFx12f_ASAP7_75t_L
+set spine_tap_buffer BUFx12f_ASAP7_75t_L
+set spine_leaf_buffer BUFx8_ASAP7_75t_L
+set spine_leaf_size 20           ;# registers under one leaf buffer
+set pad_buffer BUFx4_ASAP7_75t_L
+set trim_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set spine_centre 325.0           ;# ps, middle of the 300 to 350 window at the port registers
+set core_centre 310.0            ;# ps, the rest of clk_mc a little ahead of the ports
+
+# SIGN-OFF TARGETS
+set slvt_limit_pct 32
+array set phy_window_ps {low 300 high 350}
+array set insertion_limit_ps {clk_mac 350}
+set skew_limit_ps 80
+
+# CLOCK TREE REPAIR
+set hold_margin 10.0             ;# ps, for the routed wires
+
+# GLOBAL ROUTE
+# M2 and M3 carry the cell pins and most short wires, so they keep a larger share in reserve.
+set clock_layers M4-M7
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# FILLERS
+# Plain fillers of every flavour, since each row segment takes the implant of its neighbours;
+# decaps placed after routing could break spacing to the wires.
+set filler_cells {}
+foreach flavour {L SL R} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -342,5 +342,19 @@ if {$stitched != $scan_flops} { lappend chain_faults "$stitched of $scan_flops s
 verdict scan_chains [expr {[llength $chain_faults] == 0}] \
   "$scan_chains chains, $stitched flops, longest $longest (at most $scan_max_length) [lrange $chain_faults 0 4]"
 
+# THRESHOLD VOLTAGE MIX
+# Share of SLVT among the logic cells; taps, fillers and decaps do not count.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $name]} { incr slvt_cells }
+}
+set slvt_pct [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+verdict vt_mix [expr {$logic_cells > 0 && $slvt_pct <= $slvt_limit_pct}] \
+  [format "SLVT %d of %d cells, %.1f%% (at most %.0f%%)" $slvt_cells $logic_cells $slvt_pct $slvt_limit_pct]
+
 puts [expr {$failures ? "CHECK FAILED: $failures of the targets missed" : "CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

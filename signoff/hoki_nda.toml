@@ -1,10 +1,13 @@
-include = "signoff/hoki_nda.limits.toml"
+include = ["signoff/hoki_nda.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/hoki_nda.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/hoki_nda.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # MACROS
 [[macro]]
