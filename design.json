@@ -62,7 +62,7 @@
       "tb/hoki_host_pkg.sv",
       "tb/hoki_nda_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 3,
     "plusargs": [

@@ -3,11 +3,15 @@ Verification
 
 The testbench ``hoki_nda_tb`` plays the host memory controller, the PHY, the
 DRAM and the register master around one ``hoki_nda``, and checks the block at
-its ports only. Its models are written from the interface specification
-(doc/interface.rst) and not from the RTL. It runs in Verilator
-(``--binary --timing``, as the sign-off command builds it) and in the
-simulator of tools/, with the same results and the same command checksums in
-both.
+its ports only. Its models are written from the interface specification and
+not from the RTL. It runs in Verilator (``--binary --timing``, as the
+sign-off command builds it) and in the simulator of tools/, with the same
+results and the same command checksums in both. A second top,
+``hoki_nda_cases_tb``, holds the same code and carries the runs beyond the
+twelve of design.json: the directed cases of the protocol models'
+counterexamples, every bank under host traffic, cut write-backs and capture
+mode. The sign-off command runs it for coverage and mutants as an extra
+bench.
 
 Bench
 -----
@@ -31,17 +35,39 @@ Bench
      - DDR5 checker of the stream that reaches the DRAM
    * - ``tb/hoki_host_pkg.sv``
      - host controller: random traffic, refresh, scripted commands and markers
+   * - ``tb/hoki_nda_bench.svh``
+     - clocks and resets, PHY and DRAM contents, register driver, the runs and
+       the directed cases
    * - ``tb/hoki_nda_tb.sv``
-     - clocks and resets, PHY and DRAM contents, register driver, the runs
+     - the main top: ``LANES`` and the bench's code
+   * - ``tests/bench/hoki_nda_cases_tb.sv``
+     - the second top, the same for the extra runs
+
+The bench cannot set the block's parameters, so each top declares its own
+``LANES``, which must equal the block's. The array model sums in the order
+of the specification for 6, 7 and 8 lanes, and the read credits of every run
+scale with ``LANES``: RATE 73 of 256 at eight lanes is 97% of the array's line
+rate at d = 256 or less, and the runs write 73 x LANES / 8 with DEPTH 4.
+
+Each run's test sequence is one of four processes, one per group of runs.
+Verilator makes one C++ function of a process with all the tasks that it
+calls, and with every run in one process that function held about 40,000
+lambdas once coverage was on, which the C++ compiler cannot assemble.
 
 Every clock is generated in the bench. ``clk_mc`` takes ``+period_ns``,
 ``clk_mac`` is 1.0 ns unless ``+mac_period_ps`` or ``+mac_phase_ps`` say
 otherwise, and ``clk_reg`` and ``clk_scan`` are 10 ns. The ``clk_reg`` edges
 are placed off the grid of the ``clk_mc`` edges, so that no register access
-coincides with a ``clk_mc`` edge. ``capture_trigger`` and ``scan_in`` are 0 in
-every run. ``scan_en`` is 1 for 50 cycles of ``reset_mc`` in functional mode,
-and ``test_mode`` is 1 at the end of ``reset_reg`` (capture mode); both are 0
-everywhere else.
+coincides with a ``clk_mc`` edge. ``scan_in`` is 0 in every run, and
+``capture_trigger`` pulses only in ``capture``. ``scan_en`` is 1 for 50
+cycles of ``reset_mc`` in functional mode, and ``test_mode`` is 1 at the end
+of ``reset_reg`` and of ``capture`` (capture mode); both are 0 everywhere
+else.
+
+``rst_mc_n`` normally moves at the falling edge of ``clk_mc``. The reset cases
+also move it 5 ps after the rising edge that ends its cycle. The synchronizer
+then takes it one cycle later, which is the slow phase of a pin that changes
+close to that edge.
 
 Cycle scheme
 ~~~~~~~~~~~~
@@ -102,7 +128,8 @@ the tracked state in absolute CK numbers rather than countdowns, so it shares
 no structure with the RTL.
 
 The arithmetic model computes each sample whole, in the lane order of the
-specification, and the sigmoid table from ``real`` arithmetic, rounded once to
+specification (P = ceil(d / LANES) dot cycles, lanes past d adding +0, lanes
+from LANES to 7 giving +0 in the z tree), and the sigmoid table from ``real`` arithmetic, rounded once to
 BF16. We checked it once against an independent float32 implementation of the
 same rules: 250,000 additions, products and roundings, the 256 table entries
 (none lies near a rounding tie), and the gradient of 40 samples at d = 256
@@ -248,7 +275,124 @@ bench's self-test (below).
        910 ps and at 0.83 ns
      - 3 us
 
-All runs together take 3.0 s of processor time in Verilator.
+The extra bench ``hoki_nda_cases_tb`` has these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 10
+
+   * - ``+test=``
+     - checks
+     - sim.
+   * - ``protocol_cases``
+     - counterexamples 1, 2, 3 and 6 (table below)
+     - 8 us
+   * - ``reset_cases``
+     - counterexamples 5 and 7
+     - 3 us
+   * - ``reset_fall``
+     - counterexample 4; fails on the RTL (Results)
+     - 1 us
+   * - ``every_bank``
+     - one operation in each bank pair and ``ba`` of both ranks, so that the
+       accelerator opens, reads and precharges all 64 banks; lengths of 2 to
+       8 lines with CLEAR_GRAD and LOAD_WEIGHTS between them; host traffic on
+       both ranks, REFsb on rank 0 and ``IDLE_WINDOW`` 0, so that host reads,
+       writes and activates bind the accelerator's rank, group and bank timers;
+       a write-back of the gradient
+     - 16 us
+   * - ``write_cut``
+     - a weight and a label with exponent field 255, then 17 write-backs cut
+       by ``rst_mac_n`` at 0 to 16 cycles after their fourth WR, a whole
+       period of the WR pattern; every 128-bit word written must be the
+       gradient's or zero
+     - 25 us
+   * - ``capture``
+     - capture mode with a write-back running (below)
+     - 2 us
+
+All runs of both benches together take about 6 s of processor time in
+Verilator.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The cases follow the list of counterexamples in the protocol models' notes,
+with the part's timing. Host traffic and refresh are stopped in them, and the
+host's commands and the start markers are scripted to the DRAM cycle and slot.
+In each case every command is compared with the replica and checked by the
+DRAM checker, and the expectation of the list is checked on its own. Where a
+case expects a command to wait, the bench also checks that the replica's
+candidate waits for the named reason, which shows that the case reached its
+situation. M is the marker's DRAM cycle, so the batch's first cycle is M + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - case
+     - run
+     - what is checked
+   * - 1, repeated precharge
+     - ``protocol_cases``
+     - the host opens a host row in bank group 0 of the operation and leaves
+       rank 0 idle; PREpb of group 0 in slot 0 of M + 1 and ACT of group 1 in
+       slot 0 of M + 2
+   * - 2, spill from slot 3
+     - ``protocol_cases``
+     - the marker, a two-CK command of rank 1, in slot 3 of M: the first ACT
+       in slot 1 of M + 1, and in a second batch the first PREpb in slot 1 of
+       M + 1 and then the ACT of group 1 in M + 2; an MRW of rank 1 in slot 3
+       of M + 15, where line 0 becomes ready for its RD: no command in M + 16,
+       with the candidate waiting for its slot, and the RD in M + 17
+   * - 3, read before an accelerator write
+     - ``protocol_cases``
+     - a write-back whose rows are open, ``IDLE_WINDOW`` 1 and ``WRITE_PROB``
+       256, a host RD in slot 0 of M - 1 on the same rank: no WR in M + 1, with
+       the candidate waiting on the data bus, and the WR in slot 2 of M + 2
+   * - 4, commands around the fall of ``rst_mc_n``
+     - ``reset_fall``
+     - ``rst_mc_n`` falls in cycle f of a read batch at both phases, once with
+       a command predicted for f + 2 and once with none there and one for
+       f + 3: the commands of f and f + 1 sent, none from f + 3 on, and the
+       command of f + 2 sent at one phase only
+   * - 5, snoops around the rise of ``rst_mc_n``
+     - ``reset_cases``
+     - a PREpb of the operation's first bank snooped in u + 2 or u + 3, at both
+       phases of the rise, and no other precharge: an ACT of that bank for
+       u + 3 at both phases and for u + 2 at the fast phase only, where the
+       replica takes the snoops from u + 2; nothing at the slow phase. A PREab
+       then lets the batch finish.
+   * - 6, marker before the arm
+     - ``protocol_cases``
+     - a sweep of 16 markers placed 0 to 15 cycles after ``clk_reg`` takes the
+       ARM_READ request, each with an operation outside the mask, finds the
+       first marker cycle that sees the arm (10 or 11 cycles); the markers must
+       start batches from that cycle on and never before it. Two real batches
+       with the marker one and three cycles before that cycle: no command, the
+       batch still armed, and the batch runs at a later marker.
+   * - 7, batch after a slice reset
+     - ``reset_cases``
+     - rows open in both banks of the operation, ``rst_mc_n``, a batch with
+       nothing sent to rank 0: no command for 100 cycles; then a PREab, and
+       the first ACT exactly tRP after it (``IDLE_WINDOW`` 0)
+
+Counterexample 8 cannot be reached with the part's timing and has no case.
+
+Capture mode
+~~~~~~~~~~~~
+
+In ``capture`` a write-back runs at ``WRITE_PROB`` 256 with no host command on
+either rank when ``test_mode`` rises. The cycle process stops there, and the
+replica's stream is carried on with empty snoops for 400 cycles. The block
+runs on for a few cycles until its clock controllers have taken ``test_mode``,
+so the bench tries every offset from 0 to 15 cycles. It reads the pins once
+before the first ``capture_trigger`` edge and then after each of 63 edges
+(trigger high and low for six ``clk_mc`` cycles each): ``accel_`` must show the
+stream's command of the block's current cycle, and ``rankN_wr_valid`` the WRs
+of 12 and 13 cycles before it, with the current cycle two further on at each
+edge. Exactly one offset must fit all 64 readings. The WR pattern (4, 13, 4,
+13 cycles, from tCCD_L_WR) makes a fit at any other step unlikely.
 
 Figures
 ~~~~~~~
@@ -259,7 +403,7 @@ weights and the first operation) and closes at the batch's last RD.
 
 - ``FIGURE lines``: accelerator RDs after the opening one, up to the last.
 - ``FIGURE mac_cycles``: rising edges of ``clk_mac`` between the two RDs.
-- ``FIGURE lanes``: 8.
+- ``FIGURE lanes``: ``LANES``, 8 today.
 
 The rate is lines x 32 / (mac_cycles x lanes), one line every four ``clk_mac``
 cycles being 1.0. The other runs print the same quantities on ``RATE`` lines.
@@ -284,7 +428,13 @@ an ACT one CK inside tRRD_L, a RD one CK inside tWTR_S, a fifth ACT inside
 tFAW) to a fresh checker and fails unless all 20 are flagged. It also checks
 fixed cases of the arithmetic (ties to even, flushes, the sigmoid index and
 two table entries). A checker with its tFAW test removed made every run fail
-with "19 of 20 illegal streams flagged".
+with "19 of 20 illegal streams flagged". Finally it computes z of three
+samples at d = 64 for 6, 7 and 8 lanes, each with 2^24 in one element and
+1.0 in two others placed so that the rounding shows which partial sums and
+lane sums meet. The expected values are worked by hand from the summation
+order. Array models with the dot pass cut to floor(d / LANES) cycles, with
+two partial sums instead of four, and with the lane index of eight lanes
+each failed it, at 6 and 7 lanes and, for the partial sums, at 8.
 
 ``+inject_illegal`` makes the host send an RD to a closed bank in DRAM cycle
 700. The checker stops the run there with "read of a closed bank".
@@ -306,15 +456,23 @@ Where the specification leaves a choice, the bench reads it as follows.
 - The quiet time of 16 cycles after ``rst_mc_n`` cannot be reached from the
   ports, since a batch needs a push and an arm after the reset. The replica
   models it but no run observes it.
+- After a write-back is cut by ``rst_mac_n``, ``RES_UNDERFLOW`` may or may not
+  be set, since the specification does not say whether a write after the cut
+  still looks at the result FIFO. ``write_cut`` found it set after 4 of its
+  17 cuts. ``reset_mac`` expects it, which its timing gives.
+- A pin edge 5 ps after a ``clk_mc`` edge stands for the slow phase of an
+  edge in the cycle before. A simulation without delays cannot show the
+  synchronizer resolving late in any other way.
 
 Not checked
 -----------
 
-- Scan shift, capture pulses of the fast clocks and the clock controllers'
-  switching (their own simulations). The runs check two points only:
-  the tracker keeps following the snoop port while ``scan_en`` is 1 in
-  functional mode, and the register domain works on ``clk_scan`` in capture
-  mode.
+- Scan shift and the clock controllers' switching into and out of shift
+  (their own simulations). In shift the RTL's flops keep their functional
+  inputs, while the stitched netlist shifts its chains, so no check at the
+  ports holds for both. The runs check the tracker while ``scan_en`` is 1 in
+  functional mode, the register domain on ``clk_scan`` in capture mode, and
+  the two pulses per trigger of the fast domains.
 - ``DESC_OVERFLOW``: no run is known to set it for certain, so its bit is only
   printed.
 - A stream confined to one bank group: an operation always alternates two
@@ -322,21 +480,106 @@ Not checked
   the nearest case.
 - Read-to-write turnaround and the DDR5 parameters missing from the table (see
   the checker).
-- Netlist runs, coverage and mutants, which the sign-off command runs. A line
-  coverage run of the twelve runs in Verilator, before the test-mode checks
-  were added, reached every RTL line but the test-mode branches of the clock
-  controllers and reset synchronizers and the default item of the sigmoid
-  ROM, which no 8-bit index reaches.
+- Netlist runs, which the sign-off command runs and which were not run for
+  this revision.
 
 Results
 -------
 
-All twelve runs pass, in Verilator and in the simulator of tools/, and over
-six seeds each (``+seed``). The checks added since then (``reg_rdata`` in
-every cycle, ``scan_en`` in ``reset_mc``, the two new batches of
-``reset_mac`` and capture mode in ``reset_reg``) have run with seed 1 in
-Verilator, where all twelve runs pass. The workload gives 384 lines in 1,597
-``clk_mac`` cycles, a rate of 0.962.
+Before the extra bench was added, all twelve runs passed in Verilator and in
+the simulator of tools/, over six seeds each (``+seed``). With the directed
+cases, the capture case and the ``LANES``-generic model, the sign-off
+command's bench check (build/signoff-tbh) passed all twelve runs, with the
+same figures as before: 384 lines in 1,597 ``clk_mac`` cycles in ``workload``,
+a rate of 0.962. The extra bench was run in Verilator with seed 1, where all
+its runs pass but ``reset_fall``. Neither bench was run in the simulator of
+tools/ or over other seeds in this revision.
+
+``reset_fall`` fails on the RTL. Where ``rst_mc_n`` falls in the middle of
+cycle f, the command of f + 2 is sent, so the fast phase already sends it.
+At the slow phase the command of f + 3 is sent too, which the specification
+forbids:
+
+.. code-block:: text
+
+   NOTE case 4, fall with a command predicted for f + 2, fast phase: the command of f + 2 was sent
+   NOTE case 4, fall with a command predicted for f + 2, slow phase: the command of f + 2 was sent
+   ERROR cycle 944 (1110301): case 4: the command of f + 2 was sent at both phases
+
+With ``+max_errors=100`` the second half of the case, with no command
+predicted for f + 2 and one for f + 3, shows that command at the slow phase:
+
+.. code-block:: text
+
+   ERROR cycle 1358 (1597008): MISMATCH cycle 1358: expected none, got RD r0 bg2 ba1 row 0x00000 col 32 slot 0
+
+Cycle 1358 is f + 3 there. The block's command outputs leave their last command one
+cycle later than a domain that enters reset on the synchronizer's edge would.
+The run stays in the list as a miss. The mutant figures below were taken
+with a copy of the configuration that leaves it out, because a run that
+fails without a mutant stops that check.
+
+A run that fails without a mutant also stops the sign-off command's coverage
+and mutant checks, and both stopped at ``reset_fall`` with the project's
+configuration (build/signoff-tbh-cov3). With a copy of the configuration
+that leaves ``reset_fall`` out, the coverage check (build/signoff-tbh-cov4)
+reached 100% of the RTL's lines (1,571) and branches (818). The main bench
+alone reaches 99.7% and 99.5%. One exclusion takes out the exponent-255
+branch of the first operand of ``fp32_add``, which no input reaches, and
+``write_cut`` reaches the exponent-255 branches of the multiplier's weight
+and of the adder's second operand. ``capture`` reaches the capture pulse
+counter of the clock controllers. The capture check failed, with no offset
+fitting, on a copy of the RTL whose clock controllers give three pulses per
+trigger.
+
+The mutant check (build/signoff-tbh-mut) caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic, against bars of 26 and 14. The main
+bench alone catches 27 and 14. That run used a copy of the configuration
+without ``reset_fall``, on the revision before the runs were spread over four
+processes (Bench), which moved code and changed no check. Of the survivors
+of the previous mutant run, these are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - caught by
+   * - 12
+     - a constant bit in the result FIFO's read data while no word is popped
+     - ``write_cut``: a quarter word with bit 98 set after a cut, neither the
+       gradient nor zero
+   * - 93
+     - the group read timer clears one cycle after it is set
+     - ``every_bank``: an RD 25 CK inside tWTR_L after a host write
+   * - 103
+     - the rank read timer keeps the smaller of its old and new values
+     - ``every_bank``: an RD inside tWTR_S after a host write
+   * - 108
+     - an own RD or WR closes bank 43 (rank 1, bg2, ba3) in the tracker
+     - ``every_bank``: the second line of that bank waits for an ACT
+   * - 110
+     - an own ACT leaves the tracker's row of its bank unchanged
+     - ``every_bank``: the bank's RD waits for a PREpb
+
+Four mutants survive. No test at the ports can catch them.
+
+- 0 changes the tFAW check of the operation that becomes current at T after
+  the one of T - 1, when the own command of T - 2 was an ACT. An operation
+  completes with its last RD or WR, and an ACT in T - 2 would leave its line
+  waiting for tRCD, so the own command of T - 2 is never an ACT when that
+  check is used.
+- 9 stops the scan clock of ``clk_mc``'s controller in shift. The RTL has no
+  chains and ``scan_out`` is 0, and a check of shift at the ports of the RTL
+  would fail on the stitched netlist (Not checked).
+- 90 lets the sequencer look at the descriptor head in the cycle after a pop.
+  The descriptor crossing loads its head register with the next entry on the
+  edge of the pop, so the head is never stale in that cycle.
+- 99 sets the sequencer's settings valid while it is in LOAD, DROP or
+  WRITE. They are then the reset values, FEATURES 1 and
+  SCALE +0, and the first READ_SAMPLES after ``rst_mac_n`` loads its settings
+  in both versions alike, because no sample is in flight before it.
 
 .. list-table::
    :header-rows: 1

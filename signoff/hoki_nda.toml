@@ -108,3 +108,21 @@ reason = "held by the register port from before the request rises until clk_mc a
 scheme = "synchroniser"
 from = ["u_mc.u_batch.status_mc*", "u_mac.u_sequencer.array_busy*", "u_mac.u_sequencer.grad_valid*"]
 reason = "status bits, each brought into clk_reg by its own synchronizer and read independently"
+
+# EXTRA BENCHES AND COVERAGE
+# A second bench of hoki_nda that shares the main bench's code, for the runs
+# beyond its twelve: the directed cases of the protocol models'
+# counterexamples, every bank under host traffic at IDLE_WINDOW 0,
+# write-backs cut by rst_mac_n in every phase of a line, and capture mode.
+# reset_fall fails on the RTL: with the slow synchronizer phase the
+# command of f + 3 still goes out.
+[[extra_bench]]
+top = "hoki_nda_cases_tb"
+files = ["tb/ref/hoki_ddr5_pkg.sv", "tb/ref/hoki_fp_pkg.sv", "tb/ref/hoki_replica_pkg.sv", "tb/hoki_dram_check_pkg.sv", "tb/hoki_host_pkg.sv", "tests/bench/hoki_nda_cases_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=protocol_cases", "+test=reset_cases", "+test=reset_fall", "+test=every_bank", "+test=write_cut", "+test=capture"]
+
+[[coverage.exclude]]
+module = "fp32_add"
+text = ["assign a_exp = a_max ? 8'd254 : a[30:23];"]
+reason = "the first operand of every FP32 adder is a product, an adder's own sum, a gradient word or a sigmoid entry, and products and sums saturate at the largest finite value, so none of them has an exponent field of 255"

@@ -27,6 +27,7 @@ package hoki_host_pkg;
     // SCRIPTED COMMANDS
     dram_cmd_t   script [$];
     longint      script_at [$];      // first DRAM cycle of each
+    int          script_slot [$];    // the slot it must take, or -1 for any
     bit          marker_wanted;
     bit          marker_rank;
 
@@ -77,9 +78,10 @@ package hoki_host_pkg;
       next_refab[r] = t + refab_period[r] / 2;
     endfunction
 
-    function void add_script(dram_cmd_t c, longint t);
+    function void add_script(dram_cmd_t c, longint t, int slot = -1);
       script.push_back(c);
       script_at.push_back(t);
+      script_slot.push_back(slot);
     endfunction
 
     // PLACEMENT
@@ -256,9 +258,10 @@ package hoki_host_pkg;
         placed = 0;
 
         for (int i = 0; i < script.size() && !placed; i++)
-          if (script_at[i] <= t && place(out, script[i], s, t, view)) begin
+          if (script_at[i] <= t && (script_slot[i] < 0 || script_slot[i] == s) && place(out, script[i], s, t, view)) begin
             script.delete(i);
             script_at.delete(i);
+            script_slot.delete(i);
             placed = 1;
           end
         if (placed || paused)

@@ -1,7 +1,6 @@
 // Bit-exact reference of the array's BF16 and FP32 arithmetic.
 package hoki_fp_pkg;
 
-  localparam int LANES = 8;
   localparam logic [31:0] FP32_MAX = 32'h7F7F_FFFF;
   localparam logic [15:0] BF16_ONE = 16'h3F80;
 
@@ -189,6 +188,7 @@ package hoki_fp_pkg;
   // Samples are processed whole and in order, in the summation order of the
   // lanes, so the gradient is exact whatever the array's timing.
   class hoki_array_model;
+    int          lanes;            // 6, 7 or 8, as the array is built
     logic [15:0] weight [1024];
     logic [31:0] grad [1024];
     logic [15:0] table_entry [256];
@@ -199,7 +199,8 @@ package hoki_fp_pkg;
     bit          grad_known;       // the gradient's value follows from the operations
     int          samples;
 
-    function new();
+    function new(int lane_count);
+      lanes = lane_count;
       foreach (weight[j])
         weight[j] = 16'd0;
       foreach (grad[j])
@@ -252,19 +253,23 @@ package hoki_fp_pkg;
     endfunction
 
     function logic [31:0] dot(logic [15:0] x [], int d);
-      logic [31:0] partial [LANES][4];
+      logic [31:0] partial [8][4];
       logic [31:0] lane_sum [8];
+      logic [31:0] product;
+      int          passes;
       int          j;
 
       foreach (partial[l, c])
         partial[l][c] = 32'd0;
-      for (int c = 0; c < d / LANES; c++)
-        for (int l = 0; l < LANES; l++) begin
-          j = LANES * c + l;
-          partial[l][c % 4] = fp32_add(partial[l][c % 4], bf16_mul(weight[j], x[j]));
+      passes = (d + lanes - 1) / lanes;
+      for (int c = 0; c < passes; c++)
+        for (int l = 0; l < lanes; l++) begin
+          j = lanes * c + l;
+          product = j < d ? bf16_mul(weight[j], x[j]) : 32'd0;
+          partial[l][c % 4] = fp32_add(partial[l][c % 4], product);
         end
       for (int l = 0; l < 8; l++)
-        if (l < LANES)
+        if (l < lanes)
           lane_sum[l] = fp32_add(fp32_add(partial[l][0], partial[l][1]),
                                  fp32_add(partial[l][2], partial[l][3]));
         else

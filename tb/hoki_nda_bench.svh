@@ -1,0 +1,2903 @@
+  import hoki_ddr5_pkg::*;
+  import hoki_fp_pkg::*;
+  import hoki_replica_pkg::*;
+  import hoki_dram_check_pkg::*;
+  import hoki_host_pkg::*;
+
+  // The array's line rate follows its lanes, so the read credits do too.
+  // RATE 73 of 256 is 97% of the line rate at eight lanes.
+  localparam int LINE_CREDIT = 32'h0400 | (73 * LANES / 8);
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID       = 12'h000;
+  localparam logic [11:0] REG_CTRL     = 12'h001;
+  localparam logic [11:0] REG_STATUS   = 12'h002;
+  localparam logic [11:0] REG_PUSH     = 12'h003;
+  localparam logic [11:0] REG_MASK0    = 12'h004;
+  localparam logic [11:0] REG_MASK1    = 12'h005;
+  localparam logic [11:0] REG_IDLE     = 12'h006;
+  localparam logic [11:0] REG_CREDIT   = 12'h007;
+  localparam logic [11:0] REG_PROB     = 12'h008;
+  localparam logic [11:0] REG_SEED     = 12'h009;
+  localparam logic [11:0] REG_FEATURES = 12'h00A;
+  localparam logic [11:0] REG_SCALE    = 12'h00B;
+  localparam logic [31:0] ID_VALUE     = 32'h4E44_4101;
+
+  localparam int ARMED          = 0;
+  localparam int RUNNING        = 1;
+  localparam int WRITE_BATCH    = 2;
+  localparam int ARRAY_BUSY     = 3;
+  localparam int GRAD_VALID     = 4;
+  localparam int QUEUE_FULL     = 5;
+  localparam int QUEUE_EMPTY    = 6;
+  localparam int RD_OVERFLOW    = 8;
+  localparam int RES_UNDERFLOW  = 9;
+  localparam int RD_MISSING     = 10;
+  localparam int BAD_OP         = 11;
+  localparam int ARM_ERROR      = 12;
+  localparam int QUEUE_OVERFLOW = 13;
+  localparam int MAC_ABORT      = 14;
+  localparam int DESC_OVERFLOW  = 15;
+
+  // CLOCKS AND RESETS
+  logic clk_mc    = 0;
+  logic clk_mac   = 0;
+  logic clk_reg   = 0;
+  logic clk_scan  = 0;
+  logic rst_mc_n  = 0;
+  logic rst_mac_n = 0;
+  logic rst_reg_n = 0;
+
+  real  mc_period;
+  real  mac_period;
+  real  mac_phase;
+  real  reg_period;
+
+  // DUT PORTS
+  logic [3:0]   snoop_valid = '0;
+  logic [15:0]  snoop_cmd   = '0;
+  logic [3:0]   snoop_rank  = '0;
+  logic [19:0]  snoop_bank  = '0;
+  logic [71:0]  snoop_row   = '0;
+  logic [43:0]  snoop_col   = '0;
+  wire  [3:0]   accel_valid;
+  wire  [15:0]  accel_cmd;
+  wire  [3:0]   accel_rank;
+  wire  [19:0]  accel_bank;
+  wire  [71:0]  accel_row;
+  wire  [43:0]  accel_col;
+  logic [255:0] rank0_rd_data  = '0;
+  logic         rank0_rd_valid = 0;
+  logic [255:0] rank1_rd_data  = '0;
+  logic         rank1_rd_valid = 0;
+  wire  [255:0] rank0_wr_data;
+  wire          rank0_wr_valid;
+  wire  [255:0] rank1_wr_data;
+  wire          rank1_wr_valid;
+  logic         reg_req   = 0;
+  logic         reg_write = 0;
+  logic [11:0]  reg_addr  = '0;
+  logic [31:0]  reg_wdata = '0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  logic         test_mode = 0;
+  logic         scan_en   = 0;
+  logic         capture_trigger = 0;
+
+  hoki_nda dut (
+    .clk_mc          (clk_mc),
+    .rst_mc_n        (rst_mc_n),
+    .snoop_valid     (snoop_valid),
+    .snoop_cmd       (snoop_cmd),
+    .snoop_rank      (snoop_rank),
+    .snoop_bank      (snoop_bank),
+    .snoop_row       (snoop_row),
+    .snoop_col       (snoop_col),
+    .accel_valid     (accel_valid),
+    .accel_cmd       (accel_cmd),
+    .accel_rank      (accel_rank),
+    .accel_bank      (accel_bank),
+    .accel_row       (accel_row),
+    .accel_col       (accel_col),
+    .rank0_rd_data   (rank0_rd_data),
+    .rank0_rd_valid  (rank0_rd_valid),
+    .rank1_rd_data   (rank1_rd_data),
+    .rank1_rd_valid  (rank1_rd_valid),
+    .rank0_wr_data   (rank0_wr_data),
+    .rank0_wr_valid  (rank0_wr_valid),
+    .rank1_wr_data   (rank1_wr_data),
+    .rank1_wr_valid  (rank1_wr_valid),
+    .clk_mac         (clk_mac),
+    .rst_mac_n       (rst_mac_n),
+    .clk_reg         (clk_reg),
+    .rst_reg_n       (rst_reg_n),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .clk_scan        (clk_scan),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .capture_trigger (capture_trigger),
+    .scan_in         ('0),
+    .scan_out        ()
+  );
+
+  // MODELS
+  hoki_replica      replica;
+  hoki_dram_checker dram_check;
+  hoki_dram_checker view;
+  hoki_host         host;
+  hoki_array_model  array;
+
+  string            test_name;
+  int unsigned      seed;
+  int unsigned      rng;
+  int               errors;
+  int               max_errors;
+  bit               finished;
+  bit               trace;
+  longint           inject_at = -1;     // DRAM cycle of a deliberately illegal host RD
+
+  // BENCH FAILURE
+  function void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
+    if (errors >= max_errors && !finished) begin
+      finished = 1;
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function int unsigned random();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function int below(int n);
+    return int'(random() % n);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", mc_period))
+      mc_period = 1.1765;
+    forever #(mc_period / 2.0) clk_mc = ~clk_mc;
+  end
+
+  initial begin
+    int picoseconds;
+    mac_period = 1.0;
+    mac_phase = 0.0;
+    if ($value$plusargs("mac_period_ps=%d", picoseconds))
+      mac_period = real'(picoseconds) / 1000.0;
+    if ($value$plusargs("mac_phase_ps=%d", picoseconds))
+      mac_phase = real'(picoseconds) / 1000.0;
+    #(mac_phase + 0.101);
+    forever #(mac_period / 2.0) clk_mac = ~clk_mac;
+  end
+
+  initial begin
+    int picoseconds;
+    reg_period = 10.0;
+    if ($value$plusargs("reg_period_ps=%d", picoseconds))
+      reg_period = real'(picoseconds) / 1000.0;
+    // 301 ps keeps every clk_reg edge off the 4 ps grid of the clk_mc edges.
+    #0.301;
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    #0.7;
+    forever #5.0 clk_scan = ~clk_scan;
+  end
+
+  longint cycle = 0;
+  longint mac_edges = 0;
+
+  realtime mc_edge_time = 0;
+
+  always @(posedge clk_mc) begin
+    cycle <= cycle + 1;
+    mc_edge_time = $realtime;
+  end
+
+  always @(posedge clk_mac)
+    mac_edges <= mac_edges + 1;
+
+  // CYCLE RECORDS
+  // Rings indexed by DRAM cycle: host commands as they reach the DRAM, and
+  // the replica's prediction of the accelerator's command.
+  dram_cmd_t host_ring [16][4];
+  longint    host_tag  [16];
+  dram_cmd_t pred_ring [16];
+  bit        pred_open [16];
+  longint    pred_tag  [16];
+  int        pred_line [64];
+
+  // Accelerator commands as they left the pins, and why the replica's
+  // candidate waited in each DRAM cycle, for the directed cases
+  int        why_ring [64];
+  dram_cmd_t accel_log [$];
+  longint    accel_log_at [$];
+
+  // PHY read data and expected write data, rings indexed by port cycle
+  logic [255:0] rd_word    [2][64];
+  bit           rd_flag    [2][64];
+  longint       rd_tag     [2][64];
+  bit           wr_due     [2][64];
+  bit           wr_maybe   [2][64];
+  int           wr_line    [2][64];
+  int           wr_half    [2][64];
+  longint       wr_key     [2][64];
+  longint       wr_tag     [2][64];
+
+  // DRAM CONTENTS
+  logic [511:0] dram [longint];
+
+  function longint dram_key(int r, logic [4:0] b, logic [17:0] row, logic [10:0] col);
+    return longint'({1'(r), b, row, col});
+  endfunction
+
+  function logic [511:0] dram_read(longint key);
+    logic [511:0] data;
+    if (dram.exists(key))
+      return dram[key];
+    for (int w = 0; w < 16; w++)
+      data[32 * w +: 32] = 32'(key * 2654435761 + w * 40503);
+    return data;
+  endfunction
+
+  // RESET AND WINDOW CONTROL (clk_mc cycles)
+  longint mc_reset_from   = 0;
+  longint mc_reset_to     = 20;
+  longint track_from      = 23;
+  longint tolerate_to     = -1;
+  longint checks_from     = 30;
+  longint host_pause_from = 0;
+  longint host_pause_to   = 23;
+
+  // The reset pin normally moves at the falling edge, in the middle of its
+  // cycle. A late edge moves it 5 ps after the rising edge that ends the
+  // cycle, which the synchronizer takes one cycle later: the slow phase of a
+  // pin that changes close to that edge.
+  bit     mc_fall_late    = 0;
+  bit     mc_rise_late    = 0;
+  bit     mc_f2_open      = 0;      // the command predicted for f + 2 may go out or not
+  int     mc_f2_sent      = -1;     // whether it went out, or -1 with none predicted
+  event   mc_pin_late;
+  logic   mc_pin_value;
+
+  always @(mc_pin_late) begin
+    #(mc_period / 2.0 + 0.005);
+    rst_mc_n = mc_pin_value;
+  end
+
+  // BATCH BOOKKEEPING
+  int           mac_cut_batch = -1;
+  logic [511:0] grad_expect [64];
+  bit           grad_expect_valid = 0;
+  bit           grad_zero_after_cut = 0;
+  int           grad_lines_zero = 0;
+  bit [63:0]    grad_lines_done = '0;
+  int           bad_ops = 0;
+
+  // FIGURES
+  int     rd_count = 0;
+  int     wr_count = 0;
+  int     window_first_rd = -1;
+  int     window_start_rd = 0;
+  longint window_start_edges = 0;
+  longint window_start_cycle = 0;
+  int     window_last_rd = 0;
+  longint window_last_edges = 0;
+  longint window_last_cycle = 0;
+  int     drop_valid_rd = -1;       // number of the accelerator RD whose second word comes without rd_valid
+  int unsigned stream_sum = 0;
+  longint stream_commands = 0;
+  longint stream_origin = -1;
+  longint origins [$];
+  int     stream_batch = 0;
+
+  // COVERAGE OF THE HOST AROUND THE ACCELERATOR
+  int     offset_any  [17];         // host command at -8..8 cycles from an accelerator command
+  int     offset_wide [17];         // the same for rank-wide and refresh commands on its rank
+
+  // SETTING REGISTERS AS WRITTEN
+  logic [31:0] reg_mask0;
+  logic [31:0] reg_mask1;
+  logic [11:0] reg_idle;
+  logic [13:0] reg_credit;
+  logic [8:0]  reg_prob;
+  logic [15:0] reg_seed;
+  logic [4:0]  reg_features;
+  logic [15:0] reg_scale;
+  logic [15:0] sticky_expect;
+
+  function void registers_reset();
+    reg_mask0 = '0;
+    reg_mask1 = '0;
+    reg_idle = 12'd16;
+    reg_credit = 14'h0449;
+    reg_prob = 9'd64;
+    reg_seed = 16'hACE1;
+    reg_features = 5'd7;
+    reg_scale = 16'h3F80;
+  endfunction
+
+  function hoki_settings_t settings_now();
+    hoki_settings_t s;
+    s.mask_rank0 = reg_mask0;
+    s.mask_rank1 = reg_mask1;
+    s.idle_window = reg_idle;
+    s.rate = reg_credit[7:0];
+    s.depth = reg_credit[13:8];
+    s.write_prob = reg_prob;
+    s.seed = reg_seed;
+    s.features = reg_features;
+    s.scale = reg_scale;
+    return s;
+  endfunction
+
+  // ACCELERATOR PORTS
+  function bit same_command(dram_cmd_t got, dram_cmd_t want);
+    if (got.valid != want.valid)
+      return 0;
+    if (!got.valid)
+      return 1;
+    if (got.code != want.code || got.rank != want.rank || got.bank != want.bank || got.slot != want.slot)
+      return 0;
+    if (got.code == CMD_ACT && got.row != want.row)
+      return 0;
+    if ((got.code == CMD_RD || got.code == CMD_WR) && got.col != want.col)
+      return 0;
+    return 1;
+  endfunction
+
+  function dram_cmd_t accel_now();
+    dram_cmd_t got;
+    dram_cmd_t c;
+    int        count;
+    got = NO_CMD;
+    count = 0;
+    if ($isunknown({accel_valid, accel_cmd, accel_rank, accel_bank, accel_row, accel_col}))
+      fail("accel_ outputs are unknown");
+    for (int s = 0; s < 4; s++) begin
+      c = slot_command(accel_valid, accel_cmd, accel_rank, accel_bank, accel_row, accel_col, s);
+      if (c.valid) begin
+        count++;
+        got = c;
+      end
+      else if (c.code != 0 || c.rank != 0 || c.bank != 0 || c.row != 0 || c.col != 0)
+        fail($sformatf("idle accel_ slot %0d has fields that are not 0", s));
+    end
+    if (count > 1)
+      fail($sformatf("%0d accel_ slots valid in one cycle", count));
+    return got;
+  endfunction
+
+  // HOST COMMAND ON THE SNOOP PORT
+  task automatic drive_snoop(dram_cmd_t cmds [4]);
+    logic [3:0]  valid;
+    logic [15:0] code;
+    logic [3:0]  rank;
+    logic [19:0] bank;
+    logic [71:0] row;
+    logic [43:0] col;
+    for (int s = 0; s < 4; s++) begin
+      if (cmds[s].valid) begin
+        valid[s] = 1;
+        code[4 * s +: 4] = cmds[s].code;
+        rank[s] = cmds[s].rank;
+        bank[5 * s +: 5] = cmds[s].bank;
+        row[18 * s +: 18] = cmds[s].row;
+        col[11 * s +: 11] = cmds[s].col;
+      end
+      else begin
+        // Fields of an empty slot carry noise, which the block must ignore.
+        valid[s] = 0;
+        code[4 * s +: 4] = 4'(random());
+        rank[s] = 1'(random());
+        bank[5 * s +: 5] = 5'(random());
+        row[18 * s +: 18] = 18'(random());
+        col[11 * s +: 11] = 11'(random());
+      end
+    end
+    snoop_valid = valid;
+    snoop_cmd = code;
+    snoop_rank = rank;
+    snoop_bank = bank;
+    snoop_row = row;
+    snoop_col = col;
+  endtask
+
+  function logic [255:0] noise();
+    logic [255:0] data;
+    for (int w = 0; w < 8; w++)
+      data[32 * w +: 32] = random();
+    return data;
+  endfunction
+
+  function void schedule_read(int r, longint c, logic [255:0] data, bit valid);
+    rd_word[r][int'(c & 63)] = data;
+    rd_flag[r][int'(c & 63)] = valid;
+    rd_tag[r][int'(c & 63)] = c;
+  endfunction
+
+  // Port cycles of the data of a read at CK q.
+  function void host_read_data(int r, longint q);
+    longint first;
+    longint last;
+    first = (q + RL) / 4 + PHY_READ;
+    last = (q + RL + BURST - 1) / 4 + PHY_READ;
+    for (longint c = first; c <= last; c++)
+      schedule_read(r, c, noise(), 1);
+  endfunction
+
+  function void expect_write(int r, longint c, int line, int half, longint key, bit maybe);
+    wr_due[r][int'(c & 63)] = 1;
+    wr_maybe[r][int'(c & 63)] = maybe;
+    wr_line[r][int'(c & 63)] = line;
+    wr_half[r][int'(c & 63)] = half;
+    wr_key[r][int'(c & 63)] = key;
+    wr_tag[r][int'(c & 63)] = c;
+  endfunction
+
+  // WRITE DATA OF CYCLE t
+  function void check_writes(longint t);
+    logic         valid;
+    logic [255:0] data;
+    bit           due;
+    int           line;
+    int           half;
+    logic [511:0] stored;
+    for (int r = 0; r < 2; r++) begin
+      valid = r == 0 ? rank0_wr_valid : rank1_wr_valid;
+      data = r == 0 ? rank0_wr_data : rank1_wr_data;
+      due = wr_tag[r][int'(t & 63)] == t && wr_due[r][int'(t & 63)];
+      if ($isunknown(valid)) begin
+        fail($sformatf("rank%0d_wr_valid is unknown", r));
+        continue;
+      end
+      if (valid && !due) begin
+        fail($sformatf("rank%0d_wr_valid in a cycle with no accelerator write", r));
+        continue;
+      end
+      if (!due)
+        continue;
+      if (!valid) begin
+        if (!wr_maybe[r][int'(t & 63)])
+          fail($sformatf("rank%0d_wr_valid missing for line %0d, word %0d", r, wr_line[r][int'(t & 63)],
+                         wr_half[r][int'(t & 63)]));
+        continue;
+      end
+      line = wr_line[r][int'(t & 63)];
+      half = wr_half[r][int'(t & 63)];
+      stored = dram_read(wr_key[r][int'(t & 63)]);
+      stored[256 * half +: 256] = data;
+      dram[wr_key[r][int'(t & 63)]] = stored;
+      if (half == 1)
+        grad_lines_done[line] = 1;
+      if (data == '0)
+        grad_lines_zero++;
+      if (grad_zero_after_cut) begin
+        // Data missing from the result FIFO is counted in its 128-bit words.
+        for (int q = 0; q < 2; q++)
+          if (data[128 * q +: 128] != '0 && data[128 * q +: 128] != grad_expect[line][256 * half + 128 * q +: 128])
+            fail($sformatf("write-back line %0d word %0d: quarter %0d is %032h, neither the gradient (%032h) nor zero",
+                           line, half, q, data[128 * q +: 128], grad_expect[line][256 * half + 128 * q +: 128]));
+      end
+      else if (grad_expect_valid && data != grad_expect[line][256 * half +: 256]) begin
+        for (int e = 0; e < 8; e++)
+          if (data[32 * e +: 32] != grad_expect[line][256 * half + 32 * e +: 32]) begin
+            fail($sformatf("write-back line %0d word %0d: g[%0d] expected %08h, got %08h", line, half,
+                           16 * line + 8 * half + e, grad_expect[line][256 * half + 32 * e +: 32],
+                           data[32 * e +: 32]));
+            break;
+          end
+      end
+    end
+  endfunction
+
+  // ARRAY MODEL FEED
+  function void feed_array(logic [27:0] op);
+    hoki_settings_t s;
+    logic [511:0]   data;
+    int             lines;
+    s = replica.settings;
+    lines = op_lines(op);
+    case (op_type(op))
+      OP_CLEAR_GRAD:
+        array.clear_grad();
+      OP_LOAD_WEIGHTS:
+        for (int i = 0; i < lines; i++) begin
+          data = dram_read(dram_key(int'(op[25]), line_bank(op, i), {2'b00, op[20:5]}, line_col(i)));
+          array.load_weight_line(i, data);
+        end
+      OP_READ_SAMPLES:
+        for (int i = 0; i < lines; i++) begin
+          data = dram_read(dram_key(int'(op[25]), line_bank(op, i), {2'b00, op[20:5]}, line_col(i)));
+          array.sample_line(data, features_d(s.features), s.scale);
+        end
+      default: begin
+        array.order_point();
+        for (int line = 0; line < 64; line++)
+          grad_expect[line] = array.grad_line(line);
+        grad_expect_valid = array.grad_known;
+      end
+    endcase
+  endfunction
+
+  // Checksum of one batch's commands, with cycles counted from its first.
+  function void end_stream();
+    if (stream_origin >= 0)
+      $display("STREAM batch %0d commands %0d checksum %08h", stream_batch, stream_commands, stream_sum);
+    stream_batch++;
+    stream_sum = 0;
+    stream_commands = 0;
+    stream_origin = -1;
+  endfunction
+
+  function void count_offsets(dram_cmd_t cmds [4], dram_cmd_t accel, int index);
+    for (int s = 0; s < 4; s++)
+      if (is_command(cmds[s])) begin
+        offset_any[index]++;
+        if (cmds[s].rank == accel.rank && (cmds[s].code == CMD_PREAB || cmds[s].code == CMD_PRESB ||
+                                           cmds[s].code == CMD_REFAB || cmds[s].code == CMD_REFSB))
+          offset_wide[index]++;
+      end
+  endfunction
+
+  // Negative case of the checker: a host RD to a closed bank.
+  function void inject_read(inout dram_cmd_t cmds [4], input longint t);
+    for (int s = 0; s < 3; s++)
+      if (!cmds[s].valid && !cmds[s + 1].valid && view.bus_free(4 * t + s) && view.bus_free(4 * t + s + 1))
+        for (int b = 0; b < 32; b++)
+          if (!view.bank_open(1, b)) begin
+            cmds[s] = make_cmd(CMD_RD, 1, b / 4, b % 4, 0);
+            cmds[s].slot = 2'(s);
+            $display("NOTE injected %s in DRAM cycle %0d", cmd_text(cmds[s]), t);
+            return;
+          end
+  endfunction
+
+  // ONE CLK_MC CYCLE
+  // Runs at the falling edge: outputs of cycle t are read, the checker takes
+  // DRAM cycle t, the host chooses its commands for DRAM cycle t + 6, the
+  // replica predicts the accelerator for that cycle, and inputs are driven.
+  dram_cmd_t next_snoop [4];
+
+  function void mc_cycle();
+    longint    t;
+    dram_cmd_t got;
+    dram_cmd_t want;
+    dram_cmd_t merged [4];
+    dram_cmd_t cmds [4];
+    string     message;
+    longint    key;
+    logic [511:0] data;
+    int        r;
+
+    t = cycle;
+
+    // RESET PIN
+    // The commands for DRAM cycles t and t + 1 still go out, the one for
+    // t + 2 is none by the choice of t, and later ones are dropped. Write
+    // data due in the next five cycles may go out or not, later data must not.
+    if (t == mc_reset_from) begin
+      if (mc_fall_late) begin
+        mc_pin_value = 0;
+        -> mc_pin_late;
+      end
+      else
+        rst_mc_n = 0;
+      replica.reset(mc_reset_to + 3);
+      array.lose_samples();
+      mc_f2_sent = -1;
+      if (pred_tag[int'((t + 2) & 15)] == t + 2 && pred_ring[int'((t + 2) & 15)].valid) begin
+        if (!mc_f2_open)
+          fail("rst_mc_n asserted where the replica predicts a command two cycles later");
+        pred_open[int'((t + 2) & 15)] = 1;
+      end
+      for (longint d = t + 3; d <= t + SNOOP_LAG; d++)
+        if (pred_tag[int'(d & 15)] == d)
+          pred_ring[int'(d & 15)] = NO_CMD;
+      tolerate_to = t + 5;
+      for (longint c = t; c < t + 64; c++)
+        for (int k = 0; k < 2; k++)
+          if (wr_tag[k][int'(c & 63)] == c) begin
+            wr_maybe[k][int'(c & 63)] = 1;
+            if (c > tolerate_to)
+              wr_due[k][int'(c & 63)] = 0;
+          end
+    end
+    if (t == mc_reset_to) begin
+      if (mc_rise_late) begin
+        mc_pin_value = 1;
+        -> mc_pin_late;
+      end
+      else
+        rst_mc_n = 1;
+    end
+
+    // ACCELERATOR OUTPUT OF CYCLE t
+    got = NO_CMD;
+    want = pred_tag[int'(t & 15)] == t ? pred_ring[int'(t & 15)] : NO_CMD;
+    if (t >= checks_from) begin
+      got = accel_now();
+      if (want.valid && pred_open[int'(t & 15)]) begin
+        mc_f2_sent = got.valid;
+        if (got.valid && !same_command(got, want))
+          fail($sformatf("MISMATCH cycle %0d: expected %s or none, got %s", t, cmd_text(want), cmd_text(got)));
+      end
+      else if (!same_command(got, want))
+        fail($sformatf("MISMATCH cycle %0d: expected %s, got %s", t, cmd_text(want), cmd_text(got)));
+    end
+    if (got.valid) begin
+      accel_log.push_back(got);
+      accel_log_at.push_back(t);
+    end
+    if (trace && (got.valid || want.valid))
+      $display("TRACE %0d accel %s | replica %s", t, cmd_text(got), cmd_text(want));
+    while (origins.size() > 0 && origins[0] <= t) begin
+      end_stream();
+      stream_origin = origins.pop_front();
+    end
+    if (got.valid) begin
+      stream_sum = stream_sum * 31 + 32'({got.code, got.rank, got.bank, got.slot, got.row[15:0], got.col}) +
+                   32'(t - stream_origin);
+      stream_commands++;
+    end
+
+    // CHECKER: DRAM CYCLE t
+    for (int s = 0; s < 4; s++)
+      merged[s] = host_tag[int'(t & 15)] == t ? host_ring[int'(t & 15)][s] : NO_CMD;
+    for (int s = 0; s < 4; s++) begin
+      if (is_command(merged[s])) begin
+        message = dram_check.check(merged[s], 4 * t + s);
+        if (message != "")
+          fail($sformatf("DRAM timing, host %s at cycle %0d: %s", cmd_text(merged[s]), t, message));
+        dram_check.apply(merged[s], 4 * t + s);
+        if (trace)
+          $display("TRACE %0d host %s", t, cmd_text(merged[s]));
+        if (is_read_burst(merged[s].code))
+          host_read_data(int'(merged[s].rank), 4 * t + s);
+      end
+      if (got.valid && int'(got.slot) == s) begin
+        message = dram_check.check(got, 4 * t + s);
+        if (message != "")
+          fail($sformatf("DRAM timing, accelerator %s at cycle %0d: %s", cmd_text(got), t, message));
+        dram_check.apply(got, 4 * t + s);
+      end
+    end
+
+    // DATA OF ACCELERATOR COLUMN COMMANDS
+    if (got.valid && got.code == CMD_RD) begin
+      r = int'(got.rank);
+      key = dram_key(r, got.bank, dram_check.open_row(r, int'(got.bank)), got.col);
+      data = dram_read(key);
+      rd_count++;
+      schedule_read(r, (4 * t + got.slot + RL) / 4 + PHY_READ, data[255:0], 1);
+      schedule_read(r, (4 * t + got.slot + RL) / 4 + PHY_READ + 1, data[511:256], rd_count != drop_valid_rd);
+      if (window_first_rd >= 0 && rd_count == window_first_rd) begin
+        window_start_rd = rd_count;
+        window_start_edges = mac_edges;
+        window_start_cycle = t;
+      end
+      window_last_rd = rd_count;
+      window_last_edges = mac_edges;
+      window_last_cycle = t;
+    end
+    if (got.valid && got.code == CMD_WR) begin
+      r = int'(got.rank);
+      key = dram_key(r, got.bank, dram_check.open_row(r, int'(got.bank)), got.col);
+      wr_count++;
+      expect_write(r, (4 * t + got.slot + WL) / 4 - PHY_WRITE, pred_line[int'(t & 63)], 0, key, t <= tolerate_to);
+      expect_write(r, (4 * t + got.slot + WL) / 4 - PHY_WRITE + 1, pred_line[int'(t & 63)], 1, key, t <= tolerate_to);
+    end
+    if (t >= checks_from)
+      check_writes(t);
+
+    // HOST: DRAM CYCLE t + 6
+    view.copy_from(dram_check);
+    for (longint d = t + 1; d <= t + 5; d++)
+      for (int s = 0; s < 4; s++) begin
+        if (host_tag[int'(d & 15)] == d && is_command(host_ring[int'(d & 15)][s]))
+          view.apply(host_ring[int'(d & 15)][s], 4 * d + s);
+        if (pred_tag[int'(d & 15)] == d && pred_ring[int'(d & 15)].valid && int'(pred_ring[int'(d & 15)].slot) == s)
+          view.apply(pred_ring[int'(d & 15)], 4 * d + s);
+      end
+    host.paused = t >= host_pause_from && t < host_pause_to;
+    host.decide(t + SNOOP_LAG, view, cmds);
+    if (t + SNOOP_LAG == inject_at)
+      inject_read(cmds, t + SNOOP_LAG);
+    for (int i = 0; i < host.script.size(); i++)
+      if (host.script_at[i] <= t + SNOOP_LAG)
+        fail($sformatf("the host could not place %s in DRAM cycle %0d", cmd_text(host.script[i]), t + SNOOP_LAG));
+    for (int s = 0; s < 4; s++)
+      host_ring[int'((t + SNOOP_LAG) & 15)][s] = cmds[s];
+    host_tag[int'((t + SNOOP_LAG) & 15)] = t + SNOOP_LAG;
+    for (int k = 1; k <= 8; k++)
+      if (pred_tag[int'((t + SNOOP_LAG - k) & 15)] == t + SNOOP_LAG - k && pred_ring[int'((t + SNOOP_LAG - k) & 15)].valid)
+        count_offsets(cmds, pred_ring[int'((t + SNOOP_LAG - k) & 15)], 8 + k);
+
+    // REPLICA: DRAM CYCLE t + 6
+    want = NO_CMD;
+    if (t >= track_from) begin
+      if (trace && replica.running)
+        $display("TRACE %0d replica before: credits %0d accumulator %0d lfsr %04h", t + SNOOP_LAG, replica.credits,
+                 replica.accumulator, replica.lfsr);
+      want = replica.step(t + SNOOP_LAG, cmds);
+      why_ring[int'((t + SNOOP_LAG) & 63)] = replica.running && !want.valid ? replica.last_wait : -1;
+      if (trace && replica.running && !want.valid)
+        $display("TRACE %0d replica waits: op %0d line %0d, %s, reason %0d", t + SNOOP_LAG, replica.op_index,
+                 replica.line, cmd_text(replica.last_candidate), replica.last_wait);
+      if (replica.ev_start)
+        origins.push_back(replica.first_cycle);
+      if (replica.ev_current && !replica.ev_bad_op && mac_cut_batch != replica.batches)
+        feed_array(replica.ev_op);
+      if (replica.ev_bad_op) begin
+        bad_ops++;
+        sticky_expect[BAD_OP] = 1;
+      end
+      if (want.valid && (want.code == CMD_RD || want.code == CMD_WR))
+        pred_line[int'((t + SNOOP_LAG) & 63)] = replica.ev_line;
+      if (want.valid)
+        for (int k = 0; k <= 8; k++)
+          if (host_tag[int'((t + SNOOP_LAG - k) & 15)] == t + SNOOP_LAG - k)
+            count_offsets(host_ring[int'((t + SNOOP_LAG - k) & 15)], want, 8 - k);
+    end
+    pred_ring[int'((t + SNOOP_LAG) & 15)] = want;
+    pred_open[int'((t + SNOOP_LAG) & 15)] = 0;
+    pred_tag[int'((t + SNOOP_LAG) & 15)] = t + SNOOP_LAG;
+
+    // INPUTS OF CYCLE t
+    next_snoop = cmds;
+    for (int k = 0; k < 2; k++) begin
+      bit           valid;
+      logic [255:0] word;
+      valid = rd_tag[k][int'(t & 63)] == t && rd_flag[k][int'(t & 63)];
+      word = rd_tag[k][int'(t & 63)] == t ? rd_word[k][int'(t & 63)] : noise();
+      if (k == 0) begin
+        rank0_rd_valid = valid;
+        rank0_rd_data = word;
+      end
+      else begin
+        rank1_rd_valid = valid;
+        rank1_rd_data = word;
+      end
+    end
+  endfunction
+
+  // The cycle process stops while capture mode holds the block's clocks.
+  bit mc_frozen = 0;
+
+  always @(negedge clk_mc) begin
+    if (replica != null && !finished && !mc_frozen) begin
+      mc_cycle();
+      drive_snoop(next_snoop);
+    end
+  end
+
+  // REGISTER PORT
+  // Four-phase handshake, driven and sampled at the falling edge of clk_reg.
+  // A marker can be scripted against the cycle in which clk_reg takes the
+  // next request.
+  localparam int NO_MARKER = -1000;
+  bit reg_cut = 0;
+  int marker_offset = NO_MARKER;
+
+  // READ DATA IN EVERY CYCLE
+  // reg_rdata carries data only while reg_ack answers a read, and it holds
+  // still for the whole acknowledgement.
+  bit          rdata_watch = 0;
+  bit          ack_before = 0;
+  logic [31:0] rdata_before = '0;
+
+  always @(negedge clk_reg) begin
+    if (rdata_watch && !finished) begin
+      if ($isunknown(reg_ack) || $isunknown(reg_rdata))
+        fail($sformatf("reg_ack or reg_rdata unknown (%b, %08h)", reg_ack, reg_rdata));
+      else if (!(reg_ack && !reg_write) && reg_rdata != 0)
+        fail($sformatf("reg_rdata %08h outside the acknowledgement of a read", reg_rdata));
+      else if (reg_ack && !reg_write && ack_before && reg_rdata != rdata_before)
+        fail($sformatf("reg_rdata moves from %08h to %08h during reg_ack", rdata_before, reg_rdata));
+    end
+    ack_before = reg_ack === 1'b1 && !reg_write;
+    rdata_before = reg_rdata;
+  end
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    reg_cut = 0;
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    if (marker_offset != NO_MARKER) begin
+      // clk_reg takes the request at its next rising edge.
+      host.add_script(marker_cmd(), cycle + longint'($floor(($realtime + reg_period / 2.0 - mc_edge_time) / mc_period)) +
+                      marker_offset + SNOOP_LAG);
+      marker_offset = NO_MARKER;
+    end
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("no reg_ack for %s of 0x%03h", write ? "write" : "read", addr));
+        break;
+      end
+    end while (reg_ack !== 1'b1 && rst_reg_n);
+    if (!rst_reg_n) begin
+      reg_req = 0;
+      reg_cut = 1;
+      rdata = 'x;
+      return;
+    end
+    rdata = reg_rdata;
+    if ($isunknown(rdata) && !write)
+      fail($sformatf("reg_rdata unknown for 0x%03h", addr));
+    reg_req = 0;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > 100) begin
+        fail("reg_ack stays high after reg_req fell");
+        break;
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, addr, data, unused);
+    if (reg_cut)
+      return;
+    case (addr)
+      REG_MASK0:    reg_mask0 = data;
+      REG_MASK1:    reg_mask1 = data;
+      REG_IDLE:     reg_idle = data[11:0];
+      REG_CREDIT:   reg_credit = data[13:0];
+      REG_PROB:     reg_prob = data[8:0];
+      REG_SEED:     reg_seed = data[15:0];
+      REG_FEATURES: reg_features = data[4:0];
+      REG_SCALE:    reg_scale = data[15:0];
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_read_word(input logic [11:0] addr, output logic [31:0] data);
+    reg_access(0, addr, '0, data);
+  endtask
+
+  task automatic expect_register(input logic [11:0] addr, input logic [31:0] value, input string where);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    if (data !== value)
+      fail($sformatf("%s: register 0x%03h reads %08h, expected %08h", where, addr, data, value));
+  endtask
+
+  function logic [31:0] setting_value(logic [11:0] addr);
+    case (addr)
+      REG_MASK0:    return reg_mask0;
+      REG_MASK1:    return reg_mask1;
+      REG_IDLE:     return 32'(reg_idle);
+      REG_CREDIT:   return 32'(reg_credit);
+      REG_PROB:     return 32'(reg_prob);
+      REG_SEED:     return 32'(reg_seed);
+      REG_FEATURES: return 32'(reg_features);
+      REG_SCALE:    return 32'(reg_scale);
+      default:      return '0;
+    endcase
+  endfunction
+
+  task automatic expect_settings(input string where);
+    for (logic [11:0] addr = REG_MASK0; addr <= REG_SCALE; addr++)
+      expect_register(addr, setting_value(addr), where);
+  endtask
+
+  task automatic push(input logic [27:0] op);
+    bit accepted;
+    reg_write_word(REG_PUSH, 32'(op));
+    if (reg_cut)
+      return;
+    accepted = replica.push(op);
+    if (!accepted)
+      sticky_expect[QUEUE_OVERFLOW] = 1;
+  endtask
+
+  task automatic arm(input bit write, output bit accepted);
+    arm_bits(write ? 2'b10 : 2'b01, accepted);
+  endtask
+
+  task automatic arm_bits(input logic [1:0] ctrl, output bit accepted);
+    reg_write_word(REG_CTRL, 32'(ctrl));
+    accepted = 0;
+    if (reg_cut)
+      return;
+    accepted = replica.arm(ctrl, settings_now(), 1);
+    if (!accepted)
+      sticky_expect[ARM_ERROR] = 1;
+  endtask
+
+  task automatic arm_ok(input bit write);
+    bit accepted;
+    arm(write, accepted);
+    if (!accepted)
+      fail("an arm that should be accepted was refused by the replica's rules");
+  endtask
+
+  task automatic clear_errors();
+    reg_write_word(REG_CTRL, 32'd4);
+    sticky_expect = '0;
+  endtask
+
+  task automatic settle_reg(input int n);
+    repeat (n) @(negedge clk_reg);
+  endtask
+
+  // STATUS
+  task automatic read_status(output logic [15:0] status);
+    logic [31:0] data;
+    reg_read_word(REG_STATUS, data);
+    if (data[31:16] != 0 || data[7] != 0)
+      fail($sformatf("STATUS reserved bits set: %08h", data));
+    status = data[15:0];
+  endtask
+
+  task automatic expect_status(input logic [15:0] mask, input logic [15:0] value, input string where);
+    logic [15:0] status;
+    read_status(status);
+    if ((status & mask) != (value & mask))
+      fail($sformatf("%s: STATUS %04h, expected %04h under mask %04h", where, status, value & mask, mask));
+  endtask
+
+  task automatic wait_array_idle(input string where);
+    logic [15:0] status;
+    for (int i = 0; i < 400; i++) begin
+      read_status(status);
+      if (!status[ARRAY_BUSY])
+        return;
+      if (status[RD_OVERFLOW] && !sticky_expect[RD_OVERFLOW]) begin
+        fail($sformatf("%s: read FIFO overflow, STATUS %04h", where, status));
+        return;
+      end
+    end
+    fail($sformatf("%s: ARRAY_BUSY stays set, STATUS %04h", where, status));
+  endtask
+
+  // Bits that follow from the state once the array is idle.
+  task automatic expect_quiet(input string where);
+    logic [15:0] value;
+    logic [15:0] mask;
+    wait_array_idle(where);
+    settle_reg(4);
+    value = '0;
+    value[GRAD_VALID] = array.grad_valid;
+    value[QUEUE_FULL] = replica.queue_count() >= QUEUE_DEPTH;
+    value[QUEUE_EMPTY] = replica.queue_count() == 0;
+    value[ARMED] = replica.armed;
+    value[WRITE_BATCH] = replica.armed && replica.armed_write;
+    value[15:8] = sticky_expect[15:8];
+    mask = 16'hFF7F;
+    expect_status(mask, value, where);
+  endtask
+
+  // BATCH CONTROL
+  // The test sequence moves on rising edges, so that it never races the
+  // cycle process, which runs on falling edges.
+  task automatic wait_mc(input int n);
+    repeat (n) @(posedge clk_mc);
+  endtask
+
+  task automatic marker(input bit rank);
+    host.marker_rank = rank;
+    host.marker_wanted = 1;
+    while (host.marker_wanted)
+      @(posedge clk_mc);
+  endtask
+
+  task automatic wait_batch_end(input string where);
+    longint limit;
+    limit = cycle + 40000;
+    while (replica.running) begin
+      @(posedge clk_mc);
+      if (cycle > limit) begin
+        fail($sformatf("%s: the batch does not end", where));
+        return;
+      end
+    end
+    wait_mc(SNOOP_LAG + 20);
+  endtask
+
+  task automatic run_batch(input bit rank, input string where);
+    int batches_before;
+    batches_before = replica.batches;
+    marker(rank);
+    wait_mc(2);
+    if (replica.batches == batches_before)
+      fail($sformatf("%s: the marker started no batch in the replica", where));
+    wait_batch_end(where);
+  endtask
+
+  // Write-back batch: WRITE_GRAD is already pushed.
+  task automatic write_back(input bit rank, input string where);
+    logic [15:0] status;
+    read_status(status);
+    $display("NOTE %s: STATUS %04h before ARM_WRITE", where, status);
+    if (status[RD_OVERFLOW] && !sticky_expect[RD_OVERFLOW])
+      fail($sformatf("%s: read FIFO overflow in the read batch, STATUS %04h", where, status));
+    grad_lines_zero = 0;
+    grad_lines_done = '0;
+    arm_ok(1);
+    run_batch(rank, where);
+    if (grad_lines_done != '1)
+      fail($sformatf("%s: write-back left lines out (%016h)", where, grad_lines_done));
+  endtask
+
+  // TEST DATA
+  // Sample elements come as a stream, with the label at element d - 1 of
+  // every sample.
+  int stream_position = 0;
+  int special_per_mille = 0;
+
+  function logic [15:0] random_bf16(int low, int high);
+    int pick;
+    pick = below(1000);
+    if (pick < special_per_mille / 2)
+      return {1'(random()), 8'd0, 7'(random())};
+    if (pick < special_per_mille)
+      return {1'(random()), 8'hFF, 7'(random())};
+    if (pick < special_per_mille + 10)
+      return 16'h0000;
+    return {1'(random()), 8'(low + below(high - low + 1)), 7'(random())};
+  endfunction
+
+  function void put_samples(logic [27:0] op, int d);
+    logic [511:0] data;
+    for (int i = 0; i < op_lines(op); i++) begin
+      for (int e = 0; e < 32; e++) begin
+        if (stream_position % d == d - 1)
+          data[16 * e +: 16] = below(2) == 0 ? 16'h0000 : BF16_ONE;
+        else
+          data[16 * e +: 16] = random_bf16(122, 127);
+        stream_position++;
+      end
+      dram[dram_key(int'(op[25]), line_bank(op, i), {2'b00, op[20:5]}, line_col(i))] = data;
+    end
+  endfunction
+
+  function void patch_element(logic [27:0] op, int element, logic [15:0] value);
+    longint       key;
+    logic [511:0] data;
+    key = dram_key(int'(op[25]), line_bank(op, element / 32), {2'b00, op[20:5]}, line_col(element / 32));
+    data = dram_read(key);
+    data[16 * (element % 32) +: 16] = value;
+    dram[key] = data;
+  endfunction
+
+  function void put_weights(logic [27:0] op);
+    logic [511:0] data;
+    for (int i = 0; i < op_lines(op); i++) begin
+      for (int e = 0; e < 32; e++)
+        data[16 * e +: 16] = random_bf16(119, 124);
+      dram[dram_key(int'(op[25]), line_bank(op, i), {2'b00, op[20:5]}, line_col(i))] = data;
+    end
+  endfunction
+
+  function logic [31:0] banks_with_ba(bit [3:0] ba_set);
+    logic [31:0] mask;
+    for (int b = 0; b < 32; b++)
+      mask[b] = ba_set[b % 4];
+    return mask;
+  endfunction
+
+  // SELF-TESTS OF THE MODELS
+  // Each illegal stream must be flagged by the checker.
+  function bit checker_flags(dram_cmd_t first, longint p1, dram_cmd_t second, longint p2, string what);
+    hoki_dram_checker probe;
+    string            message;
+    probe = new();
+    void'(probe.check(first, p1));
+    probe.apply(first, p1);
+    message = probe.check(second, p2);
+    if (message == "") begin
+      fail($sformatf("checker self-test: %s was not flagged", what));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function dram_cmd_t make_cmd(logic [3:0] code, int r, int bg, int ba, int row);
+    dram_cmd_t c;
+    c = NO_CMD;
+    c.valid = 1;
+    c.code = code;
+    c.rank = 1'(r);
+    c.bank = {3'(bg), 2'(ba)};
+    c.row = 18'(row);
+    return c;
+  endfunction
+
+  // Dot pass of one sample at d = 64 with 2^24 at element 'big' and 1.0 at
+  // two others, so that the rounding shows which partial sums they meet in.
+  function logic [31:0] dot_probe(int lanes, int big, int one_a, int one_b);
+    hoki_array_model probe;
+    logic [15:0]     x [];
+    probe = new(lanes);
+    x = new[64];
+    foreach (x[j])
+      x[j] = 16'h0000;
+    probe.weight[big] = 16'h4580;
+    x[big] = 16'h4580;
+    probe.weight[one_a] = BF16_ONE;
+    x[one_a] = BF16_ONE;
+    probe.weight[one_b] = BF16_ONE;
+    x[one_b] = BF16_ONE;
+    return probe.dot(x, 64);
+  endfunction
+
+  function void self_test();
+    hoki_dram_checker probe;
+    int               flagged;
+    dram_cmd_t        act;
+    dram_cmd_t        rd;
+    int               last;
+
+    // checker: pairs of commands that break one rule each
+    flagged = 0;
+    act = make_cmd(CMD_ACT, 0, 0, 0, 5);
+    rd = make_cmd(CMD_RD, 0, 0, 0, 0);
+    flagged += checker_flags(act, 100, make_cmd(CMD_ACT, 0, 0, 1, 5), 101, "command bus, second CK of a two-CK command");
+    flagged += checker_flags(act, 100, make_cmd(CMD_ACT, 0, 1, 0, 5), 100 + T_RRD_S - 1, "tRRD_S");
+    flagged += checker_flags(act, 100, make_cmd(CMD_ACT, 0, 0, 1, 5), 100 + T_RRD_L - 1, "tRRD_L");
+    flagged += checker_flags(act, 100, rd, 100 + T_RCD - 1, "tRCD");
+    flagged += checker_flags(act, 100, make_cmd(CMD_PREPB, 0, 0, 0, 0), 100 + T_RAS - 1, "tRAS");
+    flagged += checker_flags(act, 100, make_cmd(CMD_ACT, 0, 0, 0, 6), 400, "ACT to an open bank");
+    flagged += checker_flags(make_cmd(CMD_PREPB, 0, 0, 0, 0), 100, rd, 200, "RD to a closed bank");
+    flagged += checker_flags(make_cmd(CMD_REFAB, 0, 0, 0, 0), 100, act, 100 + T_RFC1 - 1, "tRFC1");
+    flagged += checker_flags(make_cmd(CMD_REFSB, 0, 0, 2, 0), 100, make_cmd(CMD_ACT, 0, 5, 2, 1), 100 + T_RFCSB - 1, "tRFCsb");
+    flagged += checker_flags(make_cmd(CMD_MRR, 0, 0, 0, 0), 100, make_cmd(CMD_MRR, 1, 0, 0, 0), 101, "command bus, one CK");
+    probe = new();
+    probe.apply(act, 0);
+    probe.apply(make_cmd(CMD_ACT, 0, 1, 0, 5), 8);
+    probe.apply(make_cmd(CMD_ACT, 0, 0, 1, 5), 20);
+    probe.apply(rd, 100);
+    flagged += probe.check(make_cmd(CMD_RD, 0, 0, 1, 0), 100 + T_CCD_L - 1) != "";
+    flagged += probe.check(make_cmd(CMD_RD, 0, 1, 0, 0), 100 + T_CCD_S - 1) != "";
+    flagged += probe.check(make_cmd(CMD_PREPB, 0, 0, 0, 0), 100 + T_RTP - 1) != "";
+    probe.apply(make_cmd(CMD_WR, 0, 1, 0, 0), 200);
+    flagged += probe.check(make_cmd(CMD_RD, 0, 1, 0, 0), 200 + WL + BURST + T_WTR_L - 1) != "";
+    flagged += probe.check(make_cmd(CMD_RD, 0, 0, 0, 0), 200 + WL + BURST + T_WTR_S - 1) != "";
+    flagged += probe.check(make_cmd(CMD_WR, 0, 1, 0, 0), 200 + T_CCD_LWR - 1) != "";
+    flagged += probe.check(make_cmd(CMD_PREPB, 0, 1, 0, 0), 200 + WL + BURST + T_WR - 1) != "";
+    flagged += probe.check(make_cmd(CMD_MRR, 0, 0, 0, 0), 200 + WL - RL + 4) != "";
+    probe = new();
+    for (int i = 0; i < 4; i++)
+      probe.apply(make_cmd(CMD_ACT, 0, 2 * i, 0, 1), 10 * i);
+    flagged += probe.check(make_cmd(CMD_ACT, 0, 1, 1, 1), T_FAW - 1) != "";
+    flagged += probe.check(make_cmd(CMD_REFAB, 0, 0, 0, 0), 400) != "";
+    if (flagged != 20)
+      fail($sformatf("checker self-test: %0d of 20 illegal streams flagged", flagged));
+
+    // arithmetic
+    if (fp32_add(32'h3F80_0000, 32'h3F80_0000) != 32'h4000_0000)
+      fail("fp32_add 1 + 1");
+    if (fp32_add(32'h3F80_0000, 32'h3380_0000) != 32'h3F80_0000)
+      fail("fp32_add tie to even, down");
+    if (fp32_add(32'h3F80_0001, 32'h3380_0000) != 32'h3F80_0002)
+      fail("fp32_add tie to even, up");
+    if (fp32_add(32'h3F80_0000, 32'hBF80_0000) != 32'h0000_0000)
+      fail("fp32_add x - x is +0");
+    if (fp32_add(32'h0080_0001, 32'h8080_0000) != 32'h0000_0000)
+      fail("fp32_add result below the smallest normal");
+    if (fp32_add(32'h7F7F_FFFF, 32'h7F7F_FFFF) != 32'h7F7F_FFFF)
+      fail("fp32_add overflow");
+    if (fp32_add(32'h7F80_0000, 32'h3F80_0000) != 32'h7F7F_FFFF)
+      fail("fp32_add infinity read as the largest finite value");
+    if (fp32_add(32'h0000_1234, 32'h3F80_0000) != 32'h3F80_0000)
+      fail("fp32_add subnormal read as zero");
+    if (fp32_add(32'h4B80_0000, 32'hBF80_0000) != 32'h4B7F_FFFF)
+      fail("fp32_add cancellation");
+    if (bf16_mul(16'h3FC0, 16'h3FC0) != 32'h4010_0000)
+      fail("bf16_mul 1.5 x 1.5");
+    if (bf16_mul(16'h0080, 16'h0080) != 32'h0000_0000)
+      fail("bf16_mul underflow");
+    if (bf16_mul(16'h7F00, 16'hFF00) != 32'hFF7F_FFFF)
+      fail("bf16_mul overflow keeps the sign");
+    if (bf16_round(32'h3F80_8000) != 16'h3F80 || bf16_round(32'h3F81_8000) != 16'h3F82)
+      fail("bf16_round ties to even");
+    if (bf16_round(32'h7F7F_FFFF) != 16'h7F7F)
+      fail("bf16_round overflow");
+    if (sigmoid_entry(128) != 16'h3F02 || sigmoid_entry(127) != 16'h3EFC)
+      fail("sigmoid table entries 127 and 128");
+    if (sigmoid_index(32'h0000_0000) != 128 || sigmoid_index(32'hBD80_0000) != 127 || sigmoid_index(32'h4180_0000) != 255 ||
+        sigmoid_index(32'hC180_0000) != 0 || sigmoid_index(32'h3D80_0000) != 129)
+      fail("sigmoid index");
+
+    // array model: lane and partial-sum order at 6, 7 and 8 lanes, with the
+    // last dot cycle only partly used below 8 lanes
+    for (int n = 6; n <= 8; n++) begin
+      last = n * ((64 + n - 1) / n - 1);
+      if (dot_probe(n, 0, n, 2 * n) != 32'h4B80_0000 || dot_probe(n, 0, 2 * n, 3 * n) != 32'h4B80_0001 ||
+          dot_probe(n, 0, last, n * ((last / n) % 4 == 1 ? 1 : 2)) != 32'h4B80_0001)
+        fail($sformatf("array model: summation order at %0d lanes", n));
+    end
+  endfunction
+
+  // RESETS DURING TRAFFIC
+  // rst_mc_n is driven by the cycle process at the cycles given here. The
+  // pin falls in a cycle f whose f + 2 has no predicted command and
+  // rises in cycle u. The tracker takes snoops from u + 2 or u + 3, so the
+  // host is silent in u + 2 and sends a PREsb of ba_first in u + 3, the first
+  // cycle that it surely takes.
+  task automatic pulse_mc_reset(input int length, input int ba_first);
+    dram_cmd_t c;
+    longint    from;
+    while (pred_tag[int'((cycle + 4) & 15)] == cycle + 4 && pred_ring[int'((cycle + 4) & 15)].valid)
+      @(posedge clk_mc);
+    from = cycle + 2;
+    sticky_expect = '0;
+    mc_reset_from = from;
+    mc_reset_to = from + length;
+    track_from = mc_reset_to + 3;
+    host_pause_from = mc_reset_to - 1;
+    host_pause_to = mc_reset_to + 3;
+    c = make_cmd(CMD_PRESB, 0, 0, ba_first, 0);
+    host.add_script(c, mc_reset_to + 3 + SNOOP_LAG);
+    while (cycle <= mc_reset_to + 6)
+      @(posedge clk_mc);
+  endtask
+
+  // INITIAL RESET AND REGISTERS
+  task automatic start_up();
+    dram_cmd_t c;
+    registers_reset();
+    sticky_expect = '0;
+    for (int r = 0; r < 2; r++) begin
+      c = make_cmd(CMD_PREAB, r, 0, 0, 0);
+      host.add_script(c, mc_reset_to + 3 + SNOOP_LAG);
+    end
+    #25;
+    rst_reg_n = 1;
+    #2;
+    rst_mac_n = 1;
+    while (cycle < checks_from)
+      @(posedge clk_mc);
+    rdata_watch = 1;
+    expect_register(REG_ID, ID_VALUE, "ID after reset");
+    expect_status(16'hFF7F, 16'h0040, "STATUS after reset");
+  endtask
+
+  // Setting registers as the bench knows them, without writing them.
+  function void shadow_config(logic [31:0] mask0, logic [31:0] mask1, int idle, int credit, int prob,
+                              int lfsr_seed, int features, logic [15:0] scale);
+    reg_mask0 = mask0;
+    reg_mask1 = mask1;
+    reg_idle = 12'(idle);
+    reg_credit = 14'(credit);
+    reg_prob = 9'(prob);
+    reg_seed = 16'(lfsr_seed);
+    reg_features = 5'(features);
+    reg_scale = scale;
+  endfunction
+
+  task automatic configure(input logic [31:0] mask0, input logic [31:0] mask1, input int idle, input int credit,
+                           input int prob, input int lfsr_seed, input int features, input logic [15:0] scale);
+    reg_write_word(REG_MASK0, mask0);
+    reg_write_word(REG_MASK1, mask1);
+    reg_write_word(REG_IDLE, 32'(idle));
+    reg_write_word(REG_CREDIT, 32'(credit));
+    reg_write_word(REG_PROB, 32'(prob));
+    reg_write_word(REG_SEED, 32'(lfsr_seed));
+    reg_write_word(REG_FEATURES, 32'(features));
+    reg_write_word(REG_SCALE, 32'(scale));
+  endtask
+
+  function void host_normal();
+    if ($test$plusargs("quiet_host"))
+      return;
+    if (!$value$plusargs("host_load=%d", host.load[1]))
+      host.load[1] = 300;
+    host.banks[1] = '1;
+    host.misc_load = 20;
+    host.refsb_period[1] = 300;
+    host.refab_period[1] = 1600;
+    host.refsb_ba[1] = 4'b1111;
+    host.start_refresh(1, cycle);
+  endfunction
+
+  task automatic report_rate(input string name, input bit main);
+    int     lines;
+    longint mac_cycles;
+    lines = window_last_rd - window_start_rd;
+    mac_cycles = window_last_edges - window_start_edges;
+    if (main) begin
+      $display("FIGURE lines %0d", lines);
+      $display("FIGURE mac_cycles %0d", mac_cycles);
+      $display("FIGURE lanes %0d", LANES);
+    end
+    $display("RATE %s lines %0d mac_cycles %0d clk_mc_cycles %0d rate %0.4f", name, lines, mac_cycles,
+             window_last_cycle - window_start_cycle, real'(lines) * 32.0 / (real'(mac_cycles) * real'(LANES)));
+  endtask
+
+  function void open_window(int first_rd);
+    window_first_rd = rd_count + first_rd;
+    window_start_rd = window_first_rd;
+    window_last_rd = window_first_rd;
+    window_start_edges = 0;
+    window_last_edges = 0;
+  endfunction
+
+  // TESTS
+  // Sustained read workload at d = 256, then the write-back.
+  task automatic test_workload();
+    logic [27:0] weights;
+    logic [27:0] samples [7];
+    logic [27:0] grad_op;
+
+    host_normal();
+    host.refsb_period[0] = 250;
+    host.refsb_ba[0] = 4'b1100;
+    host.start_refresh(0, cycle);
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 64, 16'hACE1, 7, 16'h3D4D);
+
+    weights = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0100, 3);
+    put_weights(weights);
+    for (int k = 0; k < 7; k++) begin
+      samples[k] = make_op(OP_READ_SAMPLES, 0, (k + 1) % 4, (k + 1) / 4, 16'h1000 + k, 31);
+      put_samples(samples[k], 256);
+    end
+    grad_op = make_op(OP_WRITE_GRAD, 0, 0, 1, 16'h3000, 0);
+
+    push(weights);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 7; k++)
+      push(samples[k]);
+    arm_ok(0);
+    settle_reg(3);
+    expect_status(16'h0007, 16'h0001, "workload, armed");
+    open_window(72);
+    fork
+      run_batch(1, "workload read batch");
+      begin
+        wait_mc(300);
+        expect_status(16'h0006, 16'h0002, "workload, running");
+        push(grad_op);
+      end
+    join
+    report_rate("workload", 1);
+    write_back(1, "workload write-back");
+    expect_quiet("workload end");
+  endtask
+
+  // BF16 of a value that it holds exactly.
+  function logic [15:0] bf16_exact(real value);
+    logic [63:0] bits;
+    if (value == 0.0)
+      return 16'h0000;
+    bits = $realtobits(value);
+    return {bits[63], 8'(int'(bits[62:52]) - 1023 + 127), bits[51:45]};
+  endfunction
+
+  // Samples of d = 64 whose z runs through every entry of the sigmoid
+  // table: w[0] is 1.0, w[1] to w[62] are too small to move z out of its
+  // 1/16 step, and x[0] = (2j + 1) / 32 gives index j + 128.
+  function void put_sweep(logic [27:0] op, int first_sample);
+    logic [511:0] data;
+    int           n;
+    int           j;
+    for (int i = 0; i < op_lines(op); i++) begin
+      n = first_sample + i / 2;
+      for (int e = 0; e < 32; e++) begin
+        j = 32 * (i % 2) + e;
+        if (j == 63)
+          data[16 * e +: 16] = below(2) == 0 ? 16'h0000 : BF16_ONE;
+        else if (j == 0 && n < 256)
+          data[16 * e +: 16] = bf16_exact(real'(2 * (n - 128) + 1) / 32.0);
+        else
+          data[16 * e +: 16] = random_bf16(122, 127);
+      end
+      dram[dram_key(int'(op[25]), line_bank(op, i), {2'b00, op[20:5]}, line_col(i))] = data;
+    end
+  endfunction
+
+  // Read rate at d = 64, the smallest sample, with the sweep of the table.
+  task automatic test_rate_d64();
+    logic [27:0]  op;
+    logic [511:0] data;
+    host_normal();
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h0001, 1, 16'h3F80);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0200, 0);
+    for (int i = 0; i < 2; i++) begin
+      for (int e = 0; e < 32; e++)
+        data[16 * e +: 16] = random_bf16(100, 105);
+      if (i == 0)
+        data[15:0] = BF16_ONE;
+      else
+        data[511:496] = 16'h0000;
+      dram[dram_key(0, line_bank(op, i), {2'b00, op[20:5]}, line_col(i))] = data;
+    end
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 9; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, (k + 1) % 4, ((k + 1) / 4) % 2, 16'h2000 + k, 31);
+      put_sweep(op, 32 * k);
+      push(op);
+    end
+    arm_ok(0);
+    open_window(66);
+    fork
+      run_batch(1, "rate_d64 read batch");
+      begin
+        wait_mc(200);
+        push(make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h3100, 0));
+      end
+    join
+    report_rate("rate_d64", 0);
+    write_back(1, "rate_d64 write-back");
+    expect_quiet("rate_d64 end");
+  endtask
+
+  // Host traffic moves between the ranks so that both are sometimes idle.
+  bit phases_on = 0;
+
+  task automatic host_phases();
+    phases_on = 1;
+    while (phases_on && !finished) begin
+      host.load[1] = 300;
+      host.load[0] = 0;
+      wait_mc(220);
+      host.load[1] = 0;
+      host.load[0] = 450;
+      wait_mc(40);
+      host.load[0] = 0;
+      wait_mc(140);
+    end
+    host.load[0] = 0;
+    host.load[1] = 300;
+  endtask
+
+  // Host traffic on both ranks, with every kind of host command around the
+  // accelerator's, register accesses during batches, a batch armed while
+  // another runs, a marker that must do nothing, and a CLEAR_GRAD mid-batch.
+  task automatic test_host_mix();
+    int          wide;
+    logic [27:0] batch_a [$];
+    logic [27:0] batch_b [$];
+    logic [27:0] op;
+    logic [15:0] status;
+
+    host_normal();
+    host.misc_load = 40;
+    host.banks[0] = '1;
+    host.may_close[0] = 1;
+    host.refsb_period[0] = 60;
+    host.refsb_ba[0] = 4'b1000;
+    host.refab_period[0] = 1500;
+    host.start_refresh(0, cycle);
+    special_per_mille = 8;
+    configure(banks_with_ba(4'b0111), banks_with_ba(4'b0001), 16, 32'h0400 | (70 * LANES / 8), 100, 16'h1234, 3, 16'hBE00);
+
+    // batch A: weights, then samples that run over operation boundaries
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0300, 1);
+    put_weights(op);
+    batch_a.push_back(op);
+    batch_a.push_back(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    op = make_op(OP_READ_SAMPLES, 0, 1, 0, 16'h4000, 2);
+    put_samples(op, 128);
+    batch_a.push_back(op);
+    op = make_op(OP_READ_SAMPLES, 0, 2, 1, 16'h4001, 4);
+    put_samples(op, 128);
+    batch_a.push_back(op);
+    op = make_op(OP_READ_SAMPLES, 1, 0, 0, 16'h4002, 7);
+    put_samples(op, 128);
+    batch_a.push_back(op);
+    batch_a.push_back(make_op(OP_READ_SAMPLES, 0, 3, 3, 16'h4003, 3));
+    op = make_op(OP_READ_SAMPLES, 0, 1, 0, 16'h4004, 15);
+    put_samples(op, 128);
+    batch_a.push_back(op);
+    op = make_op(OP_READ_SAMPLES, 0, 3, 2, 16'h4005, 31);
+    put_samples(op, 128);
+    batch_a.push_back(op);
+    op = make_op(OP_READ_SAMPLES, 0, 0, 2, 16'h4006, 31);
+    put_samples(op, 128);
+    batch_a.push_back(op);
+
+    // batch B: an incomplete sample that the CLEAR_GRAD after it drops
+    op = make_op(OP_READ_SAMPLES, 0, 0, 1, 16'h4010, 6);
+    put_samples(op, 128);
+    stream_position = (stream_position + 127) / 128 * 128;
+    batch_b.push_back(op);
+    batch_b.push_back(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 3; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, k + 1, k % 3, 16'h4011 + k, 11);
+      put_samples(op, 128);
+      batch_b.push_back(op);
+    end
+    foreach (batch_a[i])
+      host.shared_rows.push_back({2'b00, batch_a[i][20:5]});
+
+    foreach (batch_a[i])
+      push(batch_a[i]);
+    arm_ok(0);
+    fork
+      host_phases();
+      begin
+        run_batch(1, "host_mix batch A");
+        phases_on = 0;
+      end
+      begin
+        wait_mc(50);
+        // new settings apply to batch B only
+        reg_write_word(REG_IDLE, 32'd3);
+        reg_write_word(REG_CREDIT, 32'h0400 | (64 * LANES / 8));
+        reg_write_word(REG_SEED, 32'h0);
+        foreach (batch_b[i])
+          push(batch_b[i]);
+        arm_ok(0);
+        settle_reg(3);
+        expect_status(16'h0003, 16'h0003, "host_mix, batch B armed while A runs");
+        marker(1);
+        if (!replica.running || !replica.armed)
+          fail("host_mix: the marker during batch A was not in batch A");
+        reg_write_word(REG_PROB, 32'd300);
+        reg_write_word(REG_SCALE, 32'h3E80);
+        expect_settings("host_mix, settings written during batch A");
+        for (int i = 0; i < 5; i++) begin
+          read_status(status);
+          expect_register(REG_ID, ID_VALUE, "host_mix, ID during batch A");
+        end
+      end
+    join
+    if (!replica.armed)
+      fail("host_mix: batch B is not armed after A");
+    read_status(status);
+    if (status[RD_OVERFLOW])
+      fail($sformatf("host_mix: read FIFO overflow in batch A, STATUS %04h", status));
+    fork
+      host_phases();
+      begin
+        run_batch(0, "host_mix batch B");
+        phases_on = 0;
+      end
+      begin
+        wait_mc(100);
+        push(make_op(OP_WRITE_GRAD, 0, 2, 2, 16'h3200, 0));
+      end
+    join
+    reg_write_word(REG_PROB, 32'd100);
+    reg_write_word(REG_SEED, 32'hBEEF);
+    write_back(1, "host_mix write-back");
+    expect_quiet("host_mix end");
+
+    for (int s = 0; s < 4; s++)
+      if (host.two_ck_slot[s] == 0)
+        fail($sformatf("host_mix: no host two-CK command in slot %0d", s));
+    if (replica.rd_slot_taken == 0)
+      fail("host_mix: the host never took the aligned read slot from a ready RD");
+    if (host.issued[CMD_REFAB] == 0 || host.issued[CMD_REFSB] == 0 || host.issued[CMD_PREAB] == 0 ||
+        host.issued[CMD_PRESB] == 0)
+      fail("host_mix: a rank-wide host command is missing");
+    wide = 0;
+    for (int k = 0; k <= 16; k++) begin
+      $display("COVER host commands %0d cycles after an accelerator command: %0d, rank-wide or refresh on its rank: %0d",
+               k - 8, offset_any[k], offset_wide[k]);
+      if (offset_any[k] == 0)
+        fail($sformatf("host_mix: no host command %0d cycles from an accelerator command", k - 8));
+      if (k >= 2 && k <= 8)
+        wide += offset_wide[k];
+    end
+    // The host cannot aim at decisions it does not know yet, so these are
+    // counted together.
+    if (wide < 6)
+      fail($sformatf("host_mix: %0d rank-wide or refresh commands in the six cycles before a decision", wide));
+  endtask
+
+  // All-bank refresh on the rank the accelerator reads.
+  task automatic test_refab_rate();
+    logic [27:0] op;
+    host_normal();
+    host.may_close[0] = 1;
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h0BAD, 7, 16'h3D4D);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0400, 3);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 5; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, (k + 1) % 4, (k + 1) / 4, 16'h5000 + k, 31);
+      put_samples(op, 256);
+      push(op);
+    end
+    arm_ok(0);
+    open_window(72);
+    fork
+      run_batch(1, "refab_rate batch");
+      begin
+        wait_mc(500);
+        host.refab_period[0] = 100000;
+        host.next_refab[0] = cycle;
+        wait_mc(10);
+        push(make_op(OP_WRITE_GRAD, 0, 1, 0, 16'h3300, 0));
+      end
+    join
+    if (host.refreshes[0] == 0)
+      fail("refab_rate: no REFab reached the accelerator's rank");
+    report_rate("refab_rate", 0);
+    expect_quiet("refab_rate, after the read batch");
+    write_back(1, "refab_rate write-back");
+    expect_quiet("refab_rate end");
+  endtask
+
+  // Every operation on one bank pair, each in another row.
+  task automatic test_one_pair();
+    logic [27:0] op;
+    host_normal();
+    configure(banks_with_ba(4'b0001), 32'h0, 16, LINE_CREDIT, 256, 16'h0C0C, 7, 16'h3D4D);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0500, 3);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 12; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, 0, 0, 16'h6000 + k, 7);
+      put_samples(op, 256);
+      push(op);
+    end
+    arm_ok(0);
+    open_window(24);
+    fork
+      run_batch(1, "one_pair batch");
+      begin
+        wait_mc(200);
+        push(make_op(OP_WRITE_GRAD, 0, 0, 0, 16'h3400, 0));
+      end
+    join
+    report_rate("one_pair", 0);
+    write_back(1, "one_pair write-back");
+    expect_quiet("one_pair end");
+  endtask
+
+  // rst_mc_n alone in the middle of a read batch.
+  task automatic test_reset_mc();
+    logic [27:0] op;
+    bit          accepted;
+    dram_cmd_t   c;
+    int          rds;
+
+    host_normal();
+    configure(banks_with_ba(4'b1101), 32'h0, 16, LINE_CREDIT, 256, 16'h7777, 3, 16'h3E00);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0600, 1);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 1; k < 4; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, k, 0, 16'h7000 + k, 15);
+      put_samples(op, 128);
+      push(op);
+    end
+    arm_ok(0);
+    // a refused arm leaves a sticky bit for the reset to clear
+    arm(0, accepted);
+    settle_reg(4);
+    expect_status(16'hFF00, 16'h1000, "reset_mc, ARM_ERROR before the reset");
+    marker(1);
+    rds = rd_count;
+    while (rd_count < rds + 40)
+      @(posedge clk_mc);
+
+    // The PREsb of ba 3 during the reset must be lost, so the banks of ba 3
+    // stay UNKNOWN afterwards.
+    c = make_cmd(CMD_PRESB, 0, 0, 3, 0);
+    host.add_script(c, cycle + 12 + SNOOP_LAG);
+    sticky_expect = '0;
+    stream_position = 0;
+    fork
+      pulse_mc_reset(20, 2);
+      begin
+        wait_mc(6);
+        push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+      end
+    join
+    // The host closes the rows that the cut batch left open while scan_en
+    // is 1 in functional mode. The tracker must still take this PREsb, or
+    // the first operation below waits on UNKNOWN banks.
+    c = make_cmd(CMD_PRESB, 0, 0, 0, 0);
+    host.add_script(c, cycle + 30 + SNOOP_LAG);
+    wait_mc(10);
+    scan_en = 1;
+    wait_mc(50);
+    scan_en = 0;
+    wait_mc(10);
+    settle_reg(4);
+    expect_status(16'hFF57, 16'h0000, "reset_mc, after the reset");
+
+    op = make_op(OP_READ_SAMPLES, 0, 1, 0, 16'h7102, 15);
+    put_samples(op, 128);
+    push(op);
+    op = make_op(OP_READ_SAMPLES, 0, 1, 2, 16'h7100, 15);
+    put_samples(op, 128);
+    push(op);
+    op = make_op(OP_READ_SAMPLES, 0, 2, 3, 16'h7101, 15);
+    put_samples(op, 128);
+    push(op);
+    arm_ok(0);
+    fork
+      run_batch(1, "reset_mc batch after the reset");
+      begin
+        rds = rd_count;
+        while (rd_count < rds + 64)
+          @(posedge clk_mc);
+        wait_mc(60);
+        if (rd_count != rds + 64)
+          fail("reset_mc: reads of banks that were never seen closed after the reset");
+        c = make_cmd(CMD_PRESB, 0, 0, 3, 0);
+        host.add_script(c, cycle + SNOOP_LAG + 1);
+        wait_mc(10);
+        push(make_op(OP_WRITE_GRAD, 0, 0, 2, 16'h3500, 0));
+      end
+    join
+    write_back(1, "reset_mc write-back");
+    expect_quiet("reset_mc end");
+  endtask
+
+  // rst_mac_n alone, once in a read batch and once in a write-back.
+  task automatic mac_reset_pulse(input int length);
+    @(negedge clk_mac);
+    rst_mac_n = 0;
+    array.reset_lanes();
+    if (replica.running)
+      mac_cut_batch = replica.batches;
+    sticky_expect[MAC_ABORT] = replica.running;
+    repeat (length)
+      @(negedge clk_mac);
+    rst_mac_n = 1;
+  endtask
+
+  task automatic test_reset_mac();
+    logic [27:0] op;
+    int          rds;
+    int          wrs;
+
+    host_normal();
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h2222, 3, 16'h3E00);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0700, 1);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 1; k < 4; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, k, 0, 16'h7200 + k, 15);
+      put_samples(op, 128);
+      push(op);
+    end
+    arm_ok(0);
+    fork
+      run_batch(1, "reset_mac read batch");
+      begin
+        rds = rd_count;
+        while (rd_count < rds + 40)
+          @(posedge clk_mc);
+        mac_reset_pulse(12);
+        // status read in the first register cycles after the reset ends
+        settle_reg(1);
+        expect_status(16'h4010, 16'h4000, "reset_mac, just after the reset");
+      end
+    join
+    expect_quiet("reset_mac, after the cut batch");
+    // the gradient reads +0 after rst_mac_n, also while GRAD_VALID is 0
+    push(make_op(OP_WRITE_GRAD, 0, 1, 1, 16'h3580, 0));
+    write_back(1, "reset_mac write-back of the cleared gradient");
+    clear_errors();
+    settle_reg(4);
+    expect_status(16'hFF00, 16'h0000, "reset_mac, after CLEAR_ERRORS");
+
+    // FEATURES 1 and SCALE +0 are also the array's own values after its
+    // reset. The first READ_SAMPLES must still take them as its settings.
+    stream_position = 0;
+    reg_write_word(REG_FEATURES, 32'd1);
+    reg_write_word(REG_SCALE, 32'h0);
+    op = make_op(OP_READ_SAMPLES, 0, 3, 1, 16'h7280, 1);
+    put_samples(op, 64);
+    push(op);
+    arm_ok(0);
+    run_batch(1, "reset_mac, samples at the array's reset settings");
+    expect_quiet("reset_mac, after the samples at the reset settings");
+
+    // d = 512 after the reset, so the write-back covers g[504] to g[511]
+    // as well; RATE 32 and DEPTH 1 keep the reads below the array's rate.
+    stream_position = 0;
+    reg_write_word(REG_FEATURES, 32'd15);
+    reg_write_word(REG_SCALE, 32'h3E00);
+    reg_write_word(REG_CREDIT, 32'h0120);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 2; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, k, 1, 16'h7300 + k, 15);
+      put_samples(op, 512);
+      push(op);
+    end
+    arm_ok(0);
+    fork
+      run_batch(1, "reset_mac batch after the reset");
+      begin
+        wait_mc(100);
+        push(make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h3600, 0));
+      end
+    join
+    write_back(1, "reset_mac write-back");
+    expect_quiet("reset_mac after the write-back");
+
+    // second write-back, cut by rst_mac_n
+    push(make_op(OP_WRITE_GRAD, 0, 3, 1, 16'h3700, 0));
+    grad_lines_zero = 0;
+    grad_lines_done = '0;
+    arm_ok(1);
+    fork
+      run_batch(1, "reset_mac cut write-back");
+      begin
+        wrs = wr_count;
+        while (wr_count < wrs + 8)
+          @(posedge clk_mc);
+        grad_zero_after_cut = 1;
+        mac_reset_pulse(12);
+        sticky_expect[RES_UNDERFLOW] = 1;
+      end
+    join
+    if (grad_lines_zero < 40)
+      fail($sformatf("reset_mac: only %0d zero words written after the reset", grad_lines_zero));
+    expect_quiet("reset_mac end");
+  endtask
+
+  // rst_reg_n alone: during a batch, and across a push and an arm.
+  task automatic reg_reset_pulse(input int length);
+    @(negedge clk_reg);
+    rst_reg_n = 0;
+    reg_req = 0;
+    repeat (length)
+      @(negedge clk_reg);
+    rst_reg_n = 1;
+    registers_reset();
+  endtask
+
+  // A request raised in cycle 'after' of a handshake is cut by rst_reg_n.
+  task automatic cut_write(input logic [11:0] addr, input logic [31:0] data, input int after);
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_write = 1;
+    reg_addr = addr;
+    reg_wdata = data;
+    repeat (after)
+      @(negedge clk_reg);
+    reg_reset_pulse(4);
+  endtask
+
+  task automatic test_reset_reg();
+    logic [27:0] op;
+    logic [27:0] late_op;
+    logic [15:0] status;
+
+    host_normal();
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h3333, 3, 16'h3E00);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0800, 1);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 1; k < 4; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, k, 0, 16'h7400 + k, 31);
+      put_samples(op, 128);
+      push(op);
+    end
+    arm_ok(0);
+    fork
+      run_batch(1, "reset_reg batch");
+      begin
+        wait_mc(200);
+        cut_write(REG_MASK1, 32'hFFFF_FFFF, 1);
+        // a request raised in the same cycle as the release
+        reg_req = 1;
+        reg_write = 0;
+        reg_addr = REG_ID;
+        do
+          @(negedge clk_reg);
+        while (reg_ack !== 1'b1);
+        if (reg_rdata !== ID_VALUE)
+          fail($sformatf("reset_reg: first read after the reset gives %08h", reg_rdata));
+        reg_req = 0;
+        do
+          @(negedge clk_reg);
+        while (reg_ack !== 1'b0);
+        expect_status(16'(1 << RUNNING), 16'(1 << RUNNING), "reset_reg, batch still running");
+        expect_settings("reset_reg, after rst_reg_n");
+      end
+    join
+    expect_quiet("reset_reg, after the batch");
+
+    // push cut: STATUS tells whether it happened
+    stream_position = 0;
+    late_op = make_op(OP_READ_SAMPLES, 0, 1, 1, 16'h7500, 15);
+    put_samples(late_op, 128);
+    cut_write(REG_PUSH, 32'(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0)), 0);
+    settle_reg(20);
+    read_status(status);
+    if (status[QUEUE_EMPTY])
+      $display("NOTE reset_reg: the cut push was dropped");
+    else
+      $display("NOTE reset_reg: the cut push was done");
+    if (!status[QUEUE_EMPTY])
+      void'(replica.push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0)));
+    else
+      push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    push(late_op);
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h4444, 3, 16'h3E00);
+
+    // arm cut
+    cut_write(REG_CTRL, 32'd1, 1);
+    settle_reg(20);
+    read_status(status);
+    if (status[ARMED])
+      $display("NOTE reset_reg: the cut arm was done");
+    else
+      $display("NOTE reset_reg: the cut arm was dropped");
+    if (status[ARMED]) begin
+      // the working copies are the settings written before the cut
+      shadow_config(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h4444, 3, 16'h3E00);
+      if (!replica.arm(2'b01, settings_now(), 1))
+        fail("reset_reg: the replica refused the arm that STATUS shows");
+      registers_reset();
+    end
+    else begin
+      configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h4444, 3, 16'h3E00);
+      arm_ok(0);
+    end
+    fork
+      run_batch(1, "reset_reg batch after the reset");
+      begin
+        wait_mc(100);
+        push(make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h3800, 0));
+      end
+    join
+
+    // ARM_WRITE cut while it waits for the result FIFO
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h4545, 3, 16'h3E00);
+    cut_write(REG_CTRL, 32'd2, 2);
+    settle_reg(80);
+    read_status(status);
+    if (status[ARMED]) begin
+      $display("NOTE reset_reg: the cut ARM_WRITE was done");
+      if (!status[WRITE_BATCH])
+        fail("reset_reg: the armed batch after a cut ARM_WRITE is not a write-back");
+      shadow_config(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h4545, 3, 16'h3E00);
+      if (!replica.arm(2'b10, settings_now(), 1))
+        fail("reset_reg: the replica refused the ARM_WRITE that STATUS shows");
+      registers_reset();
+    end
+    else begin
+      $display("NOTE reset_reg: the cut ARM_WRITE was dropped");
+      configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h4545, 3, 16'h3E00);
+      arm_ok(1);
+    end
+    grad_lines_zero = 0;
+    grad_lines_done = '0;
+    run_batch(1, "reset_reg write-back");
+    if (grad_lines_done != '1)
+      fail($sformatf("reset_reg: write-back left lines out (%016h)", grad_lines_done));
+    expect_quiet("reset_reg end");
+    capture_registers();
+  endtask
+
+  // CAPTURE MODE
+  // The register domain runs on clk_scan and rst_reg_n acts without its
+  // synchronizer. The fast clocks stop without capture_trigger edges, so the
+  // block stays idle and the cycle process keeps comparing its outputs.
+  task automatic capture_registers();
+    settle_reg(2);
+    test_mode = 1;
+    settle_reg(8);
+    reg_reset_pulse(2);
+    settle_reg(2);
+    expect_register(REG_ID, ID_VALUE, "capture mode, ID after rst_reg_n");
+    expect_register(REG_CTRL, 32'h0, "capture mode, CTRL after rst_reg_n");
+    expect_settings("capture mode, reset values");
+    reg_write_word(REG_SEED, 32'h0000_5A5A);
+    reg_write_word(REG_FEATURES, 32'h0000_0013);
+    expect_settings("capture mode, after two writes");
+    reg_reset_pulse(1);
+    expect_settings("capture mode, after a second rst_reg_n");
+  endtask
+
+  // Register map, queue limits, refused arms and every sticky bit.
+  task automatic test_limits();
+    logic [27:0] op;
+    logic [27:0] ops [$];
+    bit          accepted;
+    logic [15:0] status;
+
+    host_normal();
+    expect_register(12'h00C, 32'h0, "unlisted address");
+    expect_register(12'hFFF, 32'h0, "unlisted address");
+    reg_write_word(12'h00C, 32'hFFFF_FFFF);
+    expect_register(12'h00C, 32'h0, "unlisted address after a write");
+    reg_write_word(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    expect_register(REG_CTRL, 32'h0, "CTRL");
+    expect_settings("reset values");
+    for (logic [11:0] addr = REG_MASK0; addr <= REG_SCALE; addr++)
+      reg_write_word(addr, 32'hFFFF_FFFF);
+    expect_settings("all ones");
+
+    // nothing pushed
+    arm(0, accepted);
+    settle_reg(4);
+    expect_status(16'hFF00, 16'h1000, "limits, arm with an empty queue");
+    clear_errors();
+    settle_reg(4);
+    expect_status(16'hFF00, 16'h0000, "limits, after CLEAR_ERRORS");
+
+    // CTRL without an arm bit, both arm bits, ARM_WRITE of two operations
+    reg_write_word(REG_CTRL, 32'd0);
+    settle_reg(4);
+    expect_status(16'hFF00, 16'h0000, "limits, CTRL write of 0");
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h5555, 1, 16'h3F00);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    arm_bits(2'b11, accepted);
+    settle_reg(4);
+    expect_status(16'hFF07, 16'h1000, "limits, both arm bits");
+    clear_errors();
+    push(make_op(OP_WRITE_GRAD, 0, 1, 1, 16'h3980, 0));
+    arm(1, accepted);
+    settle_reg(4);
+    expect_status(16'hFF07, 16'h1000, "limits, ARM_WRITE of two operations");
+    clear_errors();
+    // a WRITE_GRAD in a read batch is skipped
+    arm_ok(0);
+    run_batch(1, "limits, WRITE_GRAD in a read batch");
+    if (bad_ops != 1)
+      fail("limits: the WRITE_GRAD of a read batch was not skipped");
+    expect_quiet("limits, after the skipped WRITE_GRAD");
+    clear_errors();
+
+    // full queue
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 1, 16'h0900, 0);
+    put_weights(op);
+    ops.push_back(op);
+    ops.push_back(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    ops.push_back(make_op(OP_READ_SAMPLES, 0, 3, 3, 16'h0901, 0));
+    for (int k = 0; k < 8; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, k % 4, k / 4, 16'h7600 + k, 0);
+      put_samples(op, 64);
+    end
+    // w[3] and x[3] of one sample at the largest value, with label 0: the
+    // product, z and, after three repeats, g[3] saturate.
+    patch_element(make_op(OP_LOAD_WEIGHTS, 0, 0, 1, 16'h0900, 0), 3, 16'h7F7F);
+    patch_element(make_op(OP_READ_SAMPLES, 0, 3, 0, 16'h7603, 0), 3, 16'h7F7F);
+    patch_element(make_op(OP_READ_SAMPLES, 0, 3, 0, 16'h7603, 0), 63, 16'h0000);
+    for (int k = 0; k < 61; k++)
+      ops.push_back(make_op(OP_READ_SAMPLES, 0, k % 4, (k / 4) % 2, 16'h7600 + k % 8, 0));
+    foreach (ops[i])
+      push(ops[i]);
+    settle_reg(4);
+    expect_status(16'h2060, 16'h0020, "limits, 64 operations pushed");
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    settle_reg(4);
+    expect_status(16'h2060, 16'h2020, "limits, push to a full queue");
+    arm_ok(0);
+    drop_valid_rd = rd_count + 20;
+    fork
+      run_batch(1, "limits, batch of 64");
+      begin
+        wait_mc(100);
+        op = make_op(OP_READ_SAMPLES, 0, 0, 0, 16'h7600, 0);
+        push(op);
+        arm_ok(0);
+        arm(0, accepted);
+        if (accepted)
+          fail("limits: the replica took a second arm");
+        push(make_op(OP_WRITE_GRAD, 0, 1, 1, 16'h3900, 0));
+        arm(1, accepted);
+        if (accepted)
+          fail("limits: the replica took ARM_WRITE during a batch");
+        settle_reg(4);
+        expect_status(16'h1007, 16'h1003, "limits, refused arms during a batch");
+      end
+    join
+    run_batch(1, "limits, batch armed during the batch of 64");
+    sticky_expect[RD_MISSING] = 1;
+    write_back(1, "limits write-back");
+    expect_quiet("limits, after the write-back");
+    clear_errors();
+    settle_reg(4);
+    expect_status(16'hFF00, 16'h0000, "limits, after the second CLEAR_ERRORS");
+
+    // read FIFO overflow: credits far above the array's rate at d = 1024
+    configure(banks_with_ba(4'b0011), 32'h0, 16, 32'h3FFF, 256, 16'h5555, 31, 16'h3F00);
+    for (int k = 0; k < 2; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, k + 2, 0, 16'h7700 + k, 31);
+      put_samples(op, 1024);
+      push(op);
+    end
+    arm_ok(0);
+    run_batch(1, "limits, overflow batch");
+    settle_reg(6);
+    read_status(status);
+    $display("NOTE limits: STATUS %04h after the overflow batch, DESC_OVERFLOW %0d", status, status[DESC_OVERFLOW]);
+    expect_status(16'h7F00, 16'h0100, "limits, read FIFO overflow");
+    clear_errors();
+    settle_reg(4);
+    expect_status(16'hFF00, 16'h0000, "limits, after the third CLEAR_ERRORS");
+  endtask
+
+  // A shorter workload, run at several clk_mac phases and periods.
+  task automatic test_determinism();
+    logic [27:0] op;
+    host_normal();
+    host.refsb_period[0] = 250;
+    host.refsb_ba[0] = 4'b1100;
+    host.start_refresh(0, cycle);
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 128, 16'h9999, 3, 16'h3D4D);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0A00, 1);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 4; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, (k + 1) % 4, (k + 1) / 4, 16'h7800 + k, 15);
+      put_samples(op, 128);
+      push(op);
+    end
+    arm_ok(0);
+    open_window(36);
+    fork
+      run_batch(1, "determinism read batch");
+      begin
+        wait_mc(100);
+        push(make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h3A00, 0));
+      end
+    join
+    report_rate("determinism", 0);
+    write_back(1, "determinism write-back");
+    expect_quiet("determinism end");
+  endtask
+
+  // DIRECTED CASES
+  // The counterexamples of the protocol models, in the part's timing. Host
+  // traffic and refresh are stopped, so that each case meets exactly the
+  // situation that it names. Every command is still compared with the
+  // replica and checked by the DRAM checker.
+  function void host_quiet();
+    for (int r = 0; r < 2; r++) begin
+      host.load[r] = 0;
+      host.refsb_period[r] = 0;
+      host.refab_period[r] = 0;
+    end
+    host.misc_load = 0;
+  endfunction
+
+  function dram_cmd_t marker_cmd();
+    return make_cmd(CMD_MRW, 1, 0, 0, MARKER_MR);
+  endfunction
+
+  // The cycle now running, read just after its rising edge.
+  task automatic now_cycle(output longint now);
+    @(posedge clk_mc);
+    #0.001;
+    now = cycle;
+  endtask
+
+  task automatic wait_cycle(input longint c);
+    while (cycle < c)
+      @(posedge clk_mc);
+  endtask
+
+  function dram_cmd_t accel_at(longint t);
+    for (int i = accel_log.size() - 1; i >= 0 && accel_log_at[i] >= t; i--)
+      if (accel_log_at[i] == t)
+        return accel_log[i];
+    return NO_CMD;
+  endfunction
+
+  function int accel_count(longint from, longint to, logic [3:0] code, int bank);
+    int n;
+    n = 0;
+    for (int i = accel_log.size() - 1; i >= 0 && accel_log_at[i] >= from; i--)
+      if (accel_log_at[i] <= to && accel_log[i].code == code && (bank < 0 || int'(accel_log[i].bank) == bank))
+        n++;
+    return n;
+  endfunction
+
+  function void expect_accel(longint t, logic [3:0] code, int bank, int slot, string where);
+    dram_cmd_t c;
+    c = accel_at(t);
+    if (!c.valid || c.code != code || int'(c.bank) != bank || int'(c.slot) != slot)
+      fail($sformatf("%s: DRAM cycle %0d has %s, expected %s of bg%0d ba%0d in slot %0d", where, t, cmd_text(c),
+                     cmd_name(code), bank / 4, bank % 4, slot));
+  endfunction
+
+  function void expect_wait(longint t, int why, string where);
+    dram_cmd_t c;
+    c = accel_at(t);
+    if (c.valid)
+      fail($sformatf("%s: DRAM cycle %0d has %s, expected none", where, t, cmd_text(c)));
+    else if (why_ring[int'(t & 63)] != why)
+      fail($sformatf("%s: the replica's candidate in DRAM cycle %0d waits for reason %0d, not %0d", where, t,
+                     why_ring[int'(t & 63)], why));
+  endfunction
+
+  function bit predicted(longint d);
+    return pred_tag[int'(d & 15)] == d && pred_ring[int'(d & 15)].valid;
+  endfunction
+
+  // Case 1, and case 2 for a PREpb: the batch's first line needs a PREpb in
+  // bank group 0, and bank group 1 is closed and ready for ACT. With the
+  // marker in slot 3 the PREpb moves to slot 1.
+  task automatic case_precharge(input bit spill);
+    logic [27:0] op;
+    longint      now;
+    longint      act_at;
+    longint      m;
+    string       where;
+    where = spill ? "case 2, PREpb after a slot-3 spill" : "case 1, repeated precharge";
+    op = make_op(OP_READ_SAMPLES, 0, 0, 2, spill ? 16'h0D10 : 16'h0D00, 1);
+    put_samples(op, features_d(reg_features));
+    push(op);
+    arm_ok(0);
+    now_cycle(now);
+    host.add_script(make_cmd(CMD_PREAB, 0, 0, 0, 0), now + 8);
+    act_at = now + 8 + 15;
+    host.add_script(make_cmd(CMD_ACT, 0, 0, 2, 18'h2_0D00), act_at);
+    m = act_at + 30;
+    host.add_script(marker_cmd(), m, spill ? 3 : 0);
+    wait_cycle(m + 4);
+    expect_accel(m + 1, CMD_PREPB, 2, spill ? 1 : 0, where);
+    expect_accel(m + 2, CMD_ACT, 6, 0, where);
+    wait_batch_end(where);
+  endtask
+
+  // Case 2 for ACT and RD: a two-CK command of the other rank in slot 3 of
+  // the cycle before the accelerator's command is ready.
+  task automatic case_spill();
+    logic [27:0] op;
+    longint      now;
+    longint      m;
+    op = make_op(OP_READ_SAMPLES, 0, 1, 2, 16'h0D20, 1);
+    put_samples(op, features_d(reg_features));
+    push(op);
+    arm_ok(0);
+    now_cycle(now);
+    host.add_script(make_cmd(CMD_PREAB, 0, 0, 0, 0), now + 8);
+    m = now + 8 + 16;
+    host.add_script(marker_cmd(), m, 3);
+    // The ACT in slot 1 of m + 1 makes line 0 ready for RD in m + 16 exactly.
+    host.add_script(make_cmd(CMD_MRW, 1, 0, 0, 5), m + 15, 3);
+    wait_cycle(m + 20);
+    expect_accel(m + 1, CMD_ACT, 10, 1, "case 2, ACT after a slot-3 spill");
+    expect_wait(m + 16, WAIT_SLOT, "case 2, RD after a slot-3 spill");
+    expect_accel(m + 17, CMD_RD, 10, 0, "case 2, RD after a slot-3 spill");
+    wait_batch_end("case 2");
+  endtask
+
+  // Case 3: a host RD in slot 0 of T - 2 holds the write-back's WR of T,
+  // whose burst would follow the read burst without a free cycle.
+  task automatic case_read_before_write();
+    logic [27:0] op;
+    longint      now;
+    longint      m;
+    reg_write_word(REG_IDLE, 32'd1);
+    reg_write_word(REG_PROB, 32'd256);
+    now_cycle(now);
+    host.add_script(make_cmd(CMD_PREAB, 0, 0, 0, 0), now + 8);
+    host.add_script(make_cmd(CMD_ACT, 0, 4, 1, 16'h0D30), now + 24);
+    host.add_script(make_cmd(CMD_ACT, 0, 5, 1, 16'h0D30), now + 27);
+    host.add_script(make_cmd(CMD_ACT, 0, 7, 3, 18'h2_0D30), now + 30);
+    wait_cycle(now + 40);
+    push(make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h0D30, 0));
+    grad_lines_zero = 0;
+    grad_lines_done = '0;
+    arm_ok(1);
+    now_cycle(now);
+    m = now + 10;
+    host.add_script(make_cmd(CMD_RD, 0, 7, 3, 0), m - 1, 0);
+    host.add_script(marker_cmd(), m, 1);
+    wait_cycle(m + 4);
+    expect_wait(m + 1, WAIT_BUS, "case 3, WR after a host RD");
+    expect_accel(m + 2, CMD_WR, 17, 2, "case 3, WR after a host RD");
+    wait_batch_end("case 3");
+    if (grad_lines_done != '1)
+      fail($sformatf("case 3: write-back left lines out (%016h)", grad_lines_done));
+    reg_write_word(REG_IDLE, 32'd16);
+    reg_write_word(REG_PROB, 32'd64);
+  endtask
+
+  // Case 6: a marker snooped in cycle m, with the arm still crossing into
+  // clk_mc. A sweep with skipped operations finds the first marker cycle
+  // that sees the arm; markers one and three cycles earlier must start
+  // nothing, and the batch waits for the next marker.
+  task automatic marker_against_arm(input int offset, input logic [27:0] op, output bit started);
+    bit          accepted;
+    logic [15:0] status;
+    push(op);
+    marker_offset = offset;
+    arm_bits(2'b01, accepted);
+    settle_reg(3);
+    read_status(status);
+    started = !status[ARMED];
+  endtask
+
+  task automatic case_marker_before_arm();
+    logic [27:0] op;
+    bit          started;
+    int          first;
+    int          offset;
+
+    // operations outside the mask are skipped, so the sweep sends no command
+    reg_write_word(REG_MASK1, 32'd0);
+    op = make_op(OP_READ_SAMPLES, 1, 3, 3, 16'h0D40, 0);
+    first = -1;
+    for (offset = 0; offset < 16; offset++) begin
+      marker_against_arm(offset, op, started);
+      sticky_expect[BAD_OP] = 1;
+      if (started) begin
+        replica.armed = 0;
+        replica.armed_ops.delete();
+        if (first < 0)
+          first = offset;
+      end
+      else begin
+        if (first >= 0)
+          fail($sformatf("case 6: a marker %0d cycles after the request missed an arm that one %0d cycles after it saw",
+                         offset, first));
+        run_batch(1, "case 6, skipped operation");
+      end
+      wait_mc(20);
+    end
+    $display("NOTE case 6: the first marker to start the batch was snooped %0d cycles after clk_reg took the request",
+             first);
+    if (first < 3) begin
+      fail("case 6: no marker before the arm's store was reached");
+      return;
+    end
+    for (int k = 1; k <= 3; k += 2) begin
+      op = make_op(OP_READ_SAMPLES, 0, 3, 2, 16'h0D50 + k, 0);
+      put_samples(op, features_d(reg_features));
+      marker_against_arm(first - k, op, started);
+      if (started)
+        fail($sformatf("case 6: a marker %0d cycles before the first that sees the arm started the batch", k));
+      wait_mc(40);
+      run_batch(1, "case 6, batch after a later marker");
+    end
+  endtask
+
+  task automatic test_protocol_cases();
+    host_quiet();
+    stream_position = 0;
+    configure('1, '1, 16, LINE_CREDIT, 64, 16'h0D0D, 1, 16'h3E00);
+    case_precharge(0);
+    case_precharge(1);
+    case_spill();
+    case_read_before_write();
+    case_marker_before_arm();
+    expect_quiet("protocol cases end");
+  endtask
+
+  // EVERY BANK
+  // Every bank of both ranks once, with operations of every length and
+  // CLEAR_GRAD and LOAD_WEIGHTS between them, under host traffic on both
+  // ranks at IDLE_WINDOW 0, so that the host's commands bind the
+  // accelerator's timers in every bank group.
+  task automatic test_every_bank();
+    logic [27:0] op;
+    logic [27:0] ops [$];
+    bit [63:0]   opened;
+    host_normal();
+    host.load[0] = 150;
+    host.load[1] = 150;
+    host.banks[0] = '1;
+    host.may_close[0] = 1;
+    host.refsb_period[0] = 300;
+    host.refsb_ba[0] = 4'b1111;
+    host.start_refresh(0, cycle);
+    configure('1, '1, 0, LINE_CREDIT, 256, 16'h0F0F, 1, 16'h3E00);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0F00, 0);
+    put_weights(op);
+    ops.push_back(op);
+    ops.push_back(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 32; k++) begin
+      op = make_op(OP_READ_SAMPLES, k / 16, (k / 4) % 4, k % 4, 16'h0F10 + k, k % 4);
+      put_samples(op, 64);
+      ops.push_back(op);
+      if (k % 8 == 3)
+        ops.push_back(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+      if (k % 8 == 6) begin
+        op = make_op(OP_LOAD_WEIGHTS, k / 16, (k + 1) % 4, (k + 2) % 4, 16'h0F40 + k, 0);
+        put_weights(op);
+        ops.push_back(op);
+      end
+    end
+    foreach (ops[i])
+      push(ops[i]);
+    arm_ok(0);
+    marker(1);
+    wait_mc(200);
+    push(make_op(OP_WRITE_GRAD, 1, 3, 3, 16'h0F80, 0));
+    wait_batch_end("every_bank read batch");
+    foreach (accel_log[i])
+      if (accel_log[i].code == CMD_ACT)
+        opened[{accel_log[i].rank, accel_log[i].bank}] = 1;
+    for (int b = 0; b < 64; b++)
+      if (!opened[b])
+        fail($sformatf("every_bank: no accelerator ACT in rank %0d bg%0d ba%0d", b / 32, (b / 4) % 8, b % 4));
+    write_back(1, "every_bank write-back");
+    expect_quiet("every_bank end");
+  endtask
+
+  // WRITE-BACKS CUT BY RST_MAC_N
+  // The cut moves over 17 cycles from a WR, a whole period of the WR
+  // pattern, so that the crossing's clear meets the result FIFO reads in
+  // every phase of a line. Every 128-bit word written must be the
+  // gradient's or zero. RES_UNDERFLOW may or may not be set, since the
+  // specification leaves open whether a write after the cut still looks at
+  // the result FIFO. The gradient comes from samples with a weight and a
+  // label whose exponent field is 255, read as the largest finite value.
+  task automatic test_write_cut();
+    logic [27:0] op;
+    logic [15:0] status;
+    int          wrs;
+    int          underflows;
+    host_normal();
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h5EED, 3, 16'h3E00);
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0B00, 1);
+    put_weights(op);
+    patch_element(op, 5, 16'hFF85);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    op = make_op(OP_READ_SAMPLES, 0, 1, 0, 16'h0B01, 7);
+    put_samples(op, 128);
+    patch_element(op, 127, 16'h7F80);
+    push(op);
+    arm_ok(0);
+    run_batch(1, "write_cut read batch");
+    expect_quiet("write_cut, after the read batch");
+    underflows = 0;
+    for (int k = 0; k < 17; k++) begin
+      push(make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h0B10 + k, 0));
+      grad_zero_after_cut = 0;
+      arm_ok(1);
+      wrs = wr_count;
+      marker(1);
+      while (wr_count < wrs + 4)
+        @(posedge clk_mc);
+      wait_mc(k);
+      grad_zero_after_cut = 1;
+      mac_reset_pulse(12);
+      wait_batch_end($sformatf("write_cut, write-back cut %0d cycles after its fourth WR", k));
+      wait_array_idle("write_cut");
+      settle_reg(4);
+      read_status(status);
+      underflows += status[RES_UNDERFLOW];
+      sticky_expect[RES_UNDERFLOW] = status[RES_UNDERFLOW];
+      expect_quiet($sformatf("write_cut, after the cut at %0d", k));
+      clear_errors();
+    end
+    $display("NOTE write_cut: RES_UNDERFLOW after %0d of 17 cut write-backs", underflows);
+  endtask
+
+  // CAPTURE PULSES
+  // A write-back batch runs with no host command on either rank when
+  // test_mode rises. The cycle process stops, and the replica's stream is
+  // carried on with empty snoops. After each capture_trigger edge the pins
+  // must show that stream advanced by exactly two cycles: accel_ the
+  // command of the block's current cycle, and rankN_wr_valid the WRs of 12
+  // and 13 cycles before it.
+  function bit pins_match(dram_cmd_t stream [longint], longint x);
+    dram_cmd_t want;
+    dram_cmd_t got;
+    bit        wr_want;
+    got = accel_now();
+    want = stream.exists(x) ? stream[x] : NO_CMD;
+    if (!same_command(got, want))
+      return 0;
+    wr_want = (stream.exists(x - 12) && stream[x - 12].code == CMD_WR && stream[x - 12].valid) ||
+              (stream.exists(x - 13) && stream[x - 13].code == CMD_WR && stream[x - 13].valid);
+    return (rank0_wr_valid | rank1_wr_valid) == wr_want;
+  endfunction
+
+  task automatic test_capture();
+    hoki_replica   probe;
+    dram_cmd_t     stream [longint];
+    dram_cmd_t     empty [4];
+    longint        now;
+    int            wrs;
+    int            offset;
+    int            fits;
+    bit            seen [16][64];
+
+    host_quiet();
+    configure('1, '1, 16, LINE_CREDIT, 256, 16'hCAFE, 3, 16'h3E00);
+    push(make_op(OP_WRITE_GRAD, 0, 1, 2, 16'h0C00, 0));
+    grad_lines_zero = 0;
+    grad_lines_done = '0;
+    arm_ok(1);
+    wrs = wr_count;
+    marker(1);
+    while (wr_count < wrs + 6)
+      @(posedge clk_mc);
+
+    // the stream the block follows from here, with every snoop empty
+    now_cycle(now);
+    mc_frozen = 1;
+    foreach (empty[i])
+      empty[i] = NO_CMD;
+    drive_snoop(empty);
+    rank0_rd_valid = 0;
+    rank1_rd_valid = 0;
+    foreach (accel_log[i])
+      if (accel_log_at[i] >= now - 16)
+        stream[accel_log_at[i]] = accel_log[i];
+    for (longint d = now; d <= now + SNOOP_LAG - 1; d++)
+      if (predicted(d))
+        stream[d] = pred_ring[int'(d & 15)];
+    probe = new replica;
+    for (longint d = now + SNOOP_LAG; d < now + 400; d++) begin
+      dram_cmd_t c;
+      c = probe.step(d, empty);
+      if (c.valid)
+        stream[d] = c;
+    end
+    test_mode = 1;
+
+    // The block runs on for a few edges after test_mode rises. Each offset
+    // that the pins allow is followed through the triggers.
+    wait_mc(12);
+    @(negedge clk_mc);
+    foreach (seen[o, k])
+      seen[o][k] = 0;
+    for (int o = 0; o < 16; o++)
+      seen[o][0] = pins_match(stream, now + o);
+    for (int k = 1; k < 64; k++) begin
+      capture_trigger = 1;
+      wait_mc(6);
+      capture_trigger = 0;
+      wait_mc(6);
+      @(negedge clk_mc);
+      for (int o = 0; o < 16; o++)
+        seen[o][k] = pins_match(stream, now + o + 2 * k);
+    end
+    fits = 0;
+    offset = -1;
+    for (int o = 0; o < 16; o++) begin
+      bit all;
+      all = 1;
+      for (int k = 0; k < 64; k++)
+        all &= seen[o][k];
+      if (all) begin
+        fits++;
+        offset = o;
+      end
+    end
+    $display("NOTE capture: %0d offsets fit 63 triggers at two edges each, the last %0d cycles after test_mode rose",
+             fits, offset);
+    if (fits != 1)
+      fail($sformatf("capture: %0d offsets of the stream fit the pins after 63 triggers, expected exactly one", fits));
+  endtask
+
+  // RESET CASES
+  // rst_mc_n falls in cycle f and rises after 'length' cycles, each edge at
+  // the phase given. The replica takes the snoops from cycle 'track' on.
+  task automatic reset_at(input longint f, input int length, input bit fall_late, input bit rise_late,
+                          input bit f2_open, input longint track);
+    mc_fall_late = fall_late;
+    mc_rise_late = rise_late;
+    mc_f2_open = f2_open;
+    sticky_expect = '0;
+    stream_position = 0;
+    mc_reset_from = f;
+    mc_reset_to = f + length;
+    track_from = track;
+    host_pause_from = mc_reset_to - 1;
+    host_pause_to = mc_reset_to + 3;
+    while (cycle <= mc_reset_to + 6)
+      @(posedge clk_mc);
+    mc_fall_late = 0;
+    mc_rise_late = 0;
+    mc_f2_open = 0;
+  endtask
+
+  // A read batch of 16 lines on rank 0 that has issued a few commands.
+  task automatic start_reset_batch(input int pair, input int ba, input int row);
+    logic [27:0] op;
+    int          rds;
+    op = make_op(OP_READ_SAMPLES, 0, pair, ba, row, 7);
+    put_samples(op, features_d(reg_features));
+    push(op);
+    arm_ok(0);
+    rds = rd_count;
+    marker(1);
+    while (rd_count < rds + 2)
+      @(posedge clk_mc);
+  endtask
+
+  // Case 4: rst_mc_n falls in cycle f where the replica predicts a command
+  // for f + 2, or none there and one for f + 3.
+  task automatic case_reset_fall(input bit at_f2, input bit late, output int sent);
+    longint now;
+    longint f;
+    string  where;
+    where = $sformatf("case 4, fall with a command predicted for f + %0d, %s phase", at_f2 ? 2 : 3,
+                      late ? "slow" : "fast");
+    start_reset_batch(at_f2 ? 0 : 1, late ? 1 : 0, 16'h0E00 + 2 * at_f2 + late);
+    f = -1;
+    for (int tries = 0; tries < 200 && f < 0; tries++) begin
+      now_cycle(now);
+      for (longint c = now + 1; c <= now + 2 && f < 0; c++)
+        if (at_f2 ? predicted(c + 2) : (!predicted(c + 2) && predicted(c + 3)))
+          f = c;
+    end
+    if (f < 0) begin
+      fail($sformatf("%s: no such cycle in the batch", where));
+      return;
+    end
+    // The PREab comes late enough for the tRAS of the last ACT before the reset.
+    host.add_script(make_cmd(CMD_PREAB, 0, 0, 0, 0), f + 20 + 3 + SNOOP_LAG + 10);
+    reset_at(f, 20, late, 0, at_f2, f + 20 + 3);
+    sent = mc_f2_sent;
+    if (sent < 0)
+      $display("NOTE %s: no command predicted for f + 2", where);
+    else
+      $display("NOTE %s: the command of f + 2 was %0s", where, sent == 1 ? "sent" : "dropped");
+    if (at_f2 && sent < 0)
+      fail($sformatf("%s: the predicted command of f + 2 was not seen", where));
+    wait_mc(20);
+    expect_status(16'hFF47, 16'h0040, where);
+  endtask
+
+  // Case 5: a PREpb of the operation's first bank snooped in cycle u + 2 or
+  // u + 3 after rst_mc_n rises in cycle u, and no other precharge.
+  task automatic case_reset_rise(input int offset, input bit late, output int acts);
+    logic [27:0] op;
+    longint      now;
+    longint      f;
+    longint      u;
+    longint      start;
+    string       where;
+    where = $sformatf("case 5, PREpb in u + %0d, %s phase", offset, late ? "slow" : "fast");
+    now_cycle(now);
+    f = now + 3;
+    u = f + 20;
+    host.add_script(make_cmd(CMD_PREPB, 0, 4, 2, 0), u + offset + SNOOP_LAG);
+    reset_at(f, 20, 0, late, 0, late ? u + 3 : u + 2);
+    op = make_op(OP_READ_SAMPLES, 0, 2, 2, 16'h0E10 + 2 * offset + late, 1);
+    put_samples(op, features_d(reg_features));
+    push(op);
+    arm_ok(0);
+    start = cycle;
+    marker(1);
+    wait_mc(60);
+    acts = accel_count(start, cycle, CMD_ACT, 18);
+    $display("NOTE %s: %0d ACT of bg4 ba2", where, acts);
+    now_cycle(now);
+    host.add_script(make_cmd(CMD_PREAB, 0, 0, 0, 0), now + 8);
+    wait_batch_end(where);
+  endtask
+
+  // Case 7: rows open in both banks of the operation, a reset, and a batch
+  // with nothing sent to the rank: no command until a PREab, and the ACT
+  // tRP after it.
+  task automatic case_reset_open();
+    logic [27:0] op;
+    longint      now;
+    longint      start;
+    longint      pre_at;
+    longint      f;
+    int          first;
+    start_reset_batch(3, 1, 16'h0E20);
+    while (predicted(cycle + 4))
+      @(posedge clk_mc);
+    f = cycle + 2;
+    reset_at(f, 20, 0, 0, 0, f + 20 + 3);
+    // IDLE_WINDOW 0, so that the PREab does not hold the ACT beyond tRP
+    reg_write_word(REG_IDLE, 32'd0);
+    op = make_op(OP_READ_SAMPLES, 0, 3, 1, 16'h0E21, 1);
+    put_samples(op, features_d(reg_features));
+    push(op);
+    arm_ok(0);
+    start = cycle;
+    marker(1);
+    wait_mc(100);
+    if (accel_count(start, cycle, CMD_ACT, -1) + accel_count(start, cycle, CMD_PREPB, -1) +
+        accel_count(start, cycle, CMD_RD, -1) != 0)
+      fail("case 7: the accelerator sent a command to banks that no precharge named after the reset");
+    now_cycle(now);
+    pre_at = now + 8;
+    host.add_script(make_cmd(CMD_PREAB, 0, 0, 0, 0), pre_at, 0);
+    wait_batch_end("case 7");
+    first = -1;
+    foreach (accel_log[i])
+      if (first < 0 && accel_log_at[i] > pre_at && accel_log[i].code == CMD_ACT)
+        first = i;
+    if (first < 0)
+      fail("case 7: no ACT after the PREab");
+    else if (4 * accel_log_at[first] + accel_log[first].slot != 4 * pre_at + T_RP)
+      fail($sformatf("case 7: first ACT at CK %0d, the PREab at CK %0d", 4 * accel_log_at[first] + accel_log[first].slot,
+                     4 * pre_at));
+  endtask
+
+  // Case 4 alone, since it fails on the RTL: with the slow phase the
+  // command of f + 3 still goes out.
+  task automatic test_reset_fall();
+    int sent [2];
+    int unused;
+    host_quiet();
+    configure('1, '1, 16, LINE_CREDIT, 64, 16'h0E0E, 1, 16'h3E00);
+    for (int late = 0; late < 2; late++)
+      case_reset_fall(1, late, sent[late]);
+    if (sent[0] == sent[1])
+      fail($sformatf("case 4: the command of f + 2 was %0s at both phases", sent[0] == 1 ? "sent" : "dropped"));
+    for (int late = 0; late < 2; late++)
+      case_reset_fall(0, late, unused);
+    expect_quiet("case 4 end");
+  endtask
+
+  task automatic test_reset_cases();
+    int acts [2][2];
+    host_quiet();
+    configure('1, '1, 16, LINE_CREDIT, 64, 16'h0E0E, 1, 16'h3E00);
+    for (int offset = 2; offset <= 3; offset++)
+      for (int late = 0; late < 2; late++)
+        case_reset_rise(offset, late, acts[offset - 2][late]);
+    if (acts[0][0] == 0 || acts[0][1] != 0 || acts[1][0] == 0 || acts[1][1] == 0)
+      fail($sformatf("case 5: ACT counts %0d and %0d (u + 2), %0d and %0d (u + 3) at the fast and slow phases",
+                     acts[0][0], acts[0][1], acts[1][0], acts[1][1]));
+    case_reset_open();
+    expect_quiet("reset cases end");
+  endtask
+
+  // TEST DISPATCH
+  // The runs are spread over four processes, one per group of tests. The
+  // simulator makes one C++ function of each process with the tasks that it
+  // calls, and a single one grew too large for the compiler.
+  int run_group = -1;
+  bit test_done = 0;
+
+  function int group_of(string name);
+    case (name)
+      "workload", "rate_d64", "host_mix", "refab_rate", "one_pair": return 0;
+      "reset_mc", "reset_mac", "reset_reg", "limits", "determinism": return 1;
+      "protocol_cases", "reset_cases", "reset_fall": return 2;
+      "every_bank", "write_cut", "capture": return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  initial begin
+    wait (run_group == 0);
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "rate_d64")
+      test_rate_d64();
+    else if (test_name == "host_mix")
+      test_host_mix();
+    else if (test_name == "refab_rate")
+      test_refab_rate();
+    else
+      test_one_pair();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (run_group == 1);
+    if (test_name == "reset_mc")
+      test_reset_mc();
+    else if (test_name == "reset_mac")
+      test_reset_mac();
+    else if (test_name == "reset_reg")
+      test_reset_reg();
+    else if (test_name == "limits")
+      test_limits();
+    else
+      test_determinism();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (run_group == 2);
+    if (test_name == "protocol_cases")
+      test_protocol_cases();
+    else if (test_name == "reset_cases")
+      test_reset_cases();
+    else
+      test_reset_fall();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (run_group == 3);
+    if (test_name == "every_bank")
+      test_every_bank();
+    else if (test_name == "write_cut")
+      test_write_cut();
+    else
+      test_capture();
+    test_done = 1;
+  end
+
+  task automatic main();
+    run_group = group_of(test_name);
+    if (run_group < 0)
+      fail($sformatf("unknown test %s", test_name));
+    else
+      wait (test_done);
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    int watchdog_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 1;
+    trace = $test$plusargs("trace");
+    if ($test$plusargs("inject_illegal"))
+      inject_at = 700;
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us))
+      watchdog_us = 40;
+    rng = 32'h9E37_79B9 ^ seed;
+    errors = 0;
+    finished = 0;
+    special_per_mille = 0;
+    stream_position = 0;
+    stream_sum = 0;
+    stream_batch = 0;
+    foreach (host_tag[i])
+      host_tag[i] = -1;
+    foreach (pred_tag[i])
+      pred_tag[i] = -1;
+    foreach (rd_tag[r, i])
+      rd_tag[r][i] = -1;
+    foreach (wr_tag[r, i])
+      wr_tag[r][i] = -1;
+    foreach (pred_line[i])
+      pred_line[i] = 0;
+    foreach (grad_expect[i])
+      grad_expect[i] = '0;
+    foreach (offset_any[i]) begin
+      offset_any[i] = 0;
+      offset_wide[i] = 0;
+    end
+    dram_check = new();
+    view = new();
+    array = new(LANES);
+    host = new(seed * 7919 + 17);
+    replica = new();
+    replica.reset(mc_reset_to + 3);
+    self_test();
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+      end
+    join_none
+
+    start_up();
+    main();
+
+    end_stream();
+    $display("STATS cycles %0d accel RD %0d WR %0d ACT %0d PREpb %0d, samples %0d, bad ops %0d", cycle,
+             replica.issued[CMD_RD], replica.issued[CMD_WR], replica.issued[CMD_ACT], replica.issued[CMD_PREPB],
+             array.samples, bad_ops);
+    $display("STATS host two-CK commands by slot %0d %0d %0d %0d, refreshes %0d %0d, aligned read slot taken %0d",
+             host.two_ck_slot[0], host.two_ck_slot[1], host.two_ck_slot[2], host.two_ck_slot[3], host.refreshes[0],
+             host.refreshes[1], replica.rd_slot_taken);
+    if (errors == 0 && !finished) begin
+      finished = 1;
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
