@@ -32,6 +32,9 @@
     "rtl/fp32_to_bf16.sv",
     "rtl/sigmoid_rom.sv",
     "rtl/mac_lane.sv",
+    "rtl/lane_window.sv",
+    "rtl/lane_rotate.sv",
+    "rtl/lane_collect.sv",
     "rtl/mac_array.sv",
     "rtl/reduce_sigmoid.sv",
     "rtl/weight_mem.sv",

@@ -527,8 +527,31 @@ Operations reach the array in order.
 - WRITE_GRAD sends the gradient as it stands, also while ``GRAD_VALID`` is 0.
   After a ``rst_mac_n`` every gradient word reads as +0 until a sample updates
   it.
-- With the read FIFO kept full, d of 64 to 256 runs at one line every 4
-  ``clk_mac`` cycles, d = 512 at one every 5.4 and d = 1,024 at one every 9.4.
+- With the read FIFO kept full, d of 64 to 256 runs at one line every
+  32 x P / d ``clk_mac`` cycles, where P = ceil(d / LANES) is the number of
+  dot cycles of a sample (see the summation order below). That is one line
+  every 32 / LANES cycles, or up to 10% more where d is not a multiple of
+  LANES. From d = 512 on, the read FIFO's 64 words set the rate.
+
+  .. list-table:: ``clk_mac`` cycles per line
+     :header-rows: 1
+
+     * - LANES
+       - d = 64 to 256
+       - d = 512
+       - d = 1,024
+     * - 8
+       - 4.0
+       - 5.4
+       - 9.4
+     * - 7
+       - 4.57 to 5.0
+       - 5.9
+       - 10.6
+     * - 6
+       - 5.33 to 5.5
+       - 6.7
+       - 12.1
 
 Arithmetic
 ~~~~~~~~~~

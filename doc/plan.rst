@@ -190,33 +190,116 @@ Overflow and underflow are sticky errors rather than stalls.
 Accelerator
 -----------
 
-With LANES = 8 the array takes one 64-byte line every 4 ``clk_mac`` cycles for
-d from 64 to 256. Each lane has a BF16 multiplier and a 3-stage FP32 adder for
-the dot pass, and the same pair for the update pass.
+The array takes one 64-byte line every 32/LANES ``clk_mac`` cycles for d from
+64 to 256, every 4 cycles with LANES = 8. Each lane has a BF16 multiplier and a
+3-stage FP32 adder for the dot pass, and the same pair for the update pass.
 
-- The dot pass reads a 256-bit FIFO word every other cycle and keeps 4
-  interleaved partial sums per lane, so the adder's three-cycle loop never
-  stalls.
+- With 8 lanes the dot pass reads a 256-bit FIFO word every other cycle, and
+  each lane keeps 4 interleaved partial sums, so the adder's three-cycle loop
+  never stalls.
 - ``reduce_sigmoid`` takes the 32 partial sums at the end of each dot pass and
-  reduces them in the fixed order of the specification with five pipelined
-  adders on a static schedule that accepts a new sample every 8 cycles (the
-  shortest pass). Its latency R, from the last product to the scale value, is
-  35 cycles, and the update pass of a sample starts P + 39 cycles after its dot
-  pass.
-- The update pass reads and writes ``grad_mem`` 8 FP32 at a time. Its
-  read-to-write distance is 5 cycles (at most 7 allowed), and a pass takes at least 8, so a
-  second read of the same word never falls inside the loop.
+  reduces them in the fixed order of the specification with pipelined adders
+  on a static schedule that accepts a new sample every 8 cycles (the shortest
+  pass with 8 lanes). Its latency R runs from the last product to the scale
+  value.
+- The update pass reads and writes ``grad_mem`` 8 FP32 at a time, each word
+  once per sample. The read-to-write distance must stay below the shortest
+  time between two update passes, so that a second read of the same word
+  never falls inside the loop.
 - The two passes run on different samples at once. The dot pass runs ahead by
   up to ceil(R/P) + 1 samples, and the scale values wait in an 8-entry queue.
   The passes take turns at the FIFO read port (dot on even cycles, update on
   odd ones), and each FIFO word is released when the update pass has read it.
 
-FIFO occupancy at d = 256 (16 words a sample, P = 32): one sample in update,
-one in reduction or dot, and the next arriving, about 48 words; the remaining
-16 words cover the reads in flight (at most DEPTH + 4 lines). A simulation of
-the array alone with random arrivals at 97% of its rate peaked at 63 of the 64
-words at d = 256 (43 to 55 for d up to 192), so d = 256 has almost no headroom
-against bursts of reads after a stall.
+The figures below are from the array's own testbench with the FIFO kept full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - 8
+     - 7
+     - 6
+   * - shortest pass (d = 64)
+     - 8
+     - 10
+     - 11
+   * - P at d = 256
+     - 32
+     - 37
+     - 43
+   * - R
+     - 35
+     - 35 + (P mod 2)
+     - 35 + (P mod 2)
+   * - ceil(R/P) at d = 256
+     - 2
+     - 1
+     - 1
+   * - update start after dot start
+     - P + 39
+     - P + 40 + (P mod 2)
+     - P + 40 + (P mod 2)
+   * - gradient read-to-write distance
+     - 5
+     - 8
+     - 8
+   * - FIFO words held at d = 256
+     - 52
+     - 50
+     - 48
+
+FIFO occupancy at d = 256 (16 words a sample): a sample's words stay in the
+FIFO from its dot start until its update pass has read them, 2P + 39 cycles
+with 8 lanes and 2P + 41 with 7 or 6. That is about three sample times at each
+setting, one sample in update, one in reduction or dot and the next arriving,
+or 48 to 52 words. The remaining words cover the reads in flight (at most
+DEPTH + 4 lines). A simulation of the array alone with random arrivals at 97%
+of its rate peaked at 63 of the 64 words at d = 256 (43 to 55 for d up to
+192), and the array's own testbench peaked at 63 or 64 at each setting, so
+d = 256 has almost no headroom against bursts of reads after a stall.
+
+Rotation stage
+~~~~~~~~~~~~~~
+
+Below 8 lanes a window of LANES elements (j = LANES x c to LANES x c +
+LANES - 1 in dot cycle c) straddles the 8-element words of ``weight_mem``,
+``grad_mem`` and the FIFO halves. A rotation stage with a register cycle of its
+own sits between the memories and the lanes, so no rotation mux feeds a
+multiplier or adder in the same cycle. At 8 lanes it reduces to wires and the
+array keeps the timing above.
+
+- Each pass walks its windows with a counter of the window's start word and
+  element offset. A window that reaches a new word reads that word once, the
+  weight word one cycle after the window and the gradient word one cycle
+  later still. A new FIFO word is read in the window's cycle or the next.
+- The word enters a buffer of two words, the newest and the one before. In the
+  next cycle each lane takes its element by the window's offset, from the older
+  word where the window starts there and from the newest where it ends there,
+  into the lane's operand register. Past the end of the sample the buffers take
+  zeros, so a lane with j of d or more adds +0.
+- A pass reads a FIFO word in its own turn at the port, or one cycle late, and
+  then takes its lower half straight from the read data. It keeps the word for
+  the upper half. Passes therefore start in any cycle, and samples start P
+  cycles apart, odd or even.
+- The lane sums of a window are rotated back by the same offset and merged into
+  the gradient word in progress. The word is written when a window reaches its
+  last element, which is the window after the one that read it, so every
+  gradient word is read once and written once per sample.
+- The gradient word is read in stage 2 of the window that first reaches it and
+  written in stage 9 of the next window, a read-to-write distance of 8 cycles.
+  Update passes start at least 10 cycles apart (P = 10 at d = 64 with 7
+  lanes), so the next read of the word comes at least 2 cycles after the
+  write.
+- The dot pass has two more stages, so the update pass starts later, as in
+  the table. With P odd the last four dot cycles give the partial sums in a
+  rotated order. The reduction then starts one cycle later and takes the first of them
+  a cycle ahead, and the two pairs of each lane swap places in L[l], which
+  changes no bit.
+- The top adder of the reduction forms z and, 6 to 11 cycles after its first
+  use, sigmoid(z) - y. Samples that start 9 or 11 cycles apart (P = 11 at
+  d = 64 with 6 lanes) would meet on it, so below 8 lanes sigmoid(z) - y has
+  an adder of its own.
 
 Gradient clear is lazy: CLEAR_GRAD clears the 128 valid bits of ``grad_mem``
 in one cycle, and a word whose bit is clear reads as zero.

@@ -1,6 +1,7 @@
 // Hoki-NDA near-data accelerator slice: clock control, resets, the three domain cores and their crossings.
 module hoki_nda #(
-  parameter int SCAN_CHAINS = 40
+  parameter int SCAN_CHAINS = 40,
+  parameter int LANES = 8                                  // 6, 7 or 8
 ) (
   // South edge
   input  logic                   clk_mc,
@@ -289,7 +290,9 @@ module hoki_nda #(
   );
 
   // CLK_MAC CORE
-  mac_core u_mac (
+  mac_core #(
+    .LANES (LANES)
+  ) u_mac (
     .clk          (clk_mac_core),
     .rst          (rst_mac),
     .scan_en      (scan_en),

@@ -1,6 +1,6 @@
 // Array core of the clk_mac domain: sequencer, lanes, reduction and memories.
 module mac_core #(
-  parameter int LANES = 8         // 8 only; the rotation stage for 6 and 7 is not built
+  parameter int LANES = 8         // 6, 7 or 8
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -65,19 +65,35 @@ module mac_core #(
   logic         dot_first;
   logic         dot_last;
   logic         dot_tail;
+  logic         dot_lead;
+  logic         dot_fetch;
+  logic [2:0]   dot_offset;
+  logic         dot_take;
+  logic         dot_high;
+  logic         dot_late;
+  logic         dot_beyond;
   logic         upd_valid;
   logic         upd_even;
   logic         upd_first;
   logic         upd_last;
   logic [6:0]   upd_addr;
   logic [15:0]  upd_scale;
+  logic         upd_label;
+  logic         upd_fetch;
+  logic [2:0]   upd_offset;
+  logic         upd_take;
+  logic         upd_high;
+  logic         upd_late;
+  logic         upd_beyond;
   logic         upd_done;
   logic [15:0]  scale;
   logic         scale_valid;
   logic [15:0]  scale_value;
   logic         scale_pop;
 
-  mac_sequencer u_sequencer (
+  mac_sequencer #(
+    .LANES (LANES)
+  ) u_sequencer (
     .clk          (clk),
     .rst          (clear),
     .rdf_words    (rdf_words),
@@ -106,12 +122,26 @@ module mac_core #(
     .dot_first    (dot_first),
     .dot_last     (dot_last),
     .dot_tail     (dot_tail),
+    .dot_lead     (dot_lead),
+    .dot_fetch    (dot_fetch),
+    .dot_offset   (dot_offset),
+    .dot_take     (dot_take),
+    .dot_high     (dot_high),
+    .dot_late     (dot_late),
+    .dot_beyond   (dot_beyond),
     .upd_valid    (upd_valid),
     .upd_even     (upd_even),
     .upd_first    (upd_first),
     .upd_last     (upd_last),
     .upd_addr     (upd_addr),
     .upd_scale    (upd_scale),
+    .upd_label    (upd_label),
+    .upd_fetch    (upd_fetch),
+    .upd_offset   (upd_offset),
+    .upd_take     (upd_take),
+    .upd_high     (upd_high),
+    .upd_late     (upd_late),
+    .upd_beyond   (upd_beyond),
     .upd_done     (upd_done),
     .scale        (scale),
     .scale_valid  (scale_valid),
@@ -147,6 +177,7 @@ module mac_core #(
   // ARRAY
   logic [255:0] psum;
   logic         psum_start;
+  logic         psum_lead;
   logic [15:0]  label;
   logic         label_valid;
 
@@ -164,15 +195,30 @@ module mac_core #(
     .dot_first   (dot_first),
     .dot_last    (dot_last),
     .dot_tail    (dot_tail),
+    .dot_lead    (dot_lead),
+    .dot_fetch   (dot_fetch),
+    .dot_offset  (dot_offset),
+    .dot_take    (dot_take),
+    .dot_high    (dot_high),
+    .dot_late    (dot_late),
+    .dot_beyond  (dot_beyond),
     .upd_valid   (upd_valid),
     .upd_even    (upd_even),
     .upd_first   (upd_first),
     .upd_last    (upd_last),
     .upd_addr    (upd_addr),
     .upd_scale   (upd_scale),
+    .upd_label   (upd_label),
+    .upd_fetch   (upd_fetch),
+    .upd_offset  (upd_offset),
+    .upd_take    (upd_take),
+    .upd_high    (upd_high),
+    .upd_late    (upd_late),
+    .upd_beyond  (upd_beyond),
     .grad        (grad_rdata),
     .psum        (psum),
     .psum_start  (psum_start),
+    .psum_lead   (psum_lead),
     .label       (label),
     .label_valid (label_valid),
     .grad_we     (grad_we),
@@ -181,11 +227,14 @@ module mac_core #(
     .upd_done    (upd_done)
   );
 
-  reduce_sigmoid u_reduce (
+  reduce_sigmoid #(
+    .LANES (LANES)
+  ) u_reduce (
     .clk         (clk),
     .rst         (clear),
     .psum        (psum),
     .psum_start  (psum_start),
+    .psum_lead   (psum_lead),
     .label       (label),
     .label_valid (label_valid),
     .scale       (scale),

@@ -1,5 +1,7 @@
 // Array sequencer: descriptor walk, sample framing and the control of both passes.
-module mac_sequencer (
+module mac_sequencer #(
+  parameter int LANES = 8         // 6, 7 or 8
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -34,12 +36,26 @@ module mac_sequencer (
   output logic         dot_first,
   output logic         dot_last,
   output logic         dot_tail,
+  output logic         dot_lead,       // fewer than 8 lanes from here on
+  output logic         dot_fetch,
+  output logic [2:0]   dot_offset,
+  output logic         dot_take,
+  output logic         dot_high,
+  output logic         dot_late,
+  output logic         dot_beyond,
   output logic         upd_valid,
   output logic         upd_even,
   output logic         upd_first,
   output logic         upd_last,
   output logic [6:0]   upd_addr,
   output logic [15:0]  upd_scale,
+  output logic         upd_label,      // fewer than 8 lanes from here on
+  output logic         upd_fetch,
+  output logic [2:0]   upd_offset,
+  output logic         upd_take,
+  output logic         upd_high,
+  output logic         upd_late,
+  output logic         upd_beyond,
   input  logic         upd_done,
 
   output logic [15:0]  scale,
@@ -65,16 +81,48 @@ module mac_sequencer (
 
   state_t state;
 
+  localparam bit ROTATE = LANES < 8;
+  localparam int COUNT_BITS = ROTATE ? 8 : 7;
+
+  // Dot cycles of a sample at d = 32 (f + 1).
+  function automatic int pass_cycles(int f);
+    return (32 * (f + 1) + LANES - 1) / LANES;
+  endfunction
+
   // CURRENT SETTINGS
-  logic       settings_valid;
-  logic [4:0] features;
-  logic [6:0] sample_words;     // FIFO words of a sample, d/16
-  logic [6:0] last_cycle;       // P - 1
-  logic [6:0] tail_cycle;       // P - 4
+  logic                  settings_valid;
+  logic [4:0]            features;
+  logic [6:0]            sample_words;   // FIFO words of a sample, d/16
+  logic [COUNT_BITS-1:0] last_cycle;     // P - 1
+  logic [COUNT_BITS-1:0] tail_cycle;     // first partial sums to the reduction
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                  lead_sums;      // P odd, see below; fewer than 8 lanes
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign sample_words = {1'b0, features, 1'b0} + 7'd2;
-  assign last_cycle = {features, 2'b11};
-  assign tail_cycle = {features, 2'b00};
+
+  // With P odd the lanes give their partial sums in the order ps[1], ps[2],
+  // ps[3], ps[0] or ps[3], ps[0], ps[1], ps[2]. The reduction then starts one
+  // cycle later and takes the first of the four in a cycle of its own, so
+  // that each pair of partial sums is complete when its adder starts.
+  if (ROTATE) begin : g_pass_length
+    always_comb begin
+      last_cycle = '0;
+      tail_cycle = '0;
+      lead_sums = 1'b0;
+      for (int f = 0; f < 32; f++) begin
+        if (features == 5'(f)) begin
+          last_cycle = COUNT_BITS'(pass_cycles(f) - 1);
+          tail_cycle = COUNT_BITS'(pass_cycles(f) - 4 + pass_cycles(f) % 2);
+          lead_sums = pass_cycles(f) % 2 == 1;
+        end
+      end
+    end
+  end else begin : g_pass_length
+    assign last_cycle = {features, 2'b11};
+    assign tail_cycle = {features, 2'b00};
+    assign lead_sums = 1'b0;
+  end
 
   // Dot and update passes take turns at the FIFO read port, dot on even
   // cycles.
@@ -132,29 +180,30 @@ module mac_sequencer (
   assign quiet = busy == 4'd0 && stream_words < {5'd0, sample_words};
 
   // DOT PASS CONTROL
-  logic       dot_on;
-  logic [6:0] dot_count;
-  logic [5:0] dot_pointer;
-  logic       dot_read;
-  logic       dot_end;
-  logic       dot_go;
+  // With 8 lanes a pass reads a FIFO word in each even cycle of its own and
+  // starts in a cycle that keeps these reads in its turn. With fewer lanes a
+  // pass starts in any cycle and its window walk keeps its reads in its turn.
+  logic                  dot_on;
+  logic [COUNT_BITS-1:0] dot_count;
+  logic [5:0]            dot_pointer;
+  logic                  dot_read;
+  logic                  dot_end;
+  logic                  dot_go;
 
-  assign dot_read = dot_on && !dot_count[0];
   assign dot_end = dot_on && dot_count == last_cycle;
-  assign dot_go = phase && (!dot_on || dot_end) && state == RUN && settings_valid
+  assign dot_go = (ROTATE || phase) && (!dot_on || dot_end) && state == RUN && settings_valid
                && stream_words >= {5'd0, sample_words} && available_sample && ahead < 4'd8;
 
   // UPDATE PASS CONTROL
-  logic       upd_on;
-  logic [6:0] upd_count;
-  logic [5:0] upd_pointer;
-  logic       upd_read;
-  logic       upd_end;
-  logic       upd_go;
+  logic                  upd_on;
+  logic [COUNT_BITS-1:0] upd_count;
+  logic [5:0]            upd_pointer;
+  logic                  upd_read;
+  logic                  upd_end;
+  logic                  upd_go;
 
-  assign upd_read = upd_on && !upd_count[0];
   assign upd_end = upd_on && upd_count == last_cycle;
-  assign upd_go = !phase && (!upd_on || upd_end) && scale_valid;
+  assign upd_go = (ROTATE || !phase) && (!upd_on || upd_end) && scale_valid;
   assign scale_pop = upd_go;
 
   // LOAD AND DROP CONTROL
@@ -317,25 +366,25 @@ module mac_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       dot_on <= 1'b0;
-      dot_count <= 7'd0;
+      dot_count <= '0;
       upd_on <= 1'b0;
-      upd_count <= 7'd0;
+      upd_count <= '0;
     end else begin
       if (dot_go) begin
         dot_on <= 1'b1;
-        dot_count <= 7'd0;
+        dot_count <= '0;
       end else if (dot_end) begin
         dot_on <= 1'b0;
       end else if (dot_on) begin
-        dot_count <= dot_count + 7'd1;
+        dot_count <= dot_count + 1'b1;
       end
       if (upd_go) begin
         upd_on <= 1'b1;
-        upd_count <= 7'd0;
+        upd_count <= '0;
       end else if (upd_end) begin
         upd_on <= 1'b0;
       end else if (upd_on) begin
-        upd_count <= upd_count + 7'd1;
+        upd_count <= upd_count + 1'b1;
       end
     end
   end
@@ -385,14 +434,123 @@ module mac_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    dot_even <= !dot_count[0];
-    dot_first <= dot_count < 7'd4;
-    dot_last <= dot_count == last_cycle;
+    dot_first <= dot_count < 4;
     dot_tail <= dot_count == tail_cycle;
-    upd_even <= !upd_count[0];
-    upd_first <= upd_count == 7'd0;
+    upd_first <= upd_count == 0;
     upd_last <= upd_count == last_cycle;
-    upd_addr <= upd_count;
+  end
+
+  // MEMORY READS OF THE PASSES
+  logic       weight_fetch;
+  logic [6:0] weight_word;
+  logic       grad_fetch;
+  logic [6:0] grad_word;
+
+  if (ROTATE) begin : g_window
+    // WINDOW WALKS
+    // The weights are read one cycle after the window, and the gradient word
+    // one cycle later still, in time for the update sums of stage 5.
+    logic [6:0] last_word;       // d/8 - 1
+    logic       upd_fetch_1;
+    logic [6:0] upd_fetch_word_1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [6:0] dot_start;       // the dot pass writes no word
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign last_word = {features, 2'b11};
+
+    lane_window #(
+      .LANES (LANES)
+    ) u_dot_window (
+      .clk        (clk),
+      .rst        (rst),
+      .go         (dot_go),
+      .on         (dot_on),
+      .slot       (!phase),
+      .last_word  (last_word),
+      .read       (dot_read),
+      .offset     (dot_offset),
+      .start      (dot_start),
+      .take       (dot_take),
+      .high       (dot_high),
+      .late       (dot_late),
+      .beyond     (dot_beyond),
+      .label      (dot_last),
+      .fetch      (weight_fetch),
+      .fetch_word (weight_word)
+    );
+
+    lane_window #(
+      .LANES (LANES)
+    ) u_upd_window (
+      .clk        (clk),
+      .rst        (rst),
+      .go         (upd_go),
+      .on         (upd_on),
+      .slot       (phase),
+      .last_word  (last_word),
+      .read       (upd_read),
+      .offset     (upd_offset),
+      .start      (upd_addr),
+      .take       (upd_take),
+      .high       (upd_high),
+      .late       (upd_late),
+      .beyond     (upd_beyond),
+      .label      (upd_label),
+      .fetch      (upd_fetch_1),
+      .fetch_word (upd_fetch_word_1)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        dot_lead <= 1'b0;
+        dot_fetch <= 1'b0;
+        upd_fetch <= 1'b0;
+        grad_fetch <= 1'b0;
+      end else begin
+        dot_lead <= dot_on && lead_sums && dot_count == tail_cycle - 1'b1;
+        dot_fetch <= dot_read;
+        upd_fetch <= upd_read;
+        grad_fetch <= upd_fetch_1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      grad_word <= upd_fetch_word_1;
+    end
+
+    assign dot_even = 1'b0;
+    assign upd_even = 1'b0;
+  end else begin : g_window
+    assign dot_read = dot_on && !dot_count[0];
+    assign upd_read = upd_on && !upd_count[0];
+
+    always_ff @(posedge clk) begin
+      dot_even <= !dot_count[0];
+      dot_last <= dot_count == last_cycle;
+      upd_even <= !upd_count[0];
+      upd_addr <= upd_count;
+    end
+
+    assign weight_fetch = dot_on;
+    assign weight_word = dot_count;
+    assign grad_fetch = upd_valid;
+    assign grad_word = upd_addr;
+
+    assign dot_lead = 1'b0;
+    assign dot_fetch = 1'b0;
+    assign dot_offset = 3'd0;
+    assign dot_take = 1'b0;
+    assign dot_high = 1'b0;
+    assign dot_late = 1'b0;
+    assign dot_beyond = 1'b0;
+    assign upd_label = 1'b0;
+    assign upd_fetch = 1'b0;
+    assign upd_offset = 3'd0;
+    assign upd_take = 1'b0;
+    assign upd_high = 1'b0;
+    assign upd_late = 1'b0;
+    assign upd_beyond = 1'b0;
   end
 
   // MEMORY CONTROL
@@ -417,14 +575,14 @@ module mac_sequencer (
   end
 
   // Weights past the 1,024th are read and dropped.
-  assign weight_ce = dot_on || load_lower || load_upper;
+  assign weight_ce = weight_fetch || load_lower || load_upper;
   assign weight_we = (load_lower || load_upper) && !load_addr[7];
-  assign weight_addr = dot_on ? dot_count : load_addr[6:0];
+  assign weight_addr = weight_fetch ? weight_word : load_addr[6:0];
   assign weight_upper = load_upper;
   assign load_capture = load_data;
 
-  assign grad_re = upd_valid || (state == WRITE && write_step == WB_READ);
-  assign grad_raddr = upd_valid ? upd_addr : write_word[7:1];
+  assign grad_re = grad_fetch || (state == WRITE && write_step == WB_READ);
+  assign grad_raddr = grad_fetch ? grad_word : write_word[7:1];
 
   // RESULT WORDS
   // Gradient word a goes out as two FIFO words, g[8a] to g[8a+3] first.

@@ -1,10 +1,15 @@
 // Partial-sum reduction, sigmoid lookup and scale, with the queue of scale values.
-module reduce_sigmoid (
+module reduce_sigmoid #(
+  parameter int LANES = 8         // 6, 7 or 8
+) (
   input  logic         clk,
   input  logic         rst,
 
   input  logic [255:0] psum,
   input  logic         psum_start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         psum_lead,      // ps of the cycle before the start, fewer than 8 lanes
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  label,
   input  logic         label_valid,
   input  logic [15:0]  scale,
@@ -18,7 +23,10 @@ module reduce_sigmoid (
   // Bit k of the schedule line is set k cycles after a sample's first partial
   // sums appear. Every adder is used at times less than 8 cycles apart or an
   // odd number of cycles apart, and samples start an even number of cycles
-  // apart, at least 8, so no two samples ever meet on an adder.
+  // apart, at least 8, so no two samples ever meet on an adder. With fewer
+  // lanes samples start P cycles apart, at least 10 and odd or even, so
+  // sigmoid(z) - y has an adder of its own and no adder is used more than 7
+  // cycles apart.
   logic [34:1] step;
 
   always_ff @(posedge clk) begin
@@ -30,8 +38,28 @@ module reduce_sigmoid (
   end
 
   // PARTIAL SUMS
-  // Lane l gives ps[l][k] in cycle k.
+  // Lane l gives ps[l][k] in cycle k. With P odd a pair comes first in
+  // cycles 0 and 1 and the other in cycle 2 and in the cycle before the
+  // start. The pairs then swap places in the sum of a lane, which changes no
+  // bit of it.
   logic [31:0] part [4][8];
+  logic        part_last;
+
+  if (LANES < 8) begin : g_lead
+    logic [3:0] lead_line;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lead_line <= 4'd0;
+      end else begin
+        lead_line <= {lead_line[2:0], psum_lead};
+      end
+    end
+
+    assign part_last = psum_lead || (step[3] && !lead_line[3]);
+  end else begin : g_lead
+    assign part_last = step[3];
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
@@ -44,7 +72,7 @@ module reduce_sigmoid (
       if (step[2]) begin
         part[2][l] <= psum[32 * l +: 32];
       end
-      if (step[3]) begin
+      if (part_last) begin
         part[3][l] <= psum[32 * l +: 32];
       end
     end
@@ -133,13 +161,14 @@ module reduce_sigmoid (
 
   // TOP OF THE TREE
   // Adder 4 forms (L0+L1)+(L2+L3) in cycle 18, (L4+L5)+(L6+L7) in cycle 20,
-  // z in cycle 23 and sigmoid(z) - y in cycle 29.
+  // z in cycle 23 and, with 8 lanes, sigmoid(z) - y in cycle 29.
   logic [31:0] top_a;
   logic [31:0] top_b;
   logic [31:0] top_sum;
   logic [31:0] top_line [2];
   logic [15:0] sigmoid;
   logic [15:0] label_head;
+  logic [31:0] error_sum;
 
   always_comb begin
     top_a = lane_line[0][1];
@@ -152,7 +181,7 @@ module reduce_sigmoid (
       top_a = top_line[1];
       top_b = top_sum;
     end
-    if (step[29]) begin
+    if (LANES == 8 && step[29]) begin
       top_a = {sigmoid, 16'd0};
       top_b = {~label_head[15], label_head[14:0], 16'd0};
     end
@@ -164,6 +193,17 @@ module reduce_sigmoid (
     .b   (top_b),
     .sum (top_sum)
   );
+
+  if (LANES < 8) begin : g_error
+    fp32_add u_error_add (
+      .clk (clk),
+      .a   ({sigmoid, 16'd0}),
+      .b   ({~label_head[15], label_head[14:0], 16'd0}),
+      .sum (error_sum)
+    );
+  end else begin : g_error
+    assign error_sum = top_sum;
+  end
 
   always_ff @(posedge clk) begin
     top_line[0] <= top_sum;
@@ -244,15 +284,15 @@ module reduce_sigmoid (
   assign label_head = label_slot[label_read];
 
   // SCALE
-  // s = BF16(SCALE x BF16(sigmoid(z) - y)); the difference leaves adder 4 in
-  // cycle 32.
+  // s = BF16(SCALE x BF16(sigmoid(z) - y)); the difference leaves its adder
+  // in cycle 32.
   logic [15:0] difference;
   logic [15:0] difference_q;
   logic [31:0] scaled;
   logic [15:0] scaled_bf16;
 
   fp32_to_bf16 u_round_difference (
-    .value  (top_sum),
+    .value  (error_sum),
     .result (difference)
   );
 
