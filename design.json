@@ -9,6 +9,7 @@
     "rtl/sram_128x64.sv",
     "rtl/rf_64x64.sv",
     "rtl/rf_128x64.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/occ.sv",
     "rtl/clock_mux.sv",

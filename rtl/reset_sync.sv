@@ -18,6 +18,11 @@ module reset_sync (
     .q   (rst_synced)
   );
 
-  assign rst = test_mode ? ~rst_n : rst_synced;
+  reset_mux u_bypass (
+    .test_mode  (test_mode),
+    .rst_pin    (~rst_n),
+    .rst_synced (rst_synced),
+    .rst        (rst)
+  );
 
 endmodule
