@@ -70,8 +70,14 @@ $(LAYOUT_DIR)/route_global.sha256: FORCE | $(BUILD)
 $(LAYOUT_DIR)/route_detail.sha256: FORCE | $(BUILD)
 	$(call stamp,$(LAYOUT_DIR)/route_global.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route_detail.tcl)
 
+$(LAYOUT_DIR)/route_repair.sha256: FORCE | $(BUILD)
+	$(call stamp,$(LAYOUT_DIR)/route_detail.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route_repair.tcl)
+
+$(LAYOUT_DIR)/route_shift.sha256: FORCE | $(BUILD)
+	$(call stamp,$(LAYOUT_DIR)/route_repair.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route_shift.tcl)
+
 $(LAYOUT_DIR)/final.sha256: FORCE | $(BUILD)
-	$(call stamp,$(LAYOUT_DIR)/route_detail.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
+	$(call stamp,$(LAYOUT_DIR)/route_shift.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
 
 $(LAYOUT_DIR)/gds.sha256: FORCE | $(BUILD)
 	$(call stamp,$(LAYOUT_DIR)/final.def scripts/gds_merge.py)
@@ -86,7 +92,9 @@ $(LAYOUT_DIR)/place_detail.sha256: $(LAYOUT_DIR)/scan_stitch.odb
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/place_detail.odb
 $(LAYOUT_DIR)/route_global.sha256: $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/route_detail.sha256: $(LAYOUT_DIR)/route_global.odb
-$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/route_detail.odb
+$(LAYOUT_DIR)/route_repair.sha256: $(LAYOUT_DIR)/route_detail.odb
+$(LAYOUT_DIR)/route_shift.sha256: $(LAYOUT_DIR)/route_repair.odb
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/route_shift.odb
 $(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.def
 
 # STAGES
@@ -95,7 +103,7 @@ floorplan: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place_detail.odb $(LAYOUT_DIR)/place_detail.def
 
 cts: $(LAYOUT_DIR)/cts.odb
-route: $(LAYOUT_DIR)/route_detail.odb
+route: $(LAYOUT_DIR)/route_shift.odb
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
 gds: $(LAYOUT_DIR)/final.gds
 

@@ -49,3 +49,16 @@ set_false_path -hold -from $tester_inputs
 set_max_delay 1000 -ignore_clock_latency -to $tester_outputs
 # No hold requirement into the output ports in shift, for the same reason.
 set_false_path -hold -to $tester_outputs
+
+# CROSSINGS
+# In shift only the controllers' own functional-side flops keep clk_mc and clk_mac. Their
+# handshake with the scan side (the scan open and parked flags) enters a synchronizer on each
+# side, so it keeps the functional bound.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks {clk_mc clk_mac}]
+# Asynchronous clocks: no hold relation from clk_scan into the controllers' functional side.
+set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks {clk_mc clk_mac}]
+
+# The controllers' functional-side flags into their scan-side synchronizers.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_mc clk_mac}] -to [get_clocks clk_scan]
+# Asynchronous clocks: no hold relation from the controllers' functional side into clk_scan.
+set_false_path -hold -from [get_clocks {clk_mc clk_mac}] -to [get_clocks clk_scan]

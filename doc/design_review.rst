@@ -125,9 +125,11 @@ First review
      - At 6 lanes each lane would cycle through all four ``grad_mem`` macros in
        the 1 GHz loop.
      - medium
-     - Below 8 lanes a rotation stage with its own cycle; the loop distance is
-       checked again.
-     - synthesis at each setting tried (runs/); the bench at the chosen LANES.
+     - Below 8 lanes a rotation stage with its own cycle; each gradient word is
+       read and written once per sample, and the loop distance is 8 cycles
+       against at least 10 between two reads of one word.
+     - synthesis at 6, 7 and 8 lanes (runs/r10); the unit bench ``tests/mac``
+       at 6, 7 and 8 lanes; the top-level bench at 8 (chosen) and 6.
 
 Second review
 -------------

@@ -61,6 +61,18 @@ proc new_buffer {name master x y input output} {
   return $inst
 }
 
+# CLOCK PORT BUFFERS
+# Each clock port drives its controllers through one buffer at the pin.
+foreach port $clock_ports {
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMin] == 0 ? 2.5 : [[$block getDieArea] yMax] / double($dbu) - 3.0}]
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $clock_port_buffer \
+    -location [list $x $y] -buffer_name ${port}_port -net_name ${port}_buffered
+}
+puts "port buffers kept: [keep_port_buffers]"
+
 set mc_root [output_net u_occ_mc.u_or.u_or Y]
 set mac_root [output_net u_occ_mac.u_or.u_or Y]
 set reg_root [output_net u_clkmux_reg.u_or.u_or Y]
@@ -81,7 +93,7 @@ set taps [expr {1 << $spine_levels}]
 puts [format "spine: %d registers from x %.1f to %.1f, %d taps" [llength $registers] $band_x0 $band_x1 $taps]
 
 set spine_input [odb::dbNet_create $block clk_mc_spine_in]
-set level_nets [list [odb::dbNet_create $block clk_mc_spine_0_0]]
+set level_nets [list [odb::dbNet_create $block clk_mc_spine_root_out]]
 set spine_cells {}
 lappend spine_cells [new_buffer clk_mc_spine_root $spine_buffer \
   [expr {$band_x0 + $band_width / 2.0}] $band_y $spine_input [lindex $level_nets 0]]
@@ -90,7 +102,7 @@ for {set level 1} {$level <= $spine_levels} {incr level} {
   set nets {}
   for {set index 0} {$index < $count} {incr index} {
     set x [expr {$band_x0 + $band_width * ($index + 0.5) / $count}]
-    set net [odb::dbNet_create $block clk_mc_spine_${level}_$index]
+    set net [odb::dbNet_create $block clk_mc_spine_${level}_${index}_out]
     set master [expr {$level == $spine_levels ? $spine_tap_buffer : $spine_buffer}]
     lappend spine_cells [new_buffer clk_mc_spine_${level}_$index $master $x $band_y \
       [lindex $level_nets [expr {$index / 2}]] $net]
@@ -127,7 +139,7 @@ for {set tap 0} {$tap < $taps} {incr tap} {
       set sum_x [expr {$sum_x + [[$inst getBBox] xMin] / double($dbu)}]
       set sum_y [expr {$sum_y + [[$inst getBBox] yMin] / double($dbu)}]
     }
-    set net [odb::dbNet_create $block clk_mc_leaf_${tap}_$leaf]
+    set net [odb::dbNet_create $block clk_mc_leaf_${tap}_${leaf}_out]
     lappend spine_cells [new_buffer clk_mc_leaf_${tap}_$leaf $spine_leaf_buffer \
       [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] [lindex $tap_nets $tap] $net]
     foreach inst $group {
@@ -205,7 +217,7 @@ proc pad_root {name root target insts} {
   while {$centre + $step / 2.0 < $target && $count < 40} {
     set pin [$root findITerm A]
     set input [$pin getNet]
-    set net [odb::dbNet_create $block ${name}_pad_$count]
+    set net [odb::dbNet_create $block ${name}_pad_${count}_out]
     $net setSigType CLOCK
     $pin disconnect
     $pin connect $net
@@ -302,7 +314,7 @@ proc report_taps {file} {
   global block tap_nets
   set channel [open $file w]
   foreach net $tap_nets {
-    set driver [$net getName]
+    set driver [[[$net getFirstOutput] getInst] getName]
     lassign [arrival $driver/A] input_early input_late
     set sinks [registers_below $net]
     lassign [arrival_range $sinks] low high

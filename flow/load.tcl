@@ -42,6 +42,21 @@ if {[info exists stage_input]} {
 }
 set_thread_count $::env(NUM_CORES)
 
+# REPAIR ON EXTRACTED WIRES
+# Extraction, repair, and the touched nets routed again; a layout tool with a command of its own
+# for this replaces the procedure in its hook.
+proc repair_routed {hold_margin} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+}
+
 # Options that only the present layout tool takes come from its hook.
 set clock_tree_options {}
 set detailed_route_options {}
@@ -64,6 +79,23 @@ proc connect_supplies {} {
   if {[llength $open]} {
     error "[llength $open] cells have an open supply pin, such as [lindex $open 0]"
   }
+}
+
+# PORT BUFFERS
+# Every signal port keeps the one buffer between it and the logic through all later repairs.
+proc keep_port_buffers {} {
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend kept [$inst getName] }
+  }
+  if {[llength $kept]} { set_dont_touch [get_cells $kept] }
+  return [llength $kept]
 }
 
 # An input whose net, through its port buffers, reaches no other cell.

@@ -10,6 +10,7 @@ check_power_grid -net VSS
 buffer_ports -buffer_cell $port_buffer
 insert_buffer -net [get_nets -of_objects [get_ports test_mode]] -buffer_cell $port_buffer \
   -buffer_name test_mode_port -net_name test_mode_buffered
+puts "port buffers kept: [keep_port_buffers]"
 
 # CLOCK CONTROLLERS
 # Each controller is fenced at the core edge beside its clock port, so that the raw clock reaches

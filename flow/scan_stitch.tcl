@@ -252,7 +252,7 @@ proc build_level {loads fanout level} {
   foreach group $groups {
     set name "scan_en_l${level}_$index"
     set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
@@ -288,6 +288,15 @@ foreach iterm $trunks {
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell $port_buffer \
   -buffer_name scan_en_port -net_name scan_en_buffered
 puts "scan stitch: [llength $groups] chains over $total flops, [llength $leaves] leaf and [llength $trunks] trunk buffers on scan_en"
+
+# SCAN PORT BUFFERS
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] name [list scan_in_port_$chain scan_out_port_$chain] {
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+puts "port buffers kept: [keep_port_buffers]"
 
 check_constraints
 

@@ -46,6 +46,7 @@ set controller_fence_height 2.16
 
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_port_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 20
 
@@ -57,7 +58,10 @@ set spine_leaf_buffer BUFx8_ASAP7_75t_L
 set spine_leaf_size 20           ;# registers under one leaf buffer
 set pad_buffer BUFx4_ASAP7_75t_L
 set trim_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set spine_centre 325.0           ;# ps, middle of the 300 to 350 window at the port registers
+# The spine's window is centred on the placement estimate, which read the port registers 8.5 ps
+# later than the extracted layout did (runs/r11), so the estimate's target sits that much above
+# the window's middle of 325 ps.
+set spine_centre 333.5           ;# ps
 set core_centre 310.0            ;# ps, the rest of clk_mc a little ahead of the ports
 
 # SIGN-OFF TARGETS
@@ -68,6 +72,7 @@ set skew_limit_ps 80
 
 # CLOCK TREE REPAIR
 set hold_margin 10.0             ;# ps, for the routed wires
+set routed_hold_margin 5.0       ;# ps, on extracted wires
 
 # GLOBAL ROUTE
 # M2 and M3 carry the cell pins and most short wires, so they keep a larger share in reserve.

@@ -210,16 +210,21 @@ verdict fifo_lanes [expr {[llength $banks] == 4 && [llength $misaligned] == 0}] 
 set top_layer [lindex [split $signal_layers -] 1]
 set top_level [[[$block getTech] findLayer $top_layer] getRoutingLevel]
 set high {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName] }
-    }
+# Signal wires are read from the DEF's NETS section, where each segment names its layer.
+set channel [open $def_file]
+set in_nets 0
+set net_name ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+  if {!$in_nets} continue
+  if {[regexp {^END NETS} $line]} break
+  if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net_name $name }
+  foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M[0-9]+)} $line] {
+    set level [[[$block getTech] findLayer $layer] getRoutingLevel]
+    if {$level > $top_level} { lappend high $net_name }
   }
 }
+close $channel
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {

@@ -25,7 +25,9 @@ proc verdict {name ok text} {
 
 # Early and late arrival of the rising edge at a clock pin, with the derates of the SDC.
 proc arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [list $early $late]
   }
@@ -33,7 +35,7 @@ proc arrival {pin} {
 }
 
 # PHY-FACING REGISTERS
-# The registers next to the south pins, found from the ports through at most four buffers.
+# The registers next to the south pins, found from the ports through the port and hold buffers.
 proc port_registers {} {
   global block
   set found {}
@@ -41,7 +43,7 @@ proc port_registers {} {
     if {![regexp {^(snoop_|accel_|rank[01]_)} [$bterm getName]]} continue
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
       set next {}
       foreach net $nets {
         foreach iterm [$net getITerms] {

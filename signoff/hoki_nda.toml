@@ -46,6 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out to 0 and leaves scan_in open"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["snoop_col"]
+reason = "the snoop's column field (and MRW data) is part of the PHY's command bus, which the tracker does not need: bank state and the start marker come from the other fields"
+
 # CROSSINGS IN TEST MODES
 # These entries come first in shift and capture, where test_mode takes the reset pins
 # straight to the domains and the controllers run on clk_scan or on trigger pulses.
@@ -54,6 +60,19 @@ scheme = "other"
 from = ["rst_mc_n", "rst_mac_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers so that the tester drives reset, and the tester holds the pins still while clocks pulse"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["capture"]
+reason = "in capture mode the register domain runs on clk_scan and the patterns hold the register port's inputs still, so nothing is captured from them"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "outside shift each scan_out carries the last flop of its chain, and the tester observes scan_out only in shift, on clk_scan"
 
 # RESETS AND TEST PINS
 [[crossing]]
