@@ -198,9 +198,9 @@ netlist-checks: scan-structure scan-sim reset-sim occ-netlist
 ci: bench place equiv early check-floorplan
 
 # PICTURE
-# Placed cells coloured by owner, for the README.
-picture: $(PLACED_DEF)
-	python3 scripts/layout_picture.py $(PLACED_DEF) doc/img/layout.png
+# Cells of the final layout coloured by owner, for the README.
+picture: $(LAYOUT_DIR)/final.def
+	python3 scripts/layout_picture.py $(LAYOUT_DIR)/final.def doc/img/layout.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench

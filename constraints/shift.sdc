@@ -62,3 +62,9 @@ set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks {clk_mc clk_mac
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_mc clk_mac}] -to [get_clocks clk_scan]
 # Asynchronous clocks: no hold relation from the controllers' functional side into clk_scan.
 set_false_path -hold -from [get_clocks {clk_mc clk_mac}] -to [get_clocks clk_scan]
+
+# SCAN FLOPS
+# With scan_en at 1 every scan flop's SE is 1 (the chain check fails any SE that scan_en does
+# not drive), so each scan flop takes SI and its D pin captures nothing in shift. Hold into D
+# pins is not checked in this mode; the SI paths and the memories' inputs keep their checks.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]

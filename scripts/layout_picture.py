@@ -31,15 +31,17 @@ components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placed = re.findall(r"- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components)
 
 # COLOURS
-# By owner: command path, array, register port, crossings, and macros of any owner.
+# By owner: command path, array, register port, crossings, the PHY-facing clock spine, and
+# macros of any owner. Fillers and taps are left out.
 colours = [("u_mc.", (70, 110, 200)), ("u_mac.", (230, 140, 50)), ("u_reg.", (60, 170, 80)),
-           ("u_read_xfer", (150, 80, 170)), ("u_result_xfer", (150, 80, 170)), ("u_desc_xfer", (150, 80, 170))]
+           ("u_read_xfer", (150, 80, 170)), ("u_result_xfer", (150, 80, 170)), ("u_desc_xfer", (150, 80, 170)),
+           ("clk_mc_spine", (220, 30, 30)), ("clk_mc_leaf", (220, 30, 30))]
 scale = width / (die[2] - die[0])
 height = int(round((die[3] - die[1]) * scale))
 image = np.full((height, width, 3), 255, dtype=np.uint8)
 
 for name, master, x, y, orient in placed:
-    if master not in sizes:
+    if master not in sizes or master.startswith(("FILLER", "TAPCELL")):
         continue
     w, h = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -54,8 +56,10 @@ for name, master, x, y, orient in placed:
                 break
     x0 = int((float(x) / units - die[0]) * scale)
     y0 = int((float(y) / units - die[1]) * scale)
-    x1 = max(x0 + 1, int(x0 + w * scale))
-    y1 = max(y0 + 1, int(y0 + h * scale))
+    grow = 2 if name.startswith("clk_mc_") else 0
+    x0, y0 = max(0, x0 - grow), max(0, y0 - grow)
+    x1 = max(x0 + 1, int(x0 + w * scale) + 2 * grow)
+    y1 = max(y0 + 1, int(y0 + h * scale) + 2 * grow)
     image[height - y1:height - y0, x0:x1] = colour
 
 # PNG
