@@ -9,6 +9,7 @@
     "rtl/sram_128x64.sv",
     "rtl/rf_64x64.sv",
     "rtl/rf_128x64.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/occ.sv",
     "rtl/clock_mux.sv",
@@ -32,6 +33,9 @@
     "rtl/fp32_to_bf16.sv",
     "rtl/sigmoid_rom.sv",
     "rtl/mac_lane.sv",
+    "rtl/lane_window.sv",
+    "rtl/lane_rotate.sv",
+    "rtl/lane_collect.sv",
     "rtl/mac_array.sv",
     "rtl/reduce_sigmoid.sv",
     "rtl/weight_mem.sv",
