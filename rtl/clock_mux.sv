@@ -3,7 +3,9 @@ module clock_mux (
   input  logic clk_func,
   input  logic clk_scan,
   input  logic test_mode,
-  output logic clk_out
+  input  logic rst_n,
+  output logic clk_out,
+  output logic rst
 );
 
   // FUNCTIONAL SIDE
@@ -63,6 +65,17 @@ module clock_mux (
     .enable      (scan_open & test_mode),
     .test_enable (1'b0),
     .gated_clk   (clk_scan_gated)
+  );
+
+  // DOMAIN RESET
+  // The functional gate powers up closed for as many as three clk_func edges,
+  // longer than a reset pulse of two cycles. Its synchronizer therefore runs on
+  // the ungated clock, and the domain takes the reset at its first edge.
+  reset_sync u_rst (
+    .clk       (clk_func),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst       (rst)
   );
 
   // OUTPUT

@@ -74,17 +74,21 @@ module hoki_nda #(
     .clk_out         (clk_mac_core)
   );
 
+  // The register domain's reset synchronizer sits in its clock mux.
+  logic rst_reg;
+
   clock_mux u_clkmux_reg (
     .clk_func  (clk_reg),
     .clk_scan  (clk_scan),
     .test_mode (test_mode),
-    .clk_out   (clk_reg_core)
+    .rst_n     (rst_reg_n),
+    .clk_out   (clk_reg_core),
+    .rst       (rst_reg)
   );
 
   // RESETS
   logic rst_mc;
   logic rst_mac;
-  logic rst_reg;
 
   reset_sync u_rst_mc (
     .clk       (clk_mc_core),
@@ -98,13 +102,6 @@ module hoki_nda #(
     .rst_n     (rst_mac_n),
     .test_mode (test_mode),
     .rst       (rst_mac)
-  );
-
-  reset_sync u_rst_reg (
-    .clk       (clk_reg_core),
-    .rst_n     (rst_reg_n),
-    .test_mode (test_mode),
-    .rst       (rst_reg)
   );
 
   // REGISTER PORT
