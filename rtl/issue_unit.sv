@@ -386,6 +386,12 @@ module issue_unit
   end
 
   // S5: COMMAND PORT REGISTERS
+  logic [3:0]  pin_valid;
+  logic [15:0] pin_cmd;
+  logic [3:0]  pin_rank;
+  logic [19:0] pin_bank;
+  logic [71:0] pin_row;
+  logic [43:0] pin_col;
   logic [3:0] out_code;
 
   always_comb begin
@@ -399,35 +405,35 @@ module issue_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accel_valid <= '0;
-      accel_cmd <= '0;
-      accel_rank <= '0;
-      accel_bank <= '0;
-      accel_row <= '0;
-      accel_col <= '0;
+      pin_valid <= '0;
+      pin_cmd <= '0;
+      pin_rank <= '0;
+      pin_bank <= '0;
+      pin_row <= '0;
+      pin_col <= '0;
       out_rd <= 1'b0;
       out_wr <= 1'b0;
       out_rank <= 1'b0;
     end else begin
-      accel_valid <= '0;
-      accel_cmd <= '0;
-      accel_rank <= '0;
-      accel_bank <= '0;
-      accel_row <= '0;
-      accel_col <= '0;
+      pin_valid <= '0;
+      pin_cmd <= '0;
+      pin_rank <= '0;
+      pin_bank <= '0;
+      pin_row <= '0;
+      pin_col <= '0;
       // Slots by constant index: a variable part-select after the clear is read
       // differently by some tools.
       for (int s = 0; s < 4; s++) begin
         if (own_valid && (own_slot == 2'(s))) begin
-          accel_valid[s] <= 1'b1;
-          accel_cmd[4*s +: 4] <= out_code;
-          accel_rank[s] <= own_rank;
-          accel_bank[5*s +: 5] <= {own_bg, own_ba};
+          pin_valid[s] <= 1'b1;
+          pin_cmd[4*s +: 4] <= out_code;
+          pin_rank[s] <= own_rank;
+          pin_bank[5*s +: 5] <= {own_bg, own_ba};
           if (own_kind == KIND_ACT) begin
-            accel_row[18*s +: 18] <= {2'b00, own_row};
+            pin_row[18*s +: 18] <= {2'b00, own_row};
           end
           if ((own_kind == KIND_RD) || (own_kind == KIND_WR)) begin
-            accel_col[11*s +: 11] <= {2'b00, own_column, 4'b0000};
+            pin_col[11*s +: 11] <= {2'b00, own_column, 4'b0000};
           end
         end
       end
@@ -436,6 +442,15 @@ module issue_unit
       out_rank <= own_rank;
     end
   end
+
+  // The pins drop in the first cycle of reset, one edge before the registers clear, so that a
+  // command decided before the reset left its synchronizer is not sent in that cycle.
+  assign accel_valid = pin_valid & {4{~rst}};
+  assign accel_cmd = pin_cmd & {16{~rst}};
+  assign accel_rank = pin_rank & {4{~rst}};
+  assign accel_bank = pin_bank & {20{~rst}};
+  assign accel_row = pin_row & {72{~rst}};
+  assign accel_col = pin_col & {44{~rst}};
 
   // DESCRIPTORS
   logic       op_desc;
