@@ -1817,6 +1817,10 @@
     reg_write_word(REG_FEATURES, 32'd15);
     reg_write_word(REG_SCALE, 32'h3E00);
     reg_write_word(REG_CREDIT, 32'h0120);
+    // All 512 weights are loaded, since the memory keeps no defined value for words it never got.
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 1, 16'h0780, 7);
+    put_weights(op);
+    push(op);
     push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
     for (int k = 0; k < 2; k++) begin
       op = make_op(OP_READ_SAMPLES, 0, k, 1, 16'h7300 + k, 15);
