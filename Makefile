@@ -136,7 +136,7 @@ check-floorplan: $(PLACED_DEF)
 	  grep -E '^(PASS|FAIL|CHECK)' $(LAYOUT_DIR)/check_floorplan.log || tail -20 $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
 bench: | $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 model:
 	$(MAKE) -C model

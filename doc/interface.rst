@@ -766,7 +766,13 @@ Resets
 Each reset is asserted and released through a two-stage synchronizer of its
 own domain, so the domain enters and leaves reset on one clock edge, two to
 three cycles after the pin. Its clock must run during reset. In ``test_mode``
-the synchronizers are bypassed.
+the synchronizers are bypassed. The synchronizer of ``rst_reg_n`` runs on the
+ungated ``clk_reg``, because after power-up the register domain's clock mux can
+hold its output for up to three cycles; ``rst_reg_n`` held low over two rising
+edges of ``clk_reg`` resets the register domain from any start state. Each
+fast clock controller can hold its clock for as long after power-up, so
+``rst_mc_n`` and ``rst_mac_n`` are held low for at least five cycles of their
+clocks.
 
 ``rst_mc_n`` alone
   The queue, batch, credits, tracker and the ``clk_mc`` sides of the crossings

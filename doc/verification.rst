@@ -654,3 +654,79 @@ workload gave these results by host load on rank 1 and DEPTH, over six seeds.
 
 The runs use 30% on rank 1. After an overflow the array keeps a partial
 sample and ``ARM_WRITE`` is not acknowledged, as the specification allows.
+
+Unit bench of the rotation stage
+--------------------------------
+
+``tests/mac/run.sh --lanes N`` runs the ``clk_mac`` core alone at 6, 7 or 8
+lanes against its own reference model. It compares the whole written-back
+gradient, checks that each gradient word is read and written once per sample,
+and measures the rate, the delay from dot start to update start and the read
+FIFO words held. It passes at all three settings (runs/r10), and it was seen to
+fail on a collision of two samples at the reduction's top adder, on a collecting
+side that completes words one offset early, and on a reduction without its
+early capture.
+
+Gate-level checks
+-----------------
+
+Four checks run on a netlist of the layout, outside the sign-off command. The
+simulations use the kit's cell models, which exist for the R flavour only and
+are repeated under the L and SL names, and the macro models of the bench. Every
+flop and memory word starts at X. Without timing every cell is zero delay, so
+flops and latches get a clock-to-Q delay of 10 ps, and a flop behind a deeper
+clock tree still captures its neighbour's old value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - script
+     - what it checks
+   * - ``tests/scan/run.sh``
+     - Shift mode with the functional clocks running. Each chain gets its own
+       1,700-bit pattern (a 0011 part, a walking one, random bits), shifted into
+       all 40 ``scan_in`` at once. From ``scan_out`` alone the length L and the
+       inversion are found as the one pair for which every sample after the
+       flush equals the input of L cycles earlier. A chain fails when its
+       pattern never appears, when its output is X after the flush, or when it
+       is longer than 400. The run fails when the lengths do not add up to the
+       scan flops of the netlist.
+   * - ``tests/reset/run.sh``
+     - Functional mode with clocks at 1.1765, 1.0 and 10 ns, ``clk_scan``
+       stopped and all other inputs 0. The resets are held low for 300 ns,
+       released at random points within 10 ns, and the block runs 1.5 us.
+       From 150 ns on, every bit of ``accel_*``, ``rankN_wr_valid``,
+       ``reg_ack`` and ``reg_rdata`` must be known and 0 at each falling edge
+       of its clock. The run also fails if the outputs were not X at the start.
+   * - ``tests/occ/run.sh --netlist``
+     - The clock-controller bench on the whole block, probed at each
+       controller's output cell (``u_occ_mc.u_or.u_or`` and its two
+       counterparts, named in the RTL).
+   * - ``tests/scan/check_chains.py``
+     - On a netlist or a DEF: every chain traced from ``scan_in[k]`` through
+       buffers, inverters and SI/QN to ``scan_out[k]``, and every flop's clock
+       traced through buffers, inverters and clock gates to a controller. It
+       fails on a broken, forked or crossed chain, a chain over 400, two
+       domains on a chain, an inverted clock, SE not fed by ``scan_en``, a
+       chain ending on a synchronizer's first stage, a controller flop or reset
+       first stage on a chain, a scan flop on no chain, and a controller that
+       passes another clock than its own and ``clk_scan``.
+
+``make netlist-checks`` runs all four on the final netlist and DEF. On the
+final layout of runs/r12 all four pass: 40 chains of 14,216 flops (20 on
+``clk_mc`` of 349 and 350 flops, 19 on ``clk_mac`` of 365 and 366, one on
+``clk_reg``), the flushed lengths equal the traced ones, every control output
+is known and 0 after reset, and the controllers give 48 pulse pairs on each
+fast clock over 24 mode switches.
+
+Each check was seen to fail on faulted copies of the placed netlist: a scan
+input tied to 0 or to X, two chain inputs swapped, two chains joined into one of
+698 flops, two chains of different domains crossed, a flop bypassed, an inverter
+put into a clock, a chain ending on a ``meta`` stage, a controller fed the wrong
+clock, a reset never asserted or a reset synchronizer fed X, an output tied
+high, and a controller's functional gate held open.
+
+The reset check does not see a missing ``rst_mac_n``, because without a batch
+no ``clk_mac`` state reaches the checked outputs. Capture mode and memory writes
+in shift are not simulated.

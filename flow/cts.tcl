@@ -11,7 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # PORT REGISTERS
-# The registers next to the south pins, found from the ports through at most four buffers.
+# The registers next to the south pins, found from the ports through at most four buffers or
+# two-input gates (the command pins are gated by the reset after their registers).
 proc port_registers {} {
   global block
   set found {}
@@ -28,7 +29,7 @@ proc port_registers {} {
           set master [[$inst getMaster] getName]
           if {[string match SDFH* $master] || [string match DFFHQN* $master]} {
             lappend found $inst
-          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          } elseif {[regexp {^(BUF|INV|HB)} $master] || (!$input && [regexp {^(AND2|NOR2|NAND2|OR2)} $master])} {
             foreach other [$inst getITerms] {
               if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
                 lappend next [$other getNet]
@@ -174,7 +175,8 @@ set core_root [new_buffer clk_mc_core_root $spine_buffer $occ_x [expr {$occ_y + 
 # ports reach only the controllers, which sit beside them, so their nets are left out and the
 # controllers' own flops keep the raw clock.
 clock_tree_synthesis -clk_nets [list $core_net $mac_root $reg_root] \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+  -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster \
+  {*}$clock_tree_options
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

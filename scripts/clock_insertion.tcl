@@ -35,7 +35,8 @@ proc arrival {pin} {
 }
 
 # PHY-FACING REGISTERS
-# The registers next to the south pins, found from the ports through the port and hold buffers.
+# The registers next to the south pins, found from the ports through the port and hold buffers,
+# and for outputs through the reset gate of the command pins.
 proc port_registers {} {
   global block
   set found {}
@@ -52,7 +53,7 @@ proc port_registers {} {
           set master [[$inst getMaster] getName]
           if {[string match SDFH* $master] || [string match DFFHQN* $master]} {
             lappend found [$inst getName]
-          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          } elseif {[regexp {^(BUF|INV|HB)} $master] || (!$input && [regexp {^(AND2|NOR2|NAND2|OR2)} $master])} {
             foreach other [$inst getITerms] {
               if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
                 lappend next [$other getNet]
