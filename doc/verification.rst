@@ -714,9 +714,9 @@ clock tree still captures its neighbour's old value.
        passes another clock than its own and ``clk_scan``.
 
 ``make netlist-checks`` runs all four on the final netlist and DEF. On the
-final layout of runs/r12 all four pass: 40 chains of 14,216 flops (20 on
-``clk_mc`` of 349 and 350 flops, 19 on ``clk_mac`` of 365 and 366, one on
-``clk_reg``), the flushed lengths equal the traced ones, every control output
+final layout of runs/r13 all four pass: 40 chains of 14,215 flops (20 on
+``clk_mc``, 19 on ``clk_mac``, one on ``clk_reg``, the longest 366), the
+flushed lengths equal the traced ones, every control output
 is known and 0 after reset, and the controllers give 48 pulse pairs on each
 fast clock over 24 mode switches.
 

@@ -377,3 +377,4 @@ report_design_area
 
 connect_supplies
 write_db $results/cts.odb
+write_def $results/cts.def

@@ -270,3 +270,4 @@ close $report
 puts [format "floorplan: die %.2f x %.2f um, utilization %.1f%%" $die_width $die_height $utilization]
 
 write_db $results/floorplan.odb
+write_def $results/floorplan.def

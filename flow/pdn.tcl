@@ -45,3 +45,4 @@ check_power_grid -net VSS -floorplanning
 
 connect_supplies
 write_db $results/pdn.odb
+write_def $results/pdn.def

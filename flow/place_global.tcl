@@ -54,3 +54,4 @@ report_tns -max
 
 connect_supplies
 write_db $results/place_global.odb
+write_def $results/place_global.def

@@ -11,3 +11,4 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
 
 connect_supplies
 write_db $results/route_detail.odb
+write_def $results/route_detail.def

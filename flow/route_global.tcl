@@ -40,3 +40,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 connect_supplies
 write_db $results/route_global.odb
+write_def $results/route_global.def

@@ -22,3 +22,4 @@ detailed_route -check_only -output_drc $reports/route_repair_drc.rpt
 
 connect_supplies
 write_db $results/route_repair.odb
+write_def $results/route_repair.def

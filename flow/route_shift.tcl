@@ -23,3 +23,4 @@ detailed_route -check_only -output_drc $reports/route_shift_drc.rpt
 
 connect_supplies
 write_db $results/route_shift.odb
+write_def $results/route_shift.def

@@ -302,3 +302,4 @@ check_constraints
 
 connect_supplies
 write_db $results/scan_stitch.odb
+write_def $results/scan_stitch.def

@@ -66,3 +66,4 @@ close $report
 puts "scan swap: $swapped flops swapped, [llength $kept] left unscanned"
 
 write_db $results/scan_swap.odb
+write_def $results/scan_swap.def
