@@ -495,42 +495,30 @@ a rate of 0.962. The extra bench was run in Verilator with seed 1, where all
 its runs pass but ``reset_fall``. Neither bench was run in the simulator of
 tools/ or over other seeds in this revision.
 
-``reset_fall`` fails on the RTL. Where ``rst_mc_n`` falls in the middle of
-cycle f, the command of f + 2 is sent, so the fast phase already sends it.
-At the slow phase the command of f + 3 is sent too, which the specification
-forbids:
+``reset_fall`` failed on the RTL before commit cefeedf. Where ``rst_mc_n``
+fell in the middle of cycle f, the command of f + 2 was sent at both
+synchronizer phases, and at the slow phase the command of f + 3 too, which the
+specification forbids:
 
 .. code-block:: text
 
-   NOTE case 4, fall with a command predicted for f + 2, fast phase: the command of f + 2 was sent
-   NOTE case 4, fall with a command predicted for f + 2, slow phase: the command of f + 2 was sent
    ERROR cycle 944 (1110301): case 4: the command of f + 2 was sent at both phases
-
-With ``+max_errors=100`` the second half of the case, with no command
-predicted for f + 2 and one for f + 3, shows that command at the slow phase:
-
-.. code-block:: text
-
    ERROR cycle 1358 (1597008): MISMATCH cycle 1358: expected none, got RD r0 bg2 ba1 row 0x00000 col 32 slot 0
 
-Cycle 1358 is f + 3 there. The block's command outputs leave their last command one
-cycle later than a domain that enters reset on the synchronizer's edge would.
-The run stays in the list as a miss. The mutant figures below were taken
-with a copy of the configuration that leaves it out, because a run that
-fails without a mutant stops that check.
+The command port registers cleared one edge after the synchronized reset
+rose. Since cefeedf the command pins are gated by the reset, and every run of
+both benches passes: in the CI run of commit c5ec889 the bench passed 18 of 18
+items, coverage reached 100% of the RTL's lines and branches (the main bench
+alone 99.7% and 99.5%), and the mutant check caught 28 of 30 over all modules
+and 18 of 20 in control logic. One exclusion takes out the exponent-255 branch
+of the first operand of ``fp32_add``, which no input reaches; ``write_cut``
+reaches the exponent-255 branches of the multiplier's weight and of the adder's
+second operand, and ``capture`` reaches the capture pulse counter of the clock
+controllers. The capture check failed, with no offset fitting, on a copy of the
+RTL whose clock controllers give three pulses per trigger.
 
-A run that fails without a mutant also stops the sign-off command's coverage
-and mutant checks, and both stopped at ``reset_fall`` with the project's
-configuration (build/signoff-tbh-cov3). With a copy of the configuration
-that leaves ``reset_fall`` out, the coverage check (build/signoff-tbh-cov4)
-reached 100% of the RTL's lines (1,571) and branches (818). The main bench
-alone reaches 99.7% and 99.5%. One exclusion takes out the exponent-255
-branch of the first operand of ``fp32_add``, which no input reaches, and
-``write_cut`` reaches the exponent-255 branches of the multiplier's weight
-and of the adder's second operand. ``capture`` reaches the capture pulse
-counter of the clock controllers. The capture check failed, with no offset
-fitting, on a copy of the RTL whose clock controllers give three pulses per
-trigger.
+Before that fix the mutant figures were taken with a copy of the configuration
+that left ``reset_fall`` out:
 
 The mutant check (build/signoff-tbh-mut) caught 28 of 30 mutants over all
 modules and 18 of 20 in control logic, against bars of 26 and 14. The main

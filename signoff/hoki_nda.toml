@@ -133,8 +133,6 @@ reason = "status bits, each brought into clk_reg by its own synchronizer and rea
 # beyond its twelve: the directed cases of the protocol models'
 # counterexamples, every bank under host traffic at IDLE_WINDOW 0,
 # write-backs cut by rst_mac_n in every phase of a line, and capture mode.
-# reset_fall fails on the RTL: with the slow synchronizer phase the
-# command of f + 3 still goes out.
 [[extra_bench]]
 top = "hoki_nda_cases_tb"
 files = ["tb/ref/hoki_ddr5_pkg.sv", "tb/ref/hoki_fp_pkg.sv", "tb/ref/hoki_replica_pkg.sv", "tb/hoki_dram_check_pkg.sv", "tb/hoki_host_pkg.sv", "tests/bench/hoki_nda_cases_tb.sv"]
