@@ -1,13 +1,52 @@
 r13: third whole sign-off
 =========================
 
-``signoff run signoff/hoki_nda.toml -j 4`` on the layout of commit c5ec889, whose RTL is the
+``signoff run signoff/hoki_nda.toml -j 4`` (stopped after 103 minutes) on the layout of commit c5ec889, whose RTL is the
 frozen RTL of commit cefeedf, in all three modes at SS, TT and FF. The layout was built with
 ``make final gds NUM_CORES=8`` from that commit. A fourth run (r12) on the layout before it was
 stopped after 20 minutes: the command pins' new reset gate had hidden the 160 ``accel_``
 registers from the spine's search, and clk_mac's tree had grown a seventh level (398 ps).
 
-@CHECKS@
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, crossings, equiv, rtl, placement, macros, grid, lvs,
+       routing, parasitics, electrical, corners, power, bench, coverage, mutants, drc
+     - pass
+   * - slack
+     - pass, 51 of 51 items: func, shift and capture at SS, TT and FF
+   * - ir
+     - fail, 4.83% (VDD) and 4.63% (VSS) against 3%
+   * - gatesim
+     - fail, 11 of 24 items: every run on the synthesized netlist from the second random
+       start, and ``reset_mc`` on the final netlist from every start
+   * - clocks, sdc, constrained, exceptions, record, goals
+     - not finished: the constraint audit (capture at SS) was still running when the run was
+       stopped after 103 minutes to land; CI's early sign-off passes constrained, exceptions
+       and sdc on the placed design
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 3323 s
+   PASS  rtl          7 of 7 items passed, 3509 s
+   PASS  macros       19 of 19 items passed, 4070 s
+   FAIL  gatesim      11 of 24 items passed, 4686 s
+           fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR cycle 111 (130301):
+                STATUS after reset: STATUS 1000, expected 0040 under mask ff7f
+   PASS  drc          3 of 3 items passed, 5095 s
+           note: the deck ran on 68 of the die's 338 windows
+           note: 41826 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 5627 s
+
+The final netlist's ``reset_mc`` failure reads ``ERROR cycle 1243 (1461768): rank0_wr_valid in
+a cycle with no accelerator write`` from all four starts. The synthesized netlist and the RTL
+pass that run, and equiv and rtl prove the final netlist equal to both, so the difference lies
+in what those proofs leave out (the start from reset, the cycles around a reset of one domain);
+it is not traced yet. The synthesized netlist's failure from the second start is a second
+power-up fault of the kind fixed in r11 (a stale request or queue state that a reset does not
+clear from some start states); it is not traced yet either.
 
 Timing
 ------

@@ -6,3 +6,8 @@ r04,2026-12-21,f63cfd2 work tree (CREDIT reset 0x0449),detailed placement,41.1,0
 r05,2026-12-21,e581760,bench and mutants,,,,,,,
 r06,2026-12-21,a1b3b73,detailed placement (CI),39.9,0.0,17.8,,,15786,86298
 r07,2026-12-21,0ebccc9,bench and mutants,,,,,,,
+r08,2026-12-21,fa22296 (RTL a1b3b73),final layout and GDS,66.3,0.0,-24.6,0,0,16377,
+r09,2026-12-21,fa22296 (RTL a1b3b73),whole sign-off (stopped near its end),32.5,0.0,8.5,0,0,16377,
+r10,2026-12-21,ab25214,synthesis at 6 7 and 8 lanes,,,,,,14021.5,80354
+r11,2026-12-21,5308632,whole sign-off (stopped),,,,0,0,16467,
+r13,2026-12-21,c5ec889 (RTL cefeedf),whole sign-off,6.6,0.0,9.3,0,0,16511,80415
