@@ -11,6 +11,7 @@
     "rtl/rf_128x64.sv",
     "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
+    "rtl/scan_shift.sv",
     "rtl/occ.sv",
     "rtl/clock_mux.sv",
     "rtl/gray_sync.sv",

@@ -518,3 +518,9 @@ chain, 14,216 scan flops need 18 chains on ``clk_mc``, 18 on ``clk_mac`` and 1
 on ``clk_reg``, so the block has 40 chains. The scan flop has QN only, so chains
 invert. Controller flops and the first stage of each reset synchronizer stay
 plain, and no chain ends on a synchronizer's first stage.
+
+Every SE pin is driven through a buffer tree from one kit AND cell
+(``u_scan_shift``) of ``scan_en`` and ``test_mode``. The cell stands in the RTL
+with nothing reading it, so synthesis keeps it, and the scan swap joins the SE
+pins to its output. In functional mode ``scan_en`` then holds only the
+memories, as the specification allows, and never shifts the chains.

@@ -44,8 +44,10 @@ foreach {name pattern port} $controller_fences {
 }
 
 # GLOBAL PLACEMENT
-# scan_en is held out of the placer's repairs; the stitch builds its tree by location.
+# scan_en and the scan enable gate's output are held out of the placer's repairs; the stitch
+# builds the tree by location.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch [get_nets -of_objects [get_pins u_scan_shift.u_and/Y]]
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

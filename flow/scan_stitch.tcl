@@ -243,7 +243,8 @@ foreach group $groups {
 close $report
 
 # SCAN ENABLE TREE
-# Leaf buffers each drive a patch of SE pins; a second level joins the leaves to the port buffer.
+# Leaf buffers each drive a patch of SE pins; a second level joins the leaves to the scan
+# enable gate.
 proc build_level {loads fanout level} {
   global block db scan_enable_buffer
   set groups [bisect $loads [expr {int(ceil(double([llength $loads]) / $fanout))}]]
@@ -271,8 +272,9 @@ proc build_level {loads fanout level} {
   return $drivers
 }
 
-set scan_en_net [port_net scan_en]
+set scan_en_net [[[$block findInst u_scan_shift.u_and] findITerm Y] getNet]
 unset_dont_touch [get_nets [$scan_en_net getName]]
+unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 set se_pins {}
 foreach iterm [$scan_en_net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {

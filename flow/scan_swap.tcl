@@ -13,16 +13,19 @@ proc unscanned {name} {
 }
 
 # SCAN ENABLE NET
-set scan_en_port [$block findBTerm scan_en]
-set scan_en_net [$scan_en_port getNet]
+# SE comes from the AND of scan_en and test_mode, so that scan_en alone never shifts
+# the chains in functional mode.
+set scan_shift_cell [$block findInst u_scan_shift.u_and]
+if {$scan_shift_cell eq "NULL"} { error "no scan enable gate u_scan_shift.u_and" }
+set scan_en_net [[$scan_shift_cell findITerm Y] getNet]
 if {$scan_en_net eq "NULL"} {
-  set scan_en_net [odb::dbNet_create $block scan_en]
-  $scan_en_port connect $scan_en_net
+  set scan_en_net [odb::dbNet_create $block scan_shift_en]
+  [$scan_shift_cell findITerm Y] connect $scan_en_net
 }
 
 # SWAP
 # Each DFFHQNxN becomes the SDFHxN of the same threshold under the same name, with SE on
-# scan_en. SI stays open until the chains are stitched after placement.
+# the scan enable gate. SI stays open until the chains are stitched after placement.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match DFFHQN* [[$inst getMaster] getName]]} {

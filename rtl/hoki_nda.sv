@@ -74,6 +74,18 @@ module hoki_nda #(
     .clk_out         (clk_mac_core)
   );
 
+  // SCAN ENABLE
+  // Drives the SE pins of the scan flops once they are swapped in.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic scan_shift_en;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  scan_shift u_scan_shift (
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .shift     (scan_shift_en)
+  );
+
   // The register domain's reset synchronizer sits in its clock mux.
   logic rst_reg;
 

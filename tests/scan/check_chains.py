@@ -17,6 +17,8 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
+SCAN_ENABLE_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
+SCAN_ENABLE_NAME = re.compile(r"^u_scan_shift\.u_and$")
 FIRST_STAGE = re.compile(r"(^|\.)meta(\$|\[|$)")
 RESET_FIRST_STAGE = re.compile(r"^u_rst_\w+\.u_sync\.meta(\$|$)")
 
@@ -342,22 +344,42 @@ def clock_ports(net, cells, driver):
     return ports
 
 
-def scan_enable_ok(instance, cells, driver):
-    net = single(cells, instance, "SE")
+def port_through_buffers(net, cells, driver):
+    """The port that drives a net through buffers and an even number of inverters."""
     inversions = 0
     for _ in range(64):
         source = driver.get(net)
         if source is None:
-            return False
+            return None
         if source[0] == "port":
-            return source[1] == "scan_en" and inversions % 2 == 0
+            return source[1] if inversions % 2 == 0 else None
         if source[0] == "assign":
             net = source[1]
             continue
         cell = cells[source[0]][0]
         if not (BUFFER.match(cell) or INVERTER.match(cell)):
-            return False
+            return None
         inversions += bool(INVERTER.match(cell))
+        net = single(cells, source[0], "A")
+    return None
+
+
+def scan_enable_ok(instance, cells, driver):
+    """SE comes from the scan enable gate, the AND of the scan_en and test_mode ports."""
+    net = single(cells, instance, "SE")
+    for _ in range(64):
+        source = driver.get(net)
+        if source is None or source[0] == "port":
+            return False
+        if source[0] == "assign":
+            net = source[1]
+            continue
+        cell = cells[source[0]][0]
+        if SCAN_ENABLE_GATE.match(cell) and SCAN_ENABLE_NAME.search(plain(source[0])):
+            return (port_through_buffers(single(cells, source[0], "A"), cells, driver) == "scan_en"
+                    and port_through_buffers(single(cells, source[0], "B"), cells, driver) == "test_mode")
+        if not BUFFER.match(cell):
+            return False
         net = single(cells, source[0], "A")
     return False
 
@@ -440,7 +462,7 @@ def main():
             if controller_of(instance) or RESET_FIRST_STAGE.search(name):
                 errors.append(f"holds the unscanned register {name}")
             if not scan_enable_ok(instance, cells, driver):
-                errors.append(f"{name} has SE not driven by scan_en through buffers")
+                errors.append(f"{name} has SE not driven by the scan enable gate through buffers")
             if instance in chained:
                 errors.append(f"{name} also lies on chain {chained[instance]}")
             chained[instance] = index
