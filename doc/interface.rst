@@ -774,6 +774,12 @@ fast clock controller can hold its clock for as long after power-up, so
 ``rst_mc_n`` and ``rst_mac_n`` are held low for at least five cycles of their
 clocks.
 
+At power-up the three resets are asserted together, and ``rst_mc_n`` and
+``rst_mac_n`` rise no earlier than 40 ns (four ``clk_reg`` cycles) after
+``rst_reg_n`` falls. Until the register domain's first clock edge its request
+flops hold whatever they powered up with, and a fast domain already out of
+reset would take such a request as a push or an arm.
+
 ``rst_mc_n`` alone
   The queue, batch, credits, tracker and the ``clk_mc`` sides of the crossings
   clear. Every bank becomes UNKNOWN. ``accel_valid`` and ``rankN_wr_valid`` are
@@ -826,7 +832,8 @@ are not written while ``scan_en`` is 1.
 
 In functional mode (``test_mode`` = 0) ``scan_en`` only holds the memories
 (queue, weights, gradient and the crossing FIFOs); every clock keeps running and
-the tracker keeps following the snoop port. In capture mode the register domain
+the tracker keeps following the snoop port. The scan flops shift only while
+``scan_en`` and ``test_mode`` are both 1. In capture mode the register domain
 runs on ``clk_scan`` and its reset pin acts directly, so register accesses
 complete on ``clk_scan`` edges.
 

@@ -254,13 +254,15 @@
   endfunction
 
   // RESET AND WINDOW CONTROL (clk_mc cycles)
+  // At power-up rst_mc_n rises in cycle 40 (47 ns), after the register domain
+  // has reset its requests (its reset acts by the fourth clk_reg edge).
   longint mc_reset_from   = 0;
-  longint mc_reset_to     = 20;
-  longint track_from      = 23;
+  longint mc_reset_to     = 40;
+  longint track_from      = 43;
   longint tolerate_to     = -1;
-  longint checks_from     = 30;
+  longint checks_from     = 50;
   longint host_pause_from = 0;
-  longint host_pause_to   = 23;
+  longint host_pause_to   = 43;
 
   // The reset pin normally moves at the falling edge, in the middle of its
   // cycle. A late edge moves it 5 ps after the rising edge that ends the
@@ -1269,7 +1271,7 @@
     end
     #25;
     rst_reg_n = 1;
-    #2;
+    #22;
     rst_mac_n = 1;
     while (cycle < checks_from)
       @(posedge clk_mc);
