@@ -21,7 +21,9 @@ set queue_pattern *queue*
 set signal_layers M2-M7          ;# M1 holds cell pins and rails, M8 and M9 carry only power
 
 # POWER GRID
-set strap_pitch 20.0             ;# M8 and M9, one VDD and one VSS strap under each bump row
+set strap_pitch 10.0             ;# M8 and M9, one VDD and one VSS strap in each pitch
+set strap_width 2.0              ;# M8 and M9, the widest that the grid generator takes
+set macro_strap_pitch 1.08       ;# M5 over the memories, one strap of each net per 1.08 um
 set bump_pitch 40.0              ;# bumps of one rail, the plan's largest pitch
 set bump_pad 16.0                ;# pad footprint along its M9 strap
 
