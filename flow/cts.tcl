@@ -88,7 +88,10 @@ set xs [lmap inst $registers { expr {[[$inst getBBox] xMin] / double($dbu)} }]
 set ys [lmap inst $registers { expr {[[$inst getBBox] yMin] / double($dbu)} }]
 set band_x0 [tcl::mathfunc::min {*}$xs]
 set band_x1 [tcl::mathfunc::max {*}$xs]
-set band_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+# The spine runs at the registers' mean height, inside the I/O band. At the middle of their range
+# it lay across the read FIFO macros, and the buffers that legalizing moved off them left one
+# branch 5 ps late (r14).
+set band_y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]}]
 set band_width [expr {$band_x1 - $band_x0}]
 set taps [expr {1 << $spine_levels}]
 puts [format "spine: %d registers from x %.1f to %.1f, %d taps" [llength $registers] $band_x0 $band_x1 $taps]
@@ -294,6 +297,41 @@ foreach iterm [$block getITerms] {
 set core_registers $domain_registers(clk_mc)
 pad_root clk_mc_core $core_head $core_centre $core_registers
 
+detailed_placement
+estimate_parasitics -placement
+
+# LEAVES
+# The leaves carry 18 to 23 registers on wires of their own, which spread the registers' arrivals
+# over 4 ps below taps that agreed within 1 ps (r15). Each leaf takes the size that brings its
+# registers' centre closest to the centre of all of them; the spine is centred again after.
+proc trim_leaves {registers} {
+  global block db leaf_trim_buffers
+  lassign [arrival_range $registers] low high
+  set target [expr {($low + $high) / 2.0}]
+  foreach leaf [$block getInsts] {
+    if {![string match clk_mc_leaf_* [$leaf getName]]} continue
+    set sinks {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+    }
+    set best ""
+    set best_error 1e9
+    foreach master $leaf_trim_buffers {
+      $leaf swapMaster [$db findMaster $master]
+      lassign [arrival_range $sinks] leaf_low leaf_high
+      set error [expr {abs(($leaf_low + $leaf_high) / 2.0 - $target)}]
+      if {$error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    $leaf swapMaster [$db findMaster $best]
+  }
+  lassign [arrival_range $registers] low high
+  puts [format "clk_mc leaves: trimmed, arrival %.1f to %.1f ps" $low $high]
+}
+
+trim_leaves $registers
 detailed_placement
 estimate_parasitics -placement
 trim_line clk_mc_spine [line_groups clk_mc_spine $spine_levels] $spine_centre $registers

@@ -61,10 +61,11 @@ set spine_leaf_buffer BUFx8_ASAP7_75t_L
 set spine_leaf_size 20           ;# registers under one leaf buffer
 set pad_buffer BUFx4_ASAP7_75t_L
 set trim_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# The spine's window is centred on the placement estimate, which read the port registers 8.5 ps
-# later than the extracted layout did (runs/r11), so the estimate's target sits that much above
-# the window's middle of 325 ps.
-set spine_centre 333.5           ;# ps
+set leaf_trim_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The spine's window is centred on the placement estimate, which read the port registers 11 ps
+# later than the extracted layout did once the spine ran inside the I/O band (runs/r15), so the
+# estimate's target sits that much above the window's middle of 325 ps.
+set spine_centre 336.0           ;# ps
 set core_centre 310.0            ;# ps, the rest of clk_mc a little ahead of the ports
 
 # SIGN-OFF TARGETS
