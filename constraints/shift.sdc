@@ -64,7 +64,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_mc clk_mac}] -to
 set_false_path -hold -from [get_clocks {clk_mc clk_mac}] -to [get_clocks clk_scan]
 
 # SCAN FLOPS
-# With scan_en at 1 every scan flop's SE is 1 (the chain check fails any SE that scan_en does
-# not drive), so each scan flop takes SI and its D pin captures nothing in shift. Hold into D
-# pins is not checked in this mode; the SI paths and the memories' inputs keep their checks.
+# With scan_en and test_mode at 1 every scan flop's SE is 1 (the chain check fails any SE that
+# the scan enable gate of the two does not drive), so each scan flop takes SI and its D pin
+# captures nothing in shift. Hold into D pins is not checked in this mode; the SI paths and the
+# memories' inputs keep their checks.
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
