@@ -3,6 +3,8 @@ DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 NUM_CORES ?= 8
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 BUILD := build
@@ -22,7 +24,7 @@ PLACED_DEF := $(LAYOUT_DIR)/$(PLACED_STAGE).def
 
 export DESIGN_NAME NUM_CORES PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route final gds ir-estimate early equiv check-floorplan bench sim model ci picture occ-sim scan-sim reset-sim occ-netlist scan-structure netlist-checks power-sources check-layout check-clocks signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds views ir-estimate early equiv check-floorplan bench sim model ci picture occ-sim scan-sim reset-sim occ-netlist scan-structure netlist-checks power-sources check-layout check-clocks signoff clean FORCE
 
 all: place
 
@@ -124,6 +126,15 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
 
 include tools/flow.mk
 
+# HAND-OFF
+# GDS, abstract, timing models, netlist, parasitics and the constraints of every mode, in one folder.
+views: $(VIEW_LIBS) $(VIEW_DIR)/$(DESIGN_NAME).lef $(LAYOUT_DIR)/final.gds
+	cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
+	cp $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(DESIGN_NAME).v
+	cp $(LAYOUT_DIR)/final.spef $(VIEW_DIR)/$(DESIGN_NAME).spef
+	mkdir -p $(VIEW_DIR)/constraints
+	cp constraints/*.sdc $(VIEW_DIR)/constraints/
+
 # CHECKS
 # Sign-off's early checks of constraints and taps on the placed DEF.
 early: $(PLACED_DEF)
@@ -148,7 +159,7 @@ occ-sim:
 # The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks,
 # which run whatever the command found.
 signoff: gds final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff; status=$$?; \
 	  $(MAKE) -k netlist-checks check-layout check-clocks; own=$$?; \
 	  test $$status -eq 0 -a $$own -eq 0
 
