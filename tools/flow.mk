@@ -87,3 +87,19 @@ BENCH = $(shell python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]
 sim: | $(BUILD)
 	$(POPPY) sim $(RTL_FILES) $(wildcard tb/models/*.sv) $(wordlist 3,999,$(BENCH)) \
 	  --top $(firstword $(BENCH)) --seed 1 $(word 2,$(BENCH))
+
+# HAND-OFF VIEWS
+# A timing model for each mode and corner, each in a session of its own, and the abstract with
+# the functional slow one.
+VIEW_DIR := $(LAYOUT_DIR)/views
+VIEW_NAMES := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
+VIEW_LIBS := $(foreach view,$(VIEW_NAMES),$(VIEW_DIR)/$(DESIGN_NAME)_$(view).lib)
+
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) SDC_FILE=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEW_CORNER=$(lastword $(subst _, ,$*)) $(LAYPNR) -exit flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
+	@test -f $@
+
+$(VIEW_DIR)/$(DESIGN_NAME).lef: $(VIEW_DIR)/$(DESIGN_NAME)_func_slow.lib ;
