@@ -367,6 +367,7 @@ def port_through_buffers(net, cells, driver):
 def scan_enable_ok(instance, cells, driver):
     """SE comes from the scan enable gate, the AND of the scan_en and test_mode ports."""
     net = single(cells, instance, "SE")
+    inversions = 0
     for _ in range(64):
         source = driver.get(net)
         if source is None or source[0] == "port":
@@ -376,10 +377,12 @@ def scan_enable_ok(instance, cells, driver):
             continue
         cell = cells[source[0]][0]
         if SCAN_ENABLE_GATE.match(cell) and SCAN_ENABLE_NAME.search(plain(source[0])):
-            return (port_through_buffers(single(cells, source[0], "A"), cells, driver) == "scan_en"
+            return (inversions % 2 == 0
+                    and port_through_buffers(single(cells, source[0], "A"), cells, driver) == "scan_en"
                     and port_through_buffers(single(cells, source[0], "B"), cells, driver) == "test_mode")
-        if not BUFFER.match(cell):
+        if not (BUFFER.match(cell) or INVERTER.match(cell)):
             return False
+        inversions += bool(INVERTER.match(cell))
         net = single(cells, source[0], "A")
     return False
 
