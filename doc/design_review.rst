@@ -90,9 +90,9 @@ First review
      - high
      - Each reset is asserted and released through its own synchronizer, with a
        test-mode bypass.
-     - the crossings check's reset scheme (pass, runs/r11 and r13); the reset
-       runs; the four-state reset simulation on the final netlist
-       (``tests/reset``, pass, runs/r13).
+     - the crossings check's reset scheme (pass, runs/r11, r13 and r16); the
+       reset runs; the four-state reset simulation on the final netlist
+       (``tests/reset``, pass, runs/r13 and r16).
    * - 10
      - ``rst_mc_n`` alone left the accelerator's row open while the replica
        expected a precharge.
@@ -108,8 +108,8 @@ First review
      - Each bump is a line of source points under its pad, and bump pitch and
        strap widths are derived from the first netlist's power.
      - signoff's ir check at SS with the bumps' feed points of
-       ``signoff/power_sources.toml`` (runs/r13); a grid run at the trial
-       placement (runs/r03).
+       ``signoff/power_sources.toml`` (4.8% in runs/r13, 2.32% and 2.88% in
+       runs/r16); a grid run at the trial placement (runs/r03).
    * - 12
      - 52% of 190 x 95 um left too little room per cell once the scan flops are
        placed.
@@ -125,7 +125,7 @@ First review
        structure for the PHY-facing flops.
      - insertion estimate from a trial clock tree (runs/r03); the insertion and
        skew check on the extracted layout (``make check-clocks``, runs/r08,
-       r11 and r13).
+       r11, r13 and r16).
    * - 14
      - At 6 lanes each lane would cycle through all four ``grad_mem`` macros in
        the 1 GHz loop.

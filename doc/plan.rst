@@ -468,10 +468,15 @@ per-bank rows and timers, and the lane and reduction pipelines).
 - Macros keep a 2 um halo, and their pins face the logic that they serve.
 
 Signals route on M2 to M7 (M1 carries the cell pins and rails). M8 and M9 carry
-only power. The grid is M1/M2 rails, M5 and M6 straps, and an M7/M8/M9 mesh fed
-from bumps at a 40 um pitch, each modelled as a 16 um line of source points on
-the M9 straps under its pad. At 51.6 mW (activity 0.1, 2 mW per macro) the
-trial placement drops 1.83% on VDD and 1.59% on VSS against 3% (runs/r03).
+only power. The grid is M1/M2 rails, M5 and M6 straps every 5.4 um, M7 straps
+every 10.8 um, and M8 and M9 straps 2.0 um wide every 10 um, fed from bumps at a
+40 um pitch, each modelled as a 16 um line of source points on the M9 strap
+nearest its pad. Over each memory a grid of its own lays M5 straps every
+1.08 um, joined to the macro's M4 supply bars and to the core's M6. At the
+core's pitch alone each 8.4 um bar of a register file met one or two M5
+straps, and the south band's macros dropped 4.8% (runs/r13). At the workload's
+114 mW the sign-off drop is 2.32% on VDD and 2.88% on VSS against 3%
+(runs/r16), an estimate since the macros' power is their typical Liberty's.
 
 Clock trees
 -----------

@@ -64,6 +64,10 @@ cycles of ``reset_mc`` in functional mode, and ``test_mode`` is 1 at the end
 of ``reset_reg`` and of ``capture`` (capture mode); both are 0 everywhere
 else.
 
+At power-up all three resets are low from time 0. ``rst_reg_n`` rises at
+25 ns, and ``rst_mac_n`` and ``rst_mc_n`` at 47 ns (cycle 40), after the
+register domain has reset its request flops.
+
 ``rst_mc_n`` normally moves at the falling edge of ``clk_mc``. The reset cases
 also move it 5 ps after the rising edge that ends its cycle. The synchronizer
 then takes it one cycle later, which is the slow phase of a pin that changes
@@ -551,7 +555,9 @@ of the previous mutant run, these are now caught:
      - an own ACT leaves the tracker's row of its bank unchanged
      - ``every_bank``: the bank's RD waits for a PREpb
 
-Four mutants survive. No test at the ports can catch them.
+Four mutants survive. No test at the ports can catch them. The whole sign-off
+of runs/r16 drew the same four (0, 9, 90 and 100) and caught 28 of 30 and 18
+of 20; the main bench alone caught 27 and 16.
 
 - 0 changes the tFAW check of the operation that becomes current at T after
   the one of T - 1, when the own command of T - 2 was an ACT. An operation
@@ -564,7 +570,7 @@ Four mutants survive. No test at the ports can catch them.
 - 90 lets the sequencer look at the descriptor head in the cycle after a pop.
   The descriptor crossing loads its head register with the next entry on the
   edge of the pop, so the head is never stale in that cycle.
-- 99 sets the sequencer's settings valid while it is in LOAD, DROP or
+- 100 sets the sequencer's settings valid while it is in LOAD, DROP or
   WRITE. They are then the reset values, FEATURES 1 and
   SCALE +0, and the first READ_SAMPLES after ``rst_mac_n`` loads its settings
   in both versions alike, because no sample is in flight before it.
@@ -696,13 +702,14 @@ clock tree still captures its neighbour's old value.
        buffers, inverters and SI/QN to ``scan_out[k]``, and every flop's clock
        traced through buffers, inverters and clock gates to a controller. It
        fails on a broken, forked or crossed chain, a chain over 400, two
-       domains on a chain, an inverted clock, SE not fed by ``scan_en``, a
+       domains on a chain, an inverted clock, SE not fed by the AND of ``scan_en``
+       and ``test_mode`` (``u_scan_shift``), a
        chain ending on a synchronizer's first stage, a controller flop or reset
        first stage on a chain, a scan flop on no chain, and a controller that
        passes another clock than its own and ``clk_scan``.
 
 ``make netlist-checks`` runs all four on the final netlist and DEF. On the
-final layout of runs/r13 all four pass: 40 chains of 14,215 flops (20 on
+final layout of runs/r16 all four pass: 40 chains of 14,215 flops (20 on
 ``clk_mc``, 19 on ``clk_mac``, one on ``clk_reg``, the longest 366), the
 flushed lengths equal the traced ones, every control output
 is known and 0 after reset, and the controllers give 48 pulse pairs on each
@@ -713,7 +720,9 @@ input tied to 0 or to X, two chain inputs swapped, two chains joined into one of
 698 flops, two chains of different domains crossed, a flop bypassed, an inverter
 put into a clock, a chain ending on a ``meta`` stage, a controller fed the wrong
 clock, a reset never asserted or a reset synchronizer fed X, an output tied
-high, and a controller's functional gate held open.
+high, and a controller's functional gate held open. The SE rule failed every
+chain on a copy of the r16 netlist whose scan enable gate takes ``scan_en`` on
+both inputs.
 
 The reset check does not see a missing ``rst_mac_n``, because without a batch
 no ``clk_mac`` state reaches the checked outputs. Capture mode and memory writes

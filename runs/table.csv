@@ -11,3 +11,6 @@ r09,2026-12-21,fa22296 (RTL a1b3b73),whole sign-off (stopped near its end),32.5,
 r10,2026-12-21,ab25214,synthesis at 6 7 and 8 lanes,,,,,,14021.5,80354
 r11,2026-12-21,5308632,whole sign-off (stopped),,,,0,0,16467,
 r13,2026-12-21,c5ec889 (RTL cefeedf),whole sign-off,6.6,0.0,9.3,0,0,16511,80415
+r14,2026-12-21,work tree of f155a0d (grid and scan enable),final layout and GDS,53.5,0.0,,0,0,,80906
+r15,2026-12-21,work tree of f9e9814 (spine in the I/O band),final layout and GDS,,,,0,0,,80906
+r16,2026-12-21,30ba85a (RTL cefeedf and 8eb69ab),whole sign-off,24.5,0.0,8.8,0,0,16388,80893
