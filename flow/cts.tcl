@@ -173,6 +173,25 @@ lappend spine_cells [new_buffer clk_mc_spine_head $spine_buffer $occ_x $occ_y $m
 set core_head [new_buffer clk_mc_core_head $spine_buffer $occ_x [expr {$occ_y + 0.27}] $mc_root $core_input]
 set core_root [new_buffer clk_mc_core_root $spine_buffer $occ_x [expr {$occ_y + 0.54}] $core_input $core_net]
 
+# SCAN CLOCK BRANCH
+# clk_scan enters at the north edge and feeds all three controllers. The clk_mc controller
+# stands at the south edge, where the port buffer's one long net gave its scan-side flops and
+# gate an 85 ps edge at TT (r16), so that controller's share gets a buffer of its own beside it.
+set scan_port_net [[$block findBTerm clk_scan] getNet]
+set scan_clock_net ""
+foreach iterm [$scan_port_net getITerms] {
+  if {[$iterm isInputSignal]} { set scan_clock_net [[[$iterm getInst] findITerm Y] getNet] }
+}
+if {$scan_clock_net eq ""} { error "clk_scan has no port buffer" }
+set scan_mc_net [odb::dbNet_create $block clk_scan_mc]
+foreach iterm [$scan_clock_net getITerms] {
+  if {[$iterm isInputSignal] && [string match u_occ_mc.* [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    $iterm connect $scan_mc_net
+  }
+}
+new_buffer clk_scan_mc_head $scan_branch_buffer $occ_x [expr {$occ_y + 0.81}] $scan_clock_net $scan_mc_net
+
 # TREES
 # The builder takes the clk_mc core and the other two clocks behind their controllers. The clock
 # ports reach only the controllers, which sit beside them, so their nets are left out and the

@@ -49,6 +49,7 @@ set controller_fence_height 2.16
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_port_buffer BUFx12f_ASAP7_75t_L
+set scan_branch_buffer BUFx6f_ASAP7_75t_L   ;# clk_scan beside the clk_mc controller
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_sink_cluster 36        ;# registers under a leaf buffer; fewer gave clk_mac a seventh level
