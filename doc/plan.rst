@@ -491,11 +491,14 @@ nets are not given to the builder, and it may not copy the output gates.
 PHY-facing registers and one for the rest of the domain.
 
 - The 1,298 registers on the south ports hang on a spine of their own along
-  the I/O band: a binary tree of four levels with equal wires at every level,
-  ending in 16 taps spread evenly over the band. Each register goes to the tap
-  over its part of the band, and each tap drives leaf buffers of about 20
-  registers, cut in order of x, each leaf at the middle of its registers. So
-  every register sees the same stages from the controller on.
+  the I/O band, at the registers' mean height, below the read FIFO macros: a
+  binary tree of four levels with equal wires at every level, ending in 16
+  taps spread evenly over the band. Each register goes to the tap over its
+  part of the band, and each tap drives leaf buffers of about 20 registers,
+  cut in order of x, each leaf at the middle of its registers. So every
+  register sees the same stages from the controller on. Each leaf then takes
+  the size that brings its registers to the common centre, because the
+  leaves' own loads differ by a few registers (runs/r14).
 - A delay line of buffers at the spine's head takes the registers' window to
   its centre, 325 ps. The line is cut in whole buffers and then trimmed by
   choosing the size of the head, of each delay buffer and of each spine level
@@ -505,6 +508,10 @@ PHY-facing registers and one for the rest of the domain.
   registers and the core see little skew.
 - ``clk_mac`` and ``clk_reg`` are built by the tree builder behind their
   controllers, with a skew bound of 20 ps.
+- ``clk_scan`` reaches all three controllers from its port buffer at the north
+  edge; the ``clk_mc`` controller, at the south edge, takes it through a
+  buffer of its own beside it, so that its scan-side flops see a sharp edge
+  (runs/r16).
 
 At SS with the 5% derates the late arrival at a register is about 1.16 times
 its early arrival, not 1.105, because the kit's pin capacitances are given as

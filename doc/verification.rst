@@ -709,7 +709,7 @@ clock tree still captures its neighbour's old value.
        passes another clock than its own and ``clk_scan``.
 
 ``make netlist-checks`` runs all four on the final netlist and DEF. On the
-final layout of runs/r16 all four pass: 40 chains of 14,215 flops (20 on
+final layouts of runs/r16 and r17 all four pass: 40 chains of 14,215 flops (20 on
 ``clk_mc``, 19 on ``clk_mac``, one on ``clk_reg``, the longest 366), the
 flushed lengths equal the traced ones, every control output
 is known and 0 after reset, and the controllers give 48 pulse pairs on each

@@ -14,3 +14,4 @@ r13,2026-12-21,c5ec889 (RTL cefeedf),whole sign-off,6.6,0.0,9.3,0,0,16511,80415
 r14,2026-12-21,work tree of f155a0d (grid and scan enable),final layout and GDS,53.5,0.0,,0,0,,80906
 r15,2026-12-21,work tree of f9e9814 (spine in the I/O band),final layout and GDS,,,,0,0,,80906
 r16,2026-12-21,30ba85a (RTL cefeedf and 8eb69ab),whole sign-off,24.5,0.0,8.8,0,0,16388,80893
+r17,2026-12-21,c35ccf0 (RTL cefeedf and 8eb69ab),whole sign-off,36.6,0.0,10.0,0,0,16388,80893
