@@ -80,7 +80,7 @@ Closed in this state:
 
 - The specification, the two protocol models, the reference model and the
   testbench (12 runs and six more in a second top), coverage and the mutant
-  bars (r17; CI run of `30ba85a`, 1,401 s on a fresh clone).
+  bars (r17; CI run of `58bb21a`, 1,076 s on a fresh clone).
 - The full RTL at LANES = 8, chosen after synthesis at 6, 7 and 8 lanes (r10).
 - The flow from synthesis to GDS: clock controllers fenced at their ports, a
   designed spine for the PHY-facing registers, a grid with fine M5 straps over
