@@ -78,8 +78,11 @@ $(LAYOUT_DIR)/route_repair.sha256: FORCE | $(BUILD)
 $(LAYOUT_DIR)/route_shift.sha256: FORCE | $(BUILD)
 	$(call stamp,$(LAYOUT_DIR)/route_repair.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route_shift.tcl)
 
+$(LAYOUT_DIR)/clock_trim.sha256: FORCE | $(BUILD)
+	$(call stamp,$(LAYOUT_DIR)/route_shift.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/clock_trim.tcl)
+
 $(LAYOUT_DIR)/final.sha256: FORCE | $(BUILD)
-	$(call stamp,$(LAYOUT_DIR)/route_shift.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
+	$(call stamp,$(LAYOUT_DIR)/clock_trim.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
 
 $(LAYOUT_DIR)/gds.sha256: FORCE | $(BUILD)
 	$(call stamp,$(LAYOUT_DIR)/final.def scripts/gds_merge.py)
@@ -96,7 +99,8 @@ $(LAYOUT_DIR)/route_global.sha256: $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/route_detail.sha256: $(LAYOUT_DIR)/route_global.odb
 $(LAYOUT_DIR)/route_repair.sha256: $(LAYOUT_DIR)/route_detail.odb
 $(LAYOUT_DIR)/route_shift.sha256: $(LAYOUT_DIR)/route_repair.odb
-$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/route_shift.odb
+$(LAYOUT_DIR)/clock_trim.sha256: $(LAYOUT_DIR)/route_shift.odb
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/clock_trim.odb
 $(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.def
 
 # STAGES

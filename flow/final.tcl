@@ -1,4 +1,4 @@
-set stage_input route_shift.odb
+set stage_input clock_trim.odb
 set timing_corners {slow SS fast FF}
 set ::clock_tree_built 1
 source flow/load.tcl

@@ -67,6 +67,18 @@ set leaf_trim_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L B
 # later than the extracted layout did once the spine ran inside the I/O band (runs/r15), so the
 # estimate's target sits that much above the window's middle of 325 ps.
 set spine_centre 336.0           ;# ps
+# Cells that the spine's delay line and leaves may take on the routed database, every drive from
+# BUFx4 up in each flavour.
+set clock_eco_buffers {}
+foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+  foreach flavour {L R SL} {
+    lappend clock_eco_buffers ${size}_ASAP7_75t_$flavour
+  }
+}
+set leaf_trim_room 0.8           ;# ps left at both ends of the window, below which a leaf is sized again
+set leaf_trim_slew 45.0          ;# ps at the registers, slow corner
+set leaf_trim_goal 0.25          ;# ps of room at every leaf that ends the passes
+set leaf_trim_passes 4           ;# sizing and routing rounds on the routed database
 set core_centre 310.0            ;# ps, the rest of clk_mc a little ahead of the ports
 
 # SIGN-OFF TARGETS
