@@ -13,9 +13,11 @@ connect_supplies
 check_antennas -report_file $reports/antennas.txt
 
 # EXTRACTION
+# The reports below time the extracted wires, which the timer sees once they are read back.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
+read_spef $results/final.spef
 
 # REPORTS
 check_constraints
