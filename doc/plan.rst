@@ -515,11 +515,21 @@ PHY-facing registers and one for the rest of the domain.
 
 At SS with the 5% derates the late arrival at a register is about 1.16 times
 its early arrival, not 1.105, because the kit's pin capacitances are given as
-ranges and the early analysis takes the smaller value. At the 325 ps centre a
-single register thus spans about 298 to 352 ps, and the 300 to 350 ps window
-leaves no room for any spread between registers. The spine is therefore built
-for the least spread and centred, and the window is checked with its measured
-figures (runs/r08).
+ranges and the early analysis takes the smaller value. A register whose early
+arrival is 300 ps thus arrives late at about 348 ps, and the 300 to 350 ps
+window leaves about 2 ps for the spread between registers and for centring
+together (runs/r08). The spine is built for the least spread, but it is
+balanced on placement estimates, and the routed leaf wires spread the leaves
+over 5 ps (runs/r17).
+
+After routing, an ECO stage (``flow/clock_trim.tcl``) therefore sizes the
+spine again on the extracted wires. Each leaf is judged by its earliest early
+and its latest late arrival. The delay line ahead of the spine is sized first,
+to move all leaves to where most of them have room, then each tap and each
+leaf that is still short of room takes the drive and Vt flavour, of 24, that
+leaves its registers the most room, with at most 45 ps of edge at SS. The
+changed cells are legalized and routed again, and the passes repeat until
+every leaf has 0.25 ps of room at both ends (runs/r19).
 
 Scan
 ----
