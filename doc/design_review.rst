@@ -125,7 +125,8 @@ First review
        structure for the PHY-facing flops.
      - insertion estimate from a trial clock tree (runs/r03); the insertion and
        skew check on the extracted layout (``make check-clocks``, runs/r08,
-       r11, r13 and r16).
+       r11, r13 and r16); the window met after the spine trim on the routed
+       database (runs/r19).
    * - 14
      - At 6 lanes each lane would cycle through all four ``grad_mem`` macros in
        the 1 GHz loop.

@@ -15,3 +15,5 @@ r14,2026-12-21,work tree of f155a0d (grid and scan enable),final layout and GDS,
 r15,2026-12-21,work tree of f9e9814 (spine in the I/O band),final layout and GDS,,,,0,0,,80906
 r16,2026-12-21,30ba85a (RTL cefeedf and 8eb69ab),whole sign-off,24.5,0.0,8.8,0,0,16388,80893
 r17,2026-12-21,c35ccf0 (RTL cefeedf and 8eb69ab),whole sign-off,36.6,0.0,10.0,0,0,16388,80893
+r18,2026-12-22,640d359 (layout of r17),whole sign-off,36.6,0.0,10.0,0,0,16388,80893
+r19,2026-12-22,25cd919 (RTL cefeedf and 8eb69ab),whole sign-off,36.6,0.0,10.0,0,0,16389,80893
