@@ -140,7 +140,9 @@ floorplan and 55.5% placed, SLVT 3.1% of 93,941 cells, and the clock targets abo
 
 Every figure that a memory macro bounds rests on its typical-only Liberty and is an estimate.
 The DRC deck ran on 68 of the die's 338 windows, where 54,532 markers fell in the rules that
-stock blocks break too. The window of 0.25 ps at each leaf holds on the flow's extraction, which
+stock blocks break too. Three more draws of DRC alone on the same layout (``signoff run --only
+drc --seed 2``, ``3`` and ``4``, each with its own ``--out``) passed as well, with 54,580,
+56,469 and 56,041 such markers; windows that no draw reached were not checked. The window of 0.25 ps at each leaf holds on the flow's extraction, which
 is the one that ``make check-clocks`` reads; sign-off does not measure this window. ``make
 views`` wrote the six timing models and the abstract from this layout, each model in a session
 of its own.

@@ -114,8 +114,9 @@ Open:
 - The hand-off timing models leave out the crossings' path exceptions, which
   their writer drops, so they may be tighter than the block. The views are
   not committed, so sign-off's rebuilt check has nothing to compare.
-- The DRC deck ran on 68 of the die's 338 windows, as sign-off draws them;
-  other draws (`--seed`) were not run.
+- The DRC deck runs on 68 of the die's 338 windows in each draw. Besides the
+  draw of r19, three more (`--seed 2`, `3` and `4`, DRC alone) passed on the
+  same layout; the windows that no draw reached were not checked.
 
 ## Use
 
