@@ -103,3 +103,24 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/final.odb
 	@test -f $@
 
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(VIEW_DIR)/$(DESIGN_NAME)_func_slow.lib ;
+
+# UNIT SIZE
+# The same synthesis with every module kept, for cells, registers and area by unit. It writes
+# reports only, and no later stage reads them.
+UNIT_DIR := $(BUILD)/unitsize
+UNIT_TIMEOUT ?= 1800
+
+.PHONY: unit-size
+
+# The kept modules give the controllers' gate pins of the functional constraints hierarchical
+# names, so a copy with those names stands in for them.
+unit-size: | $(BUILD)
+	@mkdir -p $(UNIT_DIR)
+	sed -E 's#(u_[a-z_]+)\.(u_[a-z]+_gate)\.u_icg/GCLK#\1/\2/u_icg/GCLK#g' $(FUNC_SDC) > $(UNIT_DIR)/func.sdc
+	REPORTS_DIR=$(UNIT_DIR) SYNTH_SDC=$(UNIT_DIR)/func.sdc SYNTH_FILES="$(RTL_FILES)" \
+	  timeout $(UNIT_TIMEOUT) $(GATESYN) --run-record $(UNIT_DIR)/run.json tools/unit_size.tcl > $(UNIT_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(UNIT_DIR)/synth.log; exit 1; }
+	@if grep -E 'SDC-00[23]' $(UNIT_DIR)/synth.log; then echo "synthesis could not apply the constraints"; exit 1; fi
+	@grep -E 'FLOW-04[0-2]' $(UNIT_DIR)/synth.log
+	tclsh tools/unit_table.tcl $(UNIT_DIR)/cell_usage.txt $(UNIT_DIR)/results.txt $(UNIT_DIR)/units.txt
+	@cat $(UNIT_DIR)/units.txt
