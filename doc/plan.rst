@@ -128,6 +128,264 @@ Units
      - own
      - clock controllers
 
+Size by unit
+~~~~~~~~~~~~
+
+The first plan set the whole block at about 50,000 cells and 9,500 registers,
+and gave no size by unit. Flat synthesis of the RTL gives 80,906 cells (the 13
+macros included, 80,893 without them), 14,267 registers and 14,055.8 um2
+(``make synth`` on the RTL of commit 74b3965), and fewer lanes save nothing
+(run r10). The table below shows where the cells lie.
+
+Flat synthesis keeps no module borders, so the figures below come from a second
+synthesis with the same settings that keeps every module (``make unit-size``,
+on the work tree of commit 74b3965, with the RTL and constraints of that
+commit). Logic is still optimised across the borders there, and the cells are
+then sorted back into their modules. Because the kept modules give the clock
+controllers' gate pins hierarchical names, that run reads the functional
+constraints with those pin names rewritten. A unit's figures add up its own
+modules over all their instances. The target fails unless these sums equal the
+total that synthesis reports for the whole hierarchy, and they do. Cells and
+area include the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - share
+     - registers
+     - macros
+     - area (um2)
+   * - ``cmd_tracker``
+     - 1
+     - 25,235
+     - 30.8%
+     - 3,285
+     - 0
+     - 3,249.1
+   * - ``issue_unit`` with ``bank_check``
+     - 1
+     - 4,391
+     - 5.4%
+     - 310
+     - 0
+     - 557.9
+   * - ``snoop_in``
+     - 1
+     - 925
+     - 1.1%
+     - 408
+     - 0
+     - 159.2
+   * - ``cmd_queue``
+     - 1
+     - 778
+     - 0.9%
+     - 173
+     - 1
+     - 183.9
+   * - ``batch_ctrl``
+     - 1
+     - 836
+     - 1.0%
+     - 298
+     - 0
+     - 133.0
+   * - ``rd_capture``
+     - 1
+     - 1,166
+     - 1.4%
+     - 828
+     - 0
+     - 285.6
+   * - ``wr_stage``
+     - 1
+     - 2,925
+     - 3.6%
+     - 1,062
+     - 0
+     - 472.3
+   * - ``mc_core``, own logic
+     - 1
+     - 1,754
+     - 2.1%
+     - 0
+     - 0
+     - 96.9
+   * - ``read_xfer``
+     - 1
+     - 579
+     - 0.7%
+     - 103
+     - 4
+     - 977.9
+   * - ``result_xfer``
+     - 1
+     - 291
+     - 0.4%
+     - 100
+     - 2
+     - 504.0
+   * - ``desc_xfer``
+     - 1
+     - 1,941
+     - 2.4%
+     - 583
+     - 0
+     - 300.0
+   * - ``mac_lane``
+     - 8
+     - 22,505
+     - 27.4%
+     - 3,136
+     - 0
+     - 2,915.8
+   * - ``mac_array``, own logic
+     - 1
+     - 2,143
+     - 2.6%
+     - 725
+     - 0
+     - 345.1
+   * - ``reduce_sigmoid``
+     - 1
+     - 11,614
+     - 14.2%
+     - 2,508
+     - 0
+     - 1,604.4
+   * - ``grad_mem``
+     - 1
+     - 884
+     - 1.1%
+     - 129
+     - 4
+     - 1,196.1
+   * - ``weight_mem``
+     - 1
+     - 161
+     - 0.2%
+     - 0
+     - 2
+     - 705.7
+   * - ``mac_sequencer``
+     - 1
+     - 1,234
+     - 1.5%
+     - 280
+     - 0
+     - 182.5
+   * - ``mac_core``, own logic
+     - 1
+     - 667
+     - 0.8%
+     - 1
+     - 0
+     - 37.3
+   * - ``reg_port``
+     - 1
+     - 735
+     - 0.9%
+     - 284
+     - 0
+     - 129.7
+   * - ``occ``
+     - 2
+     - 94
+     - 0.1%
+     - 40
+     - 0
+     - 15.9
+   * - ``clock_mux``
+     - 1
+     - 18
+     - 0.0%
+     - 8
+     - 0
+     - 3.4
+   * - ``reset_sync``
+     - 3
+     - 18
+     - 0.0%
+     - 6
+     - 0
+     - 2.5
+   * - ``scan_shift``
+     - 1
+     - 1
+     - 0.0%
+     - 0
+     - 0
+     - 0.1
+   * - ``hoki_nda``, own logic
+     - 1
+     - 1,115
+     - 1.4%
+     - 0
+     - 0
+     - 60.0
+   * - total
+     -
+     - 82,010
+     - 100%
+     - 14,267
+     - 13
+     - 14,118.2
+
+The hierarchical run comes out 1,104 cells (1.4%) and 62.4 um2 (0.4%) above
+the flat one, with the same 14,267 registers, and its estimate misses
+``clk_mac`` by 36 ps where the flat netlist misses it by 4 ps. Synthesis
+dissolves modules without registers into the unit above them, so the four
+``bank_check`` instances count in ``issue_unit`` and ``fp32_to_bf16`` in
+``reduce_sigmoid``. At 8 lanes the array takes its direct path, and
+``lane_window``, ``lane_rotate`` and ``lane_collect`` are not built. One of the
+three reset synchronizers is the register clock mux's own. The top level's own
+cells are mostly inverters (881 of 1,115). The ``clk_mc`` core holds 38,010
+cells (46%) and the ``clk_mac`` core 39,208 (48%).
+
+Four units hold 78% of the cells and lie well above the rest.
+
+- ``cmd_tracker`` holds 31% of the cells. Its 3,285 registers are exactly the
+  state that the tracker needs. Each of the 64 banks keeps a 17-bit row, three
+  countdowns of 8, 6 and 8 bits, and its open, known and two age bits (2,752
+  registers). The bank group timers add 304, the rank, refresh, four-activate,
+  idle and data bus timers 220, and the command bus flags 9. The logic is
+  replicated per bank. Every bank decodes the four snoop slots and the own
+  command by itself, takes the last of four rows, and runs three five-way
+  priority picks of 10-bit candidates, each followed by a countdown and a
+  maximum. That comes to about 390 cells a bank, the group and rank timers
+  included.
+- ``mac_lane`` (8 instances, 27%) and ``reduce_sigmoid`` (14%) are mostly FP32
+  arithmetic. The 21 FP32 adders, two in each lane and five in the reduction,
+  take 1,033 to 1,313 cells and 132 registers each, 22,995 cells in all (28% of
+  the block). Each one swaps its operands by size, aligns the smaller with a
+  27-bit shifter and sticky bit, adds or subtracts 28 bits, counts leading
+  zeros, normalizes with a second 28-bit shifter and rounds, over three register
+  stages. The 17 BF16 multipliers add 5,223 cells. The reduction's own logic
+  (4,997 cells) holds 1,800 registers, mostly the 32 partial sums that each dot
+  pass hands over, in four buffers of eight words (1,024 flops), and the
+  line registers of its pair and lane adders (512).
+- ``issue_unit`` holds 4,391 cells on only 310 registers, 14 cells a register
+  against about 5.7 for the block. The cause is wide multiplexers. Each of its
+  four bank checks (two operations, two bank groups each) takes its bank's
+  state out of the tracker through a 32:1 multiplexer of 41 bits (row, three
+  countdowns, open and known) and its group's timers through an 8:1
+  multiplexer of 19 bits.
+
+Each of the other units holds under 4% of the cells. The largest of them are
+``wr_stage``, whose four-word line buffer and two 256-bit pin registers take
+1,024 of its 1,062 registers, and ``desc_xfer``, whose 16-entry descriptor FIFO
+of 30 bits is built from flops as planned.
+
+We therefore plan the block at about 81,000 cells after synthesis (80,906,
+14,267 registers, 14,056 um2) and about 94,000 placed (93,941 in run r19, taps
+and fillers aside). The synthesized count stays 19% below the ceiling of
+100,000 cells in the locked limits. Most of the growth over the first plan lies
+in the tracker's bank state and the FP32 datapath, whose size follows from the
+bank count and the arithmetic of the interface specification.
+
 Command path
 ------------
 
@@ -536,10 +794,16 @@ Scan
 
 Flops are swapped for scan flops after the floorplan and stitched by placement
 after a first global placement. With at most 400 flops a chain and one domain a
-chain, 14,216 scan flops need 18 chains on ``clk_mc``, 18 on ``clk_mac`` and 1
-on ``clk_reg``, so the block has 40 chains. The scan flop has QN only, so chains
-invert. Controller flops and the first stage of each reset synchronizer stay
-plain, and no chain ends on a synchronizer's first stage.
+chain, the 14,215 scan flops (6,984 on ``clk_mc``, 6,947 on ``clk_mac`` and 284
+on ``clk_reg``) need at least 18 + 18 + 1 = 37 chains. The block has 40 scan
+ports, which leaves room for growth. The stitch gives each domain its share of
+the 40 chains by flop count, rounded to 20, 20 and 1. It takes the one chain
+too many from ``clk_mac``, whose 19 chains come out shorter than 19 on
+``clk_mc`` would. The chain check traces 20 chains of 349 to 350 flops on
+``clk_mc``, 19 of 365 to 366 on ``clk_mac`` and one of 284 on ``clk_reg`` in
+the routed layout of run r19. The scan flop has QN only, so chains invert.
+Controller flops and the first stage of each reset synchronizer stay plain, and
+no chain ends on a synchronizer's first stage.
 
 Every SE pin is driven through a buffer tree from one kit AND cell
 (``u_scan_shift``) of ``scan_en`` and ``test_mode``. The cell stands in the RTL
