@@ -1,0 +1,1537 @@
+Hoki-NDA integration notes
+==========================
+
+Hoki-NDA (top level ``hoki_nda``) is the near-data accelerator slice of the
+DDR5 buffer device, one flat ASAP7 block with 13 SRAM macros. It faces the PHY
+on its south edge, where it snoops the host's commands, takes the read data of
+two ranks and sends its own commands and write data. The register port, the
+array clock and the test pins are on the north edge. These notes are for the
+team that places the block in the level above. Every figure comes from run r19,
+the layout signed off from commit ``25cd919``, unless another run is named.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - die (LEF ``SIZE``, ``CLASS BLOCK``, origin 0 0)
+     - 250.56 x 125.28 um, 31,390 um2
+     - r19 floorplan report and abstract
+   * - core
+     - 246.24 x 120.96 um, 2.16 um (eight rows) inside the die on every side
+     - r19 floorplan report
+   * - utilization
+     - 51.5% at the floorplan, 55.5% placed
+     - r19, ``make check-layout``
+   * - placed cells
+     - 93,941 (taps and fillers aside), 13 macros
+     - r19
+
+The block is a 2:1 rectangle with its long edge south, sized in the Hoki-NDA
+design plan (Floorplan) for 52% starting utilization.
+
+Orientation
+-----------
+
+We place the block unrotated (north up), with the south edge facing the PHY's
+channel. Every signal pin is on M5, whose tracks are vertical, so the pins only
+work on the south and north edges. A rotation by 90 or 270 degrees puts them on
+edges where M5 runs along the edge, and must not be used.
+
+The byte lanes run from lane 0 at the west. A mirror about the vertical axis
+(FN) reverses that order and fits only a PHY whose lanes run east to west. A
+mirror about the horizontal axis puts the PHY-facing pins on the north, far
+from the I/O registers, the read FIFO macros and the clk_mc spine, which all
+stand along the south band.
+
+Pins
+----
+
+All 1,517 signal pins are M5 rectangles of 0.024 x 0.084 um on the die edge, on
+the M5 tracks (offset 0.012 um, pitch 0.048 um). The floorplan stage sets the
+order, and the positions below are read from the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - pitch
+     - span (x, um)
+   * - south
+     - 1,350
+     - 0.144 um
+     - 28.128 to 222.408
+   * - north
+     - 167
+     - 0.48 um
+     - 85.440 to 165.144
+
+South edge, west to east:
+
+- Byte lanes 0 to 15. Each lane holds 32 pins, with the two ranks interleaved:
+  ``rank0_rd_data[8k+7:8k]``, ``rank1_rd_data[8k+7:8k]``,
+  ``rank0_wr_data[8k+7:8k]``, ``rank1_wr_data[8k+7:8k]``, each byte from bit 0
+  up.
+- The command group in the middle, from x = 101.856 to 148.680 um:
+  ``rank0_rd_valid``, ``rank1_rd_valid``, the snoop slots, ``clk_mc``
+  (x = 125.184 um), ``rst_mc_n``, the accelerator slots, ``rank0_wr_valid``,
+  ``rank1_wr_valid``. Each slot s of 40 pins runs valid, cmd (4 bits), rank,
+  bank (5), row (18), col (11), and slot 0 comes first.
+- Byte lanes 16 to 31, in the same order as lanes 0 to 15.
+
+North edge, west to east:
+
+- Chain ends of chains 0 to 19, as pairs ``scan_in[c]``, ``scan_out[c]``.
+- Test and register clock pins: ``test_mode``, ``scan_en``,
+  ``capture_trigger``, ``clk_scan``, ``clk_reg``, ``rst_reg_n``.
+- The register port: ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[11]``,
+  ``reg_wdata[0]`` to ``[31]``, then ``clk_mac``, ``rst_mac_n`` (beside the
+  register port, at x = 129.600 um), ``reg_ack`` and ``reg_rdata[0]`` to
+  ``[31]``.
+- Chain ends of chains 20 to 39, as pairs again.
+
+The meaning of each port is in the Hoki-NDA interface (Ports), and the
+edges and budgets in the Hoki-NDA design plan (Interfaces). Note that
+``snoop_col`` has no connection inside the block (the table of ports without
+data timing below), so its pins load the level above with nothing but the pin
+itself.
+
+Layers
+------
+
+Inside the block, signals route on M2 to M7 and M1 carries the cell pins and
+rails. M8 and M9 carry only power, as straps 2.0 um wide, one VDD and one VSS
+strap in each 10 um (offset 5.0 um). The abstract blocks M1 to M9 and the
+threshold implant layers over the whole outline, so the top may not route any
+signal over the block on M1 to M9. It reaches the block only at the edge pins
+and at the M9 supply straps. Wires above M9 are not described by the abstract
+and have not been checked against the block.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` (``USE POWER`` and
+``USE GROUND`` in the abstract). The pins are the block's M9 straps, which run
+north to south over the core.
+
+The drop analysis assumes bumps of each rail on a 40 um grid, 18 a rail over the
+die, with the VSS grid 15 um east of the VDD grid, and a pad footprint of 16 um
+along its M9 strap. Each bump feeds its nearest strap of the net as a line of
+nine points over those 16 um, 162 points a rail in all. The points are in the
+sign-off configuration's power sources, made again by ``make power-sources``
+whenever the grid changes. The level above must land its bumps on these straps
+at this pitch or closer, or the figures below do not hold.
+
+Sign-off's static drop at SS (0.63 V) was taken with ideal supplies at those
+points, at the workload's 114.2 mW, with each macro at 2 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+     - block limit
+     - left of 3%
+   * - VDD
+     - 2.32% (14.6 mV)
+     - ``u_mc.u_queue.u_ram.u_ram`` (125.283, 33.264)
+     - 3%
+     - 0.68% (4.3 mV)
+   * - VSS
+     - 2.88% (18.1 mV)
+     - ``u_mc.u_queue.u_ram.u_ram`` (125.283, 32.880)
+     - 3%
+     - 0.12% (0.8 mV)
+
+These are estimates, because the macros have typical-only Liberty and their
+power is the 2 mW a macro that the sign-off configuration states. The drops of
+stacked levels add, since the block's analysis starts from ideal bumps. The
+shared budget from the supply to the block's cells is not on record. If the
+block's own 3% is taken as that shared budget, the last column is all that the
+package and the level above may drop ahead of the bumps, and on VSS that is
+under 1 mV. The level above should therefore get a budget of its own before
+its grid is drawn.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source and edge
+     - period
+     - used in
+   * - ``clk_mc``
+     - PHY, DRAM CK/4, south
+     - 1.1765 ns (850 MHz)
+     - func, capture
+   * - ``clk_mac``
+     - device PLL, north
+     - 1.000 ns
+     - func, capture
+   * - ``clk_reg``
+     - sideband controller, north
+     - 10 ns
+     - func
+   * - ``clk_scan``
+     - tester, north
+     - 10 ns
+     - shift, and the register domain in capture
+
+The three functional clocks are asynchronous to each other. Every path between
+them is a synchronized crossing, bounded by ``set_max_delay
+-ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``, so the level
+above needs no phase relation between them.
+
+Each clock passes a controller next to its port before its tree:
+``u_occ_mc`` for ``clk_mc``, ``u_occ_mac`` for ``clk_mac`` and the glitch-free
+mux ``u_clkmux_reg`` for ``clk_reg``. The controllers select ``clk_scan`` in
+test mode, and the fast ones give the capture pulse pairs. The port pins are
+where the level above hands over the clocks, and the insertion figures below
+count from them.
+
+The PHY launches the south inputs and captures the south outputs on its own
+clock, so its launch clock must arrive at its flops as the block's ``clk_mc``
+arrives at the block's 1,298 PHY-facing registers. The block holds that
+insertion to a window of 300 to 350 ps at SS with the 5% derates (nominal
+arrivals of about 316 to 333 ps), which the Hoki-NDA design plan (Clocks,
+modes and resets) derives. The port delays count from the mean arrival at the
+registers, for which sign-off takes one register near the mean as the
+reference pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - r19
+     - made by
+   * - ``clk_mc`` at the PHY-facing registers, SS, early
+     - 300 to 350 ps
+     - 300.2 to 302.6 ps
+     - ``make check-clocks``
+   * - ``clk_mc`` at the PHY-facing registers, SS, late
+     - 300 to 350 ps
+     - 347.1 to 349.3 ps
+     - ``make check-clocks``
+   * - least room to the window at a leaf
+     - 0.25 ps
+     - 0.32 ps
+     - the spine trim stage (r19 record)
+   * - ``clk_mc`` reference arrival for the port delays (SS / TT / FF)
+     -
+     - 304.0 / 224.9 / 179.9 ps
+     - sign-off, reference rows of the timing facts
+   * - spread of the registers on port paths about their mean
+     - 5% of the period or 30 ps
+     - 21.3 ps
+     - sign-off, clocks check
+   * - ``clk_mac`` latest late arrival
+     - at most 350 ps
+     - 320.9 ps
+     - ``make check-clocks``
+   * - skew (spread of mean arrivals) ``clk_mc`` / ``clk_mac`` / ``clk_reg``
+     - at most 80 ps each
+     - 31.0 / 11.2 / 3.5 ps
+     - ``make check-clocks``
+
+The window holds on the flow's extraction, which ``make check-clocks`` reads.
+Sign-off does not measure it, and a change of extraction rules could move it by
+more than that room. The ``clk_reg`` reference arrival for the register port
+is 152.0 ps at SS, 112.5 ps at TT and 90.5 ps at FF.
+
+In shift the tester holds ``test_mode`` and ``scan_en`` at 1 and drives
+``clk_scan`` at up to 100 MHz, ``scan_in`` and the strobe of ``scan_out`` on
+all 40 chains. It holds every functional input still. In capture it holds
+``test_mode`` at 1 and ``scan_en`` at 0, keeps ``clk_mc`` and ``clk_mac``
+running at their functional rates, and gives one rising edge of
+``capture_trigger`` for each launch and capture pulse pair. The register domain
+then runs on ``clk_scan``. The order of entry and exit, and the spacing of the
+trigger, are in the Hoki-NDA interface (Test modes).
+
+Resets
+------
+
+The three resets are active low and asynchronous at the pins. Each enters a
+two-stage synchronizer of its own domain for assertion and release, and its
+clock must run while it is low. In ``test_mode`` the synchronizers are
+bypassed and the tester drives the resets directly.
+
+The level above must keep this power-up order:
+
+1. Assert ``rst_reg_n``, ``rst_mc_n`` and ``rst_mac_n`` together, with all
+   three clocks running.
+2. Hold ``rst_reg_n`` low over at least two rising edges of ``clk_reg``.
+3. Release ``rst_mc_n`` and ``rst_mac_n`` no earlier than 40 ns (four
+   ``clk_reg`` cycles) after ``rst_reg_n`` falls, and each after at least five
+   cycles of its own clock.
+
+Until the register domain's first clock edge its request flops hold whatever
+they powered up with, and a fast domain out of reset earlier would take that
+as a push or an arm. What each reset does when it is asserted alone, and how
+the host handles ``rst_mc_n`` with its replica, is in the Hoki-NDA interface
+(Resets).
+
+Port timing
+-----------
+
+The port budgets below are those of the constraints and of the sign-off
+configuration. Every input is registered at its pin and every output comes
+from a register at its pin. The timing models carry no budgets, so the level
+above applies its own and must meet these at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (max / min)
+     - output delay (max / min)
+   * - ``snoop_*``
+     - ``clk_mc``
+     - 640 / 0 ps
+     -
+   * - ``rank0_rd_*``, ``rank1_rd_*``
+     - ``clk_mc``
+     - 420 / 0 ps
+     -
+   * - ``rank0_wr_*``, ``rank1_wr_*``, ``accel_*``
+     - ``clk_mc``
+     -
+     - 470 / 0 ps
+   * - ``reg_*``
+     - ``clk_reg``
+     - 4.5 / 0 ns
+     - 4.5 / 0 ns
+   * - resets, ``capture_trigger``, scan ends
+     - none
+     - bounded at 1.0 ns, no hold check
+     - bounded at 1.0 ns, no hold check
+
+The ports are driven in the constraints by ``BUFx4_ASAP7_75t_L`` and each
+output carries 4 fF. In shift the functional inputs are held at 0 by case
+analysis and every output is bounded like an asynchronous path. In capture the
+register port is worked on ``clk_scan`` and bounded the same way.
+
+The tables below come from sign-off's own timing reports of r19
+(``build/signoff/timing``), made by
+
+.. code-block:: text
+
+   python3 scripts/port_timing.py build/signoff/timing --run r19 \
+     --hidden 'capture:reg_*' --hidden 'rst_*_n'
+
+and pasted here unchanged. They are the evidence that the south-edge ports
+meet their delays at every corner. We renew them from the release run with the
+same command.
+
+The script reads three of sign-off's files in each mode and corner, and
+sign-off's netlist of the timed layout (``build/signoff/layout/final.v``):
+
+- ``sta.tsv`` holds one row for each timed endpoint and path group (about 30,000
+  a side), with the worst slack there and the start of that path. Output ports
+  are endpoints, so each output's worst path is there exactly.
+- An input port shows in ``sta.tsv`` only where its path is its endpoint's
+  worst. The script follows each input through the netlist, with the timer's own
+  cell arcs from ``sta.tsv``, to every register, macro or output that it
+  reaches, and keeps a group's figure only if no such endpoint has a worse row
+  that starts elsewhere. Where one has, the group's worst path is in no report,
+  the cell reads "not in the reports" and the script fails unless the cell is
+  named with ``--hidden``.
+- ``setup.rpt`` and ``hold.rpt`` hold the five worst paths of each path group
+  (by clock, and the bounded paths), 19 to 25 paths a report, so their union
+  holds the five worst of the mode. Port paths appear there only when they are
+  among those.
+
+Two groups are hidden in r19, both on setup:
+
+- In capture the register port's inputs are bounded like the resets, and
+  ``reg_req`` meets ``rst_reg_n`` (which acts directly in test mode) in the
+  logic ahead of ``u_reg.req_in``. That flop's row starts at ``rst_reg_n``
+  (661.4 ps at SS, 771.3 ps at TT, 832.2 ps at FF), so the register port's own
+  worst setup path in capture is not on record at any corner.
+- The resets reach most registers through logic that other registers share.
+  Their worst setup path is on record in shift and in capture at TT and FF,
+  and hidden in func at every corner and in capture at SS. Their hold is not
+  checked in any mode.
+
+Neither group faces the PHY, and every south-edge group has its figure at
+every corner in func and capture. In capture the resets act directly, so the
+worst path into ``accel_valid[0]`` starts at ``rst_mc_n`` and is bounded at
+1.0 ns less the 470 ps output budget (101.0 ps of slack at SS in r19).
+
+A setup figure of about 5 ns on ``reg_*`` is the 4.5 ns budget in a 10 ns
+period. The hold slacks of 10.0 ps at FF sit at the 10 ps margin of the flow's
+hold repair after the clock trees. "Skew" in the path tables is the capture
+clock's arrival less the launch clock's, each from its own clock edge, with the
+reconvergence credit added. A negative skew costs setup and a positive one costs
+hold. "Largest cell" leaves out the launching register.
+
+.. Tables made by scripts/port_timing.py from run r19; do not edit by hand.
+
+.. list-table:: Port groups in func mode (r19), worst slack (ps)
+   :header-rows: 1
+   :widths: 10 6 7 14 26 7 14 26
+
+   * - Group
+     - Corner
+     - Setup
+     - Port
+     - Far register
+     - Hold
+     - Port
+     - Far register
+   * - ``snoop_*``
+     - SS
+     - 230.8
+     - ``snoop_bank[10]``
+     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
+     - 49.6
+     - ``snoop_valid[3]``
+     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+   * - ``rank0_rd_*``
+     - SS
+     - 450.8
+     - ``rank0_rd_data[103]``
+     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
+     - 50.5
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+   * - ``rank1_rd_*``
+     - SS
+     - 452.0
+     - ``rank1_rd_data[50]``
+     - ``u_mc.u_rd_capture.pin_data[306]$_DFF_P_``
+     - 44.3
+     - ``rank1_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+   * - ``rank0_wr_*``
+     - SS
+     - 519.2
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 111.7
+     - ``rank0_wr_data[16]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[16]$_DFF_P_``
+   * - ``rank1_wr_*``
+     - SS
+     - 509.1
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - 111.1
+     - ``rank1_wr_data[124]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+   * - ``accel_*``
+     - SS
+     - 252.2
+     - ``accel_valid[0]``
+     - ``u_rst_mc.u_sync.q$_DFF_P_``
+     - 114.2
+     - ``accel_col[23]``
+     - ``u_mc.u_issue.pin_col[23]$_DFF_P_``
+   * - ``reg_*``
+     - SS
+     - 5024.9
+     - ``reg_req``
+     - ``u_reg.req_in$_DFF_P_``
+     - 41.1
+     - ``reg_addr[2]``
+     - ``u_reg.addr_in[2]$_DFF_P_``
+   * - scan and test
+     - SS
+     - 710.1
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - SS
+     - not in the reports
+     - 
+     - 
+     - false path
+     - 
+     - 
+   * - ``snoop_*``
+     - TT
+     - 326.8
+     - ``snoop_bank[10]``
+     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
+     - 27.7
+     - ``snoop_valid[3]``
+     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+   * - ``rank0_rd_*``
+     - TT
+     - 547.2
+     - ``rank0_rd_data[103]``
+     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
+     - 29.7
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+   * - ``rank1_rd_*``
+     - TT
+     - 548.2
+     - ``rank1_rd_data[102]``
+     - ``u_mc.u_rd_capture.pin_data[358]$_DFF_P_``
+     - 25.3
+     - ``rank1_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+   * - ``rank0_wr_*``
+     - TT
+     - 563.3
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 78.0
+     - ``rank0_wr_data[127]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[127]$_DFF_P_``
+   * - ``rank1_wr_*``
+     - TT
+     - 557.0
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - 77.1
+     - ``rank1_wr_data[124]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+   * - ``accel_*``
+     - TT
+     - 376.7
+     - ``accel_valid[0]``
+     - ``u_rst_mc.u_sync.q$_DFF_P_``
+     - 80.0
+     - ``accel_valid[3]``
+     - ``u_mc.u_issue.pin_valid[3]$_SDFF_PP0_``
+   * - ``reg_*``
+     - TT
+     - 5085.4
+     - ``reg_req``
+     - ``u_reg.req_in$_DFF_P_``
+     - 20.8
+     - ``reg_addr[2]``
+     - ``u_reg.addr_in[2]$_DFF_P_``
+   * - scan and test
+     - TT
+     - 805.3
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - TT
+     - not in the reports
+     - 
+     - 
+     - false path
+     - 
+     - 
+   * - ``snoop_*``
+     - FF
+     - 375.9
+     - ``snoop_bank[10]``
+     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
+     - 16.9
+     - ``snoop_valid[3]``
+     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+   * - ``rank0_rd_*``
+     - FF
+     - 595.9
+     - ``rank0_rd_data[103]``
+     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
+     - 19.7
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+   * - ``rank1_rd_*``
+     - FF
+     - 596.7
+     - ``rank1_rd_data[50]``
+     - ``u_mc.u_rd_capture.pin_data[306]$_DFF_P_``
+     - 16.0
+     - ``rank1_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+   * - ``rank0_wr_*``
+     - FF
+     - 589.2
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 57.9
+     - ``rank0_wr_data[127]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[127]$_DFF_P_``
+   * - ``rank1_wr_*``
+     - FF
+     - 585.4
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - 57.3
+     - ``rank1_wr_data[124]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+   * - ``accel_*``
+     - FF
+     - 446.5
+     - ``accel_valid[0]``
+     - ``u_rst_mc.u_sync.q$_DFF_P_``
+     - 59.8
+     - ``accel_row[68]``
+     - ``u_mc.u_issue.pin_row[68]$_SDFF_PP0_``
+   * - ``reg_*``
+     - FF
+     - 5114.6
+     - ``reg_req``
+     - ``u_reg.req_in$_DFF_P_``
+     - 10.6
+     - ``reg_addr[2]``
+     - ``u_reg.addr_in[2]$_DFF_P_``
+   * - scan and test
+     - FF
+     - 859.1
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - FF
+     - not in the reports
+     - 
+     - 
+     - false path
+     - 
+     - 
+
+.. list-table:: Port groups in shift mode (r19), worst slack (ps)
+   :header-rows: 1
+   :widths: 10 6 7 14 26 7 14 26
+
+   * - Group
+     - Corner
+     - Setup
+     - Port
+     - Far register
+     - Hold
+     - Port
+     - Far register
+   * - ``snoop_*``
+     - SS
+     - constant, not connected
+     - 
+     - 
+     - constant, not connected
+     - 
+     - 
+   * - ``rank0_rd_*``
+     - SS
+     - constant
+     - 
+     - 
+     - constant
+     - 
+     - 
+   * - ``rank1_rd_*``
+     - SS
+     - constant
+     - 
+     - 
+     - constant
+     - 
+     - 
+   * - ``rank0_wr_*``
+     - SS
+     - 867.4
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - false path
+     - 
+     - 
+   * - ``rank1_wr_*``
+     - SS
+     - 857.1
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - false path
+     - 
+     - 
+   * - ``accel_*``
+     - SS
+     - 571.0
+     - ``accel_valid[0]``
+     - ``rst_mc_n`` (port)
+     - false path
+     - 
+     - 
+   * - ``reg_*``
+     - SS
+     - 854.4
+     - ``reg_ack``
+     - ``u_reg.reg_ack$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - scan and test
+     - SS
+     - 710.1
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - SS
+     - 158.6
+     - ``rst_mc_n``
+     - ``u_mc.u_tracker.col_ready[275]$_SDFF_PP0_``
+     - false path
+     - 
+     - 
+   * - ``snoop_*``
+     - TT
+     - constant, not connected
+     - 
+     - 
+     - constant, not connected
+     - 
+     - 
+   * - ``rank0_rd_*``
+     - TT
+     - constant
+     - 
+     - 
+     - constant
+     - 
+     - 
+   * - ``rank1_rd_*``
+     - TT
+     - constant
+     - 
+     - 
+     - constant
+     - 
+     - 
+   * - ``rank0_wr_*``
+     - TT
+     - 909.0
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - false path
+     - 
+     - 
+   * - ``rank1_wr_*``
+     - TT
+     - 902.3
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - false path
+     - 
+     - 
+   * - ``accel_*``
+     - TT
+     - 695.0
+     - ``accel_valid[0]``
+     - ``rst_mc_n`` (port)
+     - false path
+     - 
+     - 
+   * - ``reg_*``
+     - TT
+     - 900.7
+     - ``reg_ack``
+     - ``u_reg.reg_ack$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - scan and test
+     - TT
+     - 805.3
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - TT
+     - 410.2
+     - ``rst_mc_n``
+     - ``u_mc.u_tracker.col_ready[275]$_SDFF_PP0_``
+     - false path
+     - 
+     - 
+   * - ``snoop_*``
+     - FF
+     - constant, not connected
+     - 
+     - 
+     - constant, not connected
+     - 
+     - 
+   * - ``rank0_rd_*``
+     - FF
+     - constant
+     - 
+     - 
+     - constant
+     - 
+     - 
+   * - ``rank1_rd_*``
+     - FF
+     - constant
+     - 
+     - 
+     - constant
+     - 
+     - 
+   * - ``rank0_wr_*``
+     - FF
+     - 933.0
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - false path
+     - 
+     - 
+   * - ``rank1_wr_*``
+     - FF
+     - 928.9
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - false path
+     - 
+     - 
+   * - ``accel_*``
+     - FF
+     - 765.2
+     - ``accel_valid[0]``
+     - ``rst_mc_n`` (port)
+     - false path
+     - 
+     - 
+   * - ``reg_*``
+     - FF
+     - 926.3
+     - ``reg_ack``
+     - ``u_reg.reg_ack$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - scan and test
+     - FF
+     - 859.1
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - FF
+     - 549.0
+     - ``rst_mc_n``
+     - ``u_mc.u_tracker.col_ready[275]$_SDFF_PP0_``
+     - false path
+     - 
+     - 
+
+.. list-table:: Port groups in capture mode (r19), worst slack (ps)
+   :header-rows: 1
+   :widths: 10 6 7 14 26 7 14 26
+
+   * - Group
+     - Corner
+     - Setup
+     - Port
+     - Far register
+     - Hold
+     - Port
+     - Far register
+   * - ``snoop_*``
+     - SS
+     - 230.8
+     - ``snoop_bank[10]``
+     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
+     - 49.6
+     - ``snoop_valid[3]``
+     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+   * - ``rank0_rd_*``
+     - SS
+     - 450.8
+     - ``rank0_rd_data[103]``
+     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
+     - 50.5
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+   * - ``rank1_rd_*``
+     - SS
+     - 452.0
+     - ``rank1_rd_data[50]``
+     - ``u_mc.u_rd_capture.pin_data[306]$_DFF_P_``
+     - 44.3
+     - ``rank1_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+   * - ``rank0_wr_*``
+     - SS
+     - 519.2
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 111.7
+     - ``rank0_wr_data[16]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[16]$_DFF_P_``
+   * - ``rank1_wr_*``
+     - SS
+     - 509.1
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - 111.1
+     - ``rank1_wr_data[124]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+   * - ``accel_*``
+     - SS
+     - 101.0
+     - ``accel_valid[0]``
+     - ``rst_mc_n`` (port)
+     - 114.2
+     - ``accel_col[23]``
+     - ``u_mc.u_issue.pin_col[23]$_DFF_P_``
+   * - ``reg_*``
+     - SS
+     - not in the reports
+     - 
+     - 
+     - false path
+     - 
+     - 
+   * - scan and test
+     - SS
+     - 710.1
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - SS
+     - not in the reports
+     - 
+     - 
+     - false path
+     - 
+     - 
+   * - ``snoop_*``
+     - TT
+     - 326.8
+     - ``snoop_bank[10]``
+     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
+     - 27.7
+     - ``snoop_valid[3]``
+     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+   * - ``rank0_rd_*``
+     - TT
+     - 547.2
+     - ``rank0_rd_data[103]``
+     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
+     - 29.7
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+   * - ``rank1_rd_*``
+     - TT
+     - 548.2
+     - ``rank1_rd_data[102]``
+     - ``u_mc.u_rd_capture.pin_data[358]$_DFF_P_``
+     - 25.3
+     - ``rank1_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+   * - ``rank0_wr_*``
+     - TT
+     - 563.3
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 78.0
+     - ``rank0_wr_data[127]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[127]$_DFF_P_``
+   * - ``rank1_wr_*``
+     - TT
+     - 557.0
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - 77.1
+     - ``rank1_wr_data[124]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+   * - ``accel_*``
+     - TT
+     - 225.0
+     - ``accel_valid[0]``
+     - ``rst_mc_n`` (port)
+     - 80.0
+     - ``accel_valid[3]``
+     - ``u_mc.u_issue.pin_valid[3]$_SDFF_PP0_``
+   * - ``reg_*``
+     - TT
+     - not in the reports
+     - 
+     - 
+     - false path
+     - 
+     - 
+   * - scan and test
+     - TT
+     - 805.3
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - TT
+     - 225.0
+     - ``rst_mc_n``
+     - ``accel_valid[0]`` (port)
+     - false path
+     - 
+     - 
+   * - ``snoop_*``
+     - FF
+     - 375.9
+     - ``snoop_bank[10]``
+     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
+     - 16.9
+     - ``snoop_valid[3]``
+     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+   * - ``rank0_rd_*``
+     - FF
+     - 595.9
+     - ``rank0_rd_data[103]``
+     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
+     - 19.7
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+   * - ``rank1_rd_*``
+     - FF
+     - 596.7
+     - ``rank1_rd_data[50]``
+     - ``u_mc.u_rd_capture.pin_data[306]$_DFF_P_``
+     - 16.0
+     - ``rank1_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+   * - ``rank0_wr_*``
+     - FF
+     - 589.2
+     - ``rank0_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 57.9
+     - ``rank0_wr_data[127]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[127]$_DFF_P_``
+   * - ``rank1_wr_*``
+     - FF
+     - 585.4
+     - ``rank1_wr_valid``
+     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
+     - 57.3
+     - ``rank1_wr_data[124]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+   * - ``accel_*``
+     - FF
+     - 295.2
+     - ``accel_valid[0]``
+     - ``rst_mc_n`` (port)
+     - 59.8
+     - ``accel_row[68]``
+     - ``u_mc.u_issue.pin_row[68]$_SDFF_PP0_``
+   * - ``reg_*``
+     - FF
+     - not in the reports
+     - 
+     - 
+     - false path
+     - 
+     - 
+   * - scan and test
+     - FF
+     - 859.1
+     - ``scan_out[15]``
+     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - constant, false path
+     - 
+     - 
+   * - ``rst_*_n``
+     - FF
+     - 295.2
+     - ``rst_mc_n``
+     - ``accel_valid[0]`` (port)
+     - false path
+     - 
+     - 
+
+.. list-table:: Ports without data timing (r19)
+   :header-rows: 1
+   :widths: 20 30
+
+   * - Ports
+     - Reason
+   * - ``clk_mac``
+     - clock
+   * - ``clk_mc``
+     - clock
+   * - ``clk_reg``
+     - clock
+   * - ``clk_scan``
+     - clock
+   * - ``snoop_col[43:0]``
+     - not connected inside
+
+.. list-table:: Worst setup paths in func mode at SS (r19), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mac.u_reduce.g_lane[0].u_add.s2_total[1]$_DFF_P_``
+     - ``u_mac.u_reduce.g_lane[0].u_add.sum[27]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 36.6
+     - 907.3
+     - ``_117570_`` (OA331x2_ASAP7_75t_SL) 70.4
+     - 0.1
+     - -8.6
+     - data path, 24 cells
+   * - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.s2_total[1]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.sum[28]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 42.7
+     - 888.8
+     - ``_092269_`` (OA331x2_ASAP7_75t_SL) 66.7
+     - 0.0
+     - -15.6
+     - data path, 24 cells
+   * - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_add.s1_shift[0]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_add.s2_total[27]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 45.2
+     - 889.1
+     - ``_098697_`` (AO32x1_ASAP7_75t_R) 60.9
+     - 0.0
+     - -7.9
+     - data path, 20 cells
+   * - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.s2_total[1]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.sum[26]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 45.4
+     - 891.9
+     - ``_092269_`` (OA331x2_ASAP7_75t_SL) 66.7
+     - 0.0
+     - -15.5
+     - data path, 24 cells
+   * - ``u_mac.u_reduce.g_lane[0].u_add.s2_total[1]$_DFF_P_``
+     - ``u_mac.u_reduce.g_lane[0].u_add.sum[26]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 47.5
+     - 896.7
+     - ``_117570_`` (OA331x2_ASAP7_75t_SL) 70.4
+     - 0.0
+     - -8.6
+     - data path, 24 cells
+
+.. list-table:: Worst hold paths in func mode at FF (r19), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mc.u_tracker.row[248]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[226]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.0
+     - 30.1
+     - 
+     - 0.1
+     - 5.5
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[61]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[56]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.1
+     - 30.0
+     - 
+     - 0.1
+     - 5.1
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.word[422]$_DFFE_PP_``
+     - ``u_mc.u_wr_stage.word[362]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.1
+     - 29.3
+     - 
+     - 0.0
+     - 4.8
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.word[327]$_DFFE_PP_``
+     - ``u_mc.u_wr_stage.word[324]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.1
+     - 30.0
+     - 
+     - 0.1
+     - 5.2
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[533]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[534]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.1
+     - 30.1
+     - 
+     - 0.1
+     - 5.2
+     - clock-to-output alone, no logic
+
+.. list-table:: Worst setup paths in shift mode at SS (r19), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``rst_mc_n``
+     - ``u_mc.u_tracker.col_ready[275]$_SDFF_PP0_``
+     - clk_mc
+     - clk_scan
+     - 158.6
+     - 824.5
+     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
+     - 23.0
+     - 
+     - path bound 1000 ps
+   * - ``rst_mc_n``
+     - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
+     - clk_mc
+     - clk_scan
+     - 161.3
+     - 822.0
+     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
+     - 23.0
+     - 
+     - path bound 1000 ps
+   * - ``rst_mc_n``
+     - ``u_mc.u_tracker.col_ready[371]$_SDFF_PP0_``
+     - clk_mc
+     - clk_scan
+     - 162.6
+     - 820.6
+     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
+     - 23.0
+     - 
+     - path bound 1000 ps
+   * - ``rst_mc_n``
+     - ``u_mc.u_tracker.col_ready[273]$_SDFF_PP0_``
+     - clk_mc
+     - clk_scan
+     - 163.0
+     - 820.4
+     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
+     - 23.0
+     - 
+     - path bound 1000 ps
+   * - ``rst_mc_n``
+     - ``u_mc.u_tracker.col_ready[335]$_SDFF_PP0_``
+     - clk_mc
+     - clk_scan
+     - 163.3
+     - 819.6
+     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
+     - 23.0
+     - 
+     - path bound 1000 ps
+
+.. list-table:: Worst hold paths in shift mode at FF (r19), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mc.u_tracker.row[248]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[226]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 10.0
+     - 30.2
+     - 
+     - 0.1
+     - 5.5
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[61]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[56]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 10.1
+     - 30.0
+     - 
+     - 0.1
+     - 5.2
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.word[422]$_DFFE_PP_``
+     - ``u_mc.u_wr_stage.word[362]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 10.1
+     - 29.3
+     - 
+     - 0.0
+     - 4.8
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.word[327]$_DFFE_PP_``
+     - ``u_mc.u_wr_stage.word[324]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 10.1
+     - 30.0
+     - 
+     - 0.1
+     - 5.2
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[533]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[534]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 10.1
+     - 30.1
+     - 
+     - 0.1
+     - 5.2
+     - clock-to-output alone, no logic
+
+.. list-table:: Worst setup paths in capture mode at SS (r19), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mac.u_reduce.g_lane[0].u_add.s2_total[1]$_DFF_P_``
+     - ``u_mac.u_reduce.g_lane[0].u_add.sum[27]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 36.6
+     - 907.3
+     - ``_117570_`` (OA331x2_ASAP7_75t_SL) 70.4
+     - 0.1
+     - -8.6
+     - data path, 24 cells
+   * - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.s2_total[1]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.sum[28]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 42.7
+     - 888.8
+     - ``_092269_`` (OA331x2_ASAP7_75t_SL) 66.7
+     - 0.0
+     - -15.6
+     - data path, 24 cells
+   * - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_add.s1_shift[0]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_add.s2_total[27]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 45.2
+     - 889.1
+     - ``_098697_`` (AO32x1_ASAP7_75t_R) 60.9
+     - 0.0
+     - -7.9
+     - data path, 20 cells
+   * - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.s2_total[1]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.sum[26]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 45.4
+     - 891.9
+     - ``_092269_`` (OA331x2_ASAP7_75t_SL) 66.7
+     - 0.0
+     - -15.5
+     - data path, 24 cells
+   * - ``u_mac.u_reduce.g_lane[0].u_add.s2_total[1]$_DFF_P_``
+     - ``u_mac.u_reduce.g_lane[0].u_add.sum[26]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 47.5
+     - 896.7
+     - ``_117570_`` (OA331x2_ASAP7_75t_SL) 70.4
+     - 0.0
+     - -8.6
+     - data path, 24 cells
+
+.. list-table:: Worst hold paths in capture mode at FF (r19), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mc.u_tracker.row[248]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[226]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.0
+     - 30.1
+     - 
+     - 0.1
+     - 5.5
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[61]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[56]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.1
+     - 30.0
+     - 
+     - 0.1
+     - 5.1
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.word[422]$_DFFE_PP_``
+     - ``u_mc.u_wr_stage.word[362]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.1
+     - 29.3
+     - 
+     - 0.0
+     - 4.8
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.word[327]$_DFFE_PP_``
+     - ``u_mc.u_wr_stage.word[324]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.1
+     - 30.0
+     - 
+     - 0.1
+     - 5.2
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[533]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[534]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 10.1
+     - 30.1
+     - 
+     - 0.1
+     - 5.2
+     - clock-to-output alone, no logic
+
+Views
+-----
+
+``make views`` gathers the hand-off views in ``build/layout/views``. They are
+built from the layout of the flow (``build/layout``), not from sign-off's own
+extraction, and they are not committed. The r19 views were written from the r19
+layout, each timing model in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - file
+     - holds
+     - how it is built, and what it leaves out
+   * - ``hoki_nda_MODE_slow.lib``, ``hoki_nda_MODE_fast.lib`` for func, shift
+       and capture
+     - a timing model of the block in that mode, at SS (slow) or FF (fast)
+     - The timer's model writer on the final database with the flow's SPEF and
+       the mode's constraints, one corner loaded in each session, because with
+       both loaded the fast model took the slow corner's clock-to-output. There
+       is no TT model. The writer drops path exceptions given with
+       ``-through`` or ``-to``, so the crossings' bounds are missing and the
+       models may be tighter than the block. No driving cell is set on the
+       ports (a driving cell on a clock port adds its delay into every arc),
+       and the level above must give its own drive. Arcs through the macros
+       rest on their typical-only Liberty and are estimates.
+   * - ``hoki_nda.lef``
+     - the abstract: outline, pins, VDD and VSS straps on M9, obstructions
+     - Written once, in the func slow session, with every layer that the block
+       uses blocked over the whole outline (M1 to M9 and the implant layers).
+   * - ``hoki_nda.gds``
+     - the layout
+     - The routed DEF merged with the kit's cell layouts. The memory macros
+       are abstracts without a layout in the kit, so their cells are empty.
+   * - ``hoki_nda.v``
+     - the final netlist, with the scan chains stitched and the clock trees and
+       repair buffers in place
+     - A copy of the final stage's netlist, without supply pins, taps or
+       fillers.
+   * - ``hoki_nda.spef``
+     - the flow's extraction of the final layout
+     - A copy of the final stage's SPEF. Sign-off extracts again for its own
+       reports, and its SPEF is not part of the views.
+   * - ``constraints/*.sdc``
+     - the mode files (``func.sdc``, ``shift.sdc``, ``capture.sdc``) and the
+       files they read
+     - A copy of ``constraints/``. The mode files read the other files from
+       ``constraints/`` relative to the working folder, and ``south.sdc`` and
+       ``north.sdc`` need ``at_mean_arrival``, a procedure of the sign-off
+       command that the mode files source by its installed path. The level above
+       must provide both, or write its own budgets for the block's ports.
+
+Two views are being added to ``make views`` and are not part of the r19
+hand-off. Their first files are in ``build/layout/views``, and no figure of
+these notes comes from them.
+
+- ``hoki_nda_pins.csv``, the pin order as a table of 1,517 rows (group, port,
+  direction, edge, layer, x and y in um, clock and the port's max and min
+  budget in ps), written by the func slow session from the layout and from the
+  constraints as the timer wrote them.
+- ``constraints/hoki_nda_MODE.sdc``, one file for each mode, written by the
+  timer in the mode's slow session with the port budgets resolved and the
+  ports' driving cells set back. They read without the sign-off command's
+  procedures, and they take the place of the copy of ``constraints/``.
