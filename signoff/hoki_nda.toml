@@ -137,7 +137,7 @@ reason = "status bits, each brought into clk_reg by its own synchronizer and rea
 top = "hoki_nda_cases_tb"
 files = ["tb/ref/hoki_ddr5_pkg.sv", "tb/ref/hoki_fp_pkg.sv", "tb/ref/hoki_replica_pkg.sv", "tb/hoki_dram_check_pkg.sv", "tb/hoki_host_pkg.sv", "tests/bench/hoki_nda_cases_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=protocol_cases", "+test=reset_cases", "+test=reset_fall", "+test=every_bank", "+test=write_cut", "+test=capture"]
+plusargs = ["+test=protocol_cases", "+test=reset_cases", "+test=reset_fall", "+test=every_bank", "+test=write_cut", "+test=capture", "+test=capture +shift_first"]
 
 [[coverage.exclude]]
 module = "fp32_add"
