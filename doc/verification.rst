@@ -555,25 +555,69 @@ of the previous mutant run, these are now caught:
      - an own ACT leaves the tracker's row of its bank unchanged
      - ``every_bank``: the bank's RD waits for a PREpb
 
-Four mutants survive. No test at the ports can catch them. The whole sign-off
-of runs/r16 drew the same four (0, 9, 90 and 100) and caught 28 of 30 and 18
-of 20; the main bench alone caught 27 and 16.
+The whole sign-off of runs/r16 and of r19 drew four survivors (0, 9, 90 and
+100) and caught 28 of 30 and 18 of 20. Mutant 9 now has a run of its own:
 
-- 0 changes the tFAW check of the operation that becomes current at T after
-  the one of T - 1, when the own command of T - 2 was an ACT. An operation
-  completes with its last RD or WR, and an ACT in T - 2 would leave its line
-  waiting for tRCD, so the own command of T - 2 is never an ACT when that
-  check is used.
-- 9 stops the scan clock of ``clk_mc``'s controller in shift. The RTL has no
-  chains and ``scan_out`` is 0, and a check of shift at the ports of the RTL
-  would fail on the stitched netlist (Not checked).
-- 90 lets the sequencer look at the descriptor head in the cycle after a pop.
-  The descriptor crossing loads its head register with the next entry on the
-  edge of the pop, so the head is never stale in that cycle.
-- 100 sets the sequencer's settings valid while it is in LOAD, DROP or
-  WRITE. They are then the reset values, FEATURES 1 and
-  SCALE +0, and the first READ_SAMPLES after ``rst_mac_n`` loads its settings
-  in both versions alike, because no sample is in flight before it.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - caught by
+   * - 9
+     - the functional side of ``clk_mc``'s clock controller never parks in
+       shift, so its scan gate stays closed and the ``clk_mc`` domain gets no
+       clock
+     - ``capture`` with ``+shift_first``: no ``reg_ack`` within 64 ``clk_reg``
+       cycles for an ARM_READ written in shift
+
+With ``+shift_first`` the second top takes the block through capture into
+shift once its resets are done, with every clock running, and writes ARM_READ
+with nothing pushed. The refusal is decided in ``clk_mc``, which runs on
+``clk_scan`` in shift, and the RTL acknowledges it after 11 ``clk_reg``
+cycles (build/h-mut9/so). Back in functional mode ``STATUS`` must show
+``ARM_ERROR``, and the named run then follows as usual. The pins are not
+compared while the block is in test mode. The specification does not say
+whether register accesses complete in shift. The run relies on the RTL's
+flops keeping their functional inputs there, which the stitched netlist does
+not do (Not checked), so it belongs to the second top, which does not run at
+gate level. With it the mutant check
+(build/h-mut9/so, the same draw) caught 29 of 30 and 18 of 20.
+
+Three mutants survive, and no test at the ports that follows the
+specification can catch them.
+
+- 0 changes the tFAW check of the next operation's second bank, which is
+  used when an operation becomes current at T after another one completed at
+  T - 1, in the case where the own command of T - 2 was an ACT of the same
+  rank. An operation completes either with its last line's RD or WR, or, when
+  it is skipped or a CLEAR_GRAD, in the one cycle in which it is current. In
+  the first case the last line is current at T - 1, so T - 2 either sent the
+  RD or WR of the line before, or had the last line current too, where an ACT
+  would hold its RD or WR for tRCD. In the second case the operation became
+  current at T - 1, so T - 2 completed the operation before it (with an RD or
+  WR, or with nothing sent), or lay outside a batch. The own command of T - 2
+  is therefore never an ACT when that check is used.
+- 90 lets the sequencer take the descriptor head in the cycle after a pop.
+  The descriptor crossing loads its head register and valid flag on the edge
+  of the pop, so the head is never stale in that cycle, and every descriptor
+  is handled as before, one ``clk_mac`` cycle earlier. Only the array's timing
+  changes, and that shows at the ports: in a hand run on the mutant build of
+  that draw (build/h-mut9/hand/exp, seed 1), a read batch of 24 to 29
+  CLEAR_GRAD operations set ``DESC_OVERFLOW`` on the RTL and not with the
+  mutant, and 30 or more set it in both. The specification gives no rate at
+  which the array takes operations, so the mutant is itself a valid
+  implementation, and a check that catches it would fail a faster array as
+  well. No run has one.
+- 100 sets the sequencer's settings valid while it is in LOAD, DROP or WRITE.
+  The flag can differ only between ``rst_mac_n`` and the first READ_SAMPLES
+  taken after it, while the settings hold their reset values (FEATURES 1,
+  SCALE +0) and no sample word is counted. There it feeds the start of a dot
+  pass, which needs a counted sample, and the match of a READ_SAMPLES
+  descriptor. One that matches the reset values is then popped and counted
+  at once, where the RTL pops and counts it in the same cycle and loads the
+  same values, because with nothing counted the array is quiet.
 
 .. list-table::
    :header-rows: 1
@@ -709,20 +753,62 @@ clock tree still captures its neighbour's old value.
        passes another clock than its own and ``clk_scan``.
 
 ``make netlist-checks`` runs all four on the final netlist and DEF. On the
-final layouts of runs/r16 and r17 all four pass: 40 chains of 14,215 flops (20 on
-``clk_mc``, 19 on ``clk_mac``, one on ``clk_reg``, the longest 366), the
+final layouts of runs/r16, r17 and r19 all four pass: 40 chains of 14,215
+flops, split by domain as the design plan derives it (section Scan) into 20 on
+``clk_mc``, 19 on ``clk_mac`` and one on ``clk_reg``, the longest 366. The
 flushed lengths equal the traced ones, every control output
 is known and 0 after reset, and the controllers give 48 pulse pairs on each
 fast clock over 24 mode switches.
 
-Each check was seen to fail on faulted copies of the placed netlist: a scan
-input tied to 0 or to X, two chain inputs swapped, two chains joined into one of
-698 flops, two chains of different domains crossed, a flop bypassed, an inverter
-put into a clock, a chain ending on a ``meta`` stage, a controller fed the wrong
-clock, a reset never asserted or a reset synchronizer fed X, an output tied
-high, and a controller's functional gate held open. The SE rule failed every
-chain on a copy of the r16 netlist whose scan enable gate takes ``scan_en`` on
-both inputs.
+The faults check of the sign-off command plants a bad input for each own check,
+the four above and the floorplan and clock targets of the layout. Each is a
+``[[fault]]`` entry of signoff/hoki_nda.toml, whose script in tests/faults/
+damages one built file in a copy of the project and its build. The check runs
+with ``make -o`` on that file, because the copy holds no databases and make
+would otherwise start the layout again. It must pass on the clean copy and
+fail on the damaged one with the text below. All six did so on the r19 layout
+(faults run build/h-faults/so).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 36 30
+
+   * - fault
+     - target
+     - damage
+     - printed
+   * - ``chain_two_domains``
+     - ``scan-structure``
+     - the first flop of chain 5, on ``clk_mc``, clocked from a ``clk_mac``
+       leaf (final.v)
+     - ``domains clk_mac 1, clk_mc 348``
+   * - ``chain_cut``
+     - ``scan-sim``
+     - SI of the last flop of chain 5 tied to 0 (final.v)
+     - ``chain  5 FAIL: pattern never appears``
+   * - ``reset_cut_reg_ack``
+     - ``reset-sim``
+     - the register reset taken off the next state of ``reg_ack`` (final.v)
+     - ``unknown after reset: reg_ack[0]``
+   * - ``occ_gate_open``
+     - ``occ-netlist``
+     - the functional clock gate of ``u_occ_mc`` always enabled (final.v)
+     - ``clk_mc: 43 rising edges where 0 were expected``
+   * - ``macro_turned``
+     - ``check-floorplan``
+     - the west weight memory turned from FN to N (place_detail.def)
+     - the orientation target fails on that memory, now R0
+   * - ``weak_phy_leaf``
+     - ``check-clocks``
+     - ``clk_mc_leaf_7_1`` a BUFx4 instead of a BUFx12 (final.def)
+     - ``20 outside 300 to 350``, the leaf's 20 snoop registers
+
+The faults of earlier placed netlists are not part of sign-off: a scan input
+tied to X, swapped, joined, crossed and bypassed chains, an inverter in a clock,
+a chain ending on a ``meta`` stage, a controller fed the wrong clock, a reset
+never asserted or its synchronizer fed X, an output tied high, and the r16
+netlist whose scan enable gate takes ``scan_en`` on both inputs. Each of them
+failed its check once.
 
 The reset check does not see a missing ``rst_mac_n``, because without a batch
 no ``clk_mac`` state reaches the checked outputs. Capture mode and memory writes

@@ -143,3 +143,49 @@ plusargs = ["+test=protocol_cases", "+test=reset_cases", "+test=reset_fall", "+t
 module = "fp32_add"
 text = ["assign a_exp = a_max ? 8'd254 : a[30:23];"]
 reason = "the first operand of every FP32 adder is a product, an adder's own sum, a gradient word or a sigmoid entry, and products and sums saturate at the largest finite value, so none of them has an exponent field of 255"
+
+# FAULTS
+# Bad inputs for the own checks, each planted in a copy of a built file. The checks are called
+# with make -o on the damaged file, because the copy lacks the databases that the file hangs on
+# and make would otherwise start the layout again.
+[[fault]]
+name = "chain_two_domains"
+build = "python3 tests/faults/chain_two_domains.py"
+command = "make -o build/layout/final.v -o build/layout/final.def scan-structure"
+says = "domains clk_mac 1, clk_mc 348"
+needs = ["build/layout/final.v", "build/layout/final.def"]
+
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/macro_turned.py"
+command = "make -o build/layout/place_detail.def check-floorplan"
+says = 'pins face the middle u_mac.u_weight_mem.g_macro\[0\].u_sram.u_ram R0'
+needs = ["build/layout/place_detail.def"]
+
+[[fault]]
+name = "weak_phy_leaf"
+build = "python3 tests/faults/weak_phy_leaf.py"
+command = "make -o build/layout/final.def check-clocks"
+says = "20 outside 300 to 350"
+needs = ["build/layout/final.def", "build/layout/final.spef"]
+
+[[fault]]
+name = "reset_cut_reg_ack"
+build = "python3 tests/faults/reset_cut_reg_ack.py"
+command = "make -o build/layout/final.v reset-sim SIM_THREADS=1"
+says = "unknown after reset: reg_ack[0]"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "chain_cut"
+build = "python3 tests/faults/chain_cut.py"
+command = "make -o build/layout/final.v scan-sim SIM_THREADS=1"
+says = "chain  5 FAIL: pattern never appears"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "occ_gate_open"
+build = "python3 tests/faults/occ_gate_open.py"
+command = "make -o build/layout/final.v occ-netlist SIM_THREADS=1"
+says = "clk_mc: 43 rising edges where 0 were expected"
+needs = ["build/layout/final.v"]
