@@ -3,6 +3,8 @@ DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 NUM_CORES ?= 8
 SIGNOFF_JOBS ?= 4
+# Jobs of the bench's mutants and coverage, which CI runs beside the layout
+BENCH_JOBS ?= $(NUM_CORES)
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -24,7 +26,7 @@ PLACED_DEF := $(LAYOUT_DIR)/$(PLACED_STAGE).def
 
 export DESIGN_NAME NUM_CORES PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route final gds views ir-estimate early equiv check-floorplan bench sim model ci picture occ-sim scan-sim reset-sim occ-netlist scan-structure netlist-checks power-sources check-layout check-clocks signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds views ir-estimate early equiv check-floorplan bench sim model ci picture occ-sim scan-sim reset-sim occ-netlist scan-structure netlist-checks power-sources check-layout check-clocks check-clocks-signoff signoff clean FORCE
 
 all: place
 
@@ -151,7 +153,7 @@ check-floorplan: $(PLACED_DEF)
 	  grep -E '^(PASS|FAIL|CHECK)' $(LAYOUT_DIR)/check_floorplan.log || tail -20 $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
 bench: | $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 model:
 	$(MAKE) -C model
@@ -164,7 +166,7 @@ occ-sim:
 # which run whatever the command found.
 signoff: gds final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff; status=$$?; \
-	  $(MAKE) -k netlist-checks check-layout check-clocks; own=$$?; \
+	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff; own=$$?; \
 	  test $$status -eq 0 -a $$own -eq 0
 
 # LAYOUT TARGETS
@@ -179,6 +181,16 @@ check-clocks: $(LAYOUT_DIR)/final.def
 	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SPEF=$(LAYOUT_DIR)/final.spef openroad -exit -no_init scripts/clock_insertion.tcl \
 	  > $(LAYOUT_DIR)/check_clocks.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|CHECK)' $(LAYOUT_DIR)/check_clocks.log || tail -20 $(LAYOUT_DIR)/check_clocks.log; exit $$status
+
+# The same targets on the slow-corner parasitics that the sign-off command extracted from the
+# same layout, after a whole sign-off run.
+SIGNOFF_SPEF := $(BUILD)/signoff/parasitics/SS.spef
+
+check-clocks-signoff: $(LAYOUT_DIR)/final.def
+	@test -f $(SIGNOFF_SPEF) || { echo "$(SIGNOFF_SPEF) is missing: run the sign-off first"; exit 1; }
+	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SPEF=$(SIGNOFF_SPEF) openroad -exit -no_init scripts/clock_insertion.tcl \
+	  > $(LAYOUT_DIR)/check_clocks_signoff.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(LAYOUT_DIR)/check_clocks_signoff.log || tail -20 $(LAYOUT_DIR)/check_clocks_signoff.log; exit $$status
 
 # SUPPLY SOURCES
 # The bumps' feed points on the M9 straps, for the drop analysis of sign-off; the file is
