@@ -81,10 +81,10 @@ $(LAYOUT_DIR)/route_shift.sha256: FORCE | $(BUILD)
 	$(call stamp,$(LAYOUT_DIR)/route_repair.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route_shift.tcl)
 
 $(LAYOUT_DIR)/clock_trim.sha256: FORCE | $(BUILD)
-	$(call stamp,$(LAYOUT_DIR)/route_shift.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/clock_trim.tcl)
+	$(call stamp,$(LAYOUT_DIR)/route_shift.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/clock_trim.tcl flow/extract.tcl)
 
 $(LAYOUT_DIR)/final.sha256: FORCE | $(BUILD)
-	$(call stamp,$(LAYOUT_DIR)/clock_trim.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
+	$(call stamp,$(LAYOUT_DIR)/clock_trim.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl flow/extract.tcl)
 
 $(LAYOUT_DIR)/gds.sha256: FORCE | $(BUILD)
 	$(call stamp,$(LAYOUT_DIR)/final.def scripts/gds_merge.py)

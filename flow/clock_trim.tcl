@@ -11,13 +11,16 @@ set block [ord::get_db_block]
 # The spine is balanced on placement estimates, and the routed leaf wires leave the leaves' windows
 # spread over 5 ps (r17), against about 2.5 ps that the window leaves once the derates are in. Each
 # leaf is sized again here on the extracted wires.
-define_process_corner -ext_model_index 0 typical
 
-# The timer sees extracted wires once they are written and read back.
+# The wires are extracted by OpenROAD from a DEF, as sign-off extracts them. The layout tool's
+# own extraction read 9% more wire capacitance on the r19 layout (101.1 against 92.1 pF), which
+# moved the leaves by about 1 ps, and put 312 registers outside the window at sign-off.
 proc extract_wires {} {
-  global platform_dir results
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results/clock_trim.spef
+  global results reports
+  write_def $results/clock_trim_wires.def
+  set ::env(EXTRACT_DEF) $results/clock_trim_wires.def
+  set ::env(EXTRACT_SPEF) $results/clock_trim.spef
+  exec openroad -exit -no_init flow/extract.tcl > $reports/clock_trim_extract.log 2>@1
   read_spef $results/clock_trim.spef
 }
 
@@ -172,10 +175,14 @@ for {set pass 1} {$pass <= $leaf_trim_passes} {incr pass} {
   set before [dict create]
   foreach cell $cells { dict set before [$cell getName] [[$cell getMaster] getName] }
 
-  foreach cell $line {
-    best_master $cell $clock_eco_buffers spine_score
+  # Later passes leave the delay line alone, because a new line moves every leaf again once
+  # rerouted. A tap moves only its own leaves, in finer steps than a leaf's own sizes.
+  if {$pass <= $spine_trim_passes} {
+    foreach cell $line {
+      best_master $cell $clock_eco_buffers spine_score
+    }
+    puts [format "clk_mc leaves, pass %d: line sized, score %.2f, least room %.2f ps" $pass {*}[spine_score]]
   }
-  puts [format "clk_mc leaves, pass %d: line sized, score %.2f, least room %.2f ps" $pass {*}[spine_score]]
   foreach tap $taps {
     set short 0
     foreach leaf [dict get $tap_leaves [$tap getName]] {
@@ -212,10 +219,36 @@ for {set pass 1} {$pass <= $leaf_trim_passes} {incr pass} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 }
+
+# HELD WIRES
+# Every reroute above moves the leaves again by up to 1 ps, which is more than the window leaves.
+# The last pass therefore changes only the threshold flavour of a cell, whose outline and pins
+# are the same in the kit's three libraries, so that the routed wires and their extraction hold.
+proc flavours {cell} {
+  regsub {_(L|R|SL)$} [[$cell getMaster] getName] {} base
+  list ${base}_L ${base}_R ${base}_SL
+}
+
+extract_wires
+puts [format "clk_mc leaves, held wires: least room %.2f ps" [least_room]]
+set bounds [dict create]
+foreach leaf $leaves { dict set bounds [$leaf getName] [leaf_bounds $leaf] }
+for {set round 0} {$round < 2} {incr round} {
+  foreach cell $line {
+    best_master $cell [flavours $cell] spine_score
+  }
+  foreach tap $taps {
+    best_master $tap [flavours $tap] [list tap_score $tap]
+  }
+  foreach leaf $leaves {
+    if {[leaf_room $leaf] >= $leaf_trim_room} continue
+    best_master $leaf [flavours $leaf] [list leaf_room $leaf]
+  }
+  puts [format "clk_mc leaves, held wires, round %d: score %.2f, least room %.2f ps" $round {*}[spine_score]]
+}
 set_dont_touch [get_cells {clk_mc_leaf_* clk_mc_spine_*}]
 
 # REPORTS
-extract_wires
 puts [format "clk_mc leaves: least room %.2f ps" [least_room]]
 set report [open $reports/clock_trim.txt w]
 foreach cell [concat $line $taps] {

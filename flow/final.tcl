@@ -13,10 +13,12 @@ connect_supplies
 check_antennas -report_file $reports/antennas.txt
 
 # EXTRACTION
-# The reports below time the extracted wires, which the timer sees once they are read back.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef
+# OpenROAD extracts the final DEF as sign-off does (see the clock trim), and the reports below
+# time those wires.
+write_def $results/final.def
+set ::env(EXTRACT_DEF) $results/final.def
+set ::env(EXTRACT_SPEF) $results/final.spef
+exec openroad -exit -no_init flow/extract.tcl > $reports/final_extract.log 2>@1
 read_spef $results/final.spef
 
 # REPORTS

@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset 5.0
 
@@ -41,8 +41,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M6 straps at many points.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_m6_pitch -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -24,6 +24,7 @@ set signal_layers M2-M7          ;# M1 holds cell pins and rails, M8 and M9 carr
 set strap_pitch 10.0             ;# M8 and M9, one VDD and one VSS strap in each pitch
 set strap_width 2.0              ;# M8 and M9, the widest that the grid generator takes
 set macro_strap_pitch 1.08       ;# M5 over the memories, one strap of each net per 1.08 um
+set macro_m6_pitch 2.7           ;# M6 over the memories, half the core's pitch
 set bump_pitch 40.0              ;# bumps of one rail, the plan's largest pitch
 set bump_pad 16.0                ;# pad footprint along its M9 strap
 
@@ -78,7 +79,8 @@ foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
 set leaf_trim_room 0.8           ;# ps left at both ends of the window, below which a leaf is sized again
 set leaf_trim_slew 45.0          ;# ps at the registers, slow corner
 set leaf_trim_goal 0.25          ;# ps of room at every leaf that ends the passes
-set leaf_trim_passes 4           ;# sizing and routing rounds on the routed database
+set leaf_trim_passes 6           ;# sizing and routing rounds on the routed database
+set spine_trim_passes 2          ;# of those, the first that also size the delay line
 set core_centre 310.0            ;# ps, the rest of clk_mc a little ahead of the ports
 
 # SIGN-OFF TARGETS
