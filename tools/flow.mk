@@ -89,13 +89,15 @@ sim: | $(BUILD)
 	  --top $(firstword $(BENCH)) --seed 1 $(word 2,$(BENCH))
 
 # HAND-OFF VIEWS
-# A timing model for each mode and corner, each in a session of its own, and the abstract with
-# the functional slow one.
+# A timing model for each mode and corner, each in a session of its own, the constraints of each
+# mode with its slow one, and the abstract and pin order with the functional slow one.
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_NAMES := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
 VIEW_LIBS := $(foreach view,$(VIEW_NAMES),$(VIEW_DIR)/$(DESIGN_NAME)_$(view).lib)
+VIEW_SDCS := $(foreach mode,func shift capture,$(VIEW_DIR)/constraints/$(DESIGN_NAME)_$(mode).sdc)
+VIEW_PINS := $(VIEW_DIR)/$(DESIGN_NAME)_pins.csv
 
-$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/final.odb
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/pin_order.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
 	$(LAYOUT_ENV) SDC_FILE=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_MODE=$(firstword $(subst _, ,$*)) \
 	  VIEW_CORNER=$(lastword $(subst _, ,$*)) $(LAYPNR) -exit flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
@@ -103,6 +105,9 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/final.odb
 	@test -f $@
 
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(VIEW_DIR)/$(DESIGN_NAME)_func_slow.lib ;
+
+$(VIEW_DIR)/constraints/$(DESIGN_NAME)_%.sdc: $(VIEW_DIR)/$(DESIGN_NAME)_%_slow.lib ;
+$(VIEW_PINS): $(VIEW_DIR)/$(DESIGN_NAME)_func_slow.lib ;
 
 # UNIT SIZE
 # The same synthesis with every module kept, for cells, registers and area by unit. It writes
