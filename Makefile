@@ -134,12 +134,21 @@ include tools/flow.mk
 
 # HAND-OFF
 # GDS, abstract, timing models, netlist, parasitics and the constraints of every mode, in one folder.
-views: $(VIEW_LIBS) $(VIEW_DIR)/$(DESIGN_NAME).lef $(LAYOUT_DIR)/final.gds
+# The constraints are the timer's own of each mode, with the port budgets as numbers.
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_PINS) $(VIEW_DIR)/$(DESIGN_NAME).lef $(LAYOUT_DIR)/final.gds
 	cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
 	cp $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(DESIGN_NAME).v
 	cp $(LAYOUT_DIR)/final.spef $(VIEW_DIR)/$(DESIGN_NAME).spef
-	mkdir -p $(VIEW_DIR)/constraints
-	cp constraints/*.sdc $(VIEW_DIR)/constraints/
+
+# The timing models against the flat block at a sample of ports, and the constraints read back,
+# on the views that make views left.
+CHECK_VIEWS_DIR ?= $(BUILD)/checks/views
+CHECK_VIEWS_FLAGS ?=
+.PHONY: check-views
+check-views:
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	python3 scripts/check_views.py --views $(VIEW_DIR) --layout $(LAYOUT_DIR) --out $(CHECK_VIEWS_DIR) \
+	  $(CHECK_VIEWS_FLAGS) > $(CHECK_VIEWS_DIR).log 2>&1; status=$$?; cat $(CHECK_VIEWS_DIR).log; exit $$status
 
 # CHECKS
 # Sign-off's early checks of constraints and taps on the placed DEF.
@@ -162,11 +171,11 @@ model:
 occ-sim:
 	sh tests/occ/run.sh --seed 1
 
-# The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks,
-# which run whatever the command found.
-signoff: gds final
+# The whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then the
+# project's own checks, which run whatever the command found.
+signoff: gds final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff; status=$$?; \
-	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff; own=$$?; \
+	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff check-views; own=$$?; \
 	  test $$status -eq 0 -a $$own -eq 0
 
 # LAYOUT TARGETS
