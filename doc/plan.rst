@@ -727,14 +727,27 @@ per-bank rows and timers, and the lane and reduction pipelines).
 
 Signals route on M2 to M7 (M1 carries the cell pins and rails). M8 and M9 carry
 only power. The grid is M1/M2 rails, M5 and M6 straps every 5.4 um, M7 straps
-every 10.8 um, and M8 and M9 straps 2.0 um wide every 10 um, fed from bumps at a
+every 5.4 um, and M8 and M9 straps 2.0 um wide every 10 um, fed from bumps at a
 40 um pitch, each modelled as a 16 um line of source points on the M9 strap
 nearest its pad. Over each memory a grid of its own lays M5 straps every
-1.08 um, joined to the macro's M4 supply bars and to the core's M6. At the
-core's pitch alone each 8.4 um bar of a register file met one or two M5
-straps, and the south band's macros dropped 4.8% (runs/r13). At the workload's
-114 mW the sign-off drop is 2.32% on VDD and 2.88% on VSS against 3%
-(runs/r16), an estimate since the macros' power is their typical Liberty's.
+1.08 um, joined to the macro's M4 supply bars, and M6 straps every 2.7 um,
+joined to the core's M7.
+
+Each memory draws 2 mW, 3.2 mA at 0.63 V, and its current reaches M7 only
+where an M6 strap of its rail crosses an M7 strap of the same rail above it.
+At the core's pitch alone each 8.4 um bar of a register file met one or two M5
+straps, and the south band's macros dropped 4.8% (runs/r13), which the fine
+M5 straps cured. With the M6 straps every 5.4 um and the M7 straps every
+10.8 um, the command queue's memory (14.6 x 6.0 um) still met two VDD M6 straps
+but only one VSS strap, and one VSS M7 strap against two VDD. Its whole VSS
+current then came up one via stack (4.5 mA) after up to 9 um of 0.29 um M6, and
+VSS dropped 2.88% against 2.32% on VDD (runs/r19). Which rail is worse at a
+macro follows from where the strap pattern happens to fall, so the grid now
+gives every macro at least two crossings of each rail: M7 straps every 5.4 um
+take 20% of M7, where the signals use little (29 mm of wire in r19), and the
+macros' own M6 straps every 2.7 um bring two of each rail over the 6 um memory.
+The drop fell to 1.65% on VDD and 1.62% on VSS (runs/r20), an estimate since
+the macros' power is their typical Liberty's.
 
 Clock trees
 -----------
@@ -787,7 +800,16 @@ to move all leaves to where most of them have room, then each tap and each
 leaf that is still short of room takes the drive and Vt flavour, of 24, that
 leaves its registers the most room, with at most 45 ps of edge at SS. The
 changed cells are legalized and routed again, and the passes repeat until
-every leaf has 0.25 ps of room at both ends (runs/r19).
+every leaf has 0.25 ps of room at both ends. Each reroute moves the leaves
+again by up to 1 ps, so only the first two passes size the delay line, which
+moves every leaf, and a last pass changes only Vt flavours, whose cells have
+the same outline and pins, so that the wires stay as extracted (runs/r20).
+
+The stage and the final reports extract the wires with the same extractor and
+rules as sign-off, on the DEF. The layout tool's own extraction read 9% more
+wire capacitance on the same layout (101.1 against 92.1 pF in r19), which
+moved the leaves by about 1 ps: r19's window held on the flow's figures but
+put 312 registers 0.8 ps early on sign-off's (runs/r20).
 
 Scan
 ----
