@@ -766,8 +766,9 @@ the four above and the floorplan and clock targets of the layout. Each is a
 damages one built file in a copy of the project and its build. The check runs
 with ``make -o`` on that file, because the copy holds no databases and make
 would otherwise start the layout again. It must pass on the clean copy and
-fail on the damaged one with the text below. All six did so on the r19 layout
-(faults run build/h-faults/so).
+fail on the damaged one with the text below. All six did so on the r19 layout,
+and on the r20 layout once the reset and clock faults found their cells by
+structure rather than by the repair buffers' names.
 
 .. list-table::
    :header-rows: 1
@@ -800,8 +801,8 @@ fail on the damaged one with the text below. All six did so on the r19 layout
      - the orientation target fails on that memory, now R0
    * - ``weak_phy_leaf``
      - ``check-clocks``
-     - ``clk_mc_leaf_7_1`` a BUFx4 instead of a BUFx12 (final.def)
-     - ``20 outside 300 to 350``, the leaf's 20 snoop registers
+     - ``clk_mc_leaf_7_1`` a BUFx4 in place of its own size (final.def)
+     - ``FAIL  phy_insertion``, with the leaf's 21 snoop registers outside on r20
 
 The faults of earlier placed netlists are not part of sign-off: a scan input
 tied to X, swapped, joined, crossed and bypassed chains, an inverter in a clock,

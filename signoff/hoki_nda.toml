@@ -166,7 +166,7 @@ needs = ["build/layout/place_detail.def"]
 name = "weak_phy_leaf"
 build = "python3 tests/faults/weak_phy_leaf.py"
 command = "make -o build/layout/final.def check-clocks"
-says = "20 outside 300 to 350"
+says = "FAIL  phy_insertion"
 needs = ["build/layout/final.def", "build/layout/final.spef"]
 
 [[fault]]

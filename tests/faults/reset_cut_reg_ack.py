@@ -7,18 +7,22 @@ import sys
 netlist = pathlib.Path("build/layout/final.v")
 text = netlist.read_text()
 
-# The next state of reg_ack is the OA33 _119339_, whose A group is the AND _105720_ of the
-# request term (A) and the synchronized register reset (B). The A group is tied to the
-# request term alone, which leaves the other users of _105720_ as they are.
-gate = r"OA33x2_ASAP7_75t_R _119339_ ("
-reset_and = ".A(_026149_),\n    .B(net7840),\n    .Y(_037847_));"
-
-if text.count(gate) != 1 or text.count(reset_and) != 1:
-    sys.exit(f"{netlist}: the next-state gates of reg_ack are not the expected ones")
-start = text.index(gate)
+# The next state of reg_ack is the OA33 _119339_ of synthesis, whose A group is one AND of the
+# request term (A) and the synchronized register reset (B, through a repair buffer whose name
+# follows the layout). The A group is tied to the request term alone, which leaves the other
+# users of the AND as they are.
+gate = re.search(r"OA33x2_ASAP7_75t_\w+ _119339_ \(\.A1\((\S+?)\),\s*\.A2\(\1\),\s*\.A3\(\1\),", text)
+if not gate:
+    sys.exit(f"{netlist}: the next-state gate of reg_ack is not the expected one")
+term = gate.group(1)
+reset_and = re.findall(r"AND2x\w+ \S+ \(\.A\((\S+?)\),\s*\.B\((\S+?)\),\s*\.Y\(" + re.escape(term) + r"\)\);", text)
+if len(reset_and) != 1:
+    sys.exit(f"{netlist}: the AND that drives {term} is not the expected one")
+request = reset_and[0][0]
+start = gate.start()
 end = text.index(";", start)
-body, count = re.subn(r"\.(A[123])\(_037847_\)", r".\1(_026149_)", text[start:end])
+body, count = re.subn(r"\.(A[123])\(" + re.escape(term) + r"\)", r".\1(" + request + ")", text[start:end])
 if count != 3:
     sys.exit(f"{netlist}: {count} of the 3 reset inputs of _119339_ found")
 netlist.write_text(text[:start] + body + text[end:])
-print("reg_ack next state cut from the register reset")
+print(f"reg_ack next state cut from the register reset ({term} replaced by {request})")
