@@ -1473,10 +1473,15 @@ hold. "Largest cell" leaves out the launching register.
 Views
 -----
 
-``make views`` gathers the hand-off views in ``build/layout/views``. They are
-built from the layout of the flow (``build/layout``), not from sign-off's own
-extraction, and they are not committed. The r19 views were written from the r19
-layout, each timing model in a session of its own.
+``make views`` gathers the hand-off views in ``build/layout/views``, and
+``make check-views`` checks them. They are built from the final layout and its
+SPEF, which is the same extraction that sign-off makes (the kit's rules in
+OpenROAD on the final DEF). They are not committed: the six timing models and
+the abstract come to 24.0 MB, over the 20 MB that the repository takes for
+views, the gzip form would be compared byte for byte rather than within the
+rebuilt check's Liberty tolerance, and every file starts with the layout
+tool's own header line. A clean checkout rebuilds them exactly (three builds
+of the r19 views were byte-identical).
 
 .. list-table::
    :header-rows: 1
@@ -1488,19 +1493,35 @@ layout, each timing model in a session of its own.
    * - ``hoki_nda_MODE_slow.lib``, ``hoki_nda_MODE_fast.lib`` for func, shift
        and capture
      - a timing model of the block in that mode, at SS (slow) or FF (fast)
-     - The timer's model writer on the final database with the flow's SPEF and
+     - The timer's model writer on the final database with the final SPEF and
        the mode's constraints, one corner loaded in each session, because with
        both loaded the fast model took the slow corner's clock-to-output. There
        is no TT model. The writer drops path exceptions given with
        ``-through`` or ``-to``, so the crossings' bounds are missing and the
        models may be tighter than the block. No driving cell is set on the
        ports (a driving cell on a clock port adds its delay into every arc),
-       and the level above must give its own drive. Arcs through the macros
-       rest on their typical-only Liberty and are estimates.
+       and the level above must give its own drive. The delay arcs are
+       nominal, so the level above applies its own derate, while the check
+       arcs hold the block's 5%. Arcs through the macros rest on their
+       typical-only Liberty and are estimates.
    * - ``hoki_nda.lef``
      - the abstract: outline, pins, VDD and VSS straps on M9, obstructions
      - Written once, in the func slow session, with every layer that the block
        uses blocked over the whole outline (M1 to M9 and the implant layers).
+   * - ``hoki_nda_pins.csv``
+     - the pin order, one row per port (1,517): group, port, direction, edge,
+       layer, x and y in um, clock, and the port's max and min budget in ps
+     - Written by the func slow session from the layout and from the
+       constraints as the timer wrote them, so the budgets are the functional
+       mode's.
+   * - ``constraints/hoki_nda_MODE.sdc``
+     - the constraints of each mode, for the block's ports and clocks
+     - Written by the timer in the mode's slow session, with the port budgets
+       resolved to numbers and the ports' driving cells set back. They read
+       without the sign-off command's procedures, which the project's own
+       ``constraints/`` files source. ``make check-views`` reads each back with
+       the final netlist and finds the same worst setup and hold slack as the
+       project's own constraints, at both corners.
    * - ``hoki_nda.gds``
      - the layout
      - The routed DEF merged with the kit's cell layouts. The memory macros
@@ -1511,27 +1532,13 @@ layout, each timing model in a session of its own.
      - A copy of the final stage's netlist, without supply pins, taps or
        fillers.
    * - ``hoki_nda.spef``
-     - the flow's extraction of the final layout
-     - A copy of the final stage's SPEF. Sign-off extracts again for its own
-       reports, and its SPEF is not part of the views.
-   * - ``constraints/*.sdc``
-     - the mode files (``func.sdc``, ``shift.sdc``, ``capture.sdc``) and the
-       files they read
-     - A copy of ``constraints/``. The mode files read the other files from
-       ``constraints/`` relative to the working folder, and ``south.sdc`` and
-       ``north.sdc`` need ``at_mean_arrival``, a procedure of the sign-off
-       command that the mode files source by its installed path. The level above
-       must provide both, or write its own budgets for the block's ports.
+     - the extraction of the final layout
+     - A copy of the final stage's SPEF, equal to sign-off's own at SS.
 
-Two views are being added to ``make views`` and are not part of the r19
-hand-off. Their first files are in ``build/layout/views``, and no figure of
-these notes comes from them.
-
-- ``hoki_nda_pins.csv``, the pin order as a table of 1,517 rows (group, port,
-  direction, edge, layer, x and y in um, clock and the port's max and min
-  budget in ps), written by the func slow session from the layout and from the
-  constraints as the timer wrote them.
-- ``constraints/hoki_nda_MODE.sdc``, one file for each mode, written by the
-  timer in the mode's slow session with the port budgets resolved and the
-  ports' driving cells set back. They read without the sign-off command's
-  procedures, and they take the place of the copy of ``constraints/``.
+``make check-views`` times a sample of 21 inputs and 15 outputs, every port
+group, in every mode at both corners, once from each model and once in the
+flat block, and compares setup, hold and clock-to-output (628 arcs). A model
+may differ from the block by 1 ps or 0.5% of the path, or by 2% where the
+model is the slower, since the model's writer and OpenROAD read the long reset
+path of ``rst_mc_n`` in the test modes up to 0.89% apart, the model always the
+slower. A model with one arc scaled by 1.1 fails it.

@@ -17,3 +17,5 @@ r16,2026-12-21,30ba85a (RTL cefeedf and 8eb69ab),whole sign-off,24.5,0.0,8.8,0,0
 r17,2026-12-21,c35ccf0 (RTL cefeedf and 8eb69ab),whole sign-off,36.6,0.0,10.0,0,0,16388,80893
 r18,2026-12-22,640d359 (layout of r17),whole sign-off,36.6,0.0,10.0,0,0,16388,80893
 r19,2026-12-22,25cd919 (RTL cefeedf and 8eb69ab),whole sign-off,36.6,0.0,10.0,0,0,16389,80893
+r20,2026-12-22,work tree of 1be3ed6 (grid and extraction),final layout; sign-off slack and ir only,,0.0,,0,,16545,80893
+r21,2026-12-22,work tree of 74b3965 (stronger spine; dropped),clock tree,22.8,0.0,9.2,,,,80893
