@@ -814,3 +814,25 @@ failed its check once.
 The reset check does not see a missing ``rst_mac_n``, because without a batch
 no ``clk_mac`` state reaches the checked outputs. Capture mode and memory writes
 in shift are not simulated.
+
+Layout and view checks
+----------------------
+
+Three more own checks run after the sign-off command in ``make signoff``.
+
+- ``make check-clocks`` times the PHY window, the ``clk_mac`` insertion and
+  the skew of each domain on the final SPEF, and ``make check-clocks-signoff``
+  does the same on the SPEF that sign-off extracted from the same layout. On
+  r19 the two differed (0 and 312 registers outside), because the flow then
+  used the layout tool's own extractor. Since r20 the final SPEF is made by
+  the extractor that sign-off runs, and the two agree. The second one was seen
+  to fail on r19's layout, and the first one fails on the ``weak_phy_leaf``
+  fault.
+- ``make check-layout`` holds the final DEF to the floorplan, scan and Vt
+  targets, as ``make check-floorplan`` holds the placed one.
+- ``make check-views`` holds each timing model to the flat block at a sample
+  of ports of every group, in every mode at both corners, and reads each
+  timer-written SDC back into the final netlist. The tolerances and their
+  reasons are in the integration notes (Views). It was seen to fail on a
+  model with one arc scaled by 1.1 (``tests/cases/views_damaged.py``), on a
+  garbled line and on a missing file.
