@@ -6,8 +6,9 @@ DDR5 buffer device, one flat ASAP7 block with 13 SRAM macros. It faces the PHY
 on its south edge, where it snoops the host's commands, takes the read data of
 two ranks and sends its own commands and write data. The register port, the
 array clock and the test pins are on the north edge. These notes are for the
-team that places the block in the level above. Every figure comes from run r19,
-the layout signed off from commit ``25cd919``, unless another run is named.
+team that places the block in the level above. Every figure comes from run r22,
+the release run of release 1.0 (commit ``228968c``, tag ``v1.0``), unless
+another run is named.
 
 Outline
 -------
@@ -20,16 +21,16 @@ Outline
      - source
    * - die (LEF ``SIZE``, ``CLASS BLOCK``, origin 0 0)
      - 250.56 x 125.28 um, 31,390 um2
-     - r19 floorplan report and abstract
+     - r22 floorplan report and abstract
    * - core
      - 246.24 x 120.96 um, 2.16 um (eight rows) inside the die on every side
-     - r19 floorplan report
+     - r22 floorplan report
    * - utilization
      - 51.5% at the floorplan, 55.5% placed
-     - r19, ``make check-layout``
+     - r22, ``make check-layout``
    * - placed cells
-     - 93,941 (taps and fillers aside), 13 macros
-     - r19
+     - 94,009 (taps and fillers aside), 13 macros
+     - r22, ``make check-layout``
 
 The block is a 2:1 rectangle with its long edge south, sized in the Hoki-NDA
 design plan (Floorplan) for 52% starting utilization.
@@ -128,7 +129,7 @@ whenever the grid changes. The level above must land its bumps on these straps
 at this pitch or closer, or the figures below do not hold.
 
 Sign-off's static drop at SS (0.63 V) was taken with ideal supplies at those
-points, at the workload's 114.2 mW, with each macro at 2 mW:
+points, at the workload's 114.3 mW, with each macro at 2 mW:
 
 .. list-table::
    :header-rows: 1
@@ -139,24 +140,24 @@ points, at the workload's 114.2 mW, with each macro at 2 mW:
      - block limit
      - left of 3%
    * - VDD
-     - 2.32% (14.6 mV)
-     - ``u_mc.u_queue.u_ram.u_ram`` (125.283, 33.264)
+     - 1.65% (10.4 mV)
+     - ``u_read_xfer.g_slice[1].u_rf.u_rf`` (83.236, 28.080)
      - 3%
-     - 0.68% (4.3 mV)
+     - 1.35% (8.5 mV)
    * - VSS
-     - 2.88% (18.1 mV)
-     - ``u_mc.u_queue.u_ram.u_ram`` (125.283, 32.880)
+     - 1.62% (10.2 mV)
+     - ``u_result_xfer.g_slice[0].u_rf.u_rf`` (65.092, 28.080)
      - 3%
-     - 0.12% (0.8 mV)
+     - 1.38% (8.7 mV)
 
 These are estimates, because the macros have typical-only Liberty and their
 power is the 2 mW a macro that the sign-off configuration states. The drops of
 stacked levels add, since the block's analysis starts from ideal bumps. The
 shared budget from the supply to the block's cells is not on record. If the
 block's own 3% is taken as that shared budget, the last column is all that the
-package and the level above may drop ahead of the bumps, and on VSS that is
-under 1 mV. The level above should therefore get a budget of its own before
-its grid is drawn.
+package and the level above may drop ahead of the bumps, about 8.5 mV on
+either rail. The level above should still get a budget of its own before its
+grid is drawn.
 
 Clocks
 ------
@@ -211,41 +212,47 @@ reference pin.
 
    * - figure
      - limit
-     - r19
+     - r22
      - made by
    * - ``clk_mc`` at the PHY-facing registers, SS, early
      - 300 to 350 ps
-     - 300.2 to 302.6 ps
-     - ``make check-clocks``
+     - 300.0 to 302.3 ps
+     - ``make check-clocks``, and ``make check-clocks-signoff`` on sign-off's
+       own SPEF
    * - ``clk_mc`` at the PHY-facing registers, SS, late
      - 300 to 350 ps
-     - 347.1 to 349.3 ps
-     - ``make check-clocks``
-   * - least room to the window at a leaf
-     - 0.25 ps
-     - 0.32 ps
-     - the spine trim stage (r19 record)
+     - 347.0 to 350.0 ps
+     - the same
+   * - least room to the window
+     - above 0
+     - 0.008 ps early, 0.029 ps late
+     - the arrivals of ``make check-clocks-signoff``, printed to four
+       decimals by a copy of its script
    * - ``clk_mc`` reference arrival for the port delays (SS / TT / FF)
      -
-     - 304.0 / 224.9 / 179.9 ps
+     - 299.2 / 220.1 / 176.5 ps
      - sign-off, reference rows of the timing facts
    * - spread of the registers on port paths about their mean
-     - 5% of the period or 30 ps
-     - 21.3 ps
+     - 5% of the period (58.8 ps)
+     - 26.6 ps
      - sign-off, clocks check
    * - ``clk_mac`` latest late arrival
      - at most 350 ps
-     - 320.9 ps
+     - 309.5 ps
      - ``make check-clocks``
    * - skew (spread of mean arrivals) ``clk_mc`` / ``clk_mac`` / ``clk_reg``
      - at most 80 ps each
-     - 31.0 / 11.2 / 3.5 ps
+     - 36.8 / 15.5 / 1.9 ps
      - ``make check-clocks``
 
-The window holds on the flow's extraction, which ``make check-clocks`` reads.
-Sign-off does not measure it, and a change of extraction rules could move it by
-more than that room. The ``clk_reg`` reference arrival for the register port
-is 152.0 ps at SS, 112.5 ps at TT and 90.5 ps at FF.
+The final SPEF is made by the same extraction as sign-off's, so both window
+checks read the same figures. The window holds, but with almost no room: the
+spine trim stage aims at 0.8 ps at both ends of every leaf and ends its six
+passes at a least room of -0.00 ps in its own session. Any change of the
+layout, the extraction rules or the derates will move registers out, so the
+window must be checked again after every ECO. Sign-off itself does not measure
+it. The ``clk_reg`` reference arrival for the register port is 160.1 ps at SS,
+117.0 ps at TT and 92.7 ps at FF.
 
 In shift the tester holds ``test_mode`` and ``scan_en`` at 1 and drives
 ``clk_scan`` at up to 100 MHz, ``scan_in`` and the strobe of ``scan_out`` on
@@ -320,17 +327,17 @@ output carries 4 fF. In shift the functional inputs are held at 0 by case
 analysis and every output is bounded like an asynchronous path. In capture the
 register port is worked on ``clk_scan`` and bounded the same way.
 
-The tables below come from sign-off's own timing reports of r19
+The tables below come from sign-off's own timing reports of r22
 (``build/signoff/timing``), made by
 
 .. code-block:: text
 
-   python3 scripts/port_timing.py build/signoff/timing --run r19 \
+   python3 scripts/port_timing.py build/signoff/timing --run r22 \
      --hidden 'capture:reg_*' --hidden 'rst_*_n'
 
 and pasted here unchanged. They are the evidence that the south-edge ports
-meet their delays at every corner. We renew them from the release run with the
-same command.
+meet their delays at every corner. The worst internal paths of each mode, from
+the same run of the script, are in the run record of r22.
 
 The script reads three of sign-off's files in each mode and corner, and
 sign-off's netlist of the timed layout (``build/signoff/layout/final.v``):
@@ -350,12 +357,12 @@ sign-off's netlist of the timed layout (``build/signoff/layout/final.v``):
   holds the five worst of the mode. Port paths appear there only when they are
   among those.
 
-Two groups are hidden in r19, both on setup:
+Two groups are hidden in r22, both on setup:
 
 - In capture the register port's inputs are bounded like the resets, and
   ``reg_req`` meets ``rst_reg_n`` (which acts directly in test mode) in the
   logic ahead of ``u_reg.req_in``. That flop's row starts at ``rst_reg_n``
-  (661.4 ps at SS, 771.3 ps at TT, 832.2 ps at FF), so the register port's own
+  (662.1 ps at SS, 771.7 ps at TT, 832.5 ps at FF), so the register port's own
   worst setup path in capture is not on record at any corner.
 - The resets reach most registers through logic that other registers share.
   Their worst setup path is on record in shift and in capture at TT and FF,
@@ -364,19 +371,17 @@ Two groups are hidden in r19, both on setup:
 
 Neither group faces the PHY, and every south-edge group has its figure at
 every corner in func and capture. In capture the resets act directly, so the
-worst path into ``accel_valid[0]`` starts at ``rst_mc_n`` and is bounded at
-1.0 ns less the 470 ps output budget (101.0 ps of slack at SS in r19).
+worst path into ``accel_cmd[0]`` starts at ``rst_mc_n`` and is bounded at
+1.0 ns less the 470 ps output budget (108.1 ps of slack at SS).
 
 A setup figure of about 5 ns on ``reg_*`` is the 4.5 ns budget in a 10 ns
-period. The hold slacks of 10.0 ps at FF sit at the 10 ps margin of the flow's
-hold repair after the clock trees. "Skew" in the path tables is the capture
-clock's arrival less the launch clock's, each from its own clock edge, with the
-reconvergence credit added. A negative skew costs setup and a positive one costs
-hold. "Largest cell" leaves out the launching register.
+period. The least hold slack of a port, 9.3 ps at FF on ``reg_wdata[6]``, lies
+above the 5 ps margin that the flow's last hold repair keeps on extracted
+wires and below the 10 ps of the repair after the clock trees.
 
-.. Tables made by scripts/port_timing.py from run r19; do not edit by hand.
+.. Tables made by scripts/port_timing.py from run r22; do not edit by hand.
 
-.. list-table:: Port groups in func mode (r19), worst slack (ps)
+.. list-table:: Port groups in func mode (r22), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -390,65 +395,65 @@ hold. "Largest cell" leaves out the launching register.
      - Far register
    * - ``snoop_*``
      - SS
-     - 230.8
-     - ``snoop_bank[10]``
-     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
-     - 49.6
-     - ``snoop_valid[3]``
-     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+     - 232.6
+     - ``snoop_row[67]``
+     - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
+     - 40.7
+     - ``snoop_valid[0]``
+     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 450.8
-     - ``rank0_rd_data[103]``
-     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
-     - 50.5
+     - 453.5
+     - ``rank0_rd_data[91]``
+     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
+     - 47.7
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - SS
-     - 452.0
-     - ``rank1_rd_data[50]``
-     - ``u_mc.u_rd_capture.pin_data[306]$_DFF_P_``
-     - 44.3
+     - 453.3
+     - ``rank1_rd_data[107]``
+     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
+     - 38.0
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - SS
-     - 519.2
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
-     - 111.7
-     - ``rank0_wr_data[16]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[16]$_DFF_P_``
+     - 513.5
+     - ``rank0_wr_data[111]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
+     - 116.1
+     - ``rank0_wr_data[230]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[230]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 509.1
+     - 499.6
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 111.1
-     - ``rank1_wr_data[124]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+     - 116.8
+     - ``rank1_wr_data[230]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[230]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 252.2
-     - ``accel_valid[0]``
+     - 256.5
+     - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 114.2
-     - ``accel_col[23]``
-     - ``u_mc.u_issue.pin_col[23]$_DFF_P_``
+     - 118.8
+     - ``accel_col[36]``
+     - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
      - SS
-     - 5024.9
+     - 5035.8
      - ``reg_req``
      - ``u_reg.req_in$_DFF_P_``
-     - 41.1
-     - ``reg_addr[2]``
-     - ``u_reg.addr_in[2]$_DFF_P_``
+     - 38.7
+     - ``reg_wdata[9]``
+     - ``u_reg.wdata_in[9]$_DFF_P_``
    * - scan and test
      - SS
-     - 710.1
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 726.7
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -462,65 +467,65 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - ``snoop_*``
      - TT
-     - 326.8
-     - ``snoop_bank[10]``
-     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
-     - 27.7
-     - ``snoop_valid[3]``
-     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+     - 329.9
+     - ``snoop_row[67]``
+     - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
+     - 22.5
+     - ``snoop_valid[0]``
+     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 547.2
-     - ``rank0_rd_data[103]``
-     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
-     - 29.7
+     - 550.6
+     - ``rank0_rd_data[91]``
+     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
+     - 25.2
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - TT
-     - 548.2
-     - ``rank1_rd_data[102]``
-     - ``u_mc.u_rd_capture.pin_data[358]$_DFF_P_``
-     - 25.3
+     - 550.6
+     - ``rank1_rd_data[107]``
+     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
+     - 19.4
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - TT
-     - 563.3
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
-     - 78.0
-     - ``rank0_wr_data[127]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[127]$_DFF_P_``
+     - 558.0
+     - ``rank0_wr_data[78]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
+     - 81.9
+     - ``rank0_wr_data[220]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[220]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 557.0
+     - 548.7
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 77.1
-     - ``rank1_wr_data[124]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+     - 82.1
+     - ``rank1_wr_data[223]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - TT
      - 376.7
-     - ``accel_valid[0]``
+     - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 80.0
-     - ``accel_valid[3]``
-     - ``u_mc.u_issue.pin_valid[3]$_SDFF_PP0_``
+     - 83.8
+     - ``accel_col[36]``
+     - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
      - TT
-     - 5085.4
+     - 5092.1
      - ``reg_req``
      - ``u_reg.req_in$_DFF_P_``
-     - 20.8
-     - ``reg_addr[2]``
-     - ``u_reg.addr_in[2]$_DFF_P_``
+     - 19.9
+     - ``reg_wdata[6]``
+     - ``u_reg.wdata_in[6]$_DFF_P_``
    * - scan and test
      - TT
-     - 805.3
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 814.5
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -534,65 +539,65 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - ``snoop_*``
      - FF
-     - 375.9
-     - ``snoop_bank[10]``
-     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
-     - 16.9
-     - ``snoop_valid[3]``
-     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+     - 377.6
+     - ``snoop_bank[19]``
+     - ``u_mc.u_snoop.pin_bank[19]$_DFF_P_``
+     - 14.2
+     - ``snoop_valid[0]``
+     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 595.9
-     - ``rank0_rd_data[103]``
-     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
-     - 19.7
+     - 598.3
+     - ``rank0_rd_data[91]``
+     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
+     - 15.4
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - FF
-     - 596.7
-     - ``rank1_rd_data[50]``
-     - ``u_mc.u_rd_capture.pin_data[306]$_DFF_P_``
-     - 16.0
+     - 598.2
+     - ``rank1_rd_data[107]``
+     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
+     - 11.5
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - FF
-     - 589.2
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
-     - 57.9
-     - ``rank0_wr_data[127]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[127]$_DFF_P_``
+     - 584.8
+     - ``rank0_wr_data[78]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
+     - 60.3
+     - ``rank0_wr_data[232]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[232]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 585.4
+     - 579.1
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 57.3
-     - ``rank1_wr_data[124]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+     - 60.6
+     - ``rank1_wr_data[223]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 446.5
-     - ``accel_valid[0]``
+     - 444.3
+     - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 59.8
-     - ``accel_row[68]``
-     - ``u_mc.u_issue.pin_row[68]$_SDFF_PP0_``
+     - 62.2
+     - ``accel_cmd[3]``
+     - ``u_mc.u_issue.pin_cmd[3]$_DFF_P_``
    * - ``reg_*``
      - FF
-     - 5114.6
+     - 5118.6
      - ``reg_req``
      - ``u_reg.req_in$_DFF_P_``
-     - 10.6
-     - ``reg_addr[2]``
-     - ``u_reg.addr_in[2]$_DFF_P_``
+     - 9.3
+     - ``reg_wdata[6]``
+     - ``u_reg.wdata_in[6]$_DFF_P_``
    * - scan and test
      - FF
-     - 859.1
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 867.8
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -605,7 +610,7 @@ hold. "Largest cell" leaves out the launching register.
      - 
      - 
 
-.. list-table:: Port groups in shift mode (r19), worst slack (ps)
+.. list-table:: Port groups in shift mode (r22), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -643,15 +648,15 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - ``rank0_wr_*``
      - SS
-     - 867.4
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 868.7
+     - ``rank0_wr_data[111]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
      - false path
      - 
      - 
    * - ``rank1_wr_*``
      - SS
-     - 857.1
+     - 854.8
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
      - false path
@@ -659,15 +664,15 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - ``accel_*``
      - SS
-     - 571.0
-     - ``accel_valid[0]``
+     - 578.1
+     - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - false path
      - 
      - 
    * - ``reg_*``
      - SS
-     - 854.4
+     - 852.6
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -675,17 +680,17 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - scan and test
      - SS
-     - 710.1
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 726.7
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
    * - ``rst_*_n``
      - SS
-     - 158.6
+     - 157.9
      - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[275]$_SDFF_PP0_``
+     - ``u_read_xfer.wr_gray[1]$_DFF_P_``
      - false path
      - 
      - 
@@ -715,15 +720,15 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - ``rank0_wr_*``
      - TT
-     - 909.0
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 909.9
+     - ``rank0_wr_data[111]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
      - false path
      - 
      - 
    * - ``rank1_wr_*``
      - TT
-     - 902.3
+     - 900.8
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
      - false path
@@ -731,15 +736,15 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - ``accel_*``
      - TT
-     - 695.0
-     - ``accel_valid[0]``
+     - 698.7
+     - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - false path
      - 
      - 
    * - ``reg_*``
      - TT
-     - 900.7
+     - 899.6
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -747,17 +752,17 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - scan and test
      - TT
-     - 805.3
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 814.5
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
    * - ``rst_*_n``
      - TT
-     - 410.2
+     - 422.4
      - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[275]$_SDFF_PP0_``
+     - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
      - false path
      - 
      - 
@@ -787,15 +792,15 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - ``rank0_wr_*``
      - FF
-     - 933.0
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
+     - 933.6
+     - ``rank0_wr_data[78]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
      - false path
      - 
      - 
    * - ``rank1_wr_*``
      - FF
-     - 928.9
+     - 927.8
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
      - false path
@@ -804,14 +809,14 @@ hold. "Largest cell" leaves out the launching register.
    * - ``accel_*``
      - FF
      - 765.2
-     - ``accel_valid[0]``
+     - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - false path
      - 
      - 
    * - ``reg_*``
      - FF
-     - 926.3
+     - 925.5
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -819,22 +824,22 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - scan and test
      - FF
-     - 859.1
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 867.8
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
    * - ``rst_*_n``
      - FF
-     - 549.0
+     - 558.2
      - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[275]$_SDFF_PP0_``
+     - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
      - false path
      - 
      - 
 
-.. list-table:: Port groups in capture mode (r19), worst slack (ps)
+.. list-table:: Port groups in capture mode (r22), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -848,52 +853,52 @@ hold. "Largest cell" leaves out the launching register.
      - Far register
    * - ``snoop_*``
      - SS
-     - 230.8
-     - ``snoop_bank[10]``
-     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
-     - 49.6
-     - ``snoop_valid[3]``
-     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+     - 232.6
+     - ``snoop_row[67]``
+     - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
+     - 40.7
+     - ``snoop_valid[0]``
+     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 450.8
-     - ``rank0_rd_data[103]``
-     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
-     - 50.5
+     - 453.5
+     - ``rank0_rd_data[91]``
+     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
+     - 47.7
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - SS
-     - 452.0
-     - ``rank1_rd_data[50]``
-     - ``u_mc.u_rd_capture.pin_data[306]$_DFF_P_``
-     - 44.3
+     - 453.3
+     - ``rank1_rd_data[107]``
+     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
+     - 38.0
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - SS
-     - 519.2
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
-     - 111.7
-     - ``rank0_wr_data[16]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[16]$_DFF_P_``
+     - 513.5
+     - ``rank0_wr_data[111]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
+     - 116.1
+     - ``rank0_wr_data[230]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[230]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 509.1
+     - 499.6
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 111.1
-     - ``rank1_wr_data[124]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+     - 116.8
+     - ``rank1_wr_data[230]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[230]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 101.0
-     - ``accel_valid[0]``
+     - 108.1
+     - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
-     - 114.2
-     - ``accel_col[23]``
-     - ``u_mc.u_issue.pin_col[23]$_DFF_P_``
+     - 118.8
+     - ``accel_col[36]``
+     - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
      - SS
      - not in the reports
@@ -904,9 +909,9 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - scan and test
      - SS
-     - 710.1
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 726.7
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -920,52 +925,52 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - ``snoop_*``
      - TT
-     - 326.8
-     - ``snoop_bank[10]``
-     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
-     - 27.7
-     - ``snoop_valid[3]``
-     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+     - 329.9
+     - ``snoop_row[67]``
+     - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
+     - 22.5
+     - ``snoop_valid[0]``
+     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 547.2
-     - ``rank0_rd_data[103]``
-     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
-     - 29.7
+     - 550.6
+     - ``rank0_rd_data[91]``
+     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
+     - 25.2
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - TT
-     - 548.2
-     - ``rank1_rd_data[102]``
-     - ``u_mc.u_rd_capture.pin_data[358]$_DFF_P_``
-     - 25.3
+     - 550.6
+     - ``rank1_rd_data[107]``
+     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
+     - 19.4
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - TT
-     - 563.3
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
-     - 78.0
-     - ``rank0_wr_data[127]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[127]$_DFF_P_``
+     - 558.0
+     - ``rank0_wr_data[78]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
+     - 81.9
+     - ``rank0_wr_data[220]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[220]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 557.0
+     - 548.7
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 77.1
-     - ``rank1_wr_data[124]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+     - 82.1
+     - ``rank1_wr_data[223]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 225.0
-     - ``accel_valid[0]``
+     - 228.7
+     - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
-     - 80.0
-     - ``accel_valid[3]``
-     - ``u_mc.u_issue.pin_valid[3]$_SDFF_PP0_``
+     - 83.8
+     - ``accel_col[36]``
+     - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
      - TT
      - not in the reports
@@ -976,68 +981,68 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - scan and test
      - TT
-     - 805.3
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 814.5
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
    * - ``rst_*_n``
      - TT
-     - 225.0
+     - 228.7
      - ``rst_mc_n``
-     - ``accel_valid[0]`` (port)
+     - ``accel_cmd[0]`` (port)
      - false path
      - 
      - 
    * - ``snoop_*``
      - FF
-     - 375.9
-     - ``snoop_bank[10]``
-     - ``u_mc.u_snoop.pin_bank[10]$_DFF_P_``
-     - 16.9
-     - ``snoop_valid[3]``
-     - ``u_mc.u_snoop.pin_valid[3]$_SDFF_PP0_``
+     - 377.6
+     - ``snoop_bank[19]``
+     - ``u_mc.u_snoop.pin_bank[19]$_DFF_P_``
+     - 14.2
+     - ``snoop_valid[0]``
+     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 595.9
-     - ``rank0_rd_data[103]``
-     - ``u_mc.u_rd_capture.pin_data[103]$_DFF_P_``
-     - 19.7
+     - 598.3
+     - ``rank0_rd_data[91]``
+     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
+     - 15.4
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - FF
-     - 596.7
-     - ``rank1_rd_data[50]``
-     - ``u_mc.u_rd_capture.pin_data[306]$_DFF_P_``
-     - 16.0
+     - 598.2
+     - ``rank1_rd_data[107]``
+     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
+     - 11.5
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - FF
-     - 589.2
-     - ``rank0_wr_data[143]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[143]$_DFF_P_``
-     - 57.9
-     - ``rank0_wr_data[127]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[127]$_DFF_P_``
+     - 584.8
+     - ``rank0_wr_data[78]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
+     - 60.3
+     - ``rank0_wr_data[232]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[232]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 585.4
+     - 579.1
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 57.3
-     - ``rank1_wr_data[124]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[124]$_DFF_P_``
+     - 60.6
+     - ``rank1_wr_data[223]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - FF
      - 295.2
-     - ``accel_valid[0]``
+     - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
-     - 59.8
-     - ``accel_row[68]``
-     - ``u_mc.u_issue.pin_row[68]$_SDFF_PP0_``
+     - 62.2
+     - ``accel_cmd[3]``
+     - ``u_mc.u_issue.pin_cmd[3]$_DFF_P_``
    * - ``reg_*``
      - FF
      - not in the reports
@@ -1048,9 +1053,9 @@ hold. "Largest cell" leaves out the launching register.
      - 
    * - scan and test
      - FF
-     - 859.1
-     - ``scan_out[15]``
-     - ``u_mc.u_queue.entry[29]$_DFFE_PP_``
+     - 867.8
+     - ``scan_out[9]``
+     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -1058,12 +1063,12 @@ hold. "Largest cell" leaves out the launching register.
      - FF
      - 295.2
      - ``rst_mc_n``
-     - ``accel_valid[0]`` (port)
+     - ``accel_cmd[0]`` (port)
      - false path
      - 
      - 
 
-.. list-table:: Ports without data timing (r19)
+.. list-table:: Ports without data timing (r22)
    :header-rows: 1
    :widths: 20 30
 
@@ -1079,396 +1084,6 @@ hold. "Largest cell" leaves out the launching register.
      - clock
    * - ``snoop_col[43:0]``
      - not connected inside
-
-.. list-table:: Worst setup paths in func mode at SS (r19), times in ps
-   :header-rows: 1
-   :widths: 18 18 6 6 6 6 18 6 6 10
-
-   * - Start
-     - End
-     - Launch
-     - Capture
-     - Slack
-     - Data path
-     - Largest cell
-     - Largest wire
-     - Skew
-     - Limit
-   * - ``u_mac.u_reduce.g_lane[0].u_add.s2_total[1]$_DFF_P_``
-     - ``u_mac.u_reduce.g_lane[0].u_add.sum[27]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 36.6
-     - 907.3
-     - ``_117570_`` (OA331x2_ASAP7_75t_SL) 70.4
-     - 0.1
-     - -8.6
-     - data path, 24 cells
-   * - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.s2_total[1]$_DFF_P_``
-     - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.sum[28]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 42.7
-     - 888.8
-     - ``_092269_`` (OA331x2_ASAP7_75t_SL) 66.7
-     - 0.0
-     - -15.6
-     - data path, 24 cells
-   * - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_add.s1_shift[0]$_DFF_P_``
-     - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_add.s2_total[27]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 45.2
-     - 889.1
-     - ``_098697_`` (AO32x1_ASAP7_75t_R) 60.9
-     - 0.0
-     - -7.9
-     - data path, 20 cells
-   * - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.s2_total[1]$_DFF_P_``
-     - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.sum[26]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 45.4
-     - 891.9
-     - ``_092269_`` (OA331x2_ASAP7_75t_SL) 66.7
-     - 0.0
-     - -15.5
-     - data path, 24 cells
-   * - ``u_mac.u_reduce.g_lane[0].u_add.s2_total[1]$_DFF_P_``
-     - ``u_mac.u_reduce.g_lane[0].u_add.sum[26]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 47.5
-     - 896.7
-     - ``_117570_`` (OA331x2_ASAP7_75t_SL) 70.4
-     - 0.0
-     - -8.6
-     - data path, 24 cells
-
-.. list-table:: Worst hold paths in func mode at FF (r19), times in ps
-   :header-rows: 1
-   :widths: 18 18 6 6 6 6 18 6 6 10
-
-   * - Start
-     - End
-     - Launch
-     - Capture
-     - Slack
-     - Data path
-     - Largest cell
-     - Largest wire
-     - Skew
-     - Limit
-   * - ``u_mc.u_tracker.row[248]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[226]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.0
-     - 30.1
-     - 
-     - 0.1
-     - 5.5
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_tracker.row[61]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[56]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.1
-     - 30.0
-     - 
-     - 0.1
-     - 5.1
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_wr_stage.word[422]$_DFFE_PP_``
-     - ``u_mc.u_wr_stage.word[362]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.1
-     - 29.3
-     - 
-     - 0.0
-     - 4.8
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_wr_stage.word[327]$_DFFE_PP_``
-     - ``u_mc.u_wr_stage.word[324]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.1
-     - 30.0
-     - 
-     - 0.1
-     - 5.2
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_tracker.row[533]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[534]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.1
-     - 30.1
-     - 
-     - 0.1
-     - 5.2
-     - clock-to-output alone, no logic
-
-.. list-table:: Worst setup paths in shift mode at SS (r19), times in ps
-   :header-rows: 1
-   :widths: 18 18 6 6 6 6 18 6 6 10
-
-   * - Start
-     - End
-     - Launch
-     - Capture
-     - Slack
-     - Data path
-     - Largest cell
-     - Largest wire
-     - Skew
-     - Limit
-   * - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[275]$_SDFF_PP0_``
-     - clk_mc
-     - clk_scan
-     - 158.6
-     - 824.5
-     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
-     - 23.0
-     - 
-     - path bound 1000 ps
-   * - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
-     - clk_mc
-     - clk_scan
-     - 161.3
-     - 822.0
-     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
-     - 23.0
-     - 
-     - path bound 1000 ps
-   * - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[371]$_SDFF_PP0_``
-     - clk_mc
-     - clk_scan
-     - 162.6
-     - 820.6
-     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
-     - 23.0
-     - 
-     - path bound 1000 ps
-   * - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[273]$_SDFF_PP0_``
-     - clk_mc
-     - clk_scan
-     - 163.0
-     - 820.4
-     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
-     - 23.0
-     - 
-     - path bound 1000 ps
-   * - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[335]$_SDFF_PP0_``
-     - clk_mc
-     - clk_scan
-     - 163.3
-     - 819.6
-     - ``rebuffer4397`` (BUFx3_ASAP7_75t_R) 112.9
-     - 23.0
-     - 
-     - path bound 1000 ps
-
-.. list-table:: Worst hold paths in shift mode at FF (r19), times in ps
-   :header-rows: 1
-   :widths: 18 18 6 6 6 6 18 6 6 10
-
-   * - Start
-     - End
-     - Launch
-     - Capture
-     - Slack
-     - Data path
-     - Largest cell
-     - Largest wire
-     - Skew
-     - Limit
-   * - ``u_mc.u_tracker.row[248]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[226]$_DFFE_PP_``
-     - clk_scan
-     - clk_scan
-     - 10.0
-     - 30.2
-     - 
-     - 0.1
-     - 5.5
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_tracker.row[61]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[56]$_DFFE_PP_``
-     - clk_scan
-     - clk_scan
-     - 10.1
-     - 30.0
-     - 
-     - 0.1
-     - 5.2
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_wr_stage.word[422]$_DFFE_PP_``
-     - ``u_mc.u_wr_stage.word[362]$_DFFE_PP_``
-     - clk_scan
-     - clk_scan
-     - 10.1
-     - 29.3
-     - 
-     - 0.0
-     - 4.8
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_wr_stage.word[327]$_DFFE_PP_``
-     - ``u_mc.u_wr_stage.word[324]$_DFFE_PP_``
-     - clk_scan
-     - clk_scan
-     - 10.1
-     - 30.0
-     - 
-     - 0.1
-     - 5.2
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_tracker.row[533]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[534]$_DFFE_PP_``
-     - clk_scan
-     - clk_scan
-     - 10.1
-     - 30.1
-     - 
-     - 0.1
-     - 5.2
-     - clock-to-output alone, no logic
-
-.. list-table:: Worst setup paths in capture mode at SS (r19), times in ps
-   :header-rows: 1
-   :widths: 18 18 6 6 6 6 18 6 6 10
-
-   * - Start
-     - End
-     - Launch
-     - Capture
-     - Slack
-     - Data path
-     - Largest cell
-     - Largest wire
-     - Skew
-     - Limit
-   * - ``u_mac.u_reduce.g_lane[0].u_add.s2_total[1]$_DFF_P_``
-     - ``u_mac.u_reduce.g_lane[0].u_add.sum[27]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 36.6
-     - 907.3
-     - ``_117570_`` (OA331x2_ASAP7_75t_SL) 70.4
-     - 0.1
-     - -8.6
-     - data path, 24 cells
-   * - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.s2_total[1]$_DFF_P_``
-     - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.sum[28]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 42.7
-     - 888.8
-     - ``_092269_`` (OA331x2_ASAP7_75t_SL) 66.7
-     - 0.0
-     - -15.6
-     - data path, 24 cells
-   * - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_add.s1_shift[0]$_DFF_P_``
-     - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_add.s2_total[27]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 45.2
-     - 889.1
-     - ``_098697_`` (AO32x1_ASAP7_75t_R) 60.9
-     - 0.0
-     - -7.9
-     - data path, 20 cells
-   * - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.s2_total[1]$_DFF_P_``
-     - ``u_mac.u_array.g_lane[5].g_used.u_lane.u_dot_add.sum[26]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 45.4
-     - 891.9
-     - ``_092269_`` (OA331x2_ASAP7_75t_SL) 66.7
-     - 0.0
-     - -15.5
-     - data path, 24 cells
-   * - ``u_mac.u_reduce.g_lane[0].u_add.s2_total[1]$_DFF_P_``
-     - ``u_mac.u_reduce.g_lane[0].u_add.sum[26]$_DFF_P_``
-     - clk_mac
-     - clk_mac
-     - 47.5
-     - 896.7
-     - ``_117570_`` (OA331x2_ASAP7_75t_SL) 70.4
-     - 0.0
-     - -8.6
-     - data path, 24 cells
-
-.. list-table:: Worst hold paths in capture mode at FF (r19), times in ps
-   :header-rows: 1
-   :widths: 18 18 6 6 6 6 18 6 6 10
-
-   * - Start
-     - End
-     - Launch
-     - Capture
-     - Slack
-     - Data path
-     - Largest cell
-     - Largest wire
-     - Skew
-     - Limit
-   * - ``u_mc.u_tracker.row[248]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[226]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.0
-     - 30.1
-     - 
-     - 0.1
-     - 5.5
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_tracker.row[61]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[56]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.1
-     - 30.0
-     - 
-     - 0.1
-     - 5.1
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_wr_stage.word[422]$_DFFE_PP_``
-     - ``u_mc.u_wr_stage.word[362]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.1
-     - 29.3
-     - 
-     - 0.0
-     - 4.8
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_wr_stage.word[327]$_DFFE_PP_``
-     - ``u_mc.u_wr_stage.word[324]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.1
-     - 30.0
-     - 
-     - 0.1
-     - 5.2
-     - clock-to-output alone, no logic
-   * - ``u_mc.u_tracker.row[533]$_DFFE_PP_``
-     - ``u_mc.u_tracker.row[534]$_DFFE_PP_``
-     - clk_mc
-     - clk_mc
-     - 10.1
-     - 30.1
-     - 
-     - 0.1
-     - 5.2
-     - clock-to-output alone, no logic
 
 Views
 -----

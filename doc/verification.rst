@@ -556,7 +556,11 @@ of the previous mutant run, these are now caught:
      - ``every_bank``: the bank's RD waits for a PREpb
 
 The whole sign-off of runs/r16 and of r19 drew four survivors (0, 9, 90 and
-100) and caught 28 of 30 and 18 of 20. Mutant 9 now has a run of its own:
+100) and caught 28 of 30 and 18 of 20. Under ``--release`` the second top does
+not count, and the release run r22 caught 27 of 30 and 16 of 20 with the
+main bench alone (bars 85% and 70%): 12, 93 and 110 then survive too, since
+only ``write_cut`` and ``every_bank`` catch them, and the main bench already
+has the twelve runs that sign-off takes. Mutant 9 now has a run of its own:
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +757,7 @@ clock tree still captures its neighbour's old value.
        passes another clock than its own and ``clk_scan``.
 
 ``make netlist-checks`` runs all four on the final netlist and DEF. On the
-final layouts of runs/r16, r17 and r19 all four pass: 40 chains of 14,215
+final layouts of runs/r16, r17, r19 and r22 all four pass: 40 chains of 14,215
 flops, split by domain as the design plan derives it (section Scan) into 20 on
 ``clk_mc``, 19 on ``clk_mac`` and one on ``clk_reg``, the longest 366. The
 flushed lengths equal the traced ones, every control output
@@ -768,7 +772,8 @@ with ``make -o`` on that file, because the copy holds no databases and make
 would otherwise start the layout again. It must pass on the clean copy and
 fail on the damaged one with the text below. All six did so on the r19 layout,
 and on the r20 layout once the reset and clock faults found their cells by
-structure rather than by the repair buffers' names.
+structure rather than by the repair buffers' names. In the release run r22
+the faults check passed 6 of 6 in 194 s.
 
 .. list-table::
    :header-rows: 1
