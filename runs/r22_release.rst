@@ -172,9 +172,10 @@ too.
      - +9.7
 
 The DRC deck ran on 68 of the die's 338 windows, where 81,268 markers fell in
-the 15 rules that stock blocks break too. One more draw of DRC alone on the
-same layout (``signoff run --only drc --seed 2`` with its own ``--out``) passed
-with 78,924 such markers. Windows that neither draw reached were not checked.
+the 15 rules that stock blocks break too. Four more draws of DRC alone on the
+same layout (``signoff run --only drc --seed 2`` to ``5``, each with its own
+``--out``) passed with 78,924, 81,841, 81,531 and 79,907 such markers. Windows
+that no draw reached were not checked.
 
 Worst paths
 -----------

@@ -51,7 +51,7 @@ macros bound rests on their typical-only Liberty and is an estimate.
 | static IR drop, SS, 2 mW per macro | 3% per rail | 1.65% VDD, 1.62% VSS (estimate: the macros' power rests on their typical Liberty) | r22 |
 | routing, LVS | no marker, no class beyond a stock block's | router check 6 of 6, LVS 7 of 7 | r22 |
 | constraints audit | clocks, sdc, constrained, exceptions | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 15 of 15 | r22 |
-| DRC | no class beyond a stock block's | pass, 3 of 3 (the deck on 68 of the die's 338 windows; one more draw passed) | r22 |
+| DRC | no class beyond a stock block's | pass, 3 of 3 (the deck on 68 of the die's 338 windows; four more draws, seeds 2 to 5, passed) | r22 |
 | outline | 2:1, long edge south, die at most 31,400 um2 | 250.56 x 125.28 um (31,390 um2) | r22, goals check |
 | starting utilization | 52% | 51.5% at floorplan, 55.5% placed | r22, `make check-layout` |
 | cells | about 50,000 (ceiling 100,000) | 80,893 synthesized, 94,009 placed (taps and fillers aside) | r22 |
@@ -136,9 +136,9 @@ Open:
   counts from a register near the mean arrival; the views' constraints are
   written with sign-off's reference, but the repair stages judge the ports
   with the other one.
-- The DRC deck runs on 68 of the die's 338 windows in each draw. Two draws
-  passed on this layout (r22 and `--seed 2`); windows that no draw reached
-  were not checked.
+- The DRC deck runs on 68 of the die's 338 windows in each draw. Five draws
+  passed on this layout (r22 and `--seed 2` to `5`); windows that no draw
+  reached were not checked.
 
 ## Use
 
