@@ -1640,7 +1640,8 @@
     expect_quiet("refab_rate end");
   endtask
 
-  // Every operation on one bank pair, each in another row.
+  // Every operation on one bank pair, each in another row, then every bank
+  // at IDLE_WINDOW 0.
   task automatic test_one_pair();
     logic [27:0] op;
     host_normal();
@@ -1666,6 +1667,9 @@
     report_rate("one_pair", 0);
     write_back(1, "one_pair write-back");
     expect_quiet("one_pair end");
+
+    stream_position = 0;
+    test_every_bank();
   endtask
 
   // rst_mc_n alone in the middle of a read batch.
@@ -1858,6 +1862,12 @@
     join
     if (grad_lines_zero < 40)
       fail($sformatf("reset_mac: only %0d zero words written after the reset", grad_lines_zero));
+    expect_quiet("reset_mac, after the cut write-back");
+
+    // cuts in every phase of a line
+    clear_errors();
+    stream_position = 0;
+    cut_sweep("reset_mac sweep", 2);
     expect_quiet("reset_mac end");
   endtask
 
@@ -2399,6 +2409,9 @@
     logic [27:0] op;
     logic [27:0] ops [$];
     bit [63:0]   opened;
+    int          first;
+    first = accel_log.size();
+    opened = '0;
     host_normal();
     host.load[0] = 150;
     host.load[1] = 150;
@@ -2431,7 +2444,7 @@
     wait_mc(200);
     push(make_op(OP_WRITE_GRAD, 1, 3, 3, 16'h0F80, 0));
     wait_batch_end("every_bank read batch");
-    foreach (accel_log[i])
+    for (int i = first; i < accel_log.size(); i++)
       if (accel_log[i].code == CMD_ACT)
         opened[{accel_log[i].rank, accel_log[i].bank}] = 1;
     for (int b = 0; b < 64; b++)
@@ -2444,17 +2457,19 @@
   // WRITE-BACKS CUT BY RST_MAC_N
   // The cut moves over 17 cycles from a WR, a whole period of the WR
   // pattern, so that the crossing's clear meets the result FIFO reads in
-  // every phase of a line. Every 128-bit word written must be the
-  // gradient's or zero. RES_UNDERFLOW may or may not be set, since the
-  // specification leaves open whether a write after the cut still looks at
-  // the result FIFO. The gradient comes from samples with a weight and a
-  // label whose exponent field is 255, read as the largest finite value.
-  task automatic test_write_cut();
+  // every phase of a line. A step of 2 is enough, because the clear can cut
+  // the four reads of a line in any of three cycles. Every 128-bit word
+  // written must be the gradient's or zero. RES_UNDERFLOW may or may not be
+  // set, since the specification leaves open whether a write after the cut
+  // still looks at the result FIFO. The gradient comes from samples with a
+  // weight and a label whose exponent field is 255, read as the largest
+  // finite value.
+  task automatic cut_sweep(input string name, input int step);
     logic [27:0] op;
     logic [15:0] status;
     int          wrs;
+    int          cuts;
     int          underflows;
-    host_normal();
     configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h5EED, 3, 16'h3E00);
     op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0B00, 1);
     put_weights(op);
@@ -2466,10 +2481,11 @@
     patch_element(op, 127, 16'h7F80);
     push(op);
     arm_ok(0);
-    run_batch(1, "write_cut read batch");
-    expect_quiet("write_cut, after the read batch");
+    run_batch(1, $sformatf("%s read batch", name));
+    expect_quiet($sformatf("%s, after the read batch", name));
+    cuts = 0;
     underflows = 0;
-    for (int k = 0; k < 17; k++) begin
+    for (int k = 0; k < 17; k += step) begin
       push(make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h0B10 + k, 0));
       grad_zero_after_cut = 0;
       arm_ok(1);
@@ -2480,16 +2496,22 @@
       wait_mc(k);
       grad_zero_after_cut = 1;
       mac_reset_pulse(12);
-      wait_batch_end($sformatf("write_cut, write-back cut %0d cycles after its fourth WR", k));
-      wait_array_idle("write_cut");
+      wait_batch_end($sformatf("%s, write-back cut %0d cycles after its fourth WR", name, k));
+      wait_array_idle(name);
       settle_reg(4);
       read_status(status);
+      cuts++;
       underflows += status[RES_UNDERFLOW];
       sticky_expect[RES_UNDERFLOW] = status[RES_UNDERFLOW];
-      expect_quiet($sformatf("write_cut, after the cut at %0d", k));
+      expect_quiet($sformatf("%s, after the cut at %0d", name, k));
       clear_errors();
     end
-    $display("NOTE write_cut: RES_UNDERFLOW after %0d of 17 cut write-backs", underflows);
+    $display("NOTE %s: RES_UNDERFLOW after %0d of %0d cut write-backs", name, underflows, cuts);
+  endtask
+
+  task automatic test_write_cut();
+    host_normal();
+    cut_sweep("write_cut", 1);
   endtask
 
   // CAPTURE PULSES
