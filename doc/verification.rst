@@ -237,8 +237,10 @@ bench's self-test (below).
      - 4 us
    * - ``one_pair``
      - twelve operations on one bank pair, each in another row; prints the
-       lower rate
-     - 4 us
+       lower rate. Then the sequence of ``every_bank`` (extra bench): every
+       bank of both ranks at ``IDLE_WINDOW`` 0 under host traffic on both
+       ranks.
+     - 18 us
    * - ``reset_mc``
      - ``rst_mc_n`` for 20 cycles in a read batch: commands for f and f + 1
        still sent and none later, queue, batch and sticky bits cleared, a push
@@ -255,8 +257,10 @@ bench's self-test (below).
        ``SCALE`` +0 (the array's own values after its reset), recovery with
        CLEAR_GRAD in a batch at d = 512 whose write-back covers g[504] to
        g[511], and ``rst_mac_n`` in a write-back (zero words,
-       ``RES_UNDERFLOW``)
-     - 7 us
+       ``RES_UNDERFLOW``). Then the sweep of ``write_cut`` (extra bench) at
+       every other cycle: nine write-backs cut 0, 2, ..., 16 cycles after
+       their fourth WR.
+     - 21 us
    * - ``reset_reg``
      - ``rst_reg_n`` during a batch while a write waits, a request raised in the
        cycle the reset ends, reset values, the batch's working copies kept, a
@@ -279,7 +283,9 @@ bench's self-test (below).
        910 ps and at 0.83 ns
      - 3 us
 
-The extra bench ``hoki_nda_cases_tb`` has these runs.
+The extra bench ``hoki_nda_cases_tb`` has these runs. A release judges
+coverage and mutants on the main bench alone, so ``one_pair`` and
+``reset_mac`` also run the sequences of ``every_bank`` and ``write_cut``.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +322,8 @@ The extra bench ``hoki_nda_cases_tb`` has these runs.
      - 2 us
 
 All runs of both benches together take about 6 s of processor time in
-Verilator.
+Verilator. The twelve main runs take 2.5 s of it (build/so-bench), against
+2.2 s before they took on the two sequences.
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -462,8 +469,9 @@ Where the specification leaves a choice, the bench reads it as follows.
   models it but no run observes it.
 - After a write-back is cut by ``rst_mac_n``, ``RES_UNDERFLOW`` may or may not
   be set, since the specification does not say whether a write after the cut
-  still looks at the result FIFO. ``write_cut`` found it set after 4 of its
-  17 cuts. ``reset_mac`` expects it, which its timing gives.
+  still looks at the result FIFO. ``write_cut`` found it set after 5 of its
+  17 cuts and the sweep in ``reset_mac`` after 3 of its 9. The first cut in
+  ``reset_mac`` expects it, which its timing gives.
 - A pin edge 5 ps after a ``clk_mc`` edge stands for the slow phase of an
   edge in the cycle before. A simulation without delays cannot show the
   synchronizer resolving late in any other way.
@@ -484,8 +492,8 @@ Not checked
   the nearest case.
 - Read-to-write turnaround and the DDR5 parameters missing from the table (see
   the checker).
-- Netlist runs, which the sign-off command runs and which were not run for
-  this revision.
+- The extra bench at gate level. The sign-off command runs only the main
+  bench on the netlists.
 
 Results
 -------
@@ -618,6 +626,52 @@ specification can catch them.
   descriptor. One that matches the reset values is then popped and counted
   at once, where the RTL pops and counts it in the same cycle and loads the
   same values, because with nothing counted the array is quiet.
+
+A release counts the main bench alone for coverage and mutants. On the same
+draw the main bench alone caught 27 of 30 and 16 of 20 (build/so-mut-before),
+and 12, 93 and 110 survived there although the extra bench catches them. The
+sign-off command refuses ``--release`` together with ``--only``, so both
+figures were taken with a copy of the configuration without
+``[[extra_bench]]``, which counts what a release counts. With ``one_pair`` and
+``reset_mac`` running the two sequences (Runs), the main bench alone caught 28
+of 30 and 18 of 20 (build/so-mut) and reached 99.7% of the RTL's lines and
+99.8% of its branches, against 99.7% and 99.5% before. The sweep adds the
+exponent-255 branches of the multiplier's weight and of the adder's second
+operand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - caught in the main bench by
+   * - 12
+     - a constant bit in the result FIFO's read data while no word is popped
+     - ``reset_mac``: a quarter word with bit 98 set, neither the gradient nor
+       zero, after four of the nine cuts of the sweep
+   * - 93
+     - the group read timer clears one cycle after it is set
+     - ``one_pair``: an RD of rank 1 bg1 19 CK inside tWTR_L after a host
+       write, in the every-bank part
+   * - 110
+     - an own RD or WR closes bank 43 (rank 1, bg2, ba3) in the tracker
+     - ``one_pair``: an ACT to bank 43 while its row is open, in the
+       every-bank part
+
+Mutant 93 shows only once in ``one_pair``, because host writes seldom come
+just before an RD of the same group. Mutant 9 still survives in the main
+bench. Its only catch needs register accesses in shift, which the stitched
+netlist does not keep, so it stays in the second top.
+
+With the configuration as committed (build/so-both) every run of both benches
+passed, coverage reached 100% of lines and branches, and the mutant check
+caught 29 of 30 and 18 of 20, where the sign-off command also reports 93.3%
+and 90.0% for the main bench alone. The twelve main runs passed at gate level
+(build/so-gates) on the synthesized and the final netlist of the release
+build, each from three random starts and from all ones. On the final netlist
+each start of ``one_pair`` takes 5 to 7 s and of ``reset_mac`` about 7 s,
+against about 4 s for ``limits``.
 
 .. list-table::
    :header-rows: 1
