@@ -565,10 +565,10 @@ of the previous mutant run, these are now caught:
 
 The whole sign-off of runs/r16 and of r19 drew four survivors (0, 9, 90 and
 100) and caught 28 of 30 and 18 of 20. Under ``--release`` the second top does
-not count, and the release run r22 caught 27 of 30 and 16 of 20 with the
-main bench alone (bars 85% and 70%): 12, 93 and 110 then survive too, since
-only ``write_cut`` and ``every_bank`` catch them, and the main bench already
-has the twelve runs that sign-off takes. Mutant 9 now has a run of its own:
+not count, and the release run r22 of release 1.0 caught 27 of 30 and 16 of 20
+with the main bench alone (bars 85% and 70%): 12, 93 and 110 survived there
+too, since only ``write_cut`` and ``every_bank`` caught them. The main bench
+has since taken on those two sequences (below). Mutant 9 now has a run of its own:
 
 .. list-table::
    :header-rows: 1
