@@ -63,8 +63,8 @@ macros bound rests on their typical-only Liberty and is an estimate.
 | gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | r22 |
 | snoop to command latency | 6 clk_mc cycles | 6 (replica compare in every bench run) | bench |
 | sustained line rate at d = 256 | at least 0.95 | 0.970 (384 lines in 1,584 clk_mac cycles, 8 lanes) | r22, bench `workload` |
-| coverage, release bars (main bench alone) | 90% of lines and branches | 99.7% and 99.5% | r22 |
-| mutants, release bars (main bench alone) | 85% of all, 70% in control | 27 of 30 (90%), 16 of 20 (80%) | r22 |
+| coverage, release bars (main bench alone) | 90% of lines and branches | 99.7% and 99.8% | r23 |
+| mutants, release bars (main bench alone) | 85% of all, 70% in control | 28 of 30 (93%), 18 of 20 (90%); r22 at release 1.0: 27 and 16 | r23 |
 | own checks planted as faults | each fails on its bad input | 6 of 6 | r22, faults check |
 | timing models against the flat block | 1 ps or 0.5%, 2% where slower | 628 arcs, largest 9.39 ps (0.89%) | r22, `make check-views` |
 | protocol models | pass, under 5 minutes each | pass, 110 s and 166 s | `make model` |
@@ -118,10 +118,13 @@ Open:
   change of layout, extraction or derates can move registers out, so the
   window check must be run again after every ECO. Sign-off does not measure
   it. A stronger spine was tried and dropped (r21).
-- Under the release bars the second top does not count, and four mutants
-  that only its runs catch survive in the main bench (9, 12, 93 and 110),
-  because the main bench holds the twelve runs that sign-off allows. Mutants
-  0, 90 and 100 have no test at the ports that the specification allows
+- Under the release bars the second top does not count. In r22 four mutants
+  that only its runs caught survived in the main bench (9, 12, 93 and 110).
+  Since then `one_pair` and `reset_mac` run the second top's every-bank and
+  cut write-back sequences, and r23 (commit `0d9767b`, same layout, SIGNOFF
+  PASS under the release bars) caught 12, 93 and 110. Mutant 9 still needs a
+  register access in shift, which the netlist does not keep. Mutants 0, 90
+  and 100 have no test at the ports that the specification allows
   (doc/verification.rst).
 - LANES of 6 and 7 are built and checked by the unit bench and the top-level
   bench at 6, but not carried through layout, coverage or mutants (r10).
