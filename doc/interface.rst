@@ -341,8 +341,8 @@ runs on the values that were current when it was armed.
   started, when no operation was pushed since the previous arm, when both arm
   bits are set, and for ``ARM_WRITE`` when a batch is running, when other than
   exactly one operation was pushed, or while the result FIFO or the descriptor
-  crossing is not ready. A ``CTRL`` write with bits 2 to 0 all 0 is
-  acknowledged and does nothing.
+  crossing is not ready. A ``CTRL`` write with bits 3 to 0 all 0 is
+  acknowledged and does nothing (bits 2 to 0 in release 1.0).
 - ``ARM_WRITE`` arms a write-back batch, whose single operation must be
   WRITE_GRAD. The array first streams the gradient into the result FIFO, and
   the arm is acknowledged only when the result FIFO is full. The acknowledgement
@@ -619,7 +619,7 @@ Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
      - ``CTRL``
      - W
      -
-     - bit 0 ``ARM_READ``, bit 1 ``ARM_WRITE``, bit 2 ``CLEAR_ERRORS``; one bit at a time, reads 0
+     - bit 0 ``ARM_READ``, bit 1 ``ARM_WRITE``, bit 2 ``CLEAR_ERRORS``, bit 3 ``SNAPSHOT`` (from release 1.1); reads 0
    * - 0x002
      - ``STATUS``
      - R
@@ -670,6 +670,26 @@ Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
      - RW
      - 0x3F80
      - ``[15:0]`` BF16 scale (1.0 at reset)
+   * - 0x00C
+     - ``RD_LINES_RANK0``
+     - R
+     - 0
+     - ``[19:0]`` lines read from rank 0 in the last snapshot interval (from release 1.1)
+   * - 0x00D
+     - ``RD_LINES_RANK1``
+     - R
+     - 0
+     - the same for reads from rank 1 (from release 1.1)
+   * - 0x00E
+     - ``WR_LINES_RANK0``
+     - R
+     - 0
+     - ``[19:0]`` lines written to rank 0 in the last snapshot interval (from release 1.1)
+   * - 0x00F
+     - ``WR_LINES_RANK1``
+     - R
+     - 0
+     - the same for writes to rank 1 (from release 1.1)
 
 ``STATUS`` bits. Each bit is brought into ``clk_reg`` by its own synchronizer,
 so it shows a change within three ``clk_reg`` cycles; bits are not sampled
@@ -730,6 +750,46 @@ together.
 Sticky bits clear on ``CLEAR_ERRORS`` and on the reset of the domain that holds
 them (bits 8 to 15: ``clk_mc``).
 
+Bits 0 to 2 of a ``CTRL`` write act as described under Batches, and at most one
+of ``ARM_READ`` and ``ARM_WRITE`` may be set. ``CLEAR_ERRORS`` and ``SNAPSHOT``
+may be combined with either, and with each other.
+
+Traffic counters
+----------------
+
+From release 1.1 the block counts the accelerator's data lines, so that
+software can measure the accelerator's share of each rank's bandwidth. Four
+20-bit counters in ``clk_mc`` count lines read from rank 0, read from rank 1,
+written to rank 0 and written to rank 1. A line is one accelerator command with
+a data burst at the ``accel_`` port: RD or RDA counts as a read and WR or WRA as
+a write, for the rank in ``accel_rank`` of its slot. The line counts in the
+cycle in which the command is driven at the port. ACT, PRE and every host
+command count nothing. A counter that holds 0xFFFFF stays there until the next
+``SNAPSHOT`` (saturation, about 4 ms at the array's full rate).
+
+A ``CTRL`` write with bit 3 (``SNAPSHOT``) set acts in one cycle, the copy
+cycle, which is the cycle in which ``clk_mc`` takes the write (the same cycle in
+which an arm in the same write takes its working copies):
+
+- the held set takes the four counts of every line driven before the copy cycle;
+- the counters restart from the lines driven in the copy cycle itself, so a line
+  in that cycle counts in the new interval, and no line is lost or counted twice;
+- the write is acknowledged only after the copy, and after whatever else its
+  other bits ask for (for ``ARM_WRITE``, once the result FIFO is full).
+
+The held set is a set of registers in ``clk_mc`` without a reset, written only
+by a ``SNAPSHOT``. The register port serves 0x00C to 0x00F from a copy of it in
+``clk_reg``, which is loaded when the acknowledgement of the ``SNAPSHOT`` write
+arrives in ``clk_reg``, before ``reg_ack`` rises. The four registers are thus
+loaded together, and a read returns the set of the last acknowledged
+``SNAPSHOT`` until the next one is acknowledged. They read 0 after
+``rst_reg_n`` until then.
+
+Software takes an interval's counts with one ``SNAPSHOT`` write followed by
+reads of 0x00C to 0x00F. The lines of an interval are those driven from the
+copy cycle of one ``SNAPSHOT`` up to the cycle before the copy cycle of the next
+(or from the end of a ``rst_mc_n``, whichever is later).
+
 Where requests meet
 -------------------
 
@@ -759,6 +819,25 @@ Where requests meet
   batch. A read of ``STATUS`` is always allowed.
 - Marker and arm: the batch is fixed at the arm's acknowledgement, so a push
   that crosses near a marker never joins the batch that the marker starts.
+- ``SNAPSHOT`` and a line: a line driven in the copy cycle counts in the new
+  interval; a line in any earlier cycle is in the held set. Software cannot know
+  the copy cycle to the cycle, so with traffic running it can rely only on the
+  sum over consecutive intervals, which is exactly the number of lines driven.
+  With no traffic from the write's start to its acknowledgement, the registers
+  give every line since the previous copy cycle.
+- ``SNAPSHOT`` and saturation: a counter at 0xFFFFF gives 0xFFFFF to the held
+  set and restarts at 0 or 1, like any other.
+- ``SNAPSHOT`` and ``rst_mc_n``: the counters clear. If the copy cycle came
+  before ``clk_mc`` entered reset and its acknowledgement reached ``clk_reg``,
+  the registers read the counts up to the copy cycle. Otherwise ``clk_mc`` takes
+  the still-raised request again once it leaves reset, and the registers read
+  the counts since the end of the reset (0, since no batch runs until the next
+  arm). The four registers always come from the same copy cycle.
+- ``SNAPSHOT`` and ``rst_reg_n``: the copy clears and the handshake ends. The
+  copy cycle happens once or not at all; if it happened, the counts up to it are
+  in the held set only, and the next ``SNAPSHOT`` returns the lines since it.
+- Reads of 0x00C to 0x00F while ``clk_mc`` or ``clk_mac`` is in reset return the
+  copy, so they are allowed at any time and return the last set.
 
 Resets
 ------
@@ -798,6 +877,10 @@ reset would take such a request as a push or an arm.
   a rank, say) after every ``rst_mc_n``. After the reset every tracked ready time
   is clear and each rank counts as having had no host access. The array drops its samples in progress
   and the FIFO contents, and ``GRAD_VALID`` falls.
+  The four traffic counters clear and count again from the end of the reset.
+  The held set and the register copy keep their values, so reads of 0x00C to
+  0x00F return the last set, also during the reset and in the first cycle
+  after it.
 
 ``rst_mac_n`` alone
   The lanes, partial sums, scale queue, sequencer and the ``clk_mac`` sides of
@@ -807,12 +890,19 @@ reset would take such a request as a push or an arm.
   it ends, its writes send zeros, and ``MAC_ABORT`` is set (only when the
   crossing's ready state falls while a batch runs). Its remaining operations are
   not passed to the array.
+  The traffic counters, the held set and the copy are unaffected, and the lines
+  of the running batch keep counting as they are driven.
 
 ``rst_reg_n`` alone
   The registers return to their reset values and the handshake ends. A batch
   that is armed or running keeps its working copies and carries on. A push or an
   arm whose handshake is cut is either completed once, whole, or not at all;
   ``STATUS`` shows which.
+  The register copy of the traffic counts clears, so 0x00C to 0x00F read 0
+  from the first access after the reset until the next ``SNAPSHOT`` is
+  acknowledged. The counters and the held set in ``clk_mc`` are unaffected, so a
+  ``SNAPSHOT`` after the reset returns every line since the previous copy
+  cycle.
 
 Crossing FIFOs
   The side entering reset holds its pointers and asks the far side to clear;
