@@ -115,6 +115,87 @@ route: $(LAYOUT_DIR)/route_shift.odb
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
 gds: $(LAYOUT_DIR)/final.gds
 
+# ECO 1
+# Release 1.0 above stays as it is, and make still builds its database. The ECO's RTL and bench
+# changes are patches in eco/, applied to a copy of the sources, and its stages start from a copy
+# of the release's final database.
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/ref/*.sv tb/models/*.sv tests/*/*.sv tests/*/*.sh tests/*/*.py) design.json
+ECO_CONFIG := signoff/$(DESIGN_NAME)_eco1.toml
+# Instances of the modules whose own logic the patch changes; the new counters come on top.
+ECO_CHANGED := u_reg. u_mc.u_batch.
+
+.PHONY: eco1 eco1-src eco1-synth eco1-gds
+
+eco1-src: $(ECO_DIR)/design.json
+eco1-synth: $(ECO_SYNTH_NETLIST)
+eco1: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
+eco1-gds: $(ECO_LAYOUT)/final.gds
+
+$(ECO_DIR)/src.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+# The patched logic as a list of edits for the release's database: new registers, the fan-in
+# cones of every register input whose function changed, and those inputs' new nets.
+$(ECO_DIR)/edits.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py
+	python3 scripts/eco_patch.py $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_LIBS)) --old $(SYNTH_NETLIST) \
+	  --new $(ECO_SYNTH_NETLIST) $(addprefix --changed ,$(ECO_CHANGED)) --out $@ > $(ECO_DIR)/edits.log \
+	  || { tail -20 $(ECO_DIR)/edits.log; exit 1; }
+	@head -2 $(ECO_DIR)/edits.log
+
+$(ECO_LAYOUT)/release.odb: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_FLOW := flow/eco1_settings.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+
+$(ECO_LAYOUT)/eco1_netlist.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_LAYOUT)/release.odb $(ECO_DIR)/edits.tcl $(ECO_FLOW) flow/eco1_netlist.tcl)
+
+$(ECO_LAYOUT)/eco1_place.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_LAYOUT)/eco1_netlist.odb $(ECO_FLOW) flow/eco1_place.tcl)
+
+$(ECO_LAYOUT)/eco1_route.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_LAYOUT)/eco1_place.def $(ECO_FLOW) flow/eco1_route.tcl scripts/held_wires.py)
+
+$(ECO_LAYOUT)/eco1_repair.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_LAYOUT)/eco1_route.def $(ECO_FLOW) flow/eco1_repair.tcl flow/extract.tcl)
+
+$(ECO_LAYOUT)/eco1_reroute.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_LAYOUT)/eco1_repair.def $(ECO_FLOW) flow/eco1_route.tcl scripts/held_wires.py)
+
+$(ECO_LAYOUT)/eco1_final.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_LAYOUT)/eco1_reroute.def $(ECO_FLOW) flow/eco1_final.tcl flow/extract.tcl)
+
+$(ECO_LAYOUT)/gds.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_LAYOUT)/final.def scripts/gds_merge.py)
+
+$(ECO_LAYOUT)/eco1_netlist.sha256: $(ECO_LAYOUT)/release.odb $(ECO_DIR)/edits.tcl
+$(ECO_LAYOUT)/eco1_place.sha256: $(ECO_LAYOUT)/eco1_netlist.odb
+$(ECO_LAYOUT)/eco1_route.sha256: $(ECO_LAYOUT)/eco1_place.def
+$(ECO_LAYOUT)/eco1_repair.sha256: $(ECO_LAYOUT)/eco1_route.def
+$(ECO_LAYOUT)/eco1_reroute.sha256: $(ECO_LAYOUT)/eco1_repair.def
+$(ECO_LAYOUT)/eco1_final.sha256: $(ECO_LAYOUT)/eco1_reroute.def
+$(ECO_LAYOUT)/gds.sha256: $(ECO_LAYOUT)/final.def
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.sha256
+	$(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' \
+	  --top $(DESIGN_NAME) $(ECO_LAYOUT)/final.def $@ > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+
 # GDS
 # The routed DEF with the kit's cell layouts; the memory macros are abstracts without a layout.
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
