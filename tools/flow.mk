@@ -129,3 +129,66 @@ unit-size: | $(BUILD)
 	@grep -E 'FLOW-04[0-2]' $(UNIT_DIR)/synth.log
 	tclsh tools/unit_table.tcl $(UNIT_DIR)/cell_usage.txt $(UNIT_DIR)/results.txt $(UNIT_DIR)/units.txt
 	@cat $(UNIT_DIR)/units.txt
+
+# ECO 1
+# The patched RTL through the release's synthesis script, and the ECO's stages on the release's
+# routed database. The routing stages hand the router the PHY-facing clock nets as special wiring
+# and splice their own wiring back afterwards.
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_DIR)/src.sha256 $(CONSTRAINTS) flow/platform.tcl tools/synth.tcl)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/design.json
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	RESULTS_DIR=$(ECO_SYNTH_DIR) REPORTS_DIR=$(ECO_SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DIR)/design.json)" \
+	  $(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E 'SDC-00[23]' $(ECO_SYNTH_DIR)/synth.log; then echo "synthesis could not apply the constraints"; exit 1; fi
+	@grep -E 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log
+
+ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT)/reports SDC_FILE=$(FUNC_SDC) \
+  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) FLOW_HOOKS=tools/hooks.tcl ECO_EDITS=$(ECO_DIR)/edits.tcl
+
+$(ECO_LAYOUT)/eco1_netlist.odb $(ECO_LAYOUT)/eco1_place.odb: $(ECO_LAYOUT)/%.odb: $(ECO_LAYOUT)/%.sha256
+	@mkdir -p $(ECO_LAYOUT)/reports $(ECO_LAYOUT)/logs
+	$(ECO_ENV) $(LAYPNR) -exit flow/$*.tcl > $(ECO_LAYOUT)/logs/$*.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/logs/$*.log; exit 1; }
+	$(call fail_on_unmatched,$(ECO_LAYOUT)/logs/$*.log)
+	@test -f $@
+
+$(ECO_LAYOUT)/eco1_place.def: $(ECO_LAYOUT)/eco1_place.odb ;
+
+$(ECO_LAYOUT)/eco1_route.def: $(ECO_LAYOUT)/eco1_route.sha256
+	python3 scripts/held_wires.py nets --def $(ECO_LAYOUT)/eco1_place.def --out $(ECO_LAYOUT)/held_nets.txt
+	python3 scripts/held_wires.py special --def $(ECO_LAYOUT)/eco1_place.def --nets $(ECO_LAYOUT)/held_nets.txt \
+	  --out $(ECO_LAYOUT)/eco1_held.def
+	$(ECO_ENV) ECO_ROUTE_IN=eco1_held.def ECO_ROUTE_OUT=eco1_routed_held.def \
+	  $(LAYPNR) -exit flow/eco1_route.tcl > $(ECO_LAYOUT)/logs/eco1_route.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/logs/eco1_route.log; exit 1; }
+	python3 scripts/held_wires.py splice --routed $(ECO_LAYOUT)/eco1_routed_held.def \
+	  --held $(ECO_LAYOUT)/eco1_place.def --nets $(ECO_LAYOUT)/held_nets.txt --out $@
+
+$(ECO_LAYOUT)/eco1_repair.def: $(ECO_LAYOUT)/eco1_repair.sha256
+	$(ECO_ENV) $(LAYPNR) -exit flow/eco1_repair.tcl > $(ECO_LAYOUT)/logs/eco1_repair.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/logs/eco1_repair.log; exit 1; }
+	$(call fail_on_unmatched,$(ECO_LAYOUT)/logs/eco1_repair.log)
+	@grep -E '^cells added or resized' $(ECO_LAYOUT)/logs/eco1_repair.log
+
+$(ECO_LAYOUT)/eco1_reroute.def: $(ECO_LAYOUT)/eco1_reroute.sha256
+	python3 scripts/held_wires.py special --def $(ECO_LAYOUT)/eco1_repair.def --nets $(ECO_LAYOUT)/held_nets.txt \
+	  --out $(ECO_LAYOUT)/eco1_held_repair.def
+	$(ECO_ENV) ECO_ROUTE_IN=eco1_held_repair.def ECO_ROUTE_OUT=eco1_rerouted_held.def \
+	  $(LAYPNR) -exit flow/eco1_route.tcl > $(ECO_LAYOUT)/logs/eco1_reroute.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/logs/eco1_reroute.log; exit 1; }
+	python3 scripts/held_wires.py splice --routed $(ECO_LAYOUT)/eco1_rerouted_held.def \
+	  --held $(ECO_LAYOUT)/eco1_repair.def --nets $(ECO_LAYOUT)/held_nets.txt --out $@
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco1_final.sha256
+	$(ECO_ENV) $(LAYPNR) -exit flow/eco1_final.tcl > $(ECO_LAYOUT)/logs/eco1_final.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/logs/eco1_final.log; exit 1; }
+	$(call fail_on_unmatched,$(ECO_LAYOUT)/logs/eco1_final.log)
+	@test -f $@
+
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef: $(ECO_LAYOUT)/final.odb ;
