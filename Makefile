@@ -130,7 +130,7 @@ ECO_CONFIG := signoff/$(DESIGN_NAME)_eco1.toml
 # Instances of the modules whose own logic the patch changes; the new counters come on top.
 ECO_CHANGED := u_reg. u_mc.u_batch.
 
-.PHONY: eco1 eco1-src eco1-synth eco1-gds
+.PHONY: eco1 eco1-src eco1-synth eco1-gds eco1-views check-views-eco1
 
 eco1-src: $(ECO_DIR)/design.json
 eco1-synth: $(ECO_SYNTH_NETLIST)
@@ -221,6 +221,11 @@ views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_PINS) $(VIEW_DIR)/$(DESIGN_NAME).lef $(L
 	cp $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(DESIGN_NAME).v
 	cp $(LAYOUT_DIR)/final.spef $(VIEW_DIR)/$(DESIGN_NAME).spef
 
+eco1-views: $(ECO_VIEW_LIBS) $(ECO_LAYOUT)/final.gds
+	cp $(ECO_LAYOUT)/final.gds $(ECO_VIEW_DIR)/$(DESIGN_NAME).gds
+	cp $(ECO_LAYOUT)/final.v $(ECO_VIEW_DIR)/$(DESIGN_NAME).v
+	cp $(ECO_LAYOUT)/final.spef $(ECO_VIEW_DIR)/$(DESIGN_NAME).spef
+
 # The timing models against the flat block at a sample of ports, and the constraints read back,
 # on the views that make views left.
 CHECK_VIEWS_DIR ?= $(BUILD)/checks/views
@@ -230,6 +235,11 @@ check-views:
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	python3 scripts/check_views.py --views $(VIEW_DIR) --layout $(LAYOUT_DIR) --out $(CHECK_VIEWS_DIR) \
 	  $(CHECK_VIEWS_FLAGS) > $(CHECK_VIEWS_DIR).log 2>&1; status=$$?; cat $(CHECK_VIEWS_DIR).log; exit $$status
+
+check-views-eco1:
+	@mkdir -p $(ECO_CHECK_DIR)/views
+	python3 scripts/check_views.py --views $(ECO_VIEW_DIR) --layout $(ECO_LAYOUT) --out $(ECO_CHECK_DIR)/views \
+	  $(CHECK_VIEWS_FLAGS) > $(ECO_CHECK_DIR)/views.log 2>&1; status=$$?; cat $(ECO_CHECK_DIR)/views.log; exit $$status
 
 # CHECKS
 # Sign-off's early checks of constraints and taps on the placed DEF.
@@ -252,12 +262,21 @@ model:
 occ-sim:
 	sh tests/occ/run.sh --seed 1
 
-# The whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then the
-# project's own checks, which run whatever the command found.
-signoff: gds final views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff; status=$$?; \
-	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff check-views; own=$$?; \
-	  test $$status -eq 0 -a $$own -eq 0
+# The whole sign-off of both layouts, release 1.0 and its ECO: the layouts to GDS and the
+# hand-off views, the sign-off command on each configuration side by side, then the project's own
+# checks on both, which run whatever the command found.
+signoff: gds final views eco1 eco1-gds eco1-views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff \
+	  > $(BUILD)/signoff.log 2>&1 & release=$$!; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) \
+	  > $(BUILD)/signoff-eco1.log 2>&1 & eco=$$!; \
+	  wait $$release; status=$$?; wait $$eco; eco_status=$$?; \
+	  cat $(BUILD)/signoff.log $(BUILD)/signoff-eco1.log; \
+	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff check-views \
+	    eco1-netlist-checks check-layout-eco1 check-clocks-eco1 check-clocks-signoff-eco1 check-views-eco1; own=$$?; \
+	  $(MAKE) check-arrivals-eco1 RELEASE_SPEF=$(BUILD)/signoff/parasitics/SS.spef \
+	    ECO_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef; arrivals=$$?; \
+	  test $$status -eq 0 -a $$eco_status -eq 0 -a $$own -eq 0 -a $$arrivals -eq 0
 
 # LAYOUT TARGETS
 # The floorplan, scan and Vt targets, and the insertion window and skew of every clock, on the
@@ -297,8 +316,12 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
 CHECK_DEF_FILE ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 CHECK_DIR := $(BUILD)/checks
 
+# Spare flops that a layout keeps off its chains, by name.
+SPARE_FLOPS ?=
+SPARE_OPTION = $(if $(SPARE_FLOPS),--spares $(SPARE_FLOPS))
+
 scan-sim: $(CHECK_NETLIST)
-	sh tests/scan/run.sh --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/scan
+	sh tests/scan/run.sh --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/scan $(SPARE_OPTION)
 
 reset-sim: $(CHECK_NETLIST)
 	sh tests/reset/run.sh --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/reset
@@ -307,12 +330,64 @@ occ-netlist: $(CHECK_NETLIST)
 	sh tests/occ/run.sh --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/occ
 
 scan-structure: $(CHECK_NETLIST) $(CHECK_DEF_FILE)
-	python3 tests/scan/check_chains.py $(CHECK_NETLIST)
-	python3 tests/scan/check_chains.py $(CHECK_DEF_FILE)
+	python3 tests/scan/check_chains.py $(CHECK_NETLIST) $(SPARE_OPTION)
+	python3 tests/scan/check_chains.py $(CHECK_DEF_FILE) $(SPARE_OPTION)
 
 netlist-checks: scan-structure scan-sim reset-sim occ-netlist
 
-ci: bench place equiv early check-floorplan
+ci: bench place equiv early check-floorplan eco1-bench eco1-early
+
+# The ECO's bench, mutants and coverage on the patched sources, and its early check on its
+# synthesized netlist.
+.PHONY: eco1-bench eco1-early
+eco1-bench: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-eco1-bench
+
+eco1-early: $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --early $(ECO_SYNTH_NETLIST) --out $(BUILD)/signoff-eco1-early
+
+# ECO 1 CHECKS
+# The same checks on the ECO's layout, with its spare flops listed and the release's floorplan
+# figure, since the ECO keeps the outline. The PHY-facing registers' arrivals are compared with
+# release 1.0's one by one, on the flow's parasitics or, after both sign-offs, on theirs.
+ECO_CHECK_DIR := $(BUILD)/checks-eco1
+ECO_SIGNOFF_DIR := $(BUILD)/signoff-eco1
+ECO_SPARES := eco/spare_flops.txt
+ECO_SPEF ?= $(ECO_LAYOUT)/final.spef
+RELEASE_SPEF ?= $(LAYOUT_DIR)/final.spef
+
+.PHONY: eco1-netlist-checks check-layout-eco1 check-clocks-eco1 check-clocks-signoff-eco1 check-arrivals-eco1
+
+eco1-netlist-checks: $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def
+	$(MAKE) -k netlist-checks CHECK_NETLIST=$(ECO_LAYOUT)/final.v CHECK_DEF_FILE=$(ECO_LAYOUT)/final.def \
+	  CHECK_DIR=$(ECO_CHECK_DIR) SPARE_FLOPS=$(ECO_SPARES)
+
+check-layout-eco1: $(ECO_LAYOUT)/final.def
+	CHECK_DEF=$(ECO_LAYOUT)/final.def LAYOUT_DIR=$(ECO_LAYOUT) FLOORPLAN_REPORT=$(LAYOUT_DIR)/reports/floorplan.txt \
+	  SPARE_FLOPS=$(ECO_SPARES) openroad -exit -no_init scripts/check_floorplan.tcl > $(ECO_LAYOUT)/check_layout.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(ECO_LAYOUT)/check_layout.log || tail -20 $(ECO_LAYOUT)/check_layout.log; exit $$status
+
+check-clocks-eco1: $(ECO_LAYOUT)/final.def
+	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_LAYOUT)/final.spef openroad -exit -no_init scripts/clock_insertion.tcl \
+	  > $(ECO_LAYOUT)/check_clocks.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(ECO_LAYOUT)/check_clocks.log || tail -20 $(ECO_LAYOUT)/check_clocks.log; exit $$status
+
+check-clocks-signoff-eco1: $(ECO_LAYOUT)/final.def
+	@test -f $(ECO_SIGNOFF_DIR)/parasitics/SS.spef || { echo "$(ECO_SIGNOFF_DIR)/parasitics/SS.spef is missing: run the sign-off first"; exit 1; }
+	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef openroad -exit -no_init \
+	  scripts/clock_insertion.tcl > $(ECO_LAYOUT)/check_clocks_signoff.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(ECO_LAYOUT)/check_clocks_signoff.log || tail -20 $(ECO_LAYOUT)/check_clocks_signoff.log; exit $$status
+
+check-arrivals-eco1: $(ECO_LAYOUT)/final.def
+	@mkdir -p $(ECO_CHECK_DIR)
+	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SPEF=$(RELEASE_SPEF) ARRIVALS_OUT=$(ECO_CHECK_DIR)/arrivals_release.txt \
+	  openroad -exit -no_init scripts/clock_arrivals.tcl > $(ECO_CHECK_DIR)/arrivals_release.log 2>&1 \
+	  || { tail -20 $(ECO_CHECK_DIR)/arrivals_release.log; exit 1; }
+	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_SPEF) ARRIVALS_OUT=$(ECO_CHECK_DIR)/arrivals_eco1.txt \
+	  openroad -exit -no_init scripts/clock_arrivals.tcl > $(ECO_CHECK_DIR)/arrivals_eco1.log 2>&1 \
+	  || { tail -20 $(ECO_CHECK_DIR)/arrivals_eco1.log; exit 1; }
+	python3 scripts/compare_arrivals.py $(ECO_CHECK_DIR)/arrivals_release.txt $(ECO_CHECK_DIR)/arrivals_eco1.txt \
+	  > $(ECO_CHECK_DIR)/arrivals.txt 2>&1; status=$$?; cat $(ECO_CHECK_DIR)/arrivals.txt; exit $$status
 
 # PICTURE
 # Cells of the final layout coloured by owner, for the README.

@@ -35,7 +35,7 @@ proc edit_net {reference} {
       set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block ${prefix}[string map {/ _ . _ \[ _ \] _ $ _} $name]]
+        set net [odb::dbNet_create $block ${prefix}[string map {\\ {} / _ . _ \[ _ \] _ $ _} $name]]
         $iterm connect $net
       }
     }

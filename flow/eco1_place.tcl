@@ -187,67 +187,91 @@ dict for {name domain} $new_registers {
 }
 
 # SCAN ENABLE
-# The nearest leaf of the scan enable tree.
-set enable_leaves {}
+# Each new register takes the SE net of the nearest scan flop of the release, a few new pins a
+# net. The release's repairs built parts of the scan enable tree from inverter pairs, so a leaf
+# buffer's output can carry the inverted enable; a net that already drives SE pins cannot.
+set enable_flops {}
+set enable_items [dict create]
 foreach inst [$block getInsts] {
-  if {[string match scan_en_l1_* [$inst getName]]} { lappend enable_leaves [list $inst 0] }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![dict exists $start_status [$inst getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} continue
+  dict lappend enable_items [$net getName] [llength $enable_flops]
+  lappend enable_flops [list $inst 0]
 }
+set enable_used [dict create]
 dict for {name domain} $new_registers {
   set inst [$block findInst $name]
   lassign [centre $inst] x y
-  set index [nearest $enable_leaves $x $y $new_enable_pins_per_leaf]
-  lassign [lindex $enable_leaves $index] leaf used
-  lset enable_leaves $index 1 [expr {$used + 1}]
-  set net [[$leaf findITerm Y] getNet]
+  set index [nearest $enable_flops $x $y 1]
+  set net [[[lindex $enable_flops $index 0] findITerm SE] getNet]
+  set net_name [$net getName]
+  dict incr enable_used $net_name
+  if {[dict get $enable_used $net_name] >= $new_enable_pins_per_leaf} {
+    foreach item [dict get $enable_items $net_name] { lset enable_flops $item 1 1 }
+  }
   [$inst findITerm SE] connect $net
   touch $net
 }
 
 # CHAINS
-# Each chain is traced back from its scan_out port to its last flop. The new registers of a
-# domain join the chains of that domain whose last flops lie nearest, up to 400 flops a chain,
-# between the last flop and the path to scan_out, in nearest-neighbour order.
-proc driver_through_buffers {net} {
-  set load ""
+# Each chain is traced from its scan_in port through the port's buffers to its first flop. The
+# new registers of a domain go ahead of the first flops of that domain's chains that lie
+# nearest, up to 400 flops a chain, in nearest-neighbour order. Only SI pins are rewired: the
+# chain ends are left alone, because the last flops' outputs also feed the logic, some of it
+# through the scan_out buffers.
+proc first_flop {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { error "scan path of [$net getName] has no driver" }
-    set inst [$driver getInst]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} { error "scan path [$net getName] has [llength $loads] loads" }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { return [list $inst $load] }
-    if {![regexp {^(BUF|HB|INV)} $master]} { error "scan path passes [$inst getName] ($master)" }
-    set load [$inst findITerm A]
-    set net [$load getNet]
+    if {[string match SDFH* $master]} {
+      if {[[$load getMTerm] getName] ne "SI"} { error "scan path [$net getName] ends on [$inst getName]" }
+      return $load
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} { error "scan path [$net getName] passes [$inst getName] ($master)" }
+    set net [[$inst findITerm Y] getNet]
   }
   error "scan path of [$net getName] is too long"
 }
 
-proc chain_length {last} {
+proc chain_length {first} {
   set count 0
-  set inst $last
-  while {1} {
+  set inst [$first getInst]
+  while {$inst ne ""} {
     incr count
-    set net [[$inst findITerm SI] getNet]
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
-      set net [[[$driver getInst] findITerm A] getNet]
-      set driver [$net getFirstOutput]
+    set next ""
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets] && $next eq ""} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set other [$iterm getInst]
+        set master [[$other getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          set next $other
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+          lappend nets [[$other findITerm Y] getNet]
+        }
+      }
     }
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match SDFH* [[$inst getMaster] getName]]} { error "chain passes [$inst getName]" }
+    set inst $next
+    if {$count > 1000} { error "chain of [[$first getInst] getName] does not end" }
   }
   return $count
 }
 
 set chains {}
 foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} continue
-  lassign [driver_through_buffers [$bterm getNet]] last load
-  if {$load eq ""} { error "[$bterm getName] has no buffer after its last flop" }
-  set root [clock_root [[$last findITerm CLK] getNet]]
+  if {![string match scan_in* [$bterm getName]]} continue
+  set first [first_flop [$bterm getNet]]
+  set root [clock_root [[[$first getInst] findITerm CLK] getNet]]
   set domain [expr {[dict exists $domain_roots $root] ? [dict get $domain_roots $root] : "none"}]
-  lappend chains [list [$bterm getName] $last $load $domain [chain_length $last]]
+  lappend chains [list [$bterm getName] $first $domain [chain_length $first]]
 }
 
 set stitched {}
@@ -268,18 +292,19 @@ foreach domain {clk_mc clk_reg clk_mac} {
   set mid_y [expr {$sum_y / [llength $members]}]
   set ranked {}
   foreach chain $chains {
-    lassign $chain port last load chain_domain length
+    lassign $chain port first chain_domain length
     if {$chain_domain ne $domain || $length >= $scan_max_length} continue
-    lassign [centre $last] x y
+    lassign [centre [$first getInst]] x y
     lappend ranked [list [expr {abs($x - $mid_x) + abs($y - $mid_y)}] $chain]
   }
   foreach item [lsort -real -index 0 $ranked] {
     if {![llength $members]} break
-    lassign [lindex $item 1] port last load chain_domain length
+    lassign [lindex $item 1] port first chain_domain length
     set room [expr {$scan_max_length - $length}]
-    # nearest-neighbour walk from the chain's last flop
+    # The walk starts at the first flop and runs backwards, so the chain ends up entering the
+    # new registers far from it and leaving them beside it.
     set order {}
-    set current $last
+    set current [$first getInst]
     while {[llength $order] < $room && [llength $members]} {
       lassign [centre $current] cx cy
       set best 0
@@ -295,23 +320,22 @@ foreach domain {clk_mc clk_reg clk_mac} {
         incr index
       }
       set current [lindex $members $best]
-      lappend order $current
+      set order [linsert $order 0 $current]
       set members [lreplace $members $best $best]
     }
-    set previous_net [[$last findITerm QN] getNet]
+    set input_net [$first getNet]
+    touch $input_net
+    $first disconnect
     foreach inst $order {
-      [$inst findITerm SI] connect $previous_net
-      touch $previous_net
-      set previous_net [[$inst findITerm QN] getNet]
-      if {$previous_net eq "NULL"} {
-        set previous_net [odb::dbNet_create $block ${prefix}scan_[string map {. _ \[ _ \] _ $ _} [$inst getName]]]
-        [$inst findITerm QN] connect $previous_net
+      [$inst findITerm SI] connect $input_net
+      set input_net [[$inst findITerm QN] getNet]
+      if {$input_net eq "NULL"} {
+        set input_net [odb::dbNet_create $block ${prefix}scan_[string map {\\ {} . _ [ _ ] _ $ _} [$inst getName]]]
+        [$inst findITerm QN] connect $input_net
       }
+      touch $input_net
     }
-    touch [$load getNet]
-    $load disconnect
-    $load connect $previous_net
-    touch $previous_net
+    $first connect $input_net
     lappend stitched [list $port $length [llength $order]]
   }
   if {[llength $members]} { error "[llength $members] new $domain registers found no chain with room" }
@@ -379,7 +403,7 @@ puts $report "new cells placed [llength $new_cells]"
 puts $report "nets to route again $destroyed"
 foreach item $stitched {
   lassign $item port length added
-  puts $report [format "chain %-14s %3d + %3d = %3d" $port $length $added [expr {$length + $added}]]
+  puts $report [format "chain %-13s %3d + %3d = %3d" $port $length $added [expr {$length + $added}]]
 }
 foreach line $clock_report { puts $report "clock $line" }
 close $report

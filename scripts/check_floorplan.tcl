@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 set placed_pct [expr {100.0 * $placed_area / $core_area}]
 
 set floorplan_pct ""
-set report_file $layout_dir/reports/floorplan.txt
+set report_file [expr {[info exists ::env(FLOORPLAN_REPORT)] ? $::env(FLOORPLAN_REPORT) : "$layout_dir/reports/floorplan.txt"}]
 if {[file exists $report_file]} {
   set channel [open $report_file]
   foreach line [split [read $channel] \n] {
@@ -302,9 +302,16 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Spare flops, listed by name, stay off the chains and are not counted.
+set spares {}
+if {[info exists ::env(SPARE_FLOPS)]} {
+  set channel [open $::env(SPARE_FLOPS)]
+  set spares [split [string trim [read $channel]] \n]
+  close $channel
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getName] ni $spares} { incr scan_flops }
 }
 
 set scan_chains [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
@@ -344,6 +351,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set longest [expr {max($longest, [llength $members])}]
 }
 if {$stitched != $scan_flops} { lappend chain_faults "$stitched of $scan_flops scan flops on chains" }
+foreach name $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    lappend chain_faults "spare flop $name missing"
+  }
+}
 verdict scan_chains [expr {[llength $chain_faults] == 0}] \
   "$scan_chains chains, $stitched flops, longest $longest (at most $scan_max_length) [lrange $chain_faults 0 4]"
 

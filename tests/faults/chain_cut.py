@@ -4,7 +4,7 @@ import pathlib
 import re
 import sys
 
-netlist = pathlib.Path("build/layout/final.v")
+netlist = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout/final.v")
 flop = r"\u_mc.u_wr_stage.word[49]$_DFFE_PP_ "
 text = netlist.read_text()
 

@@ -4,7 +4,7 @@ import pathlib
 import re
 import sys
 
-netlist = pathlib.Path("build/layout/final.v")
+netlist = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout/final.v")
 moved = r"\u_mc.u_wr_stage.word[309]$_DFFE_PP_ "
 donor = r"\u_mac.u_reduce.g_pair[0].u_add.s2_exp[5]$_DFF_P_ "
 text = netlist.read_text()

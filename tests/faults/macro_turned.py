@@ -3,7 +3,7 @@
 import pathlib
 import sys
 
-layout = pathlib.Path("build/layout/place_detail.def")
+layout = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout/place_detail.def")
 placed = r"- u_mac.u_weight_mem.g_macro\[0\].u_sram.u_ram fakeram7_128x64 + FIXED ( 55296 101520 ) FN ;"
 text = layout.read_text()
 

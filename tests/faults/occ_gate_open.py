@@ -4,7 +4,7 @@ import pathlib
 import re
 import sys
 
-netlist = pathlib.Path("build/layout/final.v")
+netlist = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout/final.v")
 gate = r"\u_occ_mc.u_func_gate.u_icg "
 text = netlist.read_text()
 

@@ -4,7 +4,7 @@ import pathlib
 import re
 import sys
 
-netlist = pathlib.Path("build/layout/final.v")
+netlist = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout/final.v")
 text = netlist.read_text()
 
 # The next state of reg_ack is the OA33 _119339_ of synthesis, whose A group is one AND of the

@@ -4,7 +4,7 @@ import pathlib
 import re
 import sys
 
-layout = pathlib.Path("build/layout/final.def")
+layout = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout/final.def")
 placed = re.compile(r"- clk_mc_leaf_7_1 (BUFx(?:6f|8|10|12|12f|16f)_ASAP7_75t_(?:L|R|SL)) \+ PLACED")
 text = layout.read_text()
 

@@ -398,6 +398,7 @@ def main():
                         default=pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                         / "platforms/asap7/verilog/stdcell")
     parser.add_argument("--models", type=pathlib.Path, default=pathlib.Path("tb/models"))
+    parser.add_argument("--spares", type=pathlib.Path, help="spare flops by name, one a line, kept off the chains")
     args = parser.parse_args()
 
     try:
@@ -478,8 +479,35 @@ def main():
         print(f"chain {index:2d} length {len(flops):3d} {domain:7s} {status}  ({first} ... {last})")
         failures += bool(errors)
 
+    # SPARE FLOPS
+    # Each listed spare is a scan flop on no chain, with D, SI, SE and the clock on a tie cell.
+    spares = set()
+    if args.spares:
+        try:
+            names = [line.strip() for line in args.spares.read_text().splitlines() if line.strip()]
+        except OSError as error:
+            print(f"CHAINS FAIL: cannot read the spare list: {error}")
+            return 2
+        by_plain = {plain(instance): instance for instance in cells}
+        for name in names:
+            instance = by_plain.get(name)
+            if instance is None or not SCAN_FLOP.match(cells[instance][0]):
+                print(f"FAIL: spare flop {name} is not a scan flop of the netlist")
+                failures += 1
+                continue
+            spares.add(instance)
+            if instance in chained:
+                print(f"FAIL: spare flop {name} lies on chain {chained[instance]}")
+                failures += 1
+            for pin in ("D", "SI", "SE", "CLK"):
+                source = driver.get(single(cells, instance, pin))
+                if source is None or source[0] in ("port", "assign") or not cells[source[0]][0].startswith("TIE"):
+                    print(f"FAIL: spare flop {name} has {pin} not on a tie cell")
+                    failures += 1
+        print(f"spare flops: {len(spares)} listed, off the chains")
+
     # COVERAGE
-    scan_flops = [instance for instance, (cell, _) in cells.items() if SCAN_FLOP.match(cell)]
+    scan_flops = [instance for instance, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and instance not in spares]
     unchained = [instance for instance in scan_flops if instance not in chained]
     if unchained:
         print(f"FAIL: {len(unchained)} scan flops lie on no chain, for example {plain(unchained[0])}")

@@ -2,6 +2,7 @@
 cd "$(dirname "$0")/../.."
 
 netlist=""
+spares=""
 work=build/checks/scan
 seed=1
 limit=${SIM_TIMEOUT:-900}
@@ -11,7 +12,8 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift 2 ;;
     --out) work=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
-    *) echo "usage: $0 --netlist FILE.v [--out DIR] [--seed N]" >&2; exit 2 ;;
+    --spares) spares=$2; shift 2 ;;
+    *) echo "usage: $0 --netlist FILE.v [--out DIR] [--seed N] [--spares FILE]" >&2; exit 2 ;;
   esac
 done
 
@@ -25,6 +27,16 @@ log=$work/seed$seed.log
 # SCAN FLOPS
 # The chains together must hold every scan flop of the netlist.
 flops=$(grep -cE '^[[:space:]]*SDF[HL]x[0-9]+_ASAP7_75t_(R|L|SL)[[:space:]]' "$netlist")
+# Spare flops, listed by name, are off the chains.
+if [ -n "$spares" ]; then
+  listed=$(grep -c . "$spares") || { echo "SCAN FAIL: no spare list at '$spares'" >&2; exit 2; }
+  found=$(grep -cE "^[[:space:]]*SDF[HL]x[0-9]+_ASAP7_75t_(R|L|SL)[[:space:]]+\\\\?($(paste -sd'|' "$spares"))[[:space:]]" "$netlist")
+  if [ "$found" -ne "$listed" ]; then
+    echo "SCAN FAIL: $found of the $listed listed spare flops are in $netlist" >&2
+    exit 1
+  fi
+  flops=$((flops - found))
+fi
 if [ "$flops" -eq 0 ]; then
   echo "SCAN FAIL: no scan flop in $netlist" >&2
   exit 1
