@@ -192,3 +192,14 @@ $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco1_final.sha256
 	@test -f $@
 
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef: $(ECO_LAYOUT)/final.odb ;
+
+# The ECO's hand-off views, made as the release's are.
+ECO_VIEW_DIR := $(ECO_LAYOUT)/views
+ECO_VIEW_LIBS := $(foreach view,$(VIEW_NAMES),$(ECO_VIEW_DIR)/$(DESIGN_NAME)_$(view).lib)
+
+$(ECO_VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(ECO_LAYOUT)/final.odb flow/views.tcl flow/pin_order.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	@mkdir -p $(ECO_VIEW_DIR) $(ECO_LAYOUT)/logs
+	$(ECO_ENV) SDC_FILE=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEW_CORNER=$(lastword $(subst _, ,$*)) $(LAYPNR) -exit flow/views.tcl > $(ECO_LAYOUT)/logs/views_$*.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/logs/views_$*.log; exit 1; }
+	@test -f $@
