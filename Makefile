@@ -273,7 +273,8 @@ signoff: gds final views eco1 eco1-gds eco1-views
 	  wait $$release; status=$$?; wait $$eco; eco_status=$$?; \
 	  cat $(BUILD)/signoff.log $(BUILD)/signoff-eco1.log; \
 	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff check-views \
-	    eco1-netlist-checks check-layout-eco1 check-clocks-eco1 check-clocks-signoff-eco1 check-views-eco1; own=$$?; \
+	    eco1-netlist-checks eco1-saturation check-layout-eco1 check-clocks-eco1 check-clocks-signoff-eco1 \
+	    check-views-eco1; own=$$?; \
 	  $(MAKE) check-arrivals-eco1 RELEASE_SPEF=$(BUILD)/signoff/parasitics/SS.spef \
 	    ECO_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef; arrivals=$$?; \
 	  test $$status -eq 0 -a $$eco_status -eq 0 -a $$own -eq 0 -a $$arrivals -eq 0
@@ -335,7 +336,7 @@ scan-structure: $(CHECK_NETLIST) $(CHECK_DEF_FILE)
 
 netlist-checks: scan-structure scan-sim reset-sim occ-netlist
 
-ci: bench place equiv early check-floorplan eco1-bench eco1-early
+ci: bench place equiv early check-floorplan eco1-bench eco1-early eco1-saturation
 
 # The ECO's bench, mutants and coverage on the patched sources, and its early check on its
 # synthesized netlist.
@@ -355,6 +356,12 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff-eco1
 ECO_SPARES := eco/spare_flops.txt
 ECO_SPEF ?= $(ECO_LAYOUT)/final.spef
 RELEASE_SPEF ?= $(LAYOUT_DIR)/final.spef
+
+# Saturation of the traffic counters, which no bench run reaches (2^20 lines take about 4 ms), on
+# the counter alone in the patched copy.
+.PHONY: eco1-saturation
+eco1-saturation: $(ECO_DIR)/design.json
+	SIMULATE=$(CURDIR)/tools/simulate.sh sh $(ECO_SRC)/tests/eco1/run.sh
 
 .PHONY: eco1-netlist-checks check-layout-eco1 check-clocks-eco1 check-clocks-signoff-eco1 check-arrivals-eco1
 

@@ -777,6 +777,10 @@ which an arm in the same write takes its working copies):
 - the write is acknowledged only after the copy, and after whatever else its
   other bits ask for (for ``ARM_WRITE``, once the result FIFO is full).
 
+The copy is made whatever the other bits do, also when an arm in the same write
+is refused. With ``ARM_WRITE`` the copy cycle is the cycle in which ``clk_mc``
+first takes the write, not the later one in which the arm completes.
+
 The held set is a set of registers in ``clk_mc`` without a reset, written only
 by a ``SNAPSHOT``. The register port serves 0x00C to 0x00F from a copy of it in
 ``clk_reg``, which is loaded when the acknowledgement of the ``SNAPSHOT`` write
@@ -878,6 +882,8 @@ reset would take such a request as a push or an arm.
   is clear and each rank counts as having had no host access. The array drops its samples in progress
   and the FIFO contents, and ``GRAD_VALID`` falls.
   The four traffic counters clear and count again from the end of the reset.
+  The lines that the pins still carry after ``rst_mc_n`` falls (cycles f to
+  f+2 above) are cleared with the counters and belong to no interval.
   The held set and the register copy keep their values, so reads of 0x00C to
   0x00F return the last set, also during the reset and in the first cycle
   after it.
