@@ -176,8 +176,12 @@ $(ECO_LAYOUT)/eco1_repair.sha256: FORCE | $(BUILD)
 $(ECO_LAYOUT)/eco1_reroute.sha256: FORCE | $(BUILD)
 	$(call stamp,$(ECO_LAYOUT)/eco1_repair.def $(ECO_FLOW) flow/eco1_route.tcl scripts/held_wires.py)
 
+$(ECO_LAYOUT)/eco1_trim.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_LAYOUT)/eco1_reroute.def $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(ECO_FLOW) \
+	  flow/eco1_trim.tcl flow/extract.tcl scripts/clock_arrivals.tcl)
+
 $(ECO_LAYOUT)/eco1_final.sha256: FORCE | $(BUILD)
-	$(call stamp,$(ECO_LAYOUT)/eco1_reroute.def $(ECO_FLOW) flow/eco1_final.tcl flow/extract.tcl)
+	$(call stamp,$(ECO_LAYOUT)/eco1_trim.def $(ECO_FLOW) flow/eco1_final.tcl flow/extract.tcl)
 
 $(ECO_LAYOUT)/gds.sha256: FORCE | $(BUILD)
 	$(call stamp,$(ECO_LAYOUT)/final.def scripts/gds_merge.py)
@@ -187,7 +191,8 @@ $(ECO_LAYOUT)/eco1_place.sha256: $(ECO_LAYOUT)/eco1_netlist.odb
 $(ECO_LAYOUT)/eco1_route.sha256: $(ECO_LAYOUT)/eco1_place.def
 $(ECO_LAYOUT)/eco1_repair.sha256: $(ECO_LAYOUT)/eco1_route.def
 $(ECO_LAYOUT)/eco1_reroute.sha256: $(ECO_LAYOUT)/eco1_repair.def
-$(ECO_LAYOUT)/eco1_final.sha256: $(ECO_LAYOUT)/eco1_reroute.def
+$(ECO_LAYOUT)/eco1_trim.sha256: $(ECO_LAYOUT)/eco1_reroute.def $(LAYOUT_DIR)/final.def
+$(ECO_LAYOUT)/eco1_final.sha256: $(ECO_LAYOUT)/eco1_trim.def
 $(ECO_LAYOUT)/gds.sha256: $(ECO_LAYOUT)/final.def
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.sha256

@@ -198,3 +198,78 @@ bit counts and the two-clock register files, the ``grad_mem`` loop against a
 revisit after 8 cycles, FIFO write bandwidth (27.2 GB/s against 16 GB/s), the
 640, 420 and 470 ps port budgets, pin capacity of the south edge, the one-cycle
 bank state update, the scan chain count and the 1.0 ns crossing bound.
+
+ECO 1
+-----
+
+The traffic counters of release 1.1 (doc/plan.rst, section ECO 1) were reviewed
+in the same way before the ECO was scripted, by one reviewer who had the
+requirements, the plan and the release's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - E1
+     - The flow's own extraction read 9% more wire capacitance than sign-off's,
+       which in r19 put 312 registers 0.8 ps early on sign-off's figures while
+       the flow's passed. With 0.03 ps of room no trim meets both.
+     - high (not a fault since r20)
+     - The window is held on sign-off's extraction, which the release's final
+       stage and every ECO stage use (OpenROAD from the DEF).
+     - the window check on the ECO layout on the flow's and on sign-off's
+       parasitics (``make check-clocks-eco1``, ``check-clocks-signoff-eco1``).
+   * - E2
+     - Nothing held the PHY-facing arrivals. A new wire beside a leaf net or a
+       resized PHY-facing register moves about 20 registers out of the window,
+       and a change on the controller's output net moves all 1,298.
+     - high
+     - The controller's output net, the spine, its delay line and the 64 leaf
+       nets (101 nets) are handed to the router as special wiring and spliced
+       back unchanged. The spine, the leaves and their registers are
+       dont_touch in every repair. The counters take their line class from the
+       command path's ``out_rd``, ``out_wr`` and ``out_rank`` registers.
+     - the register-by-register arrival comparison with release 1.0
+       (``make check-arrivals-eco1``, fault ``eco1_leaf_resized``); the 101 held
+       nets compared with release 1.0's DEF; runs/r24.
+   * - E3
+     - SNAPSHOT copies 0x186A0, the acknowledge reaches ``clk_reg`` about 24 ns
+       later, and ``rst_mc_n`` clearing the held set at 24.8 ns gave the
+       ``clk_reg`` capture at 25 ns a mix such as 0x08620.
+     - medium
+     - The held set has no reset. Reads come from a ``clk_reg`` copy loaded on
+       the synchronized acknowledge and cleared by ``rst_reg_n``, so a reset of
+       ``clk_mc`` alone leaves the registers at the last set.
+     - ``reset_mc`` (``rst_mc_n`` 2 to 32 cycles after a SNAPSHOT request and
+       in mid-read, both outcomes seen), reads in the first cycle after every
+       reset in ``reset_mc``, ``reset_mac`` and ``reset_reg``.
+   * - E4
+     - A spare flop with its clock tied cannot shift, so one stitched into a
+       350-flop chain loses all ahead of it, and one left off makes the chain
+       check count 50 flops on no chain.
+     - medium
+     - Spare flops have D, SI, SE and CLK on their island's tie cell, stay off
+       every chain and are listed by name (eco/spare_flops.txt) for the chain
+       checks and in the ``[frozen]`` table.
+     - the chain check on the ECO netlist and DEF, the scan shift simulation,
+       fault ``spare_clocked``.
+   * - E5
+     - The 80 held-set paths timed as synchronous between the 1,176.5 ps and
+       10 ns clocks fail by about 300 ps.
+     - medium (not a fault)
+     - The release's constraints already bound every ``clk_mc`` to ``clk_reg``
+       path by clock pair (1.0 ns, no hold) in func and capture. The ECO's
+       configuration lists the held set as a qualified crossing with its reason.
+     - sign-off's crossings and exceptions checks on the ECO.
+
+Checked and held for the ECO: the SNAPSHOT boundary (a line in the copy cycle
+counts in the new interval), coherence of the four reads with one request at a
+time, the acknowledge's 10 ns against the 1.0 ns data bound, saturation after
+about 4 ms, ``rst_mac_n`` alone, chain room for about 160 new ``clk_mc`` flops
+and 81 ``clk_reg`` flops (the ``clk_reg`` chain at 365), no new ports,
+utilization near 56%, drop, setup of a 20-bit counter and hold at FF.

@@ -832,3 +832,94 @@ Every SE pin is driven through a buffer tree from one kit AND cell
 with nothing reading it, so synthesis keeps it, and the scan swap joins the SE
 pins to its output. In functional mode ``scan_en`` then holds only the
 memories, as the specification allows, and never shifts the chains.
+
+ECO 1: traffic counters and spare cells
+---------------------------------------
+
+Release 1.1 adds the traffic counters of doc/interface.rst (four 20-bit
+saturating counters in ``clk_mc``, ``CTRL`` bit 3 ``SNAPSHOT`` and the
+registers 0x00C to 0x00F) as an ECO on release 1.0's routed database. The RTL
+and bench changes are the patches in eco/, which make applies to a copy of the
+sources under build/eco1/src. The sources, constraints and flow of release 1.0
+are unchanged, so ``make`` still builds release 1.0's database, and
+signoff/hoki_nda.toml still signs it off.
+
+The logic:
+
+- ``traffic_count`` in ``mc_core`` counts lines from the issue unit's
+  ``out_rd``, ``out_wr`` and ``out_rank``, registers of the command path that
+  sit beside the ``accel_`` pin registers and are set in the same cycle. No new
+  wire reaches the south band's pin registers.
+- ``batch_ctrl`` decodes ``SNAPSHOT`` in the cycle in which it takes a ``CTRL``
+  write, the same cycle in which an arm takes its working copies, and the held
+  set (80 flops, no reset) takes the counts there.
+- ``reg_port`` copies the held set into 80 ``clk_reg`` flops when the
+  synchronized acknowledge of the write ends its handshake, and serves reads
+  from that copy. The held set crosses as a qualified crossing, under the
+  release's 1.0 ns bound between ``clk_mc`` and ``clk_reg``.
+
+The stages, each saving its database (build/eco1/layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - work
+   * - edits
+     - The patched RTL through the release's synthesis script. The two
+       synthesized netlists are compared input by input (every register,
+       memory and output port), by random patterns on all of them and by a
+       solver on every input of the two changed modules (``reg_port`` and
+       ``batch_ctrl``). The 241 new registers and the 26 inputs whose function
+       changed (``reg_rdata[19:0]``, ``ctrl_cmd[2:0]``, ``ctrl_req``,
+       ``reg_ack``, ``state[0]``) get their fan-in cones from the new netlist,
+       1,124 gates. A difference outside the changed modules stops the stage.
+   * - eco1_netlist
+     - The edits on a copy of release 1.0's final database, then the sweep of
+       logic that the rewired inputs left without a load (123 cells, most of
+       them the old read multiplexer and its hold buffers), then 50 spare
+       islands.
+   * - eco1_place
+     - Fillers out, every start cell locked, new cells at the mean place of the
+       cells they share a net with, legalized. New registers on the nearest
+       leaf buffers of their domain's core tree (at most 4 a ``clk_mc`` leaf, 8
+       a ``clk_reg`` leaf), SE on the net of the nearest release scan flop,
+       and into chains ahead of the first flops of the chains of their domain
+       that lie nearest. Sizing and threshold swaps of new cells only.
+   * - eco1_route
+     - The 101 held nets as special wiring, the changed nets routed, the held
+       nets' own wiring spliced back.
+   * - eco1_repair
+     - Repair of new cells on extracted wires, with the port budgets counted
+       from the mean clock arrival of the registers, macros left out, as
+       sign-off counts them. The release's flow counted them from a memory's
+       clock pin, which this stage does not copy.
+   * - eco1_reroute
+     - The repaired nets routed as in eco1_route.
+   * - final
+     - Fillers, extraction with sign-off's extractor, reports, GDS.
+
+Spare cells stand in 50 islands on a 10 by 5 grid over the core, each a tie
+cell, two NAND2, two NOR2, two inverters, an AOI21, an OAI21, a buffer and a
+scan flop, 550 cells in all. Every input is on the island's tie cell, the
+flop's D, SI, SE and clock too, so that a later change can be made in metal
+alone. The spare flops stay off the chains and are listed by name in
+eco/spare_flops.txt, for the chain checks and the ``[frozen]`` table. A change
+that uses one stitches it then.
+
+What is held, and how:
+
+- The clock controller's output net, the spine, its delay line and the 64 leaf
+  nets of the 1,298 PHY-facing registers keep their cells, sizes and wiring.
+  The router moves fixed wires of ordinary nets, so the routing stages hand it
+  these 101 nets as special wiring (scripts/held_wires.py) and splice their
+  original wiring back into the routed DEF. Every repair treats the spine, the
+  leaves and the PHY-facing registers as dont_touch.
+- Every start cell keeps its place and size: it is locked and dont_touch
+  while new cells are placed and repaired. Hold repair aims just under 0,
+  because at 0 it pads every narrow hold end of the frozen logic too.
+- The PHY-facing arrivals are compared with release 1.0's register by
+  register (``make check-arrivals-eco1``). The trim's Vt-only pass is for the
+  case that a leaf moves; in run r24 none moved by more than 0.01 ps, so it
+  did not run.

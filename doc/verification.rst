@@ -476,6 +476,81 @@ Where the specification leaves a choice, the bench reads it as follows.
   edge in the cycle before. A simulation without delays cannot show the
   synchronizer resolving late in any other way.
 
+Traffic counters (release 1.1)
+------------------------------
+
+The bench changes of release 1.1 are the patch eco/bench.patch, on top of the
+RTL patch. The model (``hoki_traffic`` in the replica package) counts lines at
+the ``accel_`` port, RD and RDA as reads and WR and WRA as writes, per rank,
+with 20-bit saturation, and keeps its running totals for the last 16,384
+cycles. A SNAPSHOT's copy cycle can lie anywhere from the register request to
+``reg_ack``. A SNAPSHOT check passes when one cycle in that window gives all
+four register values at once, and that cycle then starts the model's next
+interval, so the intervals must add up to the lines driven. Every run, the
+extra bench's included, ends with a SNAPSHOT after the last batch, with no line
+in its window, so its four values are exact, and reads the registers again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - traffic counter sequences
+   * - ``host_mix``
+     - SNAPSHOTs back to back while batches read both ranks (three short
+       rank-1 operations among the rank-0 ones); a batch armed by ARM_READ and
+       SNAPSHOT in one write.
+   * - ``one_pair``
+     - a SNAPSHOT in mid write-back, so the final values are four different
+       counts.
+   * - ``reset_mc``
+     - ``rst_mc_n`` during a read of a counter register; each register read in
+       the first ``clk_reg`` cycle after a reset ends; six SNAPSHOTs with
+       ``rst_mc_n`` 2 to 32 cycles after the request, each giving either the
+       counts up to the copy or zero, and both outcomes must appear.
+   * - ``reset_mac``
+     - SNAPSHOTs before and after ``rst_mac_n`` in mid-traffic (the cut batch
+       keeps counting); the registers read right after each of the 11 resets.
+   * - ``reset_reg``
+     - a SNAPSHOT, then ``rst_reg_n`` in mid-traffic: the registers read 0 and
+       the next SNAPSHOT returns every line since the earlier copy; two
+       SNAPSHOTs cut by ``rst_reg_n``; a counter register as the first access
+       after every ``rst_reg_n``, also in capture mode.
+   * - ``limits``
+     - the registers read 0 before any SNAPSHOT and ignore writes; SNAPSHOT with
+       a refused ARM_READ, with ARM_WRITE and with CLEAR_ERRORS. The
+       unlisted-address check moves from 0x00C to 0x010.
+   * - ``write_cut``, ``capture``
+     - (extra bench) a counter register read after each ``rst_mac_n``; the
+       lines of the capture pulses and after test mode counted from the
+       command stream.
+
+Saturation at 0xFFFFF takes 2^20 lines, about 4 ms at the array's full rate,
+which no bench run can reach, and the bench may not preload the counter from
+inside the design. The counter module therefore has a unit bench,
+tests/eco1/traffic_count_tb.sv (``make eco1-saturation``): it runs each
+counter up to one below, exactly at and past 0xFFFFF, copies at the ceiling
+with a line in the copy cycle, then 200,000 cycles of random lines, copies and
+resets against a model. It passes (5.77 million cycles, 5,028 copies, three
+counts copied at 0xFFFFF), and it fails on a copy of the counter without the
+saturation (``held[2] is 00010, expected fffff``). Its mutants do not count
+towards the sign-off bars, so the saturation compare and the counters' top
+bits rest on this bench alone.
+
+Readings of the specification for the counters:
+
+- Lines that the pins still carry after ``rst_mc_n`` falls are cleared with
+  the counters and belong to no interval (now stated in the specification).
+- A SNAPSHOT beside a refused arm copies; the bench saw it copy in ``limits``.
+- SNAPSHOT against ``rst_mc_n`` 2 to 20 cycles after the request gave zero (the
+  request taken again after the reset), at 26 and 32 cycles the copied counts.
+  SNAPSHOT against ``rst_reg_n``: a request raised just after the pin fell did
+  not copy, one cut a ``clk_reg`` cycle after the request did.
+
+Not checked for the counters: ``rst`` and ``snapshot`` in the same cycle at
+the counter's ports, which no port sequence produces (the RTL copies the held
+set during the reset).
+
 Not checked
 -----------
 

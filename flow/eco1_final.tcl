@@ -17,7 +17,7 @@ read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] {
   read_lef $file
 }
-read_def $results/eco1_reroute.def
+read_def $results/eco1_trim.def
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl

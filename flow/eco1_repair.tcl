@@ -78,9 +78,11 @@ source constraints/north.sdc
 # START CELLS
 # Only the ECO's cells may change; every cell of the release stays as it is.
 set start_cells [read_lines $results/eco1_start_cells.txt]
+set start_status [dict create]
 foreach name $start_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "the start cell $name is missing" }
+  dict set start_status $name [$inst getPlacementStatus]
   $inst setDoNotTouch 1
   $inst setPlacementStatus LOCKED
 }
@@ -118,7 +120,7 @@ foreach inst [$block getInsts] {
 foreach name $start_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "repair removed the start cell $name" }
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus [dict get $start_status $name]
 }
 puts "cells added or resized by the repair: [llength $changed]"
 set report [open $reports/eco1_repair.txt w]

@@ -20,3 +20,6 @@ set spare_tie TIELOx1_ASAP7_75t_L
 # New registers a leaf buffer may take: clk_reg has only 14 leaves for its 80 new registers.
 set new_sinks_per_leaf {clk_mc 4 clk_mac 4 clk_reg 8}
 set new_enable_pins_per_leaf 8      ;# new SE pins on one net of the scan enable tree
+
+# PHY-FACING ARRIVALS
+set arrival_tolerance 0.01       ;# ps, a register moved further than this against release 1.0
