@@ -185,6 +185,12 @@ $(ECO_LAYOUT)/eco1_reroute.def: $(ECO_LAYOUT)/eco1_reroute.sha256
 	python3 scripts/held_wires.py splice --routed $(ECO_LAYOUT)/eco1_rerouted_held.def \
 	  --held $(ECO_LAYOUT)/eco1_repair.def --nets $(ECO_LAYOUT)/held_nets.txt --out $@
 
+$(ECO_LAYOUT)/eco1_trim.def: $(ECO_LAYOUT)/eco1_trim.sha256
+	$(ECO_ENV) RELEASE_DEF=$(LAYOUT_DIR)/final.def RELEASE_SPEF=$(LAYOUT_DIR)/final.spef \
+	  $(LAYPNR) -exit flow/eco1_trim.tcl > $(ECO_LAYOUT)/logs/eco1_trim.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/logs/eco1_trim.log; exit 1; }
+	@grep -E '^(PHY-facing registers moved|clock cells given)' $(ECO_LAYOUT)/logs/eco1_trim.log
+
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco1_final.sha256
 	$(ECO_ENV) $(LAYPNR) -exit flow/eco1_final.tcl > $(ECO_LAYOUT)/logs/eco1_final.log 2>&1 \
 	  || { tail -40 $(ECO_LAYOUT)/logs/eco1_final.log; exit 1; }
