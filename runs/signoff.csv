@@ -16,3 +16,20 @@ hoki_nda,setup_slack_ns,0.021545
 hoki_nda,synth_cells,80893
 hoki_nda,timed_endpoints,89902
 hoki_nda,wire_length_um,567279
+hoki_nda_eco1,array_line_rate,0.969697
+hoki_nda_eco1,bench_lanes,8
+hoki_nda_eco1,bench_lines,384
+hoki_nda_eco1,bench_mac_cycles,1584
+hoki_nda_eco1,cell_area_um2,13287
+hoki_nda_eco1,core_area_um2,29785.2
+hoki_nda_eco1,die_area_um2,31390.2
+hoki_nda_eco1,excepted_endpoints,39273
+hoki_nda_eco1,exceptions,53
+hoki_nda_eco1,hold_slack_ns,0.006474
+hoki_nda_eco1,max_delays_ns,1
+hoki_nda_eco1,period_ns,1.1765
+hoki_nda_eco1,power_mw,114.291
+hoki_nda_eco1,setup_slack_ns,0.02154
+hoki_nda_eco1,synth_cells,82931
+hoki_nda_eco1,timed_endpoints,91350
+hoki_nda_eco1,wire_length_um,594109

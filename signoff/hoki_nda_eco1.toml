@@ -195,7 +195,8 @@ reason = "release 1.1 is an ECO on the signed-off layout of release 1.0: dead lo
 # FAULTS
 # The release's bad inputs for the own checks, planted in the ECO's built files, and two of the
 # ECO's own: a resized PHY-facing leaf for the arrival comparison and a clocked spare flop for
-# the chain check. The checks are called with make -o on the damaged file, so that make does not
+# the chain check. The ECO rebuilt the next-state cone of reg_ack, so its reset fault holds the
+# flop on its own value instead of cutting the release's gate. The checks are called with make -o on the damaged file, so that make does not
 # start the layout again in the copy.
 [[fault]]
 name = "chain_two_domains"
@@ -219,8 +220,8 @@ says = "FAIL  phy_insertion"
 needs = ["build/eco1/layout/final.def", "build/eco1/layout/final.spef"]
 
 [[fault]]
-name = "reset_cut_reg_ack"
-build = "python3 tests/faults/reset_cut_reg_ack.py build/eco1/layout/final.v"
+name = "reset_hold_reg_ack"
+build = "python3 tests/faults/reset_hold_reg_ack.py build/eco1/layout/final.v"
 command = "make -o build/eco1/layout/final.v reset-sim CHECK_NETLIST=build/eco1/layout/final.v CHECK_DIR=build/checks-eco1 SIM_THREADS=1"
 says = "unknown after reset: reg_ack[0]"
 needs = ["build/eco1/layout/final.v"]
