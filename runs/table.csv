@@ -21,3 +21,4 @@ r20,2026-12-22,work tree of 1be3ed6 (grid and extraction),final layout; sign-off
 r21,2026-12-22,work tree of 74b3965 (stronger spine; dropped),clock tree,22.8,0.0,9.2,,,,80893
 r22,2026-12-22,228968c (release 1.0; clean clone),whole sign-off with release bars,21.5,0.0,9.3,0,0,16544,80893
 r23,2026-12-22,0d9767b (bench sequences; clean clone),whole sign-off with release bars,21.5,0.0,9.3,0,0,16544,80893
+r24,2026-12-22,work tree of 65232dc (ECO 1; first whole sign-off),whole sign-off of the ECO,21.5,0.0,6.5,0,0,16773,82931
