@@ -10,6 +10,31 @@ team that places the block in the level above. Every figure comes from run r22,
 the release run of release 1.0 (commit ``228968c``, tag ``v1.0``), unless
 another run is named.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the traffic counters of
+doc/interface.rst, made as an ECO on release 1.0's routed layout (doc/plan.rst,
+ECO 1). For integration:
+
+- Pins, pin order, outline, layers and the power grid are unchanged (sign-off's
+  frozen check: pins, pin order and outline 0 changes, no release cell moved or
+  resized). The block's LEF abstract differs only inside the core.
+- New registers 0x00C to 0x00F (``RD_LINES_RANK0``, ``RD_LINES_RANK1``,
+  ``WR_LINES_RANK0``, ``WR_LINES_RANK1``) and ``CTRL`` bit 3 ``SNAPSHOT``. No
+  new port and no new clock.
+- The clocks keep their structure. The 1,298 PHY-facing registers keep their
+  arrivals to within 0.005 ps (runs/r24), and 241 new registers hang on the
+  ``clk_mc`` and ``clk_reg`` core trees.
+- The timing models, abstract, netlist, SPEF and constraints are rebuilt from
+  the ECO layout with ``make eco1-views`` (build/eco1/layout/views), in the
+  same way as release 1.0's, and ``make check-views-eco1`` checks them.
+- 50 spare-cell islands stand over the core for later metal-only changes.
+
+The port tables under Port timing are those of release 1.1. Where a figure
+below names r22, it is release 1.0's and holds for 1.1 unless the section on
+release 1.1 above says otherwise.
+
 Outline
 -------
 
