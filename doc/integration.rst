@@ -31,9 +31,8 @@ ECO 1). For integration:
   same way as release 1.0's, and ``make check-views-eco1`` checks them.
 - 50 spare-cell islands stand over the core for later metal-only changes.
 
-The port tables under Port timing are those of release 1.1. Where a figure
-below names r22, it is release 1.0's and holds for 1.1 unless the section on
-release 1.1 above says otherwise.
+Where a figure below names r22, it is release 1.0's; the port tables of
+release 1.1 stand under Port timing once its release run has made them.
 
 Outline
 -------
