@@ -26,7 +26,7 @@ PLACED_DEF := $(LAYOUT_DIR)/$(PLACED_STAGE).def
 
 export DESIGN_NAME NUM_CORES PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route final gds views ir-estimate early equiv check-floorplan bench sim model ci picture occ-sim scan-sim reset-sim occ-netlist scan-structure netlist-checks power-sources check-layout check-clocks check-clocks-signoff signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds views ir-estimate early equiv check-floorplan bench sim model ci picture picture-eco1 occ-sim scan-sim reset-sim occ-netlist scan-structure netlist-checks power-sources check-layout check-clocks check-clocks-signoff signoff clean FORCE
 
 all: place
 
@@ -405,6 +405,10 @@ check-arrivals-eco1: $(ECO_LAYOUT)/final.def
 # Cells of the final layout coloured by owner, for the README.
 picture: $(LAYOUT_DIR)/final.def
 	python3 scripts/layout_picture.py $(LAYOUT_DIR)/final.def doc/img/layout.png
+
+# The ECO's layout with the cells that release 1.0 lacks in magenta and the spare islands in cyan.
+picture-eco1: $(ECO_LAYOUT)/final.def $(LAYOUT_DIR)/final.def
+	python3 scripts/layout_picture.py $(ECO_LAYOUT)/final.def doc/img/layout_eco1.png $(LAYOUT_DIR)/final.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench

@@ -8,6 +8,9 @@ import numpy as np
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 def_file, png_file = sys.argv[1], sys.argv[2]
+# An optional third argument names an earlier DEF of the same block (an ECO's starting layout):
+# cells that it lacks are drawn in magenta, spare cells in cyan, the rest paler.
+base_file = sys.argv[3] if len(sys.argv) > 3 else None
 width = 1200
 
 # CELL SIZES
@@ -36,6 +39,13 @@ placed = re.findall(r"- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\
 colours = [("u_mc.", (70, 110, 200)), ("u_mac.", (230, 140, 50)), ("u_reg.", (60, 170, 80)),
            ("u_read_xfer", (150, 80, 170)), ("u_result_xfer", (150, 80, 170)), ("u_desc_xfer", (150, 80, 170)),
            ("clk_mc_spine", (220, 30, 30)), ("clk_mc_leaf", (220, 30, 30))]
+base = None
+if base_file:
+    base_text = open(base_file).read()
+    base_components = base_text[base_text.index("\nCOMPONENTS"):base_text.index("END COMPONENTS")]
+    base = set(re.findall(r"\n\s*- (\S+) ", base_components))
+    if not base:
+        sys.exit(f"no components read from {base_file}")
 scale = width / (die[2] - die[0])
 height = int(round((die[3] - die[1]) * scale))
 image = np.full((height, width, 3), 255, dtype=np.uint8)
@@ -54,9 +64,14 @@ for name, master, x, y, orient in placed:
             if name.replace("\\", "").startswith(prefix):
                 colour = rgb
                 break
+    if base is not None:
+        if name not in base:
+            colour = (0, 170, 200) if "spare_" in name else (210, 0, 160)
+        elif not master.startswith("fake"):
+            colour = tuple(int(255 - (255 - c) * 0.35) for c in colour)
     x0 = int((float(x) / units - die[0]) * scale)
     y0 = int((float(y) / units - die[1]) * scale)
-    grow = 2 if name.startswith("clk_mc_") else 0
+    grow = 2 if name.startswith("clk_mc_") or (base is not None and name not in base) else 0
     x0, y0 = max(0, x0 - grow), max(0, y0 - grow)
     x1 = max(x0 + 1, int(x0 + w * scale) + 2 * grow)
     y1 = max(y0 + 1, int(y0 + h * scale) + 2 * grow)
