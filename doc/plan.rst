@@ -923,3 +923,25 @@ What is held, and how:
   register (``make check-arrivals-eco1``). The trim's Vt-only pass is for the
   case that a leaf moves; in run r24 none moved by more than 0.01 ps, so it
   did not run.
+
+The ECO is held to release 1.0's limits, and to its own targets on the
+frozen check's figures, as goals in signoff/hoki_nda_eco1.toml:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - cells moved, cells resized
+     - 0
+     - every start cell is locked and dont_touch
+   * - cells added
+     - at most 2,500
+     - 1,365 cells of patched logic and 550 spare cells, the rest for repair
+   * - cells removed
+     - at most 200
+     - only the dead part of the changed cones (123 in r24)
+   * - nets with new wiring
+     - at most 3,000
+     - the new cells' nets and their neighbours' (2,248 in r24)

@@ -192,6 +192,31 @@ except = [
 ]
 reason = "release 1.1 is an ECO on the signed-off layout of release 1.0: dead logic of the changed cones is removed, the 241 new registers hang on existing leaf buffers of the core trees, and the 50 spare flops are added off every chain"
 
+# OWN TARGETS
+# The ECO's own bounds on the frozen check's figures. No start cell may move or change size. The
+# patched logic is 1,365 cells (1,124 cone gates and 241 registers) and the spare islands 550, so
+# 2,500 added leaves room for repair only; the sweep may remove only the dead part of the changed
+# cones, and the new wiring stays within about the nets of the new cells and their neighbours.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2500
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
 # FAULTS
 # The release's bad inputs for the own checks, planted in the ECO's built files, and two of the
 # ECO's own: a resized PHY-facing leaf for the arrival comparison and a clocked spare flop for
