@@ -203,8 +203,8 @@ ECO 1
 -----
 
 The traffic counters of release 1.1 (doc/plan.rst, section ECO 1) were reviewed
-in the same way before the ECO was scripted, by one reviewer who had the
-requirements, the plan and the release's figures.
+before the ECO was scripted, against the requirements, the plan and the
+release's figures.
 
 .. list-table::
    :header-rows: 1

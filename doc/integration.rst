@@ -24,15 +24,18 @@ ECO 1). For integration:
   ``WR_LINES_RANK0``, ``WR_LINES_RANK1``) and ``CTRL`` bit 3 ``SNAPSHOT``. No
   new port and no new clock.
 - The clocks keep their structure. The 1,298 PHY-facing registers keep their
-  arrivals to within 0.005 ps (runs/r24), and 241 new registers hang on the
+  arrivals to within 0.005 ps (runs/r24; 0.002 ps on sign-off's extraction in
+  r26), and 241 new registers hang on the
   ``clk_mc`` and ``clk_reg`` core trees.
 - The timing models, abstract, netlist, SPEF and constraints are rebuilt from
   the ECO layout with ``make eco1-views`` (build/eco1/layout/views), in the
   same way as release 1.0's, and ``make check-views-eco1`` checks them.
 - 50 spare-cell islands stand over the core for later metal-only changes.
 
-Where a figure below names r22, it is release 1.0's; the port tables of
-release 1.1 stand under Port timing once its release run has made them.
+Release 1.1 places 95,818 cells (56.3% utilization) against release 1.0's
+94,009. Where a figure below names r22, it is release 1.0's and holds for
+release 1.1 unless this section says otherwise. The port tables under Port
+timing are release 1.1's, from its release run r26.
 
 Outline
 -------
@@ -351,20 +354,23 @@ output carries 4 fF. In shift the functional inputs are held at 0 by case
 analysis and every output is bounded like an asynchronous path. In capture the
 register port is worked on ``clk_scan`` and bounded the same way.
 
-The tables below come from sign-off's own timing reports of r22
-(``build/signoff/timing``), made by
+The tables below are release 1.1's. They come from sign-off's own timing
+reports of the ECO's layout in r26, the release run of release 1.1
+(``build/signoff-eco1/timing``), made by
 
 .. code-block:: text
 
-   python3 scripts/port_timing.py build/signoff/timing --run r22 \
+   python3 scripts/port_timing.py build/signoff-eco1/timing --run r26 \
+     --netlist build/eco1/layout/final.v \
      --hidden 'capture:reg_*' --hidden 'rst_*_n'
 
 and pasted here unchanged. They are the evidence that the south-edge ports
 meet their delays at every corner. The worst internal paths of each mode, from
-the same run of the script, are in the run record of r22.
+the same run of the script, are in the run record of r26. Release 1.0's tables
+(r22) stand in this document at tag ``v1.0``.
 
-The script reads three of sign-off's files in each mode and corner, and
-sign-off's netlist of the timed layout (``build/signoff/layout/final.v``):
+The script reads three of sign-off's files in each mode and corner, and the
+netlist of the timed layout (``build/eco1/layout/final.v``):
 
 - ``sta.tsv`` holds one row for each timed endpoint and path group (about 30,000
   a side), with the worst slack there and the start of that path. Output ports
@@ -381,12 +387,12 @@ sign-off's netlist of the timed layout (``build/signoff/layout/final.v``):
   holds the five worst of the mode. Port paths appear there only when they are
   among those.
 
-Two groups are hidden in r22, both on setup:
+Two groups are hidden in r26, both on setup:
 
 - In capture the register port's inputs are bounded like the resets, and
   ``reg_req`` meets ``rst_reg_n`` (which acts directly in test mode) in the
   logic ahead of ``u_reg.req_in``. That flop's row starts at ``rst_reg_n``
-  (662.1 ps at SS, 771.7 ps at TT, 832.5 ps at FF), so the register port's own
+  (646.1 ps at SS, 761.8 ps at TT, 825.4 ps at FF), so the register port's own
   worst setup path in capture is not on record at any corner.
 - The resets reach most registers through logic that other registers share.
   Their worst setup path is on record in shift and in capture at TT and FF,
@@ -396,16 +402,17 @@ Two groups are hidden in r22, both on setup:
 Neither group faces the PHY, and every south-edge group has its figure at
 every corner in func and capture. In capture the resets act directly, so the
 worst path into ``accel_cmd[0]`` starts at ``rst_mc_n`` and is bounded at
-1.0 ns less the 470 ps output budget (108.1 ps of slack at SS).
+1.0 ns less the 470 ps output budget (104.6 ps of slack at SS, 108.1 ps in
+release 1.0).
 
 A setup figure of about 5 ns on ``reg_*`` is the 4.5 ns budget in a 10 ns
-period. The least hold slack of a port, 9.3 ps at FF on ``reg_wdata[6]``, lies
-above the 5 ps margin that the flow's last hold repair keeps on extracted
+period. The least hold slack of a port, 7.4 ps at FF on ``reg_wdata[8]``
+(9.3 ps on ``reg_wdata[6]`` in release 1.0), lies above the 5 ps margin that the flow's last hold repair keeps on extracted
 wires and below the 10 ps of the repair after the clock trees.
 
-.. Tables made by scripts/port_timing.py from run r22; do not edit by hand.
+.. Tables made by scripts/port_timing.py from run r26; do not edit by hand.
 
-.. list-table:: Port groups in func mode (r22), worst slack (ps)
+.. list-table:: Port groups in func mode (r26), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -419,60 +426,60 @@ wires and below the 10 ps of the repair after the clock trees.
      - Far register
    * - ``snoop_*``
      - SS
-     - 232.6
+     - 231.4
      - ``snoop_row[67]``
      - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 40.7
+     - 41.3
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 453.5
+     - 452.3
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 47.7
+     - 47.8
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - SS
-     - 453.3
+     - 452.2
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 38.0
+     - 38.1
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - SS
-     - 513.5
+     - 514.7
      - ``rank0_wr_data[111]``
      - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
-     - 116.1
+     - 115.1
      - ``rank0_wr_data[230]``
      - ``u_mc.u_wr_stage.rank0_wr_data[230]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 499.6
+     - 500.6
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 116.8
+     - 115.8
      - ``rank1_wr_data[230]``
      - ``u_mc.u_wr_stage.rank1_wr_data[230]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 256.5
+     - 246.6
      - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 118.8
+     - 117.8
      - ``accel_col[36]``
      - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
      - SS
-     - 5035.8
+     - 5035.9
      - ``reg_req``
      - ``u_reg.req_in$_DFF_P_``
-     - 38.7
-     - ``reg_wdata[9]``
-     - ``u_reg.wdata_in[9]$_DFF_P_``
+     - 35.2
+     - ``reg_wdata[8]``
+     - ``u_reg.wdata_in[8]$_DFF_P_``
    * - scan and test
      - SS
      - 726.7
@@ -491,60 +498,60 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - TT
-     - 329.9
+     - 328.1
      - ``snoop_row[67]``
      - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 22.5
+     - 23.6
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 550.6
+     - 548.9
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 25.2
+     - 25.9
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - TT
-     - 550.6
+     - 548.8
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 19.4
+     - 20.0
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - TT
-     - 558.0
+     - 559.7
      - ``rank0_wr_data[78]``
      - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 81.9
+     - 80.7
      - ``rank0_wr_data[220]``
      - ``u_mc.u_wr_stage.rank0_wr_data[220]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 548.7
+     - 550.4
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 82.1
+     - 80.8
      - ``rank1_wr_data[223]``
      - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 376.7
+     - 370.7
      - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 83.8
+     - 82.5
      - ``accel_col[36]``
      - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
      - TT
-     - 5092.1
-     - ``reg_req``
-     - ``u_reg.req_in$_DFF_P_``
-     - 19.9
-     - ``reg_wdata[6]``
-     - ``u_reg.wdata_in[6]$_DFF_P_``
+     - 5091.2
+     - ``reg_ack``
+     - ``u_reg.reg_ack$_DFFE_PP_``
+     - 16.0
+     - ``reg_wdata[8]``
+     - ``u_reg.wdata_in[8]$_DFF_P_``
    * - scan and test
      - TT
      - 814.5
@@ -563,60 +570,60 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - FF
-     - 377.6
+     - 376.7
      - ``snoop_bank[19]``
      - ``u_mc.u_snoop.pin_bank[19]$_DFF_P_``
-     - 14.2
+     - 14.4
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 598.3
+     - 597.5
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 15.4
+     - 15.2
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - FF
-     - 598.2
+     - 597.4
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 11.5
+     - 11.3
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - FF
-     - 584.8
+     - 585.6
      - ``rank0_wr_data[78]``
      - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 60.3
+     - 60.0
      - ``rank0_wr_data[232]``
      - ``u_mc.u_wr_stage.rank0_wr_data[232]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 579.1
+     - 579.9
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 60.6
+     - 60.3
      - ``rank1_wr_data[223]``
      - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 444.3
+     - 439.5
      - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 62.2
+     - 61.9
      - ``accel_cmd[3]``
      - ``u_mc.u_issue.pin_cmd[3]$_DFF_P_``
    * - ``reg_*``
      - FF
-     - 5118.6
+     - 5117.8
      - ``reg_req``
      - ``u_reg.req_in$_DFF_P_``
-     - 9.3
-     - ``reg_wdata[6]``
-     - ``u_reg.wdata_in[6]$_DFF_P_``
+     - 7.4
+     - ``reg_wdata[8]``
+     - ``u_reg.wdata_in[8]$_DFF_P_``
    * - scan and test
      - FF
      - 867.8
@@ -634,7 +641,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
      - 
 
-.. list-table:: Port groups in shift mode (r22), worst slack (ps)
+.. list-table:: Port groups in shift mode (r26), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -680,7 +687,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rank1_wr_*``
      - SS
-     - 854.8
+     - 854.7
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
      - false path
@@ -688,7 +695,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``accel_*``
      - SS
-     - 578.1
+     - 574.6
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - false path
@@ -696,7 +703,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``reg_*``
      - SS
-     - 852.6
+     - 843.3
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -712,7 +719,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - SS
-     - 157.9
+     - 148.7
      - ``rst_mc_n``
      - ``u_read_xfer.wr_gray[1]$_DFF_P_``
      - false path
@@ -752,7 +759,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rank1_wr_*``
      - TT
-     - 900.8
+     - 900.7
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
      - false path
@@ -760,7 +767,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``accel_*``
      - TT
-     - 698.7
+     - 696.2
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - false path
@@ -768,7 +775,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``reg_*``
      - TT
-     - 899.6
+     - 893.1
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -784,7 +791,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - TT
-     - 422.4
+     - 418.6
      - ``rst_mc_n``
      - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
      - false path
@@ -824,7 +831,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rank1_wr_*``
      - FF
-     - 927.8
+     - 927.7
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
      - false path
@@ -832,7 +839,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``accel_*``
      - FF
-     - 765.2
+     - 763.3
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - false path
@@ -840,7 +847,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``reg_*``
      - FF
-     - 925.5
+     - 921.3
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -856,14 +863,14 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - FF
-     - 558.2
+     - 555.3
      - ``rst_mc_n``
      - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
      - false path
      - 
      - 
 
-.. list-table:: Port groups in capture mode (r22), worst slack (ps)
+.. list-table:: Port groups in capture mode (r26), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -877,50 +884,50 @@ wires and below the 10 ps of the repair after the clock trees.
      - Far register
    * - ``snoop_*``
      - SS
-     - 232.6
+     - 231.4
      - ``snoop_row[67]``
      - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 40.7
+     - 41.3
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 453.5
+     - 452.3
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 47.7
+     - 47.8
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - SS
-     - 453.3
+     - 452.2
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 38.0
+     - 38.1
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - SS
-     - 513.5
+     - 514.7
      - ``rank0_wr_data[111]``
      - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
-     - 116.1
+     - 115.1
      - ``rank0_wr_data[230]``
      - ``u_mc.u_wr_stage.rank0_wr_data[230]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 499.6
+     - 500.6
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 116.8
+     - 115.8
      - ``rank1_wr_data[230]``
      - ``u_mc.u_wr_stage.rank1_wr_data[230]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 108.1
+     - 104.6
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
-     - 118.8
+     - 117.8
      - ``accel_col[36]``
      - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
@@ -949,50 +956,50 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - TT
-     - 329.9
+     - 328.1
      - ``snoop_row[67]``
      - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 22.5
+     - 23.6
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 550.6
+     - 548.9
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 25.2
+     - 25.9
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - TT
-     - 550.6
+     - 548.8
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 19.4
+     - 20.0
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - TT
-     - 558.0
+     - 559.7
      - ``rank0_wr_data[78]``
      - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 81.9
+     - 80.7
      - ``rank0_wr_data[220]``
      - ``u_mc.u_wr_stage.rank0_wr_data[220]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 548.7
+     - 550.4
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 82.1
+     - 80.8
      - ``rank1_wr_data[223]``
      - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 228.7
+     - 226.2
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
-     - 83.8
+     - 82.5
      - ``accel_col[36]``
      - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
@@ -1013,7 +1020,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - TT
-     - 228.7
+     - 226.2
      - ``rst_mc_n``
      - ``accel_cmd[0]`` (port)
      - false path
@@ -1021,50 +1028,50 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - FF
-     - 377.6
+     - 376.7
      - ``snoop_bank[19]``
      - ``u_mc.u_snoop.pin_bank[19]$_DFF_P_``
-     - 14.2
+     - 14.4
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 598.3
+     - 597.5
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 15.4
+     - 15.2
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - FF
-     - 598.2
+     - 597.4
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 11.5
+     - 11.3
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - FF
-     - 584.8
+     - 585.6
      - ``rank0_wr_data[78]``
      - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 60.3
+     - 60.0
      - ``rank0_wr_data[232]``
      - ``u_mc.u_wr_stage.rank0_wr_data[232]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 579.1
+     - 579.9
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 60.6
+     - 60.3
      - ``rank1_wr_data[223]``
      - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 295.2
+     - 293.3
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
-     - 62.2
+     - 61.9
      - ``accel_cmd[3]``
      - ``u_mc.u_issue.pin_cmd[3]$_DFF_P_``
    * - ``reg_*``
@@ -1085,14 +1092,14 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - FF
-     - 295.2
+     - 293.3
      - ``rst_mc_n``
      - ``accel_cmd[0]`` (port)
      - false path
      - 
      - 
 
-.. list-table:: Ports without data timing (r22)
+.. list-table:: Ports without data timing (r26)
    :header-rows: 1
    :widths: 20 30
 
@@ -1108,6 +1115,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - clock
    * - ``snoop_col[43:0]``
      - not connected inside
+
 
 Views
 -----
@@ -1181,3 +1189,8 @@ may differ from the block by 1 ps or 0.5% of the path, or by 2% where the
 model is the slower, since the model's writer and OpenROAD read the long reset
 path of ``rst_mc_n`` in the test modes up to 0.89% apart, the model always the
 slower. A model with one arc scaled by 1.1 fails it.
+
+Release 1.1's views are built in the same way from the ECO's layout by
+``make eco1-views`` (``build/eco1/layout/views``) and checked by
+``make check-views-eco1``. In r26 their 628 arcs differ from the flat block by
+at most 9.04 ps, 1.21% of the path, with the model the slower.

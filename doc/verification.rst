@@ -547,6 +547,13 @@ Readings of the specification for the counters:
   SNAPSHOT against ``rst_reg_n``: a request raised just after the pin fell did
   not copy, one cut a ``clk_reg`` cycle after the request did.
 
+On the patched design the whole sign-off with both benches (runs/r24) caught
+29 of 30 and 18 of 20 mutants, with 100% of lines and branches. Under the
+release bars (runs/r25 and r26) the main bench alone reached 99.75% of lines
+and 99.76% of branches and caught 28 of 30 and 18 of 20. The survivors are 0,
+9, 90 and 101, the same changes as release 1.0's 0, 9, 90 and 100 (the patch
+moves the last one's number), and none lies in the counters' logic.
+
 Not checked for the counters: ``rst`` and ``snapshot`` in the same cycle at
 the counter's ports, which no port sequence produces (the RTL copies the held
 set during the reset).

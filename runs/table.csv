@@ -22,3 +22,5 @@ r21,2026-12-22,work tree of 74b3965 (stronger spine; dropped),clock tree,22.8,0.
 r22,2026-12-22,228968c (release 1.0; clean clone),whole sign-off with release bars,21.5,0.0,9.3,0,0,16544,80893
 r23,2026-12-22,0d9767b (bench sequences; clean clone),whole sign-off with release bars,21.5,0.0,9.3,0,0,16544,80893
 r24,2026-12-22,work tree of 65232dc (ECO 1; first whole sign-off),whole sign-off of the ECO,21.5,0.0,6.5,0,0,16773,82931
+r25,2026-12-22,fcd8b18 (clean clone without lock copy),whole sign-off of both configurations with release bars,21.5,0.0,6.5,0,0,16773,82931
+r26,2026-12-22,8247cda (release 1.1; clean clone),whole sign-off of both configurations with release bars,21.5,0.0,6.5,0,0,16773,82931
