@@ -613,8 +613,8 @@ Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
    * - 0x000
      - ``ID``
      - R
-     - 0x4E44_4101
-     - block identifier
+     - 0x4E44_4102
+     - block identifier; ``[7:0]`` is the revision: 0x01 in releases 1.0 and 1.1, 0x02 from release 1.2 (the reset column gives release 1.2's value)
    * - 0x001
      - ``CTRL``
      - W
@@ -674,22 +674,22 @@ Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
      - ``RD_LINES_RANK0``
      - R
      - 0
-     - ``[19:0]`` lines read from rank 0 in the last snapshot interval (from release 1.1)
+     - ``[19:0]`` lines read from rank 0 in the last snapshot interval (from release 1.1); bit 31 ``COUNT_OVERFLOW`` (from release 1.2)
    * - 0x00D
      - ``RD_LINES_RANK1``
      - R
      - 0
-     - the same for reads from rank 1 (from release 1.1)
+     - the same for reads from rank 1 (from release 1.1); bit 31 ``COUNT_OVERFLOW`` (from release 1.2)
    * - 0x00E
      - ``WR_LINES_RANK0``
      - R
      - 0
-     - ``[19:0]`` lines written to rank 0 in the last snapshot interval (from release 1.1)
+     - ``[19:0]`` lines written to rank 0 in the last snapshot interval (from release 1.1); bit 31 ``COUNT_OVERFLOW`` (from release 1.2)
    * - 0x00F
      - ``WR_LINES_RANK1``
      - R
      - 0
-     - the same for writes to rank 1 (from release 1.1)
+     - the same for writes to rank 1 (from release 1.1); bit 31 ``COUNT_OVERFLOW`` (from release 1.2)
 
 ``STATUS`` bits. Each bit is brought into ``clk_reg`` by its own synchronizer,
 so it shows a change within three ``clk_reg`` cycles; bits are not sampled
@@ -794,6 +794,35 @@ reads of 0x00C to 0x00F. The lines of an interval are those driven from the
 copy cycle of one ``SNAPSHOT`` up to the cycle before the copy cycle of the next
 (or from the end of a ``rst_mc_n``, whichever is later).
 
+Count overflow
+~~~~~~~~~~~~~~
+
+Present from release 1.2; in releases 1.0 and 1.1 bit 31 of 0x00C to 0x00F
+reads 0.
+
+``COUNT_OVERFLOW``, bit 31 of each of 0x00C to 0x00F, is 1 when a line of the
+interval that these registers hold went uncounted: in some cycle of the
+interval other than its first (the copy cycle that opened it), a line was
+driven for a counter that already held 0xFFFFF. The four registers show the one
+flag of the interval. It does not say which counter lost lines: a counter that
+reads 0xFFFFF may have lost lines, and one that reads less lost none.
+
+- A live flag in ``clk_mc`` rises at the end of a cycle that is not a copy
+  cycle and in which a line is driven for a counter holding 0xFFFFF. It stays
+  set until the next copy cycle or ``rst_mc_n``.
+- In the copy cycle the held set takes the live flag as it stands at the start
+  of that cycle, together with the four counts, and the live flag restarts at
+  0. A line in the copy cycle restarts its counter (at 1) and is never lost, so
+  it never sets a flag, whatever its counter held.
+- The register copy in ``clk_reg`` takes the held flag together with the counts,
+  on the same synchronized acknowledgement of the ``SNAPSHOT`` write, so bit 31
+  and bits ``[19:0]`` of the four registers always come from the same copy
+  cycle.
+- The held flag has no reset, like the held set; the copy reads 0 after
+  ``rst_reg_n`` until the next ``SNAPSHOT`` is acknowledged.
+
+Bits ``[30:20]`` of 0x00C to 0x00F read 0.
+
 Where requests meet
 -------------------
 
@@ -831,6 +860,18 @@ Where requests meet
   give every line since the previous copy cycle.
 - ``SNAPSHOT`` and saturation: a counter at 0xFFFFF gives 0xFFFFF to the held
   set and restarts at 0 or 1, like any other.
+- ``SNAPSHOT`` and a lost line (from release 1.2): a line for a counter at
+  0xFFFFF in the cycle before the copy cycle is lost, and the held flag, and so
+  the registers after that ``SNAPSHOT``, show it. A line for a counter at
+  0xFFFFF in the copy cycle is not lost: its counter restarts at 1, the held
+  set has 0xFFFFF, and neither the held flag nor the new interval's flag is set
+  by it. A line for a counter at 0xFFFFF in the cycle after the copy cycle
+  finds its counter at 0 or 1 and is counted; a line lost in any later cycle of
+  the new interval sets the live flag, which the next ``SNAPSHOT`` holds.
+- A lost line and a line to another counter: only a line for a counter at
+  0xFFFFF sets the flag. A line for a counter below 0xFFFFF counts as always,
+  whatever the other counters hold, and a counter at 0xFFFFF that receives no
+  line sets nothing.
 - ``SNAPSHOT`` and ``rst_mc_n``: the counters clear. If the copy cycle came
   before ``clk_mc`` entered reset and its acknowledgement reached ``clk_reg``,
   the registers read the counts up to the copy cycle. Otherwise ``clk_mc`` takes
@@ -840,6 +881,9 @@ Where requests meet
 - ``SNAPSHOT`` and ``rst_reg_n``: the copy clears and the handshake ends. The
   copy cycle happens once or not at all; if it happened, the counts up to it are
   in the held set only, and the next ``SNAPSHOT`` returns the lines since it.
+- From release 1.2, ``COUNT_OVERFLOW`` follows the counts in each of these
+  cases: it is taken, held, copied, kept and cleared exactly where and when the
+  counts are.
 - Reads of 0x00C to 0x00F while ``clk_mc`` or ``clk_mac`` is in reset return the
   copy, so they are allowed at any time and return the last set.
 
@@ -887,6 +931,11 @@ reset would take such a request as a push or an arm.
   The held set and the register copy keep their values, so reads of 0x00C to
   0x00F return the last set, also during the reset and in the first cycle
   after it.
+  From release 1.2 the live ``COUNT_OVERFLOW`` flag clears with the counters,
+  so lines lost before the reset, also those of cycles f to f+2, are in no
+  interval's flag; the held flag and the copy's bit 31 keep their values, so a
+  saturated interval that a ``SNAPSHOT`` closed before the reset still reads
+  0xFFFFF with bit 31 set after it.
 
 ``rst_mac_n`` alone
   The lanes, partial sums, scale queue, sequencer and the ``clk_mac`` sides of
@@ -897,7 +946,8 @@ reset would take such a request as a push or an arm.
   crossing's ready state falls while a batch runs). Its remaining operations are
   not passed to the array.
   The traffic counters, the held set and the copy are unaffected, and the lines
-  of the running batch keep counting as they are driven.
+  of the running batch keep counting as they are driven; so are the live and
+  held ``COUNT_OVERFLOW`` flags (from release 1.2).
 
 ``rst_reg_n`` alone
   The registers return to their reset values and the handshake ends. A batch
@@ -909,6 +959,11 @@ reset would take such a request as a push or an arm.
   acknowledged. The counters and the held set in ``clk_mc`` are unaffected, so a
   ``SNAPSHOT`` after the reset returns every line since the previous copy
   cycle.
+  From release 1.2 the copy's ``COUNT_OVERFLOW`` clears with the counts, so
+  bit 31 of 0x00C to 0x00F reads 0 from the first access after the reset; the
+  live and held flags in ``clk_mc`` keep their values, so the next ``SNAPSHOT``
+  shows whether the interval it closes lost a line. ``ID`` reads 0x4E44_4102 in
+  every cycle, also in the first after each reset ends.
 
 Crossing FIFOs
   The side entering reset holds its pointers and asks the far side to clear;
