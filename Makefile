@@ -201,6 +201,33 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.sha256
 	  --top $(DESIGN_NAME) $(ECO_LAYOUT)/final.def $@ > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
 
+# ECO 2
+# Release 1.1's layout stays as it is. The second change is a metal-only ECO on release 1.1's
+# final database: its RTL and bench changes are a second pair of patches in eco/, applied after
+# ECO 1's to a copy of the sources, and its logic goes onto ECO 1's spare cells.
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO2_PATCHES := $(ECO_PATCHES) $(wildcard eco/eco2_rtl.patch eco/eco2_bench.patch)
+ECO2_CONFIG := signoff/$(DESIGN_NAME)_eco2.toml
+
+.PHONY: eco2-src eco2-synth
+
+eco2-src: $(ECO2_DIR)/design.json
+eco2-synth: $(ECO2_SYNTH_NETLIST)
+
+$(ECO2_DIR)/src.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_SOURCES) $(ECO2_PATCHES))
+
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sha256
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb tests design.json $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $@
+
 # GDS
 # The routed DEF with the kit's cell layouts; the memory macros are abstracts without a layout.
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
