@@ -209,3 +209,23 @@ $(ECO_VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(ECO_LAYOUT)/final.odb flow/views.tcl flo
 	  VIEW_CORNER=$(lastword $(subst _, ,$*)) $(LAYPNR) -exit flow/views.tcl > $(ECO_LAYOUT)/logs/views_$*.log 2>&1 \
 	  || { tail -40 $(ECO_LAYOUT)/logs/views_$*.log; exit 1; }
 	@test -f $@
+
+# ECO 2
+# The doubly patched RTL through the release's synthesis script, for the comparison that finds
+# the changed cones; the layout stages then map those cones onto ECO 1's spare cells.
+# Only the patched copy's RTL counts, so that a bench change does not synthesize again.
+ECO2_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DIR)/design.json)
+
+$(ECO2_SYNTH_DIR)/inputs.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO2_RTL_FILES) $(CONSTRAINTS) flow/platform.tcl tools/synth.tcl)
+
+$(ECO2_SYNTH_DIR)/inputs.sha256: $(ECO2_DIR)/design.json
+
+$(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO2_SYNTH_DIR)/stages
+	RESULTS_DIR=$(ECO2_SYNTH_DIR) REPORTS_DIR=$(ECO2_SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_FILES="$(ECO2_RTL_FILES)" \
+	  $(GATESYN) --run-record $(ECO2_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E 'SDC-00[23]' $(ECO2_SYNTH_DIR)/synth.log; then echo "synthesis could not apply the constraints"; exit 1; fi
+	@grep -E 'FLOW-04[0-2]' $(ECO2_SYNTH_DIR)/synth.log
