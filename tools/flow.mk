@@ -229,3 +229,45 @@ $(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha256
 	  || { tail -40 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -E 'SDC-00[23]' $(ECO2_SYNTH_DIR)/synth.log; then echo "synthesis could not apply the constraints"; exit 1; fi
 	@grep -E 'FLOW-04[0-2]' $(ECO2_SYNTH_DIR)/synth.log
+
+ECO2_ENV = RESULTS_DIR=$(ECO2_LAYOUT) REPORTS_DIR=$(ECO2_LAYOUT)/reports SDC_FILE=$(FUNC_SDC) \
+  SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST) FLOW_HOOKS=tools/hooks.tcl ECO_EDITS=$(ECO2_DIR)/edits.tcl
+
+$(ECO2_LAYOUT)/eco2_netlist.odb: $(ECO2_LAYOUT)/eco2_netlist.sha256
+	@mkdir -p $(ECO2_LAYOUT)/reports $(ECO2_LAYOUT)/logs
+	$(ECO2_ENV) $(LAYPNR) -exit flow/eco2_netlist.tcl > $(ECO2_LAYOUT)/logs/eco2_netlist.log 2>&1 \
+	  || { tail -40 $(ECO2_LAYOUT)/logs/eco2_netlist.log; exit 1; }
+	$(call fail_on_unmatched,$(ECO2_LAYOUT)/logs/eco2_netlist.log)
+	@grep -E '^(spares used|nets to route again)' $(ECO2_LAYOUT)/logs/eco2_netlist.log
+
+$(ECO2_LAYOUT)/eco2_netlist.def: $(ECO2_LAYOUT)/eco2_netlist.odb ;
+
+# Every unchanged net is held as special wiring while the changed nets route, and keeps its
+# own wiring in the spliced result.
+$(ECO2_LAYOUT)/eco2_route.def: $(ECO2_LAYOUT)/eco2_route.sha256
+	python3 scripts/mask_wires.py special --def $(ECO2_LAYOUT)/eco2_netlist.def --nets $(ECO2_LAYOUT)/eco2_held_nets.txt \
+	  --out $(ECO2_LAYOUT)/eco2_held.def
+	$(ECO2_ENV) ECO_ROUTE_IN=eco2_held.def ECO_ROUTE_OUT=eco2_routed_held.def \
+	  $(LAYPNR) -exit flow/eco2_route.tcl > $(ECO2_LAYOUT)/logs/eco2_route.log 2>&1 \
+	  || { tail -40 $(ECO2_LAYOUT)/logs/eco2_route.log; exit 1; }
+	python3 scripts/mask_wires.py splice --routed $(ECO2_LAYOUT)/eco2_routed_held.def \
+	  --held $(ECO2_LAYOUT)/eco2_netlist.def --nets $(ECO2_LAYOUT)/eco2_held_nets.txt --out $@
+
+$(ECO2_LAYOUT)/final.odb: $(ECO2_LAYOUT)/eco2_final.sha256
+	$(ECO2_ENV) $(LAYPNR) -exit flow/eco2_final.tcl > $(ECO2_LAYOUT)/logs/eco2_final.log 2>&1 \
+	  || { tail -40 $(ECO2_LAYOUT)/logs/eco2_final.log; exit 1; }
+	$(call fail_on_unmatched,$(ECO2_LAYOUT)/logs/eco2_final.log)
+	@test -f $@
+
+$(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final.spef: $(ECO2_LAYOUT)/final.odb ;
+
+# The metal-only ECO's hand-off views, made as the release's are.
+ECO2_VIEW_DIR := $(ECO2_LAYOUT)/views
+ECO2_VIEW_LIBS := $(foreach view,$(VIEW_NAMES),$(ECO2_VIEW_DIR)/$(DESIGN_NAME)_$(view).lib)
+
+$(ECO2_VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(ECO2_LAYOUT)/final.odb flow/views.tcl flow/pin_order.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	@mkdir -p $(ECO2_VIEW_DIR) $(ECO2_LAYOUT)/logs
+	$(ECO2_ENV) SDC_FILE=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEW_CORNER=$(lastword $(subst _, ,$*)) $(LAYPNR) -exit flow/views.tcl > $(ECO2_LAYOUT)/logs/views_$*.log 2>&1 \
+	  || { tail -40 $(ECO2_LAYOUT)/logs/views_$*.log; exit 1; }
+	@test -f $@
