@@ -228,6 +228,58 @@ $(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sha256
 	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $@
 
+# The patch as edits of spare cells: the changed cones of the doubly patched netlist against
+# release 1.1's, cut at nets that release 1.1's layout already has and mapped onto spare types.
+ECO2_CHANGED := u_reg. u_mc.u_traffic.
+IO_BAND_HEIGHT := $(shell sed -n 's/^set io_band_height *\([0-9.]*\).*/\1/p' flow/settings.tcl)
+
+.PHONY: eco2 eco2-gds eco2-views check-views-eco2
+
+eco2: $(ECO2_LAYOUT)/final.odb $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.v
+eco2-gds: $(ECO2_LAYOUT)/final.gds
+
+$(ECO2_DIR)/edits.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_SYNTH_NETLIST) $(ECO2_SYNTH_NETLIST) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def \
+	  scripts/eco2_patch.py scripts/eco_patch.py flow/settings.tcl)
+
+$(ECO2_DIR)/edits.sha256: $(ECO_SYNTH_NETLIST) $(ECO2_SYNTH_NETLIST) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def
+
+$(ECO2_DIR)/edits.tcl: $(ECO2_DIR)/edits.sha256
+	python3 scripts/eco2_patch.py $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_LIBS)) --old $(ECO_SYNTH_NETLIST) \
+	  --new $(ECO2_SYNTH_NETLIST) --database $(ECO_LAYOUT)/final.v --def $(ECO_LAYOUT)/final.def \
+	  $(addprefix --changed ,$(ECO2_CHANGED)) --band $(IO_BAND_HEIGHT) --out $@ --report $(ECO2_DIR)/patch.txt \
+	  > $(ECO2_DIR)/patch.log 2>&1 || { tail -20 $(ECO2_DIR)/patch.log; exit 1; }
+	@grep -E '^(changed|new registers|cut points|mapped gates|islands)' $(ECO2_DIR)/patch.txt
+
+$(ECO2_LAYOUT)/release.odb: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO2_FLOW := $(FLOW_COMMON) $(CONSTRAINTS)
+
+$(ECO2_LAYOUT)/eco2_netlist.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO2_LAYOUT)/release.odb $(ECO2_DIR)/edits.tcl $(ECO2_FLOW) flow/eco2_netlist.tcl)
+
+$(ECO2_LAYOUT)/eco2_route.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO2_LAYOUT)/eco2_netlist.def $(ECO2_FLOW) flow/eco2_route.tcl scripts/held_wires.py scripts/mask_wires.py)
+
+$(ECO2_LAYOUT)/eco2_final.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO2_LAYOUT)/eco2_route.def $(ECO2_FLOW) flow/eco2_final.tcl flow/extract.tcl)
+
+$(ECO2_LAYOUT)/gds.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO2_LAYOUT)/final.def scripts/gds_merge.py)
+
+$(ECO2_LAYOUT)/eco2_netlist.sha256: $(ECO2_LAYOUT)/release.odb $(ECO2_DIR)/edits.tcl
+$(ECO2_LAYOUT)/eco2_route.sha256: $(ECO2_LAYOUT)/eco2_netlist.def
+$(ECO2_LAYOUT)/eco2_final.sha256: $(ECO2_LAYOUT)/eco2_route.def
+$(ECO2_LAYOUT)/gds.sha256: $(ECO2_LAYOUT)/final.def
+
+$(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/gds.sha256
+	$(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' \
+	  --top $(DESIGN_NAME) $(ECO2_LAYOUT)/final.def $@ > $(ECO2_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO2_LAYOUT)/logs/gds.log; exit 1; }
+
 # GDS
 # The routed DEF with the kit's cell layouts; the memory macros are abstracts without a layout.
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -258,6 +310,11 @@ eco1-views: $(ECO_VIEW_LIBS) $(ECO_LAYOUT)/final.gds
 	cp $(ECO_LAYOUT)/final.v $(ECO_VIEW_DIR)/$(DESIGN_NAME).v
 	cp $(ECO_LAYOUT)/final.spef $(ECO_VIEW_DIR)/$(DESIGN_NAME).spef
 
+eco2-views: $(ECO2_VIEW_LIBS) $(ECO2_LAYOUT)/final.gds
+	cp $(ECO2_LAYOUT)/final.gds $(ECO2_VIEW_DIR)/$(DESIGN_NAME).gds
+	cp $(ECO2_LAYOUT)/final.v $(ECO2_VIEW_DIR)/$(DESIGN_NAME).v
+	cp $(ECO2_LAYOUT)/final.spef $(ECO2_VIEW_DIR)/$(DESIGN_NAME).spef
+
 # The timing models against the flat block at a sample of ports, and the constraints read back,
 # on the views that make views left.
 CHECK_VIEWS_DIR ?= $(BUILD)/checks/views
@@ -272,6 +329,11 @@ check-views-eco1:
 	@mkdir -p $(ECO_CHECK_DIR)/views
 	python3 scripts/check_views.py --views $(ECO_VIEW_DIR) --layout $(ECO_LAYOUT) --out $(ECO_CHECK_DIR)/views \
 	  $(CHECK_VIEWS_FLAGS) > $(ECO_CHECK_DIR)/views.log 2>&1; status=$$?; cat $(ECO_CHECK_DIR)/views.log; exit $$status
+
+check-views-eco2:
+	@mkdir -p $(ECO2_CHECK_DIR)/views
+	python3 scripts/check_views.py --views $(ECO2_VIEW_DIR) --layout $(ECO2_LAYOUT) --out $(ECO2_CHECK_DIR)/views \
+	  $(CHECK_VIEWS_FLAGS) > $(ECO2_CHECK_DIR)/views.log 2>&1; status=$$?; cat $(ECO2_CHECK_DIR)/views.log; exit $$status
 
 # CHECKS
 # Sign-off's early checks of constraints and taps on the placed DEF.
@@ -294,22 +356,28 @@ model:
 occ-sim:
 	sh tests/occ/run.sh --seed 1
 
-# The whole sign-off of both layouts, release 1.0 and its ECO: the layouts to GDS and the
+# The whole sign-off of the three layouts, release 1.0 and its two ECOs: the layouts to GDS and the
 # hand-off views, the sign-off command on each configuration side by side, then the project's own
-# checks on both, which run whatever the command found.
-signoff: gds final views eco1 eco1-gds eco1-views
+# checks on all three, which run whatever the command found.
+signoff: gds final views eco1 eco1-gds eco1-views eco2 eco2-gds eco2-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff \
 	  > $(BUILD)/signoff.log 2>&1 & release=$$!; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) \
 	  > $(BUILD)/signoff-eco1.log 2>&1 & eco=$$!; \
-	  wait $$release; status=$$?; wait $$eco; eco_status=$$?; \
-	  cat $(BUILD)/signoff.log $(BUILD)/signoff-eco1.log; \
+	  signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR) \
+	  > $(BUILD)/signoff-eco2.log 2>&1 & eco2=$$!; \
+	  wait $$release; status=$$?; wait $$eco; eco_status=$$?; wait $$eco2; eco2_status=$$?; \
+	  cat $(BUILD)/signoff.log $(BUILD)/signoff-eco1.log $(BUILD)/signoff-eco2.log; \
 	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff check-views \
 	    eco1-netlist-checks eco1-saturation check-layout-eco1 check-clocks-eco1 check-clocks-signoff-eco1 \
-	    check-views-eco1; own=$$?; \
+	    check-views-eco1 eco2-netlist-checks eco2-saturation check-spares-eco2 check-layout-eco2 check-clocks-eco2 \
+	    check-clocks-signoff-eco2 check-views-eco2; own=$$?; \
 	  $(MAKE) check-arrivals-eco1 RELEASE_SPEF=$(BUILD)/signoff/parasitics/SS.spef \
 	    ECO_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef; arrivals=$$?; \
-	  test $$status -eq 0 -a $$eco_status -eq 0 -a $$own -eq 0 -a $$arrivals -eq 0
+	  $(MAKE) check-arrivals-eco2 compare-paths-eco2 ECO1_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
+	    ECO2_SPEF=$(ECO2_SIGNOFF_DIR)/parasitics/SS.spef; arrivals2=$$?; \
+	  test $$status -eq 0 -a $$eco_status -eq 0 -a $$eco2_status -eq 0 -a $$own -eq 0 -a $$arrivals -eq 0 \
+	    -a $$arrivals2 -eq 0
 
 # LAYOUT TARGETS
 # The floorplan, scan and Vt targets, and the insertion window and skew of every clock, on the
@@ -368,7 +436,8 @@ scan-structure: $(CHECK_NETLIST) $(CHECK_DEF_FILE)
 
 netlist-checks: scan-structure scan-sim reset-sim occ-netlist
 
-ci: bench place equiv early check-floorplan eco1-bench eco1-early eco1-saturation
+ci: bench place equiv early check-floorplan eco1-bench eco1-early eco1-saturation eco2-bench eco2-early \
+  eco2-saturation
 
 # The ECO's bench, mutants and coverage on the patched sources, and its early check on its
 # synthesized netlist.
@@ -428,6 +497,91 @@ check-arrivals-eco1: $(ECO_LAYOUT)/final.def
 	python3 scripts/compare_arrivals.py $(ECO_CHECK_DIR)/arrivals_release.txt $(ECO_CHECK_DIR)/arrivals_eco1.txt \
 	  > $(ECO_CHECK_DIR)/arrivals.txt 2>&1; status=$$?; cat $(ECO_CHECK_DIR)/arrivals.txt; exit $$status
 
+# ECO 2 CHECKS
+# The same checks on the metal-only ECO's layout, whose spare list leaves out the three flops that
+# it uses, the spare mapping itself, and the PHY-facing arrivals against release 1.1's.
+ECO2_CHECK_DIR := $(BUILD)/checks-eco2
+ECO2_SIGNOFF_DIR := $(BUILD)/signoff-eco2
+ECO2_SPARES := $(ECO2_DIR)/spare_flops.txt
+ECO2_SPEF ?= $(ECO2_LAYOUT)/final.spef
+ECO1_SPEF ?= $(ECO_LAYOUT)/final.spef
+
+.PHONY: eco2-bench eco2-early eco2-saturation eco2-netlist-checks check-layout-eco2 check-clocks-eco2 \
+  check-clocks-signoff-eco2 check-arrivals-eco2 check-spares-eco2
+
+$(ECO2_SPARES): $(ECO_SPARES) $(ECO2_DIR)/edits.tcl
+	awk '$$1 == "eco2_flop" { print $$2 }' $(ECO2_DIR)/edits.tcl | grep -v -x -F -f - $(ECO_SPARES) > $@
+
+eco2-bench: $(ECO2_DIR)/design.json
+	signoff run $(ECO2_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-eco2-bench
+
+eco2-early: $(ECO2_SYNTH_NETLIST)
+	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --early $(ECO2_SYNTH_NETLIST) --out $(BUILD)/signoff-eco2-early
+
+# Saturation and COUNT_OVERFLOW at full length on the counter alone, and at the top level from a
+# counter preloaded near 0xFFFFF; the sign-off benches cannot preload, since their design check
+# refuses hierarchical references and their mutants run on a flattened netlist.
+eco2-saturation: $(ECO2_DIR)/design.json
+	SIMULATE=$(CURDIR)/tools/simulate.sh sh $(ECO2_SRC)/tests/eco1/run.sh
+	SIMULATE=$(CURDIR)/tools/simulate.sh sh $(ECO2_SRC)/tests/eco2/run.sh
+
+eco2-netlist-checks: $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final.def $(ECO2_SPARES)
+	$(MAKE) -k netlist-checks CHECK_NETLIST=$(ECO2_LAYOUT)/final.v CHECK_DEF_FILE=$(ECO2_LAYOUT)/final.def \
+	  CHECK_DIR=$(ECO2_CHECK_DIR) SPARE_FLOPS=$(ECO2_SPARES)
+
+check-spares-eco2: $(ECO2_LAYOUT)/final.v
+	python3 scripts/check_spares.py $(ECO2_LAYOUT)/final.v --edits $(ECO2_DIR)/edits.tcl
+
+check-layout-eco2: $(ECO2_LAYOUT)/final.def $(ECO2_SPARES)
+	CHECK_DEF=$(ECO2_LAYOUT)/final.def LAYOUT_DIR=$(ECO2_LAYOUT) FLOORPLAN_REPORT=$(LAYOUT_DIR)/reports/floorplan.txt \
+	  SPARE_FLOPS=$(ECO2_SPARES) openroad -exit -no_init scripts/check_floorplan.tcl > $(ECO2_LAYOUT)/check_layout.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(ECO2_LAYOUT)/check_layout.log || tail -20 $(ECO2_LAYOUT)/check_layout.log; exit $$status
+
+check-clocks-eco2: $(ECO2_LAYOUT)/final.def
+	CHECK_DEF=$(ECO2_LAYOUT)/final.def CHECK_SPEF=$(ECO2_LAYOUT)/final.spef openroad -exit -no_init scripts/clock_insertion.tcl \
+	  > $(ECO2_LAYOUT)/check_clocks.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(ECO2_LAYOUT)/check_clocks.log || tail -20 $(ECO2_LAYOUT)/check_clocks.log; exit $$status
+
+check-clocks-signoff-eco2: $(ECO2_LAYOUT)/final.def
+	@test -f $(ECO2_SIGNOFF_DIR)/parasitics/SS.spef || { echo "$(ECO2_SIGNOFF_DIR)/parasitics/SS.spef is missing: run the sign-off first"; exit 1; }
+	CHECK_DEF=$(ECO2_LAYOUT)/final.def CHECK_SPEF=$(ECO2_SIGNOFF_DIR)/parasitics/SS.spef openroad -exit -no_init \
+	  scripts/clock_insertion.tcl > $(ECO2_LAYOUT)/check_clocks_signoff.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(ECO2_LAYOUT)/check_clocks_signoff.log || tail -20 $(ECO2_LAYOUT)/check_clocks_signoff.log; exit $$status
+
+check-arrivals-eco2: $(ECO2_LAYOUT)/final.def
+	@mkdir -p $(ECO2_CHECK_DIR)
+	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO1_SPEF) ARRIVALS_OUT=$(ECO2_CHECK_DIR)/arrivals_eco1.txt \
+	  openroad -exit -no_init scripts/clock_arrivals.tcl > $(ECO2_CHECK_DIR)/arrivals_eco1.log 2>&1 \
+	  || { tail -20 $(ECO2_CHECK_DIR)/arrivals_eco1.log; exit 1; }
+	CHECK_DEF=$(ECO2_LAYOUT)/final.def CHECK_SPEF=$(ECO2_SPEF) ARRIVALS_OUT=$(ECO2_CHECK_DIR)/arrivals_eco2.txt \
+	  openroad -exit -no_init scripts/clock_arrivals.tcl > $(ECO2_CHECK_DIR)/arrivals_eco2.log 2>&1 \
+	  || { tail -20 $(ECO2_CHECK_DIR)/arrivals_eco2.log; exit 1; }
+	python3 scripts/compare_arrivals.py $(ECO2_CHECK_DIR)/arrivals_eco1.txt $(ECO2_CHECK_DIR)/arrivals_eco2.txt \
+	  > $(ECO2_CHECK_DIR)/arrivals.txt 2>&1; status=$$?; cat $(ECO2_CHECK_DIR)/arrivals.txt; exit $$status
+
+# Frozen paths: the 20 worst setup paths of release 1.1 (each clock in func mode, and shift mode's
+# from rst_mc_n) found again among release 1.2's 100 worst and compared stage by stage, on the
+# flow's parasitics or, after both sign-offs, on theirs.
+PATHS_SETS := func:clk_mc func:clk_mac func:clk_reg shift:rst_mc_n
+.PHONY: compare-paths-eco2
+compare-paths-eco2: $(ECO2_LAYOUT)/final.def
+	@mkdir -p $(ECO2_CHECK_DIR)/paths
+	@status=0; for set in $(PATHS_SETS); do mode=$${set%%:*}; name=$${set#*:}; \
+	  case $$name in clk_*) select="PATHS_GROUPS=$$name";; *) select="PATHS_FROM=$$name";; esac; \
+	  for layout in eco1 eco2; do \
+	    if [ $$layout = eco1 ]; then def=$(ECO_LAYOUT)/final.def; spef=$(ECO1_SPEF); else def=$(ECO2_LAYOUT)/final.def; spef=$(ECO2_SPEF); fi; \
+	    count=20; [ $$layout = eco2 ] && count=100; \
+	    env $$select PATHS_COUNT=$$count PATHS_MODE=$$mode PATHS_DEF=$$def PATHS_SPEF=$$spef \
+	      PATHS_OUT=$(ECO2_CHECK_DIR)/paths/$${layout}_$${mode}_$$name.tsv \
+	      openroad -exit -no_init scripts/compare_paths.tcl > $(ECO2_CHECK_DIR)/paths/$${layout}_$${mode}_$$name.log 2>&1 \
+	      || { tail -5 $(ECO2_CHECK_DIR)/paths/$${layout}_$${mode}_$$name.log; exit 1; }; \
+	  done; \
+	  echo "== $$mode $$name"; \
+	  python3 scripts/compare_paths.py $(ECO2_CHECK_DIR)/paths/eco1_$${mode}_$$name.tsv $(ECO2_CHECK_DIR)/paths/eco2_$${mode}_$$name.tsv \
+	    --subset --slack-threshold 0.5 > $(ECO2_CHECK_DIR)/paths/$${mode}_$$name.txt || status=1; \
+	  grep -v '^same' $(ECO2_CHECK_DIR)/paths/$${mode}_$$name.txt; \
+	done; exit $$status
+
 # PICTURE
 # Cells of the final layout coloured by owner, for the README.
 picture: $(LAYOUT_DIR)/final.def
@@ -436,6 +590,11 @@ picture: $(LAYOUT_DIR)/final.def
 # The ECO's layout with the cells that release 1.0 lacks in magenta and the spare islands in cyan.
 picture-eco1: $(ECO_LAYOUT)/final.def $(LAYOUT_DIR)/final.def
 	python3 scripts/layout_picture.py $(ECO_LAYOUT)/final.def doc/img/layout_eco1.png $(LAYOUT_DIR)/final.def
+
+# The metal-only ECO's layout with the spares that it uses in magenta over release 1.1.
+picture-eco2: $(ECO2_LAYOUT)/final.def $(ECO_LAYOUT)/final.def
+	python3 scripts/layout_picture.py $(ECO2_LAYOUT)/final.def doc/img/layout_eco2.png $(ECO_LAYOUT)/final.def \
+	  --used $(ECO2_DIR)/edits.tcl
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-bench
