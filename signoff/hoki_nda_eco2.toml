@@ -129,6 +129,14 @@ from = ["u_mc.u_traffic.held*"]
 modes = ["func", "capture"]
 reason = "the held set of the traffic counters is written only in the clk_mc cycle that raises the SNAPSHOT acknowledge, and the register port copies it once that acknowledge has passed its synchronizer; no SNAPSHOT can start again before that handshake ends"
 
+# The held COUNT_OVERFLOW flag of release 1.2 sits on a spare flop of ECO 1, so it goes by the
+# spare's name; the flop that copies it into clk_reg is eco1_spare_5_4_flop.
+[[crossing]]
+scheme = "qualified"
+from = ["eco1_spare_5_3_flop"]
+modes = ["func", "capture"]
+reason = "the held overflow flag is written with the held counts in the clk_mc cycle that raises the SNAPSHOT acknowledge, and the register port copies it with them once that acknowledge has passed its synchronizer"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mc.u_batch.status_mc*", "u_mac.u_sequencer.array_busy*", "u_mac.u_sequencer.grad_valid*"]
@@ -149,3 +157,105 @@ plusargs = ["+test=protocol_cases", "+test=reset_cases", "+test=reset_fall", "+t
 module = "fp32_add"
 text = ["assign a_exp = a_max ? 8'd254 : a[30:23];"]
 reason = "the first operand of every FP32 adder is a product, an adder's own sum, a gradient word or a sigmoid entry, and products and sums saturate at the largest finite value, so none of them has an exponent field of 255"
+
+# FROZEN LAYOUT
+# Release 1.2 is a metal-only change of release 1.1's layout: the same cells in the same places,
+# fill included, and only wires and vias differ. The three spare flops that the patch uses join
+# the clk_mc and clk_reg core trees on existing leaf buffers, which changes those trees' sinks.
+[frozen]
+start = "$build/eco1/layout/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["eco1_spare_5_3_flop", "eco1_spare_6_1_flop", "eco1_spare_5_4_flop"]
+reason = "the live, held and copied COUNT_OVERFLOW flags are spare flops of ECO 1, which leave their tie for a core leaf buffer of their own domain"
+
+# OWN TARGETS
+# No cell may be added, removed, moved or resized. The patch changes about 80 nets: the 42 spares'
+# own nets, the reused nets that gain a spare input, the tie nets that lose one, three clock
+# leaves, three scan links and the three read data inputs; 150 leaves room for a repair by
+# rewiring and no more.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
+# FAULTS
+# The release's bad inputs for the own checks, planted in the metal-only ECO's built files, the
+# arrival comparison against release 1.1, and a used spare input put back on its tie for the
+# spare check.
+[[fault]]
+name = "chain_two_domains"
+build = "python3 tests/faults/chain_two_domains.py build/eco2/layout/final.v"
+command = "make -o build/eco2/layout/final.v -o build/eco2/layout/final.def scan-structure CHECK_NETLIST=build/eco2/layout/final.v CHECK_DEF_FILE=build/eco2/layout/final.def SPARE_FLOPS=build/eco2/spare_flops.txt"
+says = "domains clk_mac 1, clk_mc 348"
+needs = ["build/eco2/layout/final.v", "build/eco2/layout/final.def", "build/eco2/spare_flops.txt"]
+
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/macro_turned.py build/eco2/layout/final.def"
+command = "make -o build/eco2/layout/final.def check-layout-eco2"
+says = 'pins face the middle u_mac.u_weight_mem.g_macro\[0\].u_sram.u_ram R0'
+needs = ["build/eco2/layout/final.def", "build/layout/reports/floorplan.txt", "build/eco2/spare_flops.txt"]
+
+[[fault]]
+name = "weak_phy_leaf"
+build = "python3 tests/faults/weak_phy_leaf.py build/eco2/layout/final.def"
+command = "make -o build/eco2/layout/final.def check-clocks-eco2"
+says = "FAIL  phy_insertion"
+needs = ["build/eco2/layout/final.def", "build/eco2/layout/final.spef"]
+
+[[fault]]
+name = "reset_hold_reg_ack"
+build = "python3 tests/faults/reset_hold_reg_ack.py build/eco2/layout/final.v"
+command = "make -o build/eco2/layout/final.v reset-sim CHECK_NETLIST=build/eco2/layout/final.v CHECK_DIR=build/checks-eco2 SIM_THREADS=1"
+says = "unknown after reset: reg_ack[0]"
+needs = ["build/eco2/layout/final.v"]
+
+[[fault]]
+name = "chain_cut"
+build = "python3 tests/faults/chain_cut.py build/eco2/layout/final.v"
+command = "make -o build/eco2/layout/final.v scan-sim CHECK_NETLIST=build/eco2/layout/final.v CHECK_DIR=build/checks-eco2 SPARE_FLOPS=build/eco2/spare_flops.txt SIM_THREADS=1"
+says = "chain  5 FAIL: pattern never appears"
+needs = ["build/eco2/layout/final.v", "build/eco2/spare_flops.txt"]
+
+[[fault]]
+name = "occ_gate_open"
+build = "python3 tests/faults/occ_gate_open.py build/eco2/layout/final.v"
+command = "make -o build/eco2/layout/final.v occ-netlist CHECK_NETLIST=build/eco2/layout/final.v CHECK_DIR=build/checks-eco2 SIM_THREADS=1"
+says = "clk_mc: 43 rising edges where 0 were expected"
+needs = ["build/eco2/layout/final.v"]
+
+[[fault]]
+name = "eco2_leaf_resized"
+build = "python3 tests/faults/eco1_leaf_resized.py build/eco2/layout/final.def"
+command = "make -o build/eco2/layout/final.def check-arrivals-eco2"
+says = "FAIL  arrivals"
+needs = ["build/eco2/layout/final.def", "build/eco2/layout/final.spef", "build/eco1/layout/final.def", "build/eco1/layout/final.spef"]
+
+[[fault]]
+name = "spare_clocked"
+build = "python3 tests/faults/spare_clocked.py build/eco2/layout/final.v"
+command = "make -o build/eco2/layout/final.v -o build/eco2/layout/final.def scan-structure CHECK_NETLIST=build/eco2/layout/final.v CHECK_DEF_FILE=build/eco2/layout/final.def SPARE_FLOPS=build/eco2/spare_flops.txt"
+says = "spare flop eco1_spare_4_2_flop has CLK not on a tie cell"
+needs = ["build/eco2/layout/final.v", "build/eco2/layout/final.def", "build/eco2/spare_flops.txt"]
+
+[[fault]]
+name = "spare_input_tied"
+build = "python3 tests/faults/spare_input_tied.py build/eco2/layout/final.v build/eco2/edits.tcl"
+command = "make -o build/eco2/layout/final.v check-spares-eco2"
+says = "is on its tie, though the patch uses the spare"
+needs = ["build/eco2/layout/final.v", "build/eco2/edits.tcl"]
