@@ -11,6 +11,13 @@ def_file, png_file = sys.argv[1], sys.argv[2]
 # An optional third argument names an earlier DEF of the same block (an ECO's starting layout):
 # cells that it lacks are drawn in magenta, spare cells in cyan, the rest paler.
 base_file = sys.argv[3] if len(sys.argv) > 3 else None
+# With --used and a metal-only ECO's edit list, the spares that it uses are drawn in magenta and
+# the free ones in cyan.
+used = None
+if len(sys.argv) > 5 and sys.argv[4] == "--used":
+    used = set(line.split()[1] for line in open(sys.argv[5]) if line.startswith(("eco2_gate ", "eco2_flop ")))
+    if not used:
+        sys.exit(f"no used spare read from {sys.argv[5]}")
 width = 1200
 
 # CELL SIZES
@@ -64,7 +71,10 @@ for name, master, x, y, orient in placed:
             if name.replace("\\", "").startswith(prefix):
                 colour = rgb
                 break
-    if base is not None:
+    spare = "spare_" in name and not name.endswith("_tie")
+    if used is not None and spare:
+        colour = (210, 0, 160) if name in used else (0, 170, 200)
+    elif base is not None:
         if name not in base:
             colour = (0, 170, 200) if "spare_" in name else (210, 0, 160)
         elif not master.startswith("fake"):
@@ -72,6 +82,8 @@ for name, master, x, y, orient in placed:
     x0 = int((float(x) / units - die[0]) * scale)
     y0 = int((float(y) / units - die[1]) * scale)
     grow = 2 if name.startswith("clk_mc_") or (base is not None and name not in base) else 0
+    if used is not None and spare:
+        grow = 3 if name in used else 2
     x0, y0 = max(0, x0 - grow), max(0, y0 - grow)
     x1 = max(x0 + 1, int(x0 + w * scale) + 2 * grow)
     y1 = max(y0 + 1, int(y0 + h * scale) + 2 * grow)
