@@ -235,7 +235,7 @@ IO_BAND_HEIGHT := $(shell sed -n 's/^set io_band_height *\([0-9.]*\).*/\1/p' flo
 
 .PHONY: eco2 eco2-gds eco2-views check-views-eco2
 
-eco2: $(ECO2_LAYOUT)/final.odb $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.v
+eco2: $(ECO2_LAYOUT)/final.odb $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.v $(ECO2_DIR)/spare_flops.txt
 eco2-gds: $(ECO2_LAYOUT)/final.gds
 
 $(ECO2_DIR)/edits.sha256: FORCE | $(BUILD)
@@ -245,7 +245,7 @@ $(ECO2_DIR)/edits.sha256: FORCE | $(BUILD)
 $(ECO2_DIR)/edits.sha256: $(ECO_SYNTH_NETLIST) $(ECO2_SYNTH_NETLIST) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def
 
 $(ECO2_DIR)/edits.tcl: $(ECO2_DIR)/edits.sha256
-	python3 scripts/eco2_patch.py $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_LIBS)) --old $(ECO_SYNTH_NETLIST) \
+	PYTHONHASHSEED=0 python3 scripts/eco2_patch.py $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_LIBS)) --old $(ECO_SYNTH_NETLIST) \
 	  --new $(ECO2_SYNTH_NETLIST) --database $(ECO_LAYOUT)/final.v --def $(ECO_LAYOUT)/final.def \
 	  $(addprefix --changed ,$(ECO2_CHANGED)) --band $(IO_BAND_HEIGHT) --out $@ --report $(ECO2_DIR)/patch.txt \
 	  > $(ECO2_DIR)/patch.log 2>&1 || { tail -20 $(ECO2_DIR)/patch.log; exit 1; }
@@ -509,6 +509,7 @@ ECO1_SPEF ?= $(ECO_LAYOUT)/final.spef
 .PHONY: eco2-bench eco2-early eco2-saturation eco2-netlist-checks check-layout-eco2 check-clocks-eco2 \
   check-clocks-signoff-eco2 check-arrivals-eco2 check-spares-eco2
 
+# The spare flops that stay off the chains, made with the layout (make eco2); the checks only read it.
 $(ECO2_SPARES): $(ECO_SPARES) $(ECO2_DIR)/edits.tcl
 	awk '$$1 == "eco2_flop" { print $$2 }' $(ECO2_DIR)/edits.tcl | grep -v -x -F -f - $(ECO_SPARES) > $@
 
@@ -525,14 +526,14 @@ eco2-saturation: $(ECO2_DIR)/design.json
 	SIMULATE=$(CURDIR)/tools/simulate.sh sh $(ECO2_SRC)/tests/eco1/run.sh
 	SIMULATE=$(CURDIR)/tools/simulate.sh sh $(ECO2_SRC)/tests/eco2/run.sh
 
-eco2-netlist-checks: $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final.def $(ECO2_SPARES)
+eco2-netlist-checks: $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final.def
 	$(MAKE) -k netlist-checks CHECK_NETLIST=$(ECO2_LAYOUT)/final.v CHECK_DEF_FILE=$(ECO2_LAYOUT)/final.def \
 	  CHECK_DIR=$(ECO2_CHECK_DIR) SPARE_FLOPS=$(ECO2_SPARES)
 
 check-spares-eco2: $(ECO2_LAYOUT)/final.v
 	python3 scripts/check_spares.py $(ECO2_LAYOUT)/final.v --edits $(ECO2_DIR)/edits.tcl
 
-check-layout-eco2: $(ECO2_LAYOUT)/final.def $(ECO2_SPARES)
+check-layout-eco2: $(ECO2_LAYOUT)/final.def
 	CHECK_DEF=$(ECO2_LAYOUT)/final.def LAYOUT_DIR=$(ECO2_LAYOUT) FLOORPLAN_REPORT=$(LAYOUT_DIR)/reports/floorplan.txt \
 	  SPARE_FLOPS=$(ECO2_SPARES) openroad -exit -no_init scripts/check_floorplan.tcl > $(ECO2_LAYOUT)/check_layout.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(ECO2_LAYOUT)/check_layout.log || tail -20 $(ECO2_LAYOUT)/check_layout.log; exit $$status

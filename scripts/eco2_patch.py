@@ -669,7 +669,7 @@ def main():
                     refuted = True
                 name, _pin, master, pins = new.gate(net)
                 patch_gates.add(name)
-                queue.extend(pins[i] for i in new.cells[master]["inputs"] if i in pins)
+                queue.extend(pins[i] for i in sorted(new.cells[master]["inputs"]) if i in pins)
         if not refuted:
             break
     else:
@@ -737,7 +737,7 @@ def main():
             value = input_literal(("leaf", new.leaf(net), False))
         else:
             name, pin, master, pins = new.gate(net)
-            arguments = {i: net_literal(pins[i]) for i in new.cells[master]["inputs"] if i in pins}
+            arguments = {i: net_literal(pins[i]) for i in sorted(new.cells[master]["inputs"]) if i in pins}
             value = graph.function(new.cells[master]["outputs"][pin], arguments)
         literal[net] = value
         return value
