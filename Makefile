@@ -370,8 +370,8 @@ signoff: gds final views eco1 eco1-gds eco1-views eco2 eco2-gds eco2-views
 	  cat $(BUILD)/signoff.log $(BUILD)/signoff-eco1.log $(BUILD)/signoff-eco2.log; \
 	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff check-views \
 	    eco1-netlist-checks eco1-saturation check-layout-eco1 check-clocks-eco1 check-clocks-signoff-eco1 \
-	    check-views-eco1 eco2-netlist-checks eco2-saturation check-spares-eco2 check-layout-eco2 check-clocks-eco2 \
-	    check-clocks-signoff-eco2 check-views-eco2; own=$$?; \
+	    check-views-eco1 eco2-netlist-checks eco2-saturation check-spares-eco2 check-gds-eco2 check-layout-eco2 \
+	    check-clocks-eco2 check-clocks-signoff-eco2 check-views-eco2; own=$$?; \
 	  $(MAKE) check-arrivals-eco1 RELEASE_SPEF=$(BUILD)/signoff/parasitics/SS.spef \
 	    ECO_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef; arrivals=$$?; \
 	  $(MAKE) check-arrivals-eco2 compare-paths-eco2 ECO1_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
@@ -507,7 +507,7 @@ ECO2_SPEF ?= $(ECO2_LAYOUT)/final.spef
 ECO1_SPEF ?= $(ECO_LAYOUT)/final.spef
 
 .PHONY: eco2-bench eco2-early eco2-saturation eco2-netlist-checks check-layout-eco2 check-clocks-eco2 \
-  check-clocks-signoff-eco2 check-arrivals-eco2 check-spares-eco2
+  check-clocks-signoff-eco2 check-arrivals-eco2 check-spares-eco2 check-gds-eco2
 
 # The spare flops that stay off the chains, made with the layout (make eco2); the checks only read it.
 $(ECO2_SPARES): $(ECO_SPARES) $(ECO2_DIR)/edits.tcl
@@ -532,6 +532,11 @@ eco2-netlist-checks: $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final.def
 
 check-spares-eco2: $(ECO2_LAYOUT)/final.v
 	python3 scripts/check_spares.py $(ECO2_LAYOUT)/final.v --edits $(ECO2_DIR)/edits.tcl
+
+# The GDS against release 1.1's: the same cells in the same places, and changes on metal and via
+# layers only.
+check-gds-eco2: $(ECO2_LAYOUT)/final.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_LAYOUT)/final.gds $(ECO2_LAYOUT)/final.gds
 
 check-layout-eco2: $(ECO2_LAYOUT)/final.def
 	CHECK_DEF=$(ECO2_LAYOUT)/final.def LAYOUT_DIR=$(ECO2_LAYOUT) FLOORPLAN_REPORT=$(LAYOUT_DIR)/reports/floorplan.txt \

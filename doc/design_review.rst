@@ -273,3 +273,76 @@ time, the acknowledge's 10 ns against the 1.0 ns data bound, saturation after
 about 4 ms, ``rst_mac_n`` alone, chain room for about 160 new ``clk_mc`` flops
 and 81 ``clk_reg`` flops (the ``clk_reg`` chain at 365), no new ports,
 utilization near 56%, drop, setup of a 20-bit counter and hold at FF.
+
+ECO 2
+-----
+
+The metal-only revision of release 1.2 (doc/plan.rst, section ECO 2) was
+reviewed before it was scripted, against the requirements, the plan and release
+1.1's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - M1
+     - Release 1.1's window ends are 300.0087 and 349.9712 ps, so the early end
+       has 0.0087 ps of room. Islands (2,0) and (7,0) lie inside the south I/O
+       band and (6,0) on its top edge. With only the 101 PHY-facing clock nets
+       held, the router moves unheld neighbours, and a neighbour moved off a
+       leaf net takes coupling away, so a few registers arrive earlier by more
+       than the room and less than the comparison's 0.01 ps threshold. The only
+       remedy that ECO 1 had was the trim's Vt pass, and a Vt swap changes
+       implant layers.
+     - high
+     - Every unchanged net is held as special wiring while the changed nets
+       route, and spliced back with its own wiring (the whole-mask method). No
+       island with a cell in the band's rows is used (all ten of row 0), and
+       the netlist stage stops if a changed net has a pin in the band. A moved
+       leaf is mended by rerouting the net that moved it, never by Vt or size.
+       The frozen check's figures are goals: nothing added, removed, moved or
+       resized, and at most 150 nets rerouted.
+     - the window check and the register-by-register comparison with release
+       1.1 on the ECO 2 layout (``make check-clocks-eco2``,
+       ``check-arrivals-eco2``, fault ``eco2_leaf_resized``), sign-off's frozen
+       check with ``base_layers``; runs/r27.
+   * - M2
+     - Rank-0 reads at RATE 73 saturate a counter after 4.33 ms. A sticky
+       ``STATUS`` bit would (a) be cleared by a ``rst_mc_n`` that leaves the
+       held set and the copy, so 0xFFFFF reads with the flag at 0, (b) flag the
+       open interval while software reads a clean closed one, and (c) with
+       ``SNAPSHOT`` and ``CLEAR_ERRORS`` together, never flag the interval that
+       the write closes, and clear ``RD_OVERFLOW`` and the other errors with
+       every interval.
+     - medium
+     - ``COUNT_OVERFLOW`` is bit 31 of 0x00C to 0x00F. A live flag restarts
+       with the counters in the copy cycle, the held set takes it, and the
+       ``clk_reg`` copy takes it with the counts on the same acknowledge.
+     - the testbench's lost line before, in and after a copy cycle,
+       ``rst_mc_n`` alone after a saturated interval, ``rst_reg_n`` alone with
+       the flag held, reads in the first cycle after each reset, the final
+       check of every run; the counter's unit bench at full length.
+   * - M3
+     - A new synchronizer for the flag "with no logic between" its stages
+       cannot match the design's synchronizer: that resets both stages
+       synchronously, while the spare scan flop has no reset pin and only QN.
+       Built without a reset gate, with reset asserted and the first stage at
+       1, the RTL's second stage goes to 0 and the netlist's to 1.
+     - low
+     - With M2's fix the flag crosses with the counts under the existing
+       acknowledge, so no synchronizer is built. The held flag is listed as a
+       qualified crossing, by the spare flop's name.
+     - sign-off's equiv, rtl and crossings checks on the ECO 2 layout; runs/r27.
+
+Checked and held for ECO 2: gate counts by type against the islands near the
+counters and the register port, the ``clk_reg`` chain (about 367 flops) and the
+``clk_mc`` chains at 400 (a new ``clk_mc`` flop goes into a shorter chain), new
+sinks on ``clk_reg`` leaves, the crossing wire of 95 to 145 um inside the
+1.0 ns bound and the slew limit (a spare buffer past about 140 um, estimates),
+the copy-cycle exclusion, ``rst_mac_n`` alone, hold on the counters' leaf (1 to
+2.5 ps less, estimate) and no load on the held controller net.

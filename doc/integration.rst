@@ -10,6 +10,34 @@ team that places the block in the level above. Every figure comes from run r22,
 the release run of release 1.0 (commit ``228968c``, tag ``v1.0``), unless
 another run is named.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 2, the revision field of ``ID`` and the
+``COUNT_OVERFLOW`` flag of doc/interface.rst, made in metal alone on release
+1.1's routed layout with ECO 1's spare cells (doc/plan.rst, ECO 2). For
+integration:
+
+- Base layers, pins, pin order, outline, the power grid and the fill are
+  release 1.1's (sign-off's frozen check: no cell added, removed, moved or
+  resized; the GDS differs in metal and via layers only). The block's LEF
+  abstract is unchanged.
+- ``ID`` reads 0x4E44_4102, and bit 31 of 0x00C to 0x00F is
+  ``COUNT_OVERFLOW``. No new port, clock or register address.
+- The clocks keep their structure. The 1,298 PHY-facing registers keep
+  release 1.1's arrivals exactly, since every unchanged net kept its wiring,
+  and three spare flops now hang on existing ``clk_mc`` and ``clk_reg`` core
+  leaves.
+- The timing models, abstract, netlist, SPEF and constraints are rebuilt from
+  the ECO 2 layout with ``make eco2-views`` (build/eco2/layout/views) and
+  checked by ``make check-views-eco2``.
+- The spare cells left for a later metal change are listed in doc/plan.rst
+  (ECO 2).
+
+Release 1.2 has release 1.1's 95,818 placed cells. Where a figure below names
+r22 or r26, it holds for release 1.2 unless this section says otherwise. The
+port tables under Port timing are release 1.2's, from its release run.
+
 Release 1.1
 -----------
 

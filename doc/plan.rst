@@ -945,3 +945,145 @@ frozen check's figures, as goals in signoff/hoki_nda_eco1.toml:
    * - nets with new wiring
      - at most 3,000
      - the new cells' nets and their neighbours' (2,248 in r24)
+
+ECO 2: metal-only revision
+--------------------------
+
+Release 1.2 adds the revision field of ``ID`` and the ``COUNT_OVERFLOW`` flag
+of doc/interface.rst to release 1.1 in metal alone: the base layers of release
+1.1 are taken as made. No cell is added, removed, moved or resized, no cell
+changes its Vt flavour, and the fill stays. The RTL and bench changes are a
+second pair of patches in eco/ (``eco2_rtl.patch``, ``eco2_bench.patch``),
+which make applies after ECO 1's to a copy of the sources under
+build/eco2/src. Release 1.0's and 1.1's sources, patches, constraints and flow
+are unchanged.
+
+The logic:
+
+- ``traffic_count`` keeps a live flag, set by a line for a counter at
+  0xFFFFF outside the copy cycle and cleared by ``rst_mc_n`` and by the copy
+  cycle, and a held flag without a reset that the copy cycle loads with the
+  held set.
+- ``reg_port`` copies the held flag with the counts on the synchronized
+  acknowledge, clears the copy on ``rst_reg_n``, and serves it as bit 31 of
+  0x00C to 0x00F. ``ID`` reads 0x4E44_4102.
+
+The stages, each saving its database (build/eco2/layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - work
+   * - edits
+     - The doubly patched RTL through the release's synthesis script, and the
+       comparison with release 1.1's synthesized netlist as in ECO 1: random
+       patterns on every input, a solver on the inputs of ``reg_port`` and
+       ``traffic_count``. It finds three new registers and three changed
+       inputs (``reg_rdata[0]``, ``[1]`` and ``[31]``). Each changed cone is
+       walked from its register input towards its leaves, and a net ends the
+       walk where release 1.1's layout already has it, found by patterns of
+       several densities and proved by the solver; so do ANDs and ORs of two
+       to six such nets (resubstitution), and for a changed input, its
+       released net with a difference term. What remains is mapped onto the
+       spare types (NAND2, NOR2, inverter, AOI21, OAI21) by a cover of its
+       AND-inverter graph, and each gate and flop takes a free spare of its
+       type in the island nearest its nets. A cone that the free spares
+       cannot hold stops the stage. The mapped patch is checked on the same
+       patterns against the patched netlist (scripts/eco2_patch.py).
+   * - eco2_netlist
+     - The edits on a copy of release 1.1's final database: spare pins leave
+       their tie only where the patch uses them. The three flops take the
+       nearest core leaf buffer of their domain outside the band, and go into
+       a chain of their own domain with room, between two neighbouring flops
+       near them, with SE from the second one's net. The stage stops if the
+       cell count changes, a changed net has a pin in the band, or a used
+       spare input is still on its tie. The changed nets lose their wires.
+   * - eco2_route
+     - Every unchanged net (98,279) as special wiring with its own shapes, the
+       changed nets routed, the unchanged nets' wiring spliced back
+       (scripts/mask_wires.py). The router may add no cell.
+   * - final
+     - Supplies, extraction with sign-off's extractor, reports, GDS. The fill
+       is release 1.1's.
+
+What is held, and how:
+
+- Every unchanged net keeps its wiring, held as special wiring while the
+  changed nets route (the whole-mask method), so no neighbour of a
+  PHY-facing leaf net moves. In r27, 83 nets were rerouted and the 1,298
+  PHY-facing arrivals are those of release 1.1 to the last digit.
+- No island with a cell in the south I/O band's rows is used, and no changed
+  net has a pin in the band. A PHY-facing leaf that moves is mended by
+  rerouting the net that moved it, never by Vt or size.
+- Timing is mended by rewiring or another spare only.
+
+Spare inventory after ECO 2 (r27). Ten islands, row 0, lie in the band's rows
+and are not used by a metal change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - in 50 islands
+     - outside the band
+     - used by ECO 2
+     - left outside the band
+   * - NAND2
+     - 100
+     - 80
+     - 8
+     - 72
+   * - NOR2
+     - 100
+     - 80
+     - 12
+     - 68
+   * - inverter
+     - 100
+     - 80
+     - 13
+     - 67
+   * - AOI21
+     - 50
+     - 40
+     - 2
+     - 38
+   * - OAI21
+     - 50
+     - 40
+     - 4
+     - 36
+   * - buffer
+     - 50
+     - 40
+     - 0
+     - 40
+   * - scan flop
+     - 50
+     - 40
+     - 3
+     - 37
+
+The used spares lie in islands (4,3), (4,4), (5,1) to (5,4), (6,1), (6,2) and
+(7,1). The flops are (5,3) for the held flag and (6,1) for the live flag, on
+``clk_mc`` core leaves, and (5,4) for the copy, on a ``clk_reg`` core leaf.
+
+The ECO is held to release 1.0's limits, and to its own targets on the frozen
+check's figures, as goals in signoff/hoki_nda_eco2.toml:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - cells added, removed, moved, resized
+     - 0
+     - a metal-only change
+   * - nets with new wiring
+     - at most 150
+     - the spares' own nets, the reused nets that gain an input, the tie nets
+       that lose one, three clock leaves, three scan links and the three read
+       data inputs (83 in r27), with room for a repair by rewiring

@@ -558,6 +558,71 @@ Not checked for the counters: ``rst`` and ``snapshot`` in the same cycle at
 the counter's ports, which no port sequence produces (the RTL copies the held
 set during the reset).
 
+Revision and count overflow (release 1.2)
+-----------------------------------------
+
+The bench changes of release 1.2 are the patch eco/eco2_bench.patch, applied
+after ECO 1's patches and the RTL patch of ECO 2. ``ID`` is expected at
+0x4E44_4102. The counter model also keeps ``COUNT_OVERFLOW``: a live flag that a
+line for a counter at 0xFFFFF sets outside the copy cycle, which the copy
+cycle hands to the held flag and clears. A SNAPSHOT check now needs one cycle in
+its window that explains the four counts and bit 31 together. Every read of
+0x00C to 0x00F must have bits ``[30:20]`` at 0 and the same bit 31 in all four
+registers, and the final SNAPSHOT of every run checks ``ID`` and all 32 bits
+of the four registers against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - release 1.2 sequences
+   * - ``reset_mc``
+     - five ``rst_mc_n`` resets with reads of ``ID`` and 0x00C to 0x00F across
+       each and at the first ``clk_reg`` edge after ``clk_mc`` leaves reset.
+   * - ``reset_mac``
+     - five ``rst_mac_n`` resets, the pin released 1.5 ns after a read request
+       of the same registers.
+   * - ``reset_reg``
+     - five ``rst_reg_n`` resets with the read raised as the pin is released;
+       the first access reads ``ID`` and 0 in 0x00C to 0x00F.
+
+No bench run reaches 0xFFFFF, and the benches of the sign-off may not reach
+into the design: its design check refuses hierarchical references in the main
+bench, and its mutants run on a flattened netlist whose register names are
+gone. Two benches outside the sign-off therefore cover the flag when it is set
+(``make eco2-saturation``):
+
+- The counter's unit bench (tests/eco1/traffic_count_tb.sv, patched) models
+  ``held_overflow`` every cycle at full length (about 10 million cycles): a
+  line in the copy cycle and in the cycle after it set nothing, a line lost in
+  the cycle before the copy is held, and a line lost in the new interval,
+  followed by a reset, clears the live flag and keeps the held one.
+- tests/eco2/hoki_nda_overflow_tb.sv runs the top level with the counter
+  register of rank-0 reads deposited at 0xFFFFF just before a chosen line, a
+  preload that stands in for 2^20 lines (about 4 ms). The counter of rank-1
+  writes, which a read batch leaves alone, is stamped with the cycle number,
+  so that the held set names its copy cycle. ``overflow_edges`` repeats until
+  the lost line has fallen at least twice each in the cycle before the copy,
+  in it and after it (3, 2 and 2 times in ten trials), and checks that the
+  next interval has no flag. ``overflow_resets`` closes a saturated interval
+  with a SNAPSHOT, loses more lines, applies ``rst_mc_n`` alone (the copy still
+  reads 0xFFFFF with bit 31, the next SNAPSHOT 0 with no flag), then holds the
+  flag, loses more lines and applies ``rst_reg_n`` alone (the first access
+  reads 0 in all five registers, and the next SNAPSHOT 0xFFFFF with bit 31).
+
+Each new check was seen to fail once on a copy of the RTL with a fault:
+``ID`` at 0x4E444101 (``reset_reg``, ``reset_mac``, ``reset_mc`` and the final
+SNAPSHOT), the held flag taking a line of the copy cycle (unit bench,
+``overflow_edges``), the live flag not cleared at a copy or by reset (unit
+bench, ``overflow_edges``, ``overflow_resets``), the copy's bit 31 not cleared
+by ``rst_reg_n`` or moved to bit 30 (``overflow_resets``), bit 31 stuck at 1
+and the overflow term inverted (``workload``).
+
+The sign-off benches expect bit 31 at 0 throughout, so the line that sets the
+live flag (``traffic_count.sv``, ``else if (|lost)``) is the one line of the
+RTL that they do not cover; the two benches above cover it.
+
 Not checked
 -----------
 
