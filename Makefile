@@ -2,7 +2,7 @@ DESIGN_NAME := hoki_nda
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 NUM_CORES ?= 8
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 # Jobs of the bench's mutants and coverage, which CI runs beside the layout
 BENCH_JOBS ?= $(NUM_CORES)
 # --record renews runs/signoff.csv
@@ -357,17 +357,19 @@ occ-sim:
 	sh tests/occ/run.sh --seed 1
 
 # The whole sign-off of the three layouts, release 1.0 and its two ECOs: the layouts to GDS and the
-# hand-off views, the sign-off command on each configuration side by side, then the project's own
-# checks on all three, which run whatever the command found.
+# hand-off views, the sign-off command on each configuration one after the other, then the project's
+# own checks on all three, which run whatever the command found. The three run in turn, each with
+# SIGNOFF_JOBS cores: side by side at 4 cores each they needed more than a machine of 48 GB holds,
+# and the kernel ended one of them (r28).
 signoff: gds final views eco1 eco1-gds eco1-views eco2 eco2-gds eco2-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff \
-	  > $(BUILD)/signoff.log 2>&1 & release=$$!; \
+	  > $(BUILD)/signoff.log 2>&1; status=$$?; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) \
-	  > $(BUILD)/signoff-eco1.log 2>&1 & eco=$$!; \
+	  > $(BUILD)/signoff-eco1.log 2>&1; eco_status=$$?; \
 	  signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR) \
-	  > $(BUILD)/signoff-eco2.log 2>&1 & eco2=$$!; \
-	  wait $$release; status=$$?; wait $$eco; eco_status=$$?; wait $$eco2; eco2_status=$$?; \
+	  > $(BUILD)/signoff-eco2.log 2>&1; eco2_status=$$?; \
 	  cat $(BUILD)/signoff.log $(BUILD)/signoff-eco1.log $(BUILD)/signoff-eco2.log; \
+	  echo "sign-off exit status: release 1.0 $$status, release 1.1 $$eco_status, release 1.2 $$eco2_status"; \
 	  $(MAKE) -k netlist-checks check-layout check-clocks check-clocks-signoff check-views \
 	    eco1-netlist-checks eco1-saturation check-layout-eco1 check-clocks-eco1 check-clocks-signoff-eco1 \
 	    check-views-eco1 eco2-netlist-checks eco2-saturation check-spares-eco2 check-gds-eco2 check-layout-eco2 \
