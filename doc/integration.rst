@@ -33,6 +33,15 @@ integration:
   checked by ``make check-views-eco2``.
 - The spare cells left for a later metal change are listed in doc/plan.rst
   (ECO 2).
+- Sign-off counts the port budgets from a register near each domain's mean
+  clock arrival and picks that register anew in each release. The three new
+  flops move the means a little (SS, func: ``clk_mc`` 300.34 ps against
+  300.27 ps in release 1.1, ``clk_reg`` 166.37 ps against 165.29 ps), so
+  release 1.2 takes ``u_mc.u_traffic.held[25]`` and ``u_reg.cfg_mask[12]``
+  where release 1.1 took ``u_mc.u_wr_stage.word[141]`` and a ``g_status``
+  synchronizer flop. The port figures of r29 differ from r26's by at most
+  0.5 ps (``rank1_wr_*`` setup +0.5 ps; ``reg_*`` hold at SS and
+  ``rank0_rd_*``, ``rank1_rd_*`` setup -0.5 ps).
 
 Release 1.2 has release 1.1's 95,818 placed cells. Where a figure below names
 r22 or r26, it holds for release 1.2 unless this section says otherwise. The
@@ -63,7 +72,8 @@ ECO 1). For integration:
 Release 1.1 places 95,818 cells (56.3% utilization) against release 1.0's
 94,009. Where a figure below names r22, it is release 1.0's and holds for
 release 1.1 unless this section says otherwise. The port tables under Port
-timing are release 1.1's, from its release run r26.
+timing of release 1.1, from its release run r26, stand in this document at
+tag ``v1.1``.
 
 Outline
 -------
@@ -382,23 +392,24 @@ output carries 4 fF. In shift the functional inputs are held at 0 by case
 analysis and every output is bounded like an asynchronous path. In capture the
 register port is worked on ``clk_scan`` and bounded the same way.
 
-The tables below are release 1.1's. They come from sign-off's own timing
-reports of the ECO's layout in r26, the release run of release 1.1
-(``build/signoff-eco1/timing``), made by
+The tables below are release 1.2's. They come from sign-off's own timing
+reports of the ECO 2 layout in r29, the release run of release 1.2
+(``build/signoff-eco2/timing``), made by
 
 .. code-block:: text
 
-   python3 scripts/port_timing.py build/signoff-eco1/timing --run r26 \
-     --netlist build/eco1/layout/final.v \
+   python3 scripts/port_timing.py build/signoff-eco2/timing --run r29 \
+     --netlist build/eco2/layout/final.v \
      --hidden 'capture:reg_*' --hidden 'rst_*_n'
 
 and pasted here unchanged. They are the evidence that the south-edge ports
 meet their delays at every corner. The worst internal paths of each mode, from
-the same run of the script, are in the run record of r26. Release 1.0's tables
-(r22) stand in this document at tag ``v1.0``.
+the same run of the script, are in the run record of r29. Release 1.1's tables
+(r26) stand in this document at tag ``v1.1``, and release 1.0's (r22) at tag
+``v1.0``.
 
 The script reads three of sign-off's files in each mode and corner, and the
-netlist of the timed layout (``build/eco1/layout/final.v``):
+netlist of the timed layout (``build/eco2/layout/final.v``):
 
 - ``sta.tsv`` holds one row for each timed endpoint and path group (about 30,000
   a side), with the worst slack there and the start of that path. Output ports
@@ -415,13 +426,14 @@ netlist of the timed layout (``build/eco1/layout/final.v``):
   holds the five worst of the mode. Port paths appear there only when they are
   among those.
 
-Two groups are hidden in r26, both on setup:
+Two groups are hidden in r29, both on setup:
 
 - In capture the register port's inputs are bounded like the resets, and
   ``reg_req`` meets ``rst_reg_n`` (which acts directly in test mode) in the
   logic ahead of ``u_reg.req_in``. That flop's row starts at ``rst_reg_n``
-  (646.1 ps at SS, 761.8 ps at TT, 825.4 ps at FF), so the register port's own
-  worst setup path in capture is not on record at any corner.
+  (610.4 ps at SS, 739.4 ps at TT, 810.2 ps at FF; 646.1, 761.8 and 825.4 ps
+  in release 1.1), so the register port's own worst setup path in capture is
+  not on record at any corner.
 - The resets reach most registers through logic that other registers share.
   Their worst setup path is on record in shift and in capture at TT and FF,
   and hidden in func at every corner and in capture at SS. Their hold is not
@@ -430,17 +442,18 @@ Two groups are hidden in r26, both on setup:
 Neither group faces the PHY, and every south-edge group has its figure at
 every corner in func and capture. In capture the resets act directly, so the
 worst path into ``accel_cmd[0]`` starts at ``rst_mc_n`` and is bounded at
-1.0 ns less the 470 ps output budget (104.6 ps of slack at SS, 108.1 ps in
-release 1.0).
+1.0 ns less the 470 ps output budget (104.4 ps of slack at SS, 104.6 ps in
+release 1.1 and 108.1 ps in release 1.0).
 
 A setup figure of about 5 ns on ``reg_*`` is the 4.5 ns budget in a 10 ns
-period. The least hold slack of a port, 7.4 ps at FF on ``reg_wdata[8]``
-(9.3 ps on ``reg_wdata[6]`` in release 1.0), lies above the 5 ps margin that the flow's last hold repair keeps on extracted
+period. The least hold slack of a port, 7.1 ps at FF on ``reg_wdata[8]``
+(7.4 ps on the same port in release 1.1, 9.3 ps on ``reg_wdata[6]`` in release
+1.0), lies above the 5 ps margin that the flow's last hold repair keeps on extracted
 wires and below the 10 ps of the repair after the clock trees.
 
-.. Tables made by scripts/port_timing.py from run r26; do not edit by hand.
+.. Tables made by scripts/port_timing.py from run r29; do not edit by hand.
 
-.. list-table:: Port groups in func mode (r26), worst slack (ps)
+.. list-table:: Port groups in func mode (r29), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -454,60 +467,60 @@ wires and below the 10 ps of the repair after the clock trees.
      - Far register
    * - ``snoop_*``
      - SS
-     - 231.4
+     - 231.0
      - ``snoop_row[67]``
      - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 41.3
+     - 41.0
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 452.3
+     - 451.8
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 47.8
+     - 47.4
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - SS
-     - 452.2
+     - 451.7
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 38.1
+     - 37.7
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - SS
-     - 514.7
+     - 515.1
      - ``rank0_wr_data[111]``
      - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
-     - 115.1
+     - 115.4
      - ``rank0_wr_data[230]``
      - ``u_mc.u_wr_stage.rank0_wr_data[230]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 500.6
+     - 501.1
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 115.8
+     - 116.1
      - ``rank1_wr_data[230]``
      - ``u_mc.u_wr_stage.rank1_wr_data[230]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 246.6
+     - 246.8
      - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 117.8
+     - 118.1
      - ``accel_col[36]``
      - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
      - SS
-     - 5035.9
+     - 5035.6
      - ``reg_req``
      - ``u_reg.req_in$_DFF_P_``
-     - 35.2
-     - ``reg_wdata[8]``
-     - ``u_reg.wdata_in[8]$_DFF_P_``
+     - 34.7
+     - ``reg_wdata[21]``
+     - ``u_reg.wdata_in[21]$_DFF_P_``
    * - scan and test
      - SS
      - 726.7
@@ -534,15 +547,15 @@ wires and below the 10 ps of the repair after the clock trees.
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 548.9
+     - 548.8
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 25.9
+     - 25.8
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - TT
-     - 548.8
+     - 548.7
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
      - 20.0
@@ -550,7 +563,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - TT
-     - 559.7
+     - 559.8
      - ``rank0_wr_data[78]``
      - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
      - 80.7
@@ -566,7 +579,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 370.7
+     - 370.5
      - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
      - 82.5
@@ -574,10 +587,10 @@ wires and below the 10 ps of the repair after the clock trees.
      - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
      - TT
-     - 5091.2
+     - 5091.3
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
-     - 16.0
+     - 15.8
      - ``reg_wdata[8]``
      - ``u_reg.wdata_in[8]$_DFF_P_``
    * - scan and test
@@ -598,58 +611,58 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - FF
-     - 376.7
+     - 376.9
      - ``snoop_bank[19]``
      - ``u_mc.u_snoop.pin_bank[19]$_DFF_P_``
-     - 14.4
+     - 14.6
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 597.5
+     - 597.6
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 15.2
+     - 15.3
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - FF
-     - 597.4
+     - 597.6
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 11.3
+     - 11.5
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - FF
-     - 585.6
+     - 585.5
      - ``rank0_wr_data[78]``
      - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 60.0
+     - 59.8
      - ``rank0_wr_data[232]``
      - ``u_mc.u_wr_stage.rank0_wr_data[232]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 579.9
+     - 579.8
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 60.3
+     - 60.1
      - ``rank1_wr_data[223]``
      - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 439.5
+     - 439.4
      - ``accel_cmd[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 61.9
+     - 61.7
      - ``accel_cmd[3]``
      - ``u_mc.u_issue.pin_cmd[3]$_DFF_P_``
    * - ``reg_*``
      - FF
-     - 5117.8
+     - 5117.7
      - ``reg_req``
      - ``u_reg.req_in$_DFF_P_``
-     - 7.4
+     - 7.1
      - ``reg_wdata[8]``
      - ``u_reg.wdata_in[8]$_DFF_P_``
    * - scan and test
@@ -669,7 +682,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
      - 
 
-.. list-table:: Port groups in shift mode (r26), worst slack (ps)
+.. list-table:: Port groups in shift mode (r29), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -723,7 +736,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``accel_*``
      - SS
-     - 574.6
+     - 574.4
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - false path
@@ -731,7 +744,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``reg_*``
      - SS
-     - 843.3
+     - 843.2
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -747,7 +760,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - SS
-     - 148.7
+     - 148.3
      - ``rst_mc_n``
      - ``u_read_xfer.wr_gray[1]$_DFF_P_``
      - false path
@@ -795,7 +808,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``accel_*``
      - TT
-     - 696.2
+     - 696.0
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - false path
@@ -803,7 +816,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``reg_*``
      - TT
-     - 893.1
+     - 893.0
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -819,7 +832,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - TT
-     - 418.6
+     - 418.4
      - ``rst_mc_n``
      - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
      - false path
@@ -875,7 +888,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``reg_*``
      - FF
-     - 921.3
+     - 921.2
      - ``reg_ack``
      - ``u_reg.reg_ack$_DFFE_PP_``
      - constant, false path
@@ -891,14 +904,14 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - FF
-     - 555.3
+     - 555.1
      - ``rst_mc_n``
      - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
      - false path
      - 
      - 
 
-.. list-table:: Port groups in capture mode (r26), worst slack (ps)
+.. list-table:: Port groups in capture mode (r29), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -912,50 +925,50 @@ wires and below the 10 ps of the repair after the clock trees.
      - Far register
    * - ``snoop_*``
      - SS
-     - 231.4
+     - 231.0
      - ``snoop_row[67]``
      - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 41.3
+     - 41.0
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 452.3
+     - 451.8
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 47.8
+     - 47.4
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - SS
-     - 452.2
+     - 451.7
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 38.1
+     - 37.7
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - SS
-     - 514.7
+     - 515.1
      - ``rank0_wr_data[111]``
      - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
-     - 115.1
+     - 115.4
      - ``rank0_wr_data[230]``
      - ``u_mc.u_wr_stage.rank0_wr_data[230]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 500.6
+     - 501.1
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 115.8
+     - 116.1
      - ``rank1_wr_data[230]``
      - ``u_mc.u_wr_stage.rank1_wr_data[230]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 104.6
+     - 104.4
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
-     - 117.8
+     - 118.1
      - ``accel_col[36]``
      - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
    * - ``reg_*``
@@ -992,15 +1005,15 @@ wires and below the 10 ps of the repair after the clock trees.
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 548.9
+     - 548.8
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 25.9
+     - 25.8
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - TT
-     - 548.8
+     - 548.7
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
      - 20.0
@@ -1008,7 +1021,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - TT
-     - 559.7
+     - 559.8
      - ``rank0_wr_data[78]``
      - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
      - 80.7
@@ -1024,7 +1037,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 226.2
+     - 226.0
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
      - 82.5
@@ -1048,7 +1061,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rst_*_n``
      - TT
-     - 226.2
+     - 226.0
      - ``rst_mc_n``
      - ``accel_cmd[0]`` (port)
      - false path
@@ -1056,42 +1069,42 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - FF
-     - 376.7
+     - 376.9
      - ``snoop_bank[19]``
      - ``u_mc.u_snoop.pin_bank[19]$_DFF_P_``
-     - 14.4
+     - 14.6
      - ``snoop_valid[0]``
      - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 597.5
+     - 597.6
      - ``rank0_rd_data[91]``
      - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 15.2
+     - 15.3
      - ``rank0_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - FF
-     - 597.4
+     - 597.6
      - ``rank1_rd_data[107]``
      - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 11.3
+     - 11.5
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - FF
-     - 585.6
+     - 585.5
      - ``rank0_wr_data[78]``
      - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 60.0
+     - 59.8
      - ``rank0_wr_data[232]``
      - ``u_mc.u_wr_stage.rank0_wr_data[232]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 579.9
+     - 579.8
      - ``rank1_wr_valid``
      - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 60.3
+     - 60.1
      - ``rank1_wr_data[223]``
      - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
    * - ``accel_*``
@@ -1099,7 +1112,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 293.3
      - ``accel_cmd[0]``
      - ``rst_mc_n`` (port)
-     - 61.9
+     - 61.7
      - ``accel_cmd[3]``
      - ``u_mc.u_issue.pin_cmd[3]$_DFF_P_``
    * - ``reg_*``
@@ -1127,7 +1140,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
      - 
 
-.. list-table:: Ports without data timing (r26)
+.. list-table:: Ports without data timing (r29)
    :header-rows: 1
    :widths: 20 30
 
@@ -1222,3 +1235,10 @@ Release 1.1's views are built in the same way from the ECO's layout by
 ``make eco1-views`` (``build/eco1/layout/views``) and checked by
 ``make check-views-eco1``. In r26 their 628 arcs differ from the flat block by
 at most 9.04 ps, 1.21% of the path, with the model the slower.
+
+Release 1.2's views are built in the same way from the ECO 2 layout by
+``make eco2-views`` (``build/eco2/layout/views``) and checked by
+``make check-views-eco2``. In r29 their 628 arcs differ from the flat block by
+at most 10.64 ps, 1.19% of the path, with the model the slower. Each of the six Liberty models
+is written in a session of its own with one corner loaded, so that the fast
+model never takes the slow corner's clock-to-output.

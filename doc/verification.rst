@@ -623,6 +623,18 @@ The sign-off benches expect bit 31 at 0 throughout, so the line that sets the
 live flag (``traffic_count.sv``, ``else if (|lost)``) is the one line of the
 RTL that they do not cover; the two benches above cover it.
 
+Register reads run on ``clk_reg``, 8.5 times slower than ``clk_mc``, so a read
+"in the first cycle after" ``rst_mc_n`` or ``rst_mac_n`` is a read at the first
+``clk_reg`` edge after the fast domain leaves reset, not in one exact
+``clk_mc`` or ``clk_mac`` cycle.
+
+In r27 the whole sign-off with both benches caught 29 of 30 and 18 of 20
+mutants, with the one line above uncovered. The survivors are 0, 90 and 101,
+none in the logic of either ECO. Under the release bars, with the main bench
+alone, release 1.2's configuration in r29 caught 28 of 30 and 18 of 20, with
+release 1.1's survivors 0, 9, 90 and 101, and covered 99.63% of lines and
+99.64% of branches (1,595 of 1,601 and 830 of 833).
+
 Not checked
 -----------
 
