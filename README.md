@@ -119,9 +119,8 @@ Closed in this state:
   wires on its buffer tree (runs/r27).
 - CI runs the three benches with mutants and coverage, the two ECOs' early
   checks and the ECO benches outside sign-off, beside release 1.0's steps.
-  On a clean clone of `7b97f1b` with an empty HOME, `.ci/run` took 1,138 s
-  and exited 0; `fb7ac59` changes only the whole sign-off's recipe, which CI
-  does not run.
+  On a clean clone of `9cbd6bb` (release 1.2 with its records) with an empty
+  HOME, `.ci/run` took 1,181 s and exited 0 (r30; 1,138 s on `7b97f1b`).
 
 Open:
 
