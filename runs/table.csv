@@ -27,4 +27,4 @@ r26,2026-12-22,8247cda (release 1.1; clean clone),whole sign-off of both configu
 r27,2026-12-23,work tree of 5e28396 (ECO 2; first whole sign-off),whole sign-off of the metal-only ECO with --record,21.5,0.0,6.3,0,0,16773,81993
 r28,2026-12-23,7b97f1b (clean clone),"whole sign-off of the three configurations side by side with release bars; release 1.1's ended for memory, 1.0 and 1.2 SIGNOFF PASS",21.5,0.0,6.3,0,0,16773,81993
 r29,2026-12-23,fb7ac59 (release 1.2; clean clone),whole sign-off of the three configurations in turn with release bars,21.5,0.0,6.3,0,0,16773,81993
-r30,2026-12-23,9cbd6bb (clean clone; empty HOME),CI (.ci/run): benches with mutants and coverage; flow through detailed placement; early checks of the three configurations,,,,,,
+r30,2026-12-23,9cbd6bb (clean clone; empty HOME),CI (.ci/run): benches with mutants and coverage; flow through detailed placement; early checks of the three configurations,,,,,,,
