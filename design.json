@@ -28,6 +28,7 @@
     "rtl/batch_ctrl.sv",
     "rtl/rd_capture.sv",
     "rtl/wr_stage.sv",
+    "rtl/traffic_count.sv",
     "rtl/mc_core.sv",
     "rtl/bf16_mul.sv",
     "rtl/fp32_add.sv",

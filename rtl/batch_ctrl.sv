@@ -7,7 +7,7 @@ module batch_ctrl (
   input  logic        push_req,
   output logic        push_ack,
   input  logic        ctrl_req,
-  input  logic [2:0]  ctrl_cmd,
+  input  logic [3:0]  ctrl_cmd,
   output logic        ctrl_ack,
   input  logic [63:0] cfg_mask,
   input  logic [11:0] cfg_idle,
@@ -18,6 +18,7 @@ module batch_ctrl (
   input  logic [4:0]  cfg_features,
   input  logic [15:0] cfg_scale,
   output logic [15:0] status_mc,
+  output logic        snapshot,
 
   // queue
   output logic        push_write,
@@ -122,6 +123,7 @@ module batch_ctrl (
   assign arm_read_cmd = ctrl_new & ctrl_cmd[0] & ~ctrl_cmd[1];
   assign arm_write_cmd = ctrl_new & ctrl_cmd[1] & ~ctrl_cmd[0];
   assign clear_cmd = ctrl_new & ctrl_cmd[2];
+  assign snapshot = ctrl_new & ctrl_cmd[3];
   assign read_ok = ~armed & (pushed != 7'd0);
   // A write-back batch holds exactly one operation and needs the array for its gradient.
   assign write_ok = ~armed & ~running & (pushed == 7'd1) & desc_ready & resf_ready;

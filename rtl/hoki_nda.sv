@@ -121,7 +121,7 @@ module hoki_nda #(
   logic [27:0] push_data;
   logic        push_ack;
   logic        ctrl_req;
-  logic [2:0]  ctrl_cmd;
+  logic [3:0]  ctrl_cmd;
   logic        ctrl_ack;
   logic [63:0] cfg_mask;
   logic [11:0] cfg_idle;
@@ -132,6 +132,8 @@ module hoki_nda #(
   logic [4:0]  cfg_features;
   logic [15:0] cfg_scale;
   logic [15:0] status_mc;
+  logic [3:0][19:0] traffic_held;
+  logic             traffic_held_overflow;
   logic        array_busy;
   logic        grad_valid;
 
@@ -159,6 +161,8 @@ module hoki_nda #(
     .cfg_features (cfg_features),
     .cfg_scale    (cfg_scale),
     .status_mc    (status_mc),
+    .traffic_held (traffic_held),
+    .traffic_held_overflow (traffic_held_overflow),
     .array_busy   (array_busy),
     .grad_valid   (grad_valid)
   );
@@ -284,6 +288,8 @@ module hoki_nda #(
     .cfg_features   (cfg_features),
     .cfg_scale      (cfg_scale),
     .status_mc      (status_mc),
+    .traffic_held   (traffic_held),
+    .traffic_held_overflow (traffic_held_overflow),
     .rdf_wr_en      (rdf_wr_en),
     .rdf_wr_data    (rdf_wr_data),
     .rdf_full       (rdf_full),

@@ -35,7 +35,7 @@ module mc_core
   input  logic [27:0]  push_data,
   output logic         push_ack,
   input  logic         ctrl_req,
-  input  logic [2:0]   ctrl_cmd,
+  input  logic [3:0]   ctrl_cmd,
   output logic         ctrl_ack,
   input  logic [63:0]  cfg_mask,
   input  logic [11:0]  cfg_idle,
@@ -46,6 +46,8 @@ module mc_core
   input  logic [4:0]   cfg_features,
   input  logic [15:0]  cfg_scale,
   output logic [15:0]  status_mc,
+  output logic [3:0][19:0] traffic_held,
+  output logic             traffic_held_overflow,
 
   // CROSSINGS
   output logic         rdf_wr_en,
@@ -280,6 +282,7 @@ module mc_core
   logic        rd_overflow;
   logic        res_underflow;
   logic        rd_missing;
+  logic        snapshot;
 
   batch_ctrl u_batch (
     .clk            (clk),
@@ -298,6 +301,7 @@ module mc_core
     .cfg_features   (cfg_features),
     .cfg_scale      (cfg_scale),
     .status_mc      (status_mc),
+    .snapshot       (snapshot),
     .push_write     (push_write),
     .push_done      (push_done),
     .queue_full     (queue_full),
@@ -492,6 +496,18 @@ module mc_core
     .rank1_wr_data  (rank1_wr_data),
     .rank1_wr_valid (rank1_wr_valid),
     .res_underflow  (res_underflow)
+  );
+
+  // TRAFFIC COUNTERS
+  traffic_count u_traffic (
+    .clk        (clk),
+    .rst        (rst),
+    .issue_rd   (out_rd),
+    .issue_wr   (out_wr),
+    .issue_rank (out_rank),
+    .snapshot   (snapshot),
+    .held       (traffic_held),
+    .held_overflow (traffic_held_overflow)
   );
 
 endmodule

@@ -14,7 +14,7 @@ module reg_port (
   output logic [27:0] push_data,
   input  logic        push_ack,
   output logic        ctrl_req,
-  output logic [2:0]  ctrl_cmd,
+  output logic [3:0]  ctrl_cmd,
   input  logic        ctrl_ack,
 
   output logic [63:0] cfg_mask,
@@ -30,7 +30,9 @@ module reg_port (
   input  logic [15:0] status_mc,                  // bits 3, 4 and 7 are not driven by clk_mc
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        array_busy,
-  input  logic        grad_valid
+  input  logic        grad_valid,
+  input  logic [3:0][19:0] traffic_held,
+  input  logic             traffic_held_overflow
 );
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
@@ -45,8 +47,12 @@ module reg_port (
   localparam logic [11:0] ADDR_LFSR_SEED   = 12'h009;
   localparam logic [11:0] ADDR_FEATURES    = 12'h00A;
   localparam logic [11:0] ADDR_SCALE       = 12'h00B;
+  localparam logic [11:0] ADDR_RD_LINES_RANK0 = 12'h00C;
+  localparam logic [11:0] ADDR_RD_LINES_RANK1 = 12'h00D;
+  localparam logic [11:0] ADDR_WR_LINES_RANK0 = 12'h00E;
+  localparam logic [11:0] ADDR_WR_LINES_RANK1 = 12'h00F;
 
-  localparam logic [31:0] BLOCK_ID     = 32'h4E44_4101;
+  localparam logic [31:0] BLOCK_ID     = 32'h4E44_4102;  // [7:0]: revision of release 1.2
   localparam logic [15:0] STATUS_RESET = 16'h0040;
 
   // PIN REGISTERS
@@ -121,8 +127,26 @@ module reg_port (
 
   assign start = (state == IDLE) & req_in;
   assign is_push = write_in & (addr_in == ADDR_QUEUE_PUSH);
-  assign is_ctrl = write_in & (addr_in == ADDR_CTRL) & (wdata_in[2:0] != 3'd0);
+  assign is_ctrl = write_in & (addr_in == ADDR_CTRL) & (wdata_in[3:0] != 4'd0);
   assign local_done = start & ~is_push & ~is_ctrl;
+
+  // TRAFFIC COUNTS
+  // Copied from the clk_mc held set once the snapshot's acknowledge is synchronized; the held set
+  // was written in the same clk_mc cycle that raised the acknowledge and stays still until the
+  // next snapshot, which cannot start before this handshake ends.
+  logic [3:0][19:0] traffic;
+  logic             traffic_overflow;
+  logic             traffic_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      traffic <= '0;
+      traffic_overflow <= 1'b0;
+    end else if (traffic_load) begin
+      traffic <= traffic_held;
+      traffic_overflow <= traffic_held_overflow;
+    end
+  end
 
   // READ DATA
   logic [31:0] read_value;
@@ -139,6 +163,10 @@ module reg_port (
       ADDR_LFSR_SEED:   read_value = {16'd0, cfg_seed};
       ADDR_FEATURES:    read_value = {27'd0, cfg_features};
       ADDR_SCALE:       read_value = {16'd0, cfg_scale};
+      ADDR_RD_LINES_RANK0: read_value = {traffic_overflow, 11'd0, traffic[0]};
+      ADDR_RD_LINES_RANK1: read_value = {traffic_overflow, 11'd0, traffic[1]};
+      ADDR_WR_LINES_RANK0: read_value = {traffic_overflow, 11'd0, traffic[2]};
+      ADDR_WR_LINES_RANK1: read_value = {traffic_overflow, 11'd0, traffic[3]};
       default:          read_value = 32'd0;
     endcase
   end
@@ -193,6 +221,7 @@ module reg_port (
   assign push_done = (state == PUSH) & push_req & push_ack_sync;
   assign ctrl_raise = ((start & is_ctrl) | ((state == CTRL) & ~ctrl_req)) & ~ctrl_ack_sync;
   assign ctrl_done = (state == CTRL) & ctrl_req & ctrl_ack_sync;
+  assign traffic_load = ctrl_done & ctrl_cmd[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,7 +238,7 @@ module reg_port (
       push_data <= wdata_in[27:0];
     end
     if (ctrl_raise) begin
-      ctrl_cmd <= wdata_in[2:0];
+      ctrl_cmd <= wdata_in[3:0];
     end
   end
 

@@ -124,6 +124,12 @@ from = ["u_reg.push_data*", "u_reg.ctrl_cmd*", "u_reg.cfg_*"]
 reason = "held by the register port from before the request rises until clk_mc acknowledges it"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_mc.u_traffic.held*"]
+modes = ["func", "capture"]
+reason = "the held set of the traffic counters and its COUNT_OVERFLOW flag are written only in the clk_mc cycle that raises the SNAPSHOT acknowledge, and the register port copies them once that acknowledge has passed its synchronizer; no SNAPSHOT can start again before that handshake ends"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_mc.u_batch.status_mc*", "u_mac.u_sequencer.array_busy*", "u_mac.u_sequencer.grad_valid*"]
 reason = "status bits, each brought into clk_reg by its own synchronizer and read independently"
@@ -170,8 +176,8 @@ says = "FAIL  phy_insertion"
 needs = ["build/layout/final.def", "build/layout/final.spef"]
 
 [[fault]]
-name = "reset_cut_reg_ack"
-build = "python3 tests/faults/reset_cut_reg_ack.py"
+name = "reset_hold_reg_ack"
+build = "python3 tests/faults/reset_hold_reg_ack.py build/layout/final.v"
 command = "make -o build/layout/final.v reset-sim SIM_THREADS=1"
 says = "unknown after reset: reg_ack[0]"
 needs = ["build/layout/final.v"]

@@ -21,7 +21,9 @@
   localparam logic [11:0] REG_SEED     = 12'h009;
   localparam logic [11:0] REG_FEATURES = 12'h00A;
   localparam logic [11:0] REG_SCALE    = 12'h00B;
-  localparam logic [31:0] ID_VALUE     = 32'h4E44_4101;
+  localparam logic [11:0] REG_LINES    = 12'h00C;      // RD_LINES_RANK0, the first of four
+  localparam logic [11:0] REG_UNLISTED = 12'h010;
+  localparam logic [31:0] ID_VALUE     = 32'h4E44_4102;      // revision 0x02 from release 1.2
 
   localparam int ARMED          = 0;
   localparam int RUNNING        = 1;
@@ -38,6 +40,8 @@
   localparam int QUEUE_OVERFLOW = 13;
   localparam int MAC_ABORT      = 14;
   localparam int DESC_OVERFLOW  = 15;
+
+  localparam logic [3:0] CTRL_SNAPSHOT = 4'b1000;
 
   // CLOCKS AND RESETS
   logic clk_mc    = 0;
@@ -131,6 +135,7 @@
   hoki_dram_checker view;
   hoki_host         host;
   hoki_array_model  array;
+  hoki_traffic      traffic;
 
   string            test_name;
   int unsigned      seed;
@@ -619,6 +624,8 @@
           end
     end
     if (t == mc_reset_to) begin
+      // The lines of f to f + 2 go out, and the reset then clears them from the counters.
+      traffic.restart();
       if (mc_rise_late) begin
         mc_pin_value = 1;
         -> mc_pin_late;
@@ -640,6 +647,7 @@
       else if (!same_command(got, want))
         fail($sformatf("MISMATCH cycle %0d: expected %s, got %s", t, cmd_text(want), cmd_text(got)));
     end
+    traffic.step(t, got);
     if (got.valid) begin
       accel_log.push_back(got);
       accel_log_at.push_back(t);
@@ -793,6 +801,14 @@
   localparam int NO_MARKER = -1000;
   bit reg_cut = 0;
   int marker_offset = NO_MARKER;
+  longint req_cycle = 0;                // clk_mc cycles of the last request and its reg_ack
+  longint ack_cycle = 0;
+
+  logic [19:0] lines_copy [LINE_KINDS];   // what 0x00C to 0x00F must read
+  bit          overflow_copy = 0;         // and their bit 31
+  bit          lines_later = 0;           // an arm with SNAPSHOT leaves the reads to the caller
+  longint      lines_from;
+  longint      lines_to;
 
   // READ DATA IN EVERY CYCLE
   // reg_rdata carries data only while reg_ack answers a read, and it holds
@@ -823,6 +839,7 @@
     reg_write = write;
     reg_addr = addr;
     reg_wdata = wdata;
+    req_cycle = cycle;
     if (marker_offset != NO_MARKER) begin
       // clk_reg takes the request at its next rising edge.
       host.add_script(marker_cmd(), cycle + longint'($floor(($realtime + reg_period / 2.0 - mc_edge_time) / mc_period)) +
@@ -838,6 +855,7 @@
         break;
       end
     end while (reg_ack !== 1'b1 && rst_reg_n);
+    ack_cycle = cycle;
     if (!rst_reg_n) begin
       reg_req = 0;
       reg_cut = 1;
@@ -917,18 +935,31 @@
       sticky_expect[QUEUE_OVERFLOW] = 1;
   endtask
 
+  logic [3:0] arm_extra = '0;             // CTRL bits added to every arm
+
   task automatic arm(input bit write, output bit accepted);
-    arm_bits(write ? 2'b10 : 2'b01, accepted);
+    arm_bits((write ? 4'b0010 : 4'b0001) | arm_extra, accepted);
   endtask
 
-  task automatic arm_bits(input logic [1:0] ctrl, output bit accepted);
+  task automatic arm_bits(input logic [3:0] ctrl, output bit accepted);
+    longint from;
     reg_write_word(REG_CTRL, 32'(ctrl));
+    from = req_cycle;
     accepted = 0;
     if (reg_cut)
       return;
-    accepted = replica.arm(ctrl, settings_now(), 1);
-    if (!accepted)
+    if (ctrl[1:0] != 0)
+      accepted = replica.arm(ctrl[1:0], settings_now(), 1);
+    if (ctrl[1:0] != 0 && !accepted)
       sticky_expect[ARM_ERROR] = 1;
+    if (ctrl[2])
+      sticky_expect = '0;
+    if (ctrl[3]) begin
+      lines_from = from;
+      lines_to = ack_cycle;
+      if (!lines_later)
+        take_lines(from, ack_cycle, $sformatf("CTRL %01h", ctrl));
+    end
   endtask
 
   task automatic arm_ok(input bit write);
@@ -945,6 +976,145 @@
 
   task automatic settle_reg(input int n);
     repeat (n) @(negedge clk_reg);
+  endtask
+
+  // TRAFFIC COUNTERS
+  // The copy cycle of a SNAPSHOT lies somewhere between its request and its
+  // reg_ack. A held set passes when one cycle in that window gives all four
+  // counts, and that cycle then starts the model's next interval. The sum of
+  // the intervals is thus held to the lines driven.
+
+  function string lines_text(logic [19:0] lines [LINE_KINDS]);
+    return $sformatf("%0d %0d %0d %0d", lines[0], lines[1], lines[2], lines[3]);
+  endfunction
+
+  function string model_text(longint c);
+    logic [19:0] lines [LINE_KINDS];
+    if (!traffic.known(c))
+      return "unknown";
+    foreach (lines[k])
+      lines[k] = 20'(traffic.held_at(c, k, traffic.start[k]));
+    return $sformatf("%s overflow %0d", lines_text(lines), traffic.overflow_at(c, traffic.start));
+  endfunction
+
+  function logic [31:0] line_register(int k);
+    return {overflow_copy, 11'd0, lines_copy[k]};
+  endfunction
+
+  function void clear_copy();
+    foreach (lines_copy[k])
+      lines_copy[k] = '0;
+    overflow_copy = 0;
+  endfunction
+
+  // The four registers carry one COUNT_OVERFLOW, so they must agree on it.
+  task automatic read_lines(output logic [19:0] lines [LINE_KINDS], output bit overflow, input string where);
+    logic [31:0] data;
+    for (int k = 0; k < LINE_KINDS; k++) begin
+      reg_read_word(REG_LINES + 12'(k), data);
+      if (data[30:20] != 0)
+        fail($sformatf("%s: register 0x%03h reads %08h, reserved bits set", where, REG_LINES + 12'(k), data));
+      if (k == 0)
+        overflow = data[31];
+      else if (data[31] != overflow)
+        fail($sformatf("%s: register 0x%03h reads %08h, COUNT_OVERFLOW unlike 0x%03h", where, REG_LINES + 12'(k),
+                       data, REG_LINES));
+      lines[k] = data[19:0];
+    end
+  endtask
+
+  task automatic expect_lines(input string where);
+    logic [19:0] lines [LINE_KINDS];
+    bit          overflow;
+    read_lines(lines, overflow, where);
+    if (lines[0] != lines_copy[0] || lines[1] != lines_copy[1] || lines[2] != lines_copy[2] || lines[3] != lines_copy[3] ||
+        overflow != overflow_copy)
+      fail($sformatf("%s: lines %s overflow %0d, expected %s overflow %0d", where, lines_text(lines), overflow,
+                     lines_text(lines_copy), overflow_copy));
+  endtask
+
+  // Index 0 is ID and 1 to 4 are 0x00C to 0x00F.
+  task automatic expect_read(input int index, input string where);
+    if (index == 0)
+      expect_register(REG_ID, ID_VALUE, where);
+    else
+      read_line_register(index - 1, where);
+  endtask
+
+  task automatic read_line_register(input int k, input string where);
+    logic [31:0] data;
+    reg_read_word(REG_LINES + 12'(k), data);
+    if (data !== line_register(k))
+      fail($sformatf("%s: register 0x%03h reads %08h, expected %08h", where, REG_LINES + 12'(k), data,
+                     line_register(k)));
+  endtask
+
+  task automatic take_lines(input longint from, input longint to, input string where);
+    logic [19:0] lines [LINE_KINDS];
+    bit          overflow;
+    longint      copy;
+    read_lines(lines, overflow, where);
+    lines_copy = lines;
+    overflow_copy = overflow;
+    if (mc_frozen) begin
+      // capture left the cycle process behind, so only the totals are known
+      foreach (lines[k])
+        if (longint'(lines[k]) != traffic.expected(k))
+          fail($sformatf("%s: lines %s, expected %0d %0d %0d %0d", where, lines_text(lines), traffic.expected(0),
+                         traffic.expected(1), traffic.expected(2), traffic.expected(3)));
+      if (overflow != traffic.expected_overflow())
+        fail($sformatf("%s: COUNT_OVERFLOW %0d, expected %0d", where, overflow, traffic.expected_overflow()));
+      traffic.restart();
+      return;
+    end
+    copy = traffic.copy_cycle(from, to - 1, lines, overflow, traffic.start);
+    if (copy < 0) begin
+      fail($sformatf("%s: lines %s overflow %0d fit no copy cycle from %0d (%s) to %0d (%s)", where, lines_text(lines),
+                     overflow, from, model_text(from), to - 1, model_text(to - 1)));
+      return;
+    end
+    traffic.take(copy);
+    if (trace)
+      $display("TRACE %0d lines %s from copy cycle %0d", cycle, lines_text(lines), copy);
+  endtask
+
+  task automatic snapshot(input string where);
+    reg_write_word(REG_CTRL, 32'(CTRL_SNAPSHOT));
+    if (!reg_cut)
+      take_lines(req_cycle, ack_cycle, where);
+  endtask
+
+  // Snapshots back to back while the replica runs a batch.
+  int both_ranks = 0;                       // intervals with reads of both ranks
+  int intervals = 0;
+
+  task automatic snapshots_in_batch(input string where);
+    while (replica.running && !finished) begin
+      snapshot(where);
+      intervals++;
+      if (lines_copy[0] != 0 && lines_copy[1] != 0)
+        both_ranks++;
+    end
+  endtask
+
+  // With traffic stopped the window holds no line, so the counts are exact.
+  task automatic final_lines();
+    longint limit;
+    longint from;
+    limit = cycle + 40000;
+    while (replica.running && !mc_frozen && cycle < limit)
+      @(posedge clk_mc);
+    wait_mc(SNOOP_LAG + 4);
+    reg_write_word(REG_CTRL, 32'(CTRL_SNAPSHOT));
+    from = req_cycle;
+    if (!mc_frozen && !traffic.quiet(from, ack_cycle - 1))
+      fail($sformatf("final SNAPSHOT: lines driven between cycles %0d and %0d", from, ack_cycle - 1));
+    take_lines(from, ack_cycle, "final SNAPSHOT");
+    $display("NOTE final SNAPSHOT: lines read rank0 %0d rank1 %0d, written rank0 %0d rank1 %0d, overflow %0d",
+             lines_copy[0], lines_copy[1], lines_copy[2], lines_copy[3], overflow_copy);
+    expect_register(REG_ID, ID_VALUE, "final SNAPSHOT, ID");
+    for (int k = 0; k < LINE_KINDS; k++)
+      read_line_register(k, "final SNAPSHOT, second read");
   endtask
 
   // STATUS
@@ -1243,21 +1413,89 @@
   // host is silent in u + 2 and sends a PREsb of ba_first in u + 3, the first
   // cycle that it surely takes.
   task automatic pulse_mc_reset(input int length, input int ba_first);
-    dram_cmd_t c;
-    longint    from;
     while (pred_tag[int'((cycle + 4) & 15)] == cycle + 4 && pred_ring[int'((cycle + 4) & 15)].valid)
       @(posedge clk_mc);
-    from = cycle + 2;
+    schedule_mc_reset(cycle + 2, length, ba_first);
+    while (cycle <= mc_reset_to + 6)
+      @(posedge clk_mc);
+  endtask
+
+  function void schedule_mc_reset(longint from, int length, int ba_first);
     sticky_expect = '0;
     mc_reset_from = from;
     mc_reset_to = from + length;
     track_from = mc_reset_to + 3;
     host_pause_from = mc_reset_to - 1;
     host_pause_to = mc_reset_to + 3;
-    c = make_cmd(CMD_PRESB, 0, 0, ba_first, 0);
-    host.add_script(c, mc_reset_to + 3 + SNOOP_LAG);
-    while (cycle <= mc_reset_to + 6)
-      @(posedge clk_mc);
+    host.add_script(make_cmd(CMD_PRESB, 0, 0, ba_first, 0), mc_reset_to + 3 + SNOOP_LAG);
+  endfunction
+
+  // RST_MC_N AROUND THE COUNTER REGISTERS
+  // Resets with no batch running, which the host places with no command
+  // predicted, so they can fall at any cycle.
+  task automatic reset_during_reads();
+    for (int k = 0; k <= LINE_KINDS; k++) begin
+      fork
+        for (int j = 0; j <= LINE_KINDS; j++)
+          expect_read((k + j) % (LINE_KINDS + 1), "reset_mc, register read across rst_mc_n");
+        begin
+          @(posedge reg_req);
+          schedule_mc_reset(cycle + 3, 12, 2);
+        end
+      join
+      // A request raised from cycle u - 1 on is taken at the first clk_reg
+      // edge after clk_mc leaves reset, in u + 2 or u + 3.
+      wait_cycle(mc_reset_to - 1);
+      expect_read(k, "reset_mc, register read as clk_mc leaves reset");
+    end
+  endtask
+
+  // A short batch leaves lines in the counters, and a SNAPSHOT then meets a
+  // reset 'delay' cycles after its request. Its registers must give either
+  // the counts up to the copy or, with the request taken again after the
+  // reset, zero.
+  task automatic snapshot_against_reset(input int delay, input int row, output bit copied);
+    longint      origin [LINE_KINDS];
+    logic [19:0] lines [LINE_KINDS];
+    bit          overflow;
+    longint      from;
+    longint      fall;
+    push(make_op(OP_LOAD_WEIGHTS, 0, row % 4, 2, row, 0));
+    arm_ok(0);
+    run_batch(1, "reset_mc, batch before a SNAPSHOT");
+    origin = traffic.start;
+    fork
+      reg_write_word(REG_CTRL, 32'(CTRL_SNAPSHOT));
+      begin
+        @(posedge reg_req);
+        from = cycle;
+        fall = cycle + delay;
+        schedule_mc_reset(fall, 12, 2);
+      end
+    join
+    read_lines(lines, overflow, "reset_mc, SNAPSHOT against rst_mc_n");
+    lines_copy = lines;
+    overflow_copy = overflow;
+    copied = lines[0] != 0 || lines[1] != 0 || lines[2] != 0 || lines[3] != 0;
+    if (!copied && overflow)
+      fail("reset_mc: SNAPSHOT against rst_mc_n gives COUNT_OVERFLOW with no lines");
+    if (copied && traffic.copy_cycle(from, fall + 2, lines, overflow, origin) < 0)
+      fail($sformatf("reset_mc: SNAPSHOT %0d cycles before rst_mc_n gives lines %s, neither zero nor the counts %s",
+                     delay, lines_text(lines), model_text(from)));
+    wait_cycle(mc_reset_to + 6);
+  endtask
+
+  task automatic snapshot_reset_sweep();
+    int copies;
+    bit copied;
+    copies = 0;
+    for (int delay = 2; delay <= 32; delay += 6) begin
+      snapshot_against_reset(delay, 16'h7A00 + delay, copied);
+      copies += copied;
+      $display("NOTE reset_mc: SNAPSHOT %0d cycles before rst_mc_n %0s", delay, copied ? "copied" : "taken again");
+    end
+    if (copies == 0 || copies == 6)
+      fail($sformatf("reset_mc: %0d of 6 SNAPSHOTs against rst_mc_n copied, the sweep misses the copy cycle", copies));
   endtask
 
   // INITIAL RESET AND REGISTERS
@@ -1265,6 +1503,7 @@
     dram_cmd_t c;
     registers_reset();
     sticky_expect = '0;
+    clear_copy();
     for (int r = 0; r < 2; r++) begin
       c = make_cmd(CMD_PREAB, r, 0, 0, 0);
       host.add_script(c, mc_reset_to + 3 + SNOOP_LAG);
@@ -1474,6 +1713,7 @@
   // another runs, a marker that must do nothing, and a CLEAR_GRAD mid-batch.
   task automatic test_host_mix();
     int          wide;
+    bit          accepted;
     logic [27:0] batch_a [$];
     logic [27:0] batch_b [$];
     logic [27:0] op;
@@ -1525,6 +1765,9 @@
       op = make_op(OP_READ_SAMPLES, 0, k + 1, k % 3, 16'h4011 + k, 11);
       put_samples(op, 128);
       batch_b.push_back(op);
+      op = make_op(OP_READ_SAMPLES, 1, k, 0, 16'h4021 + k, 1);
+      put_samples(op, 128);
+      batch_b.push_back(op);
     end
     foreach (batch_a[i])
       host.shared_rows.push_back({2'b00, batch_a[i][20:5]});
@@ -1546,7 +1789,9 @@
         reg_write_word(REG_SEED, 32'h0);
         foreach (batch_b[i])
           push(batch_b[i]);
-        arm_ok(0);
+        arm_bits(4'b1001, accepted);
+        if (!accepted)
+          fail("host_mix: the replica refused ARM_READ with SNAPSHOT");
         settle_reg(3);
         expect_status(16'h0003, 16'h0003, "host_mix, batch B armed while A runs");
         marker(1);
@@ -1559,6 +1804,7 @@
           read_status(status);
           expect_register(REG_ID, ID_VALUE, "host_mix, ID during batch A");
         end
+        snapshots_in_batch("host_mix, SNAPSHOT in batch A");
       end
     join
     if (!replica.armed)
@@ -1575,8 +1821,12 @@
       begin
         wait_mc(100);
         push(make_op(OP_WRITE_GRAD, 0, 2, 2, 16'h3200, 0));
+        snapshots_in_batch("host_mix, SNAPSHOT in batch B");
       end
     join
+    $display("NOTE host_mix: %0d SNAPSHOT intervals in the batches, %0d with reads of both ranks", intervals, both_ranks);
+    if (both_ranks == 0)
+      fail("host_mix: no SNAPSHOT interval with reads of both ranks");
     reg_write_word(REG_PROB, 32'd100);
     reg_write_word(REG_SEED, 32'hBEEF);
     write_back(1, "host_mix write-back");
@@ -1644,6 +1894,7 @@
   // at IDLE_WINDOW 0.
   task automatic test_one_pair();
     logic [27:0] op;
+    int          wrs;
     host_normal();
     configure(banks_with_ba(4'b0001), 32'h0, 16, LINE_CREDIT, 256, 16'h0C0C, 7, 16'h3D4D);
     op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0500, 3);
@@ -1665,7 +1916,18 @@
       end
     join
     report_rate("one_pair", 0);
-    write_back(1, "one_pair write-back");
+    // a SNAPSHOT amid the write-back leaves four different counts for the end
+    fork
+      write_back(1, "one_pair write-back");
+      begin
+        while (!replica.running || !replica.run_write)
+          @(posedge clk_mc);
+        wrs = wr_count;
+        while (wr_count < wrs + 20)
+          @(posedge clk_mc);
+        snapshot("one_pair, SNAPSHOT in the write-back");
+      end
+    join
     expect_quiet("one_pair end");
 
     stream_position = 0;
@@ -1753,6 +2015,13 @@
     join
     write_back(1, "reset_mc write-back");
     expect_quiet("reset_mc end");
+
+    snapshot("reset_mc, SNAPSHOT before the resets");
+    reset_during_reads();
+    snapshot_reset_sweep();
+    push(make_op(OP_LOAD_WEIGHTS, 0, 1, 2, 16'h7B00, 1));
+    arm_ok(0);
+    run_batch(1, "reset_mc, batch after the resets");
   endtask
 
   // rst_mac_n alone, once in a read batch and once in a write-back.
@@ -1766,6 +2035,24 @@
     repeat (length)
       @(negedge clk_mac);
     rst_mac_n = 1;
+  endtask
+
+  // The pin rises 1.5 ns after the read request, so clk_mac leaves reset
+  // just before the clk_reg edge that takes the read.
+  task automatic mac_reset_read(input int index);
+    @(negedge clk_mac);
+    rst_mac_n = 0;
+    array.reset_lanes();
+    repeat (12)
+      @(negedge clk_mac);
+    fork
+      expect_read(index, "reset_mac, read as clk_mac leaves reset");
+      begin
+        @(posedge reg_req);
+        #1.5;
+        rst_mac_n = 1;
+      end
+    join
   endtask
 
   task automatic test_reset_mac();
@@ -1789,15 +2076,19 @@
       run_batch(1, "reset_mac read batch");
       begin
         rds = rd_count;
+        snapshot("reset_mac, SNAPSHOT before rst_mac_n");
         while (rd_count < rds + 40)
           @(posedge clk_mc);
         mac_reset_pulse(12);
         // status read in the first register cycles after the reset ends
         settle_reg(1);
         expect_status(16'h4010, 16'h4000, "reset_mac, just after the reset");
+        expect_lines("reset_mac, just after the reset");
       end
     join
     expect_quiet("reset_mac, after the cut batch");
+    // the cut batch counts on both sides of the reset
+    snapshot("reset_mac, SNAPSHOT after the cut batch");
     // the gradient reads +0 after rst_mac_n, also while GRAD_VALID is 0
     push(make_op(OP_WRITE_GRAD, 0, 1, 1, 16'h3580, 0));
     write_back(1, "reset_mac write-back of the cleared gradient");
@@ -1869,6 +2160,12 @@
     stream_position = 0;
     cut_sweep("reset_mac sweep", 2);
     expect_quiet("reset_mac end");
+
+    // ID and the counter registers as clk_mac leaves reset
+    snapshot("reset_mac, SNAPSHOT before the idle resets");
+    for (int index = 0; index <= LINE_KINDS; index++)
+      mac_reset_read(index);
+    wait_array_idle("reset_mac, after the idle resets");
   endtask
 
   // rst_reg_n alone: during a batch, and across a push and an arm.
@@ -1880,6 +2177,45 @@
       @(negedge clk_reg);
     rst_reg_n = 1;
     registers_reset();
+    clear_copy();
+  endtask
+
+  // A read raised with the release of rst_reg_n, which the register domain
+  // takes in its first cycle out of reset.
+  task automatic read_at_reg_release(input int index, input string where);
+    logic [11:0] addr;
+    logic [31:0] want;
+    int          waited;
+    addr = index == 0 ? REG_ID : REG_LINES + 12'(index - 1);
+    @(negedge clk_reg);
+    rst_reg_n = 0;
+    reg_req = 0;
+    repeat (2)
+      @(negedge clk_reg);
+    rst_reg_n = 1;
+    registers_reset();
+    clear_copy();
+    want = index == 0 ? ID_VALUE : line_register(index - 1);
+    reg_req = 1;
+    reg_write = 0;
+    reg_addr = addr;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 100);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("%s: no reg_ack for the read of 0x%03h", where, addr));
+    else if (reg_rdata !== want)
+      fail($sformatf("%s: register 0x%03h reads %08h, expected %08h", where, addr, reg_rdata, want));
+    reg_req = 0;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 100);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stays high after reg_req fell");
   endtask
 
   // A request raised in cycle 'after' of a handshake is cut by rst_reg_n.
@@ -1894,6 +2230,66 @@
     reg_reset_pulse(4);
   endtask
 
+  // A SNAPSHOT cut by rst_reg_n copies once or not at all, so the next one
+  // counts from its copy cycle or from the previous copy. With 'after' at
+  // -1 the request rises one clk_reg cycle after the pin falls, while the
+  // register domain is not yet in reset.
+  task automatic cut_snapshot(input int after);
+    longint      origin [LINE_KINDS];
+    longint      cut_from;
+    longint      cut_to;
+    longint      from;
+    logic [19:0] lines [LINE_KINDS];
+    bit          overflow;
+    longint      copy;
+    string       what;
+    origin = traffic.start;
+    cut_from = cycle;
+    if (after < 0) begin
+      @(negedge clk_reg);
+      rst_reg_n = 0;
+      @(negedge clk_reg);
+      reg_req = 1;
+      reg_write = 1;
+      reg_addr = REG_CTRL;
+      reg_wdata = 32'(CTRL_SNAPSHOT);
+      repeat (3)
+        @(negedge clk_reg);
+      reg_req = 0;
+      rst_reg_n = 1;
+      registers_reset();
+      clear_copy();
+    end
+    else
+      cut_write(REG_CTRL, 32'(CTRL_SNAPSHOT), after);
+    cut_to = cycle;
+    read_line_register((after + LINE_KINDS) % LINE_KINDS, "reset_reg, first access after a cut SNAPSHOT");
+    reg_write_word(REG_CTRL, 32'(CTRL_SNAPSHOT));
+    from = req_cycle;
+    read_lines(lines, overflow, "reset_reg, SNAPSHOT after a cut one");
+    lines_copy = lines;
+    overflow_copy = overflow;
+    what = after < 0 ? "SNAPSHOT raised after rst_reg_n fell" :
+                       $sformatf("SNAPSHOT cut %0d clk_reg cycles after its request", after);
+    if (traffic.quiet(cut_from, cut_to))
+      $display("NOTE reset_reg: no line near the %0s", what);
+    copy = traffic.copy_cycle(from, ack_cycle - 1, lines, overflow, origin);
+    if (copy >= 0)
+      $display("NOTE reset_reg: %0s did not copy", what);
+    for (longint c = cut_from; c <= cut_to && copy < 0; c++)
+      if (traffic.known(c)) begin
+        traffic.totals_at(c, origin);
+        copy = traffic.copy_cycle(from, ack_cycle - 1, lines, overflow, origin);
+        if (copy >= 0)
+          $display("NOTE reset_reg: %0s copied in cycle %0d", what, c);
+      end
+    if (copy < 0)
+      fail($sformatf("reset_reg: lines %s after a cut SNAPSHOT fit neither the previous copy nor a copy by the cut one",
+                     lines_text(lines)));
+    else
+      traffic.take(copy);
+  endtask
+
   task automatic test_reset_reg();
     logic [27:0] op;
     logic [27:0] late_op;
@@ -1905,7 +2301,7 @@
     put_weights(op);
     push(op);
     push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 5; k++) begin
       op = make_op(OP_READ_SAMPLES, 0, k, 0, 16'h7400 + k, 31);
       put_samples(op, 128);
       push(op);
@@ -1914,7 +2310,8 @@
     fork
       run_batch(1, "reset_reg batch");
       begin
-        wait_mc(200);
+        wait_mc(50);
+        snapshot("reset_reg, SNAPSHOT before rst_reg_n");
         cut_write(REG_MASK1, 32'hFFFF_FFFF, 1);
         // a request raised in the same cycle as the release
         reg_req = 1;
@@ -1930,7 +2327,11 @@
           @(negedge clk_reg);
         while (reg_ack !== 1'b0);
         expect_status(16'(1 << RUNNING), 16'(1 << RUNNING), "reset_reg, batch still running");
+        expect_lines("reset_reg, counters after rst_reg_n");
+        cut_snapshot(-1);
+        cut_snapshot(0);
         expect_settings("reset_reg, after rst_reg_n");
+        snapshot("reset_reg, SNAPSHOT after rst_reg_n");
       end
     join
     expect_quiet("reset_reg, after the batch");
@@ -1940,6 +2341,7 @@
     late_op = make_op(OP_READ_SAMPLES, 0, 1, 1, 16'h7500, 15);
     put_samples(late_op, 128);
     cut_write(REG_PUSH, 32'(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0)), 0);
+    read_line_register(0, "reset_reg, first access after a cut push");
     settle_reg(20);
     read_status(status);
     if (status[QUEUE_EMPTY])
@@ -1955,6 +2357,7 @@
 
     // arm cut
     cut_write(REG_CTRL, 32'd1, 1);
+    read_line_register(1, "reset_reg, first access after a cut arm");
     settle_reg(20);
     read_status(status);
     if (status[ARMED])
@@ -1981,8 +2384,10 @@
     join
 
     // ARM_WRITE cut while it waits for the result FIFO
+    snapshot("reset_reg, SNAPSHOT before the cut ARM_WRITE");
     configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h4545, 3, 16'h3E00);
     cut_write(REG_CTRL, 32'd2, 2);
+    read_line_register(2, "reset_reg, first access after a cut ARM_WRITE");
     settle_reg(80);
     read_status(status);
     if (status[ARMED]) begin
@@ -2004,7 +2409,16 @@
     run_batch(1, "reset_reg write-back");
     if (grad_lines_done != '1)
       fail($sformatf("reset_reg: write-back left lines out (%016h)", grad_lines_done));
+    // only a SNAPSHOT loads the copy again
+    clear_errors();
+    expect_lines("reset_reg, counters after other CTRL writes");
     expect_quiet("reset_reg end");
+
+    // ID and the counter registers in the first cycle after rst_reg_n
+    for (int index = 0; index <= LINE_KINDS; index++) begin
+      snapshot("reset_reg, SNAPSHOT before an idle reset");
+      read_at_reg_release((index + 1) % (LINE_KINDS + 1), "reset_reg, first access after rst_reg_n");
+    end
     capture_registers();
   endtask
 
@@ -2017,6 +2431,7 @@
     test_mode = 1;
     settle_reg(8);
     reg_reset_pulse(2);
+    read_line_register(3, "capture mode, first access after rst_reg_n");
     settle_reg(2);
     expect_register(REG_ID, ID_VALUE, "capture mode, ID after rst_reg_n");
     expect_register(REG_CTRL, 32'h0, "capture mode, CTRL after rst_reg_n");
@@ -2026,6 +2441,11 @@
     expect_settings("capture mode, after two writes");
     reg_reset_pulse(1);
     expect_settings("capture mode, after a second rst_reg_n");
+    expect_lines("capture mode, counters after rst_reg_n");
+
+    // back to functional mode for the final counts
+    test_mode = 0;
+    settle_reg(8);
   endtask
 
   // Register map, queue limits, refused arms and every sticky bit.
@@ -2036,10 +2456,14 @@
     logic [15:0] status;
 
     host_normal();
-    expect_register(12'h00C, 32'h0, "unlisted address");
+    expect_register(REG_UNLISTED, 32'h0, "unlisted address");
     expect_register(12'hFFF, 32'h0, "unlisted address");
-    reg_write_word(12'h00C, 32'hFFFF_FFFF);
-    expect_register(12'h00C, 32'h0, "unlisted address after a write");
+    reg_write_word(REG_UNLISTED, 32'hFFFF_FFFF);
+    expect_register(REG_UNLISTED, 32'h0, "unlisted address after a write");
+    expect_lines("limits, counters before any SNAPSHOT");
+    for (int k = 0; k < LINE_KINDS; k++)
+      reg_write_word(REG_LINES + 12'(k), 32'hFFFF_FFFF);
+    expect_lines("limits, counters after writes");
     reg_write_word(REG_ID, 32'h0);
     expect_register(REG_ID, ID_VALUE, "ID after a write");
     expect_register(REG_CTRL, 32'h0, "CTRL");
@@ -2112,7 +2536,9 @@
         op = make_op(OP_READ_SAMPLES, 0, 0, 0, 16'h7600, 0);
         push(op);
         arm_ok(0);
-        arm(0, accepted);
+        lines_later = 1;
+        arm_bits(4'b1001, accepted);
+        lines_later = 0;
         if (accepted)
           fail("limits: the replica took a second arm");
         push(make_op(OP_WRITE_GRAD, 0, 1, 1, 16'h3900, 0));
@@ -2121,13 +2547,16 @@
           fail("limits: the replica took ARM_WRITE during a batch");
         settle_reg(4);
         expect_status(16'h1007, 16'h1003, "limits, refused arms during a batch");
+        take_lines(lines_from, lines_to, "limits, SNAPSHOT with a refused arm");
       end
     join
     run_batch(1, "limits, batch armed during the batch of 64");
     sticky_expect[RD_MISSING] = 1;
+    arm_extra = CTRL_SNAPSHOT;
     write_back(1, "limits write-back");
+    arm_extra = '0;
     expect_quiet("limits, after the write-back");
-    clear_errors();
+    arm_bits(4'b1100, accepted);
     settle_reg(4);
     expect_status(16'hFF00, 16'h0000, "limits, after the second CLEAR_ERRORS");
 
@@ -2496,6 +2925,7 @@
       wait_mc(k);
       grad_zero_after_cut = 1;
       mac_reset_pulse(12);
+      read_line_register(cuts % LINE_KINDS, $sformatf("%s, first access after rst_mac_n", name));
       wait_batch_end($sformatf("%s, write-back cut %0d cycles after its fourth WR", name, k));
       wait_array_idle(name);
       settle_reg(4);
@@ -2543,6 +2973,7 @@
     int            offset;
     int            fits;
     bit            seen [16][64];
+    logic [15:0]   status;
 
     host_quiet();
     configure('1, '1, 16, LINE_CREDIT, 256, 16'hCAFE, 3, 16'h3E00);
@@ -2570,7 +3001,7 @@
       if (predicted(d))
         stream[d] = pred_ring[int'(d & 15)];
     probe = new replica;
-    for (longint d = now + SNOOP_LAG; d < now + 400; d++) begin
+    for (longint d = now + SNOOP_LAG; d < now + 400 || (probe.running && d < now + 20000); d++) begin
       dram_cmd_t c;
       c = probe.step(d, empty);
       if (c.valid)
@@ -2611,6 +3042,21 @@
              fits, offset);
     if (fits != 1)
       fail($sformatf("capture: %0d offsets of the stream fit the pins after 63 triggers, expected exactly one", fits));
+
+    // The batch ends in functional mode on the same stream, since every snoop
+    // stays empty, so its remaining lines are those of the stream.
+    foreach (stream[d])
+      if (d >= now && line_kind(stream[d]) >= 0)
+        traffic.add(line_kind(stream[d]), 1);
+    test_mode = 0;
+    settle_reg(8);
+    for (int i = 0; i < 400; i++) begin
+      read_status(status);
+      if (!status[RUNNING])
+        break;
+    end
+    if (status[RUNNING])
+      fail("capture: the write-back does not end after test mode");
   endtask
 
   // RESET CASES
@@ -2797,6 +3243,7 @@
       "reset_mc", "reset_mac", "reset_reg", "limits", "determinism": return 1;
       "protocol_cases", "reset_cases", "reset_fall": return 2;
       "every_bank", "write_cut", "capture": return 3;
+      "overflow_edges", "overflow_resets": return 4;
       default: return -1;
     endcase
   endfunction
@@ -2904,6 +3351,7 @@
     host = new(seed * 7919 + 17);
     replica = new();
     replica.reset(mc_reset_to + 3);
+    traffic = new();
     self_test();
 
     fork
@@ -2915,6 +3363,8 @@
 
     start_up();
     main();
+    if (!finished)
+      final_lines();
 
     end_stream();
     $display("STATS cycles %0d accel RD %0d WR %0d ACT %0d PREpb %0d, samples %0d, bad ops %0d", cycle,

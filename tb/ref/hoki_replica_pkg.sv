@@ -563,4 +563,135 @@ package hoki_replica_pkg;
     endfunction
   endclass
 
+  // TRAFFIC COUNTERS
+  // Lines are counted in the order of the registers 0x00C to 0x00F.
+  localparam int     LINE_KINDS   = 4;
+  localparam longint LINE_MAX     = 64'hF_FFFF;
+  localparam int     LINE_HISTORY = 16384;             // cycles
+
+  function automatic int line_kind(dram_cmd_t c);
+    if (!c.valid)
+      return -1;
+    if (c.code == CMD_RD || c.code == CMD_RDA)
+      return int'(c.rank);
+    if (c.code == CMD_WR || c.code == CMD_WRA)
+      return 2 + int'(c.rank);
+    return -1;
+  endfunction
+
+  // Lines seen at the accel_ port, with the totals before every recent cycle,
+  // so that a held set can be matched to the copy cycle it came from.
+  class hoki_traffic;
+    longint total   [LINE_KINDS];                      // since power-up
+    longint start   [LINE_KINDS];                      // total where the running interval began
+    longint history [LINE_HISTORY][LINE_KINDS];
+    longint history_tag [LINE_HISTORY];
+
+    function new();
+      foreach (total[k]) begin
+        total[k] = 0;
+        start[k] = 0;
+      end
+      foreach (history_tag[i])
+        history_tag[i] = -1;
+    endfunction
+
+    function void step(longint t, dram_cmd_t c);
+      int k;
+      history_tag[int'(t % LINE_HISTORY)] = t;
+      foreach (total[j])
+        history[int'(t % LINE_HISTORY)][j] = total[j];
+      k = line_kind(c);
+      if (k >= 0)
+        total[k]++;
+    endfunction
+
+    function void add(int k, longint n);
+      total[k] += n;
+    endfunction
+
+    // A new interval from the lines so far, after a reset of the counters or
+    // a copy of known totals.
+    function void restart();
+      start = total;
+    endfunction
+
+    function bit known(longint c);
+      return c >= 0 && history_tag[int'(c % LINE_HISTORY)] == c;
+    endfunction
+
+    // Counts that a copy in cycle c would hold, counted from 'origin'.
+    function longint held_at(longint c, int k, longint origin);
+      longint n;
+      n = history[int'(c % LINE_HISTORY)][k] - origin;
+      return n > LINE_MAX ? LINE_MAX : n;
+    endfunction
+
+    function longint expected(int k);
+      longint n;
+      n = total[k] - start[k];
+      return n > LINE_MAX ? LINE_MAX : n;
+    endfunction
+
+    // COUNT_OVERFLOW that a copy in cycle c would hold. The first line of an
+    // interval restarts its counter at 1, so a line is lost exactly when more
+    // than LINE_MAX lines of its kind came before it in the interval.
+    function bit overflow_at(longint c, longint origin [LINE_KINDS]);
+      foreach (origin[k])
+        if (history[int'(c % LINE_HISTORY)][k] - origin[k] > LINE_MAX)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit expected_overflow();
+      foreach (total[k])
+        if (total[k] - start[k] > LINE_MAX)
+          return 1;
+      return 0;
+    endfunction
+
+    // First cycle in [from, to] whose counts and flag from 'origin' equal the
+    // held set, or -1.
+    function longint copy_cycle(longint from, longint to, logic [19:0] held [LINE_KINDS], bit overflow,
+                                longint origin [LINE_KINDS]);
+      bit fits;
+      for (longint c = from; c <= to; c++) begin
+        if (!known(c))
+          continue;
+        fits = overflow_at(c, origin) == overflow;
+        foreach (held[k])
+          fits &= held_at(c, k, origin[k]) == longint'(held[k]);
+        if (fits)
+          return c;
+      end
+      return -1;
+    endfunction
+
+    // A counter set to 'value' at the edge after the last cycle stepped, as
+    // if its interval had held that many lines. No copy may be pending.
+    function void preload(int k, longint value);
+      start[k] = total[k] - value;
+    endfunction
+
+    function void totals_at(longint c, output longint totals [LINE_KINDS]);
+      foreach (totals[k])
+        totals[k] = history[int'(c % LINE_HISTORY)][k];
+    endfunction
+
+    // The held set came from cycle c, which starts the next interval.
+    function void take(longint c);
+      foreach (start[k])
+        start[k] = history[int'(c % LINE_HISTORY)][k];
+    endfunction
+
+    function bit quiet(longint from, longint to);
+      if (!known(from) || !known(to))
+        return 0;
+      foreach (total[k])
+        if (history[int'(from % LINE_HISTORY)][k] != history[int'(to % LINE_HISTORY)][k])
+          return 0;
+      return 1;
+    endfunction
+  endclass
+
 endpackage
