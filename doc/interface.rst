@@ -349,6 +349,11 @@ runs on the values that were current when it was armed.
   therefore takes a few hundred ``clk_mac`` cycles after the array finishes its
   work. If either crossing loses its ready state while the arm waits, the arm
   is acknowledged with ``ARM_ERROR`` and nothing is armed.
+- A write-back batch whose operation will be skipped (not a WRITE_GRAD, or a
+  bank of its pair not set in the ``MASK_RANKn`` value taken at the arm) gets
+  no gradient. Its arm is acknowledged as soon as it is stored, the batch skips
+  the operation with ``BAD_OP`` when it starts, and the array and the result
+  FIFO are left as they were, so later batches run as if it had not been armed.
 - The working copies are taken when ``clk_mc`` first sees the arm, while the
   register port still holds the settings.
 - The armed batch starts at the next start marker. Its first command can be in

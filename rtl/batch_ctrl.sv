@@ -1,11 +1,14 @@
 // Push and arm handshakes, working copies of the settings, and the clk_mc status bits.
-module batch_ctrl (
+module batch_ctrl
+  import dram_timing_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
 
   // register domain
   input  logic        push_req,
   output logic        push_ack,
+  input  logic [27:21] push_op,
   input  logic        ctrl_req,
   input  logic [3:0]  ctrl_cmd,
   output logic        ctrl_ack,
@@ -106,6 +109,20 @@ module batch_ctrl (
     end
   end
 
+  // LAST PUSHED OPERATION
+  // A write-back batch holds exactly the last operation pushed, so its type and banks are known here
+  // at the arm, before the array is asked for the gradient.
+  logic [1:0] last_type;
+  logic       last_rank;
+  logic [1:0] last_pair;
+  logic [1:0] last_ba;
+
+  always_ff @(posedge clk) begin
+    if (push_write && push_done) begin
+      {last_type, last_rank, last_pair, last_ba} <= push_op;
+    end
+  end
+
   // ARM
   logic ctrl_new;
   logic arm_read_cmd;
@@ -114,6 +131,8 @@ module batch_ctrl (
   logic waiting;
   logic read_ok;
   logic write_ok;
+  logic write_good;
+  logic write_skipped;
   logic gradient_in;
   logic wait_lost;
   logic arm_error;
@@ -127,15 +146,20 @@ module batch_ctrl (
   assign read_ok = ~armed & (pushed != 7'd0);
   // A write-back batch holds exactly one operation and needs the array for its gradient.
   assign write_ok = ~armed & ~running & (pushed == 7'd1) & desc_ready & resf_ready;
+  // A write-back whose operation the batch will skip gets no gradient, so that no stream is left
+  // in the array and the result FIFO for the next write-back to find.
+  assign write_good = (last_type == OP_WRITE_GRAD) & cfg_mask[{last_rank, last_pair, 1'b0, last_ba}]
+                    & cfg_mask[{last_rank, last_pair, 1'b1, last_ba}];
+  assign write_skipped = arm_write_cmd & write_ok & ~write_good;
   assign gradient_in = waiting & (resf_count == 7'd64);
   assign wait_lost = waiting & ~gradient_in & (~resf_ready | ~desc_ready);
-  assign commit = (arm_read_cmd & read_ok) | gradient_in;
+  assign commit = (arm_read_cmd & read_ok) | gradient_in | write_skipped;
   assign commit_count = pushed;
   assign arm_error = (ctrl_new & ctrl_cmd[0] & ctrl_cmd[1])
                    | (arm_read_cmd & ~read_ok)
                    | (arm_write_cmd & ~write_ok)
                    | wait_lost;
-  assign grad_desc = arm_write_cmd & write_ok;
+  assign grad_desc = arm_write_cmd & write_ok & write_good;
   assign grad_desc_data = {2'd3, 7'd64, cfg_features, cfg_scale};
 
   always_ff @(posedge clk) begin
@@ -147,8 +171,8 @@ module batch_ctrl (
       pushed <= 7'd0;
     end else begin
       if (ctrl_new) begin
-        ctrl_ack <= ~(arm_write_cmd & write_ok);
-        waiting <= arm_write_cmd & write_ok;
+        ctrl_ack <= ~grad_desc;
+        waiting <= grad_desc;
       end else if (gradient_in || wait_lost) begin
         ctrl_ack <= ctrl_seen & ~ctrl_cut;
         waiting <= 1'b0;
@@ -158,7 +182,7 @@ module batch_ctrl (
 
       if (commit) begin
         armed <= 1'b1;
-        arm_write <= gradient_in;
+        arm_write <= gradient_in | write_skipped;
       end else if (start) begin
         armed <= 1'b0;
       end
@@ -190,7 +214,7 @@ module batch_ctrl (
   logic [15:0] arm_scale;
   logic        take_settings;
 
-  assign take_settings = (arm_read_cmd & read_ok) | grad_desc;
+  assign take_settings = (arm_read_cmd & read_ok) | (arm_write_cmd & write_ok);
 
   always_ff @(posedge clk) begin
     if (take_settings) begin

@@ -289,6 +289,7 @@ module mc_core
     .rst            (rst),
     .push_req       (push_req),
     .push_ack       (push_ack),
+    .push_op        (push_data[27:21]),
     .ctrl_req       (ctrl_req),
     .ctrl_cmd       (ctrl_cmd),
     .ctrl_ack       (ctrl_ack),
