@@ -11,6 +11,7 @@ module clock_mux (
   // FUNCTIONAL SIDE
   logic test_mode_func;
   logic func_open;
+  logic func_closed;
 
   sync_2ff u_sync_test_mode_func (
     .clk (clk_func),
@@ -21,6 +22,7 @@ module clock_mux (
 
   always_ff @(posedge clk_func) begin
     func_open <= ~test_mode_func;
+    func_closed <= ~func_open;
   end
 
   logic clk_func_gated;
@@ -35,7 +37,9 @@ module clock_mux (
   // SCAN SIDE
   // Opens only once the functional gate is seen closed. test_mode also cuts
   // the enable directly, so the scan clock stops at its next low phase when
-  // test mode ends, well before the functional side opens.
+  // test mode ends, well before the functional side opens. Before clk_scan has
+  // run, its flops keep their power-up values, so the functional side's own
+  // closed flag also holds the enable until the functional gate has shut.
   logic test_mode_scan;
   logic func_on_scan;
   logic scan_open;
@@ -62,7 +66,7 @@ module clock_mux (
 
   clock_gate u_scan_gate (
     .clk         (clk_scan),
-    .enable      (scan_open & test_mode),
+    .enable      (scan_open & test_mode & func_closed),
     .test_enable (1'b0),
     .gated_clk   (clk_scan_gated)
   );

@@ -56,7 +56,11 @@ module occ (
   logic       func_open;
   logic       func_parked;
 
-  assign capture_mode = test_mode_func & ~scan_en_func & ~scan_on_func;
+  // The scan side's flag counts only once this test session has shifted. Before clk_scan has run
+  // the flag keeps its power-up value, which would otherwise hold capture off.
+  logic shifted;
+
+  assign capture_mode = test_mode_func & ~scan_en_func & ~(scan_on_func & shifted);
   assign trigger_rise = trigger_func & ~trigger_last;
 
   always_comb begin
@@ -78,6 +82,7 @@ module occ (
     pulse_count <= pulse_count_next;
     func_open <= ~test_mode_func | (pulse_count_next != 2'd0);
     func_parked <= test_mode_func & scan_en_func;
+    shifted <= test_mode_func & (shifted | scan_en_func);
   end
 
   logic clk_func_gated;
