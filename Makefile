@@ -177,7 +177,7 @@ signoff: gds final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff \
 	  > $(BUILD)/signoff.log 2>&1; status=$$?; cat $(BUILD)/signoff.log; \
 	  echo "sign-off exit status: $$status"; \
-	  $(MAKE) -k netlist-checks saturation check-layout check-clocks check-clocks-signoff check-views; own=$$?; \
+	  $(MAKE) -k occ-sim netlist-checks saturation check-layout check-clocks check-clocks-signoff check-views; own=$$?; \
 	  test $$status -eq 0 -a $$own -eq 0
 
 # Saturation and COUNT_OVERFLOW of the traffic counters at full length on the counter alone, and
@@ -246,7 +246,7 @@ scan-structure: $(CHECK_NETLIST) $(CHECK_DEF_FILE)
 
 netlist-checks: scan-structure scan-sim reset-sim occ-netlist
 
-ci: bench place equiv early check-floorplan saturation
+ci: bench place equiv early check-floorplan saturation occ-sim
 
 # PICTURE
 # Cells of the final layout coloured by owner, for the README.

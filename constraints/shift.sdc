@@ -36,19 +36,17 @@ set_case_analysis 0 [get_ports {snoop_* rank0_rd_* rank1_rd_* reg_req reg_write 
 
 set tester_inputs [get_ports scan_in*]
 set tester_outputs [get_ports {scan_out* accel_* rank0_wr_* rank1_wr_* reg_ack reg_rdata*}]
-set_input_delay -clock clk_scan 0 $tester_inputs
-set_output_delay -clock clk_scan 0 $tester_outputs
 
-# The tester drives scan_in and strobes every output on clk_scan with a whole period to spare.
-# The ports have no budget of their own in this mode, so each path is bounded like an
-# asynchronous one; the chains themselves are timed flop to flop on clk_scan.
-set_max_delay 1000 -ignore_clock_latency -from $tester_inputs
-# No hold requirement from scan_in in shift, for the same reason.
-set_false_path -hold -from $tester_inputs
-# The paths into the output ports, bounded for the same reason.
-set_max_delay 1000 -ignore_clock_latency -to $tester_outputs
-# No hold requirement into the output ports in shift, for the same reason.
-set_false_path -hold -to $tester_outputs
+# The tester changes scan_in between 1.0 and 5.0 ns after clk_scan rises at the block's pin. The
+# 1.0 ns is a hold requirement on the source: clk_scan reaches each chain's first flop through a
+# clock controller and a core tree, several hundred picoseconds after scan_in does.
+set_input_delay -clock clk_scan -max 5000 $tester_inputs
+set_input_delay -clock clk_scan -min 1000 $tester_inputs
+
+# The tester strobes every output at a rising edge of clk_scan, with 5.0 ns of setup before it and
+# no hold after it. The earliest output change after the edge is in the integration notes.
+set_output_delay -clock clk_scan -max 5000 $tester_outputs
+set_output_delay -clock clk_scan -min 0 $tester_outputs
 
 # CROSSINGS
 # In shift only the controllers' own functional-side flops keep clk_mc and clk_mac. Their
