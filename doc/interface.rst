@@ -314,7 +314,8 @@ Software pushes 28-bit operations into a 64-entry queue (``QUEUE_PUSH``).
 Line i of an operation (i from 0) lies in bank group 2p + (i mod 2), bank
 ``ba``, column (i div 2) x 16, so consecutive lines alternate between the two
 bank groups. WRITE_GRAD always moves 64 lines and ignores count. CLEAR_GRAD
-moves no line and ignores the other fields.
+moves no line and ignores the other fields, so the shared-bank mask never
+skips it.
 
 A line is 64 bytes. Its first half (bits ``[255:0]``) is the first of the two
 data words; element e of a line is bits ``[16e+15:16e]`` (BF16) or
@@ -330,18 +331,19 @@ Batches
 -------
 
 Operations run in batches. Pushes are counted; a write of ``ARM_READ`` or
-``ARM_WRITE`` to ``CTRL`` makes the operations pushed since the previous arm
-into the armed batch, and loads the working copies of every setting register
-(``MASK_RANK0`` to ``SCALE``). The arm is acknowledged once the count and the
-settings are stored in ``clk_mc``; a push after that belongs to the next batch.
+``ARM_WRITE`` to ``CTRL`` makes the operations pushed since the previous
+accepted arm into the armed batch, and loads the working copies of every
+setting register (``MASK_RANK0`` to ``SCALE``). A refused arm leaves them for
+the next one. The arm is acknowledged once the count and the settings are
+stored in ``clk_mc``; a push after that belongs to the next batch.
 Setting registers written later take effect at the next arm, so a batch always
 runs on the values that were current when it was armed.
 
 - An arm is refused (``ARM_ERROR``) when a batch is already armed and not
-  started, when no operation was pushed since the previous arm, when both arm
-  bits are set, and for ``ARM_WRITE`` when a batch is running, when other than
-  exactly one operation was pushed, or while the result FIFO or the descriptor
-  crossing is not ready. A ``CTRL`` write with bits 3 to 0 all 0 is
+  started, when no operation was pushed since the previous accepted arm, when
+  both arm bits are set, and for ``ARM_WRITE`` when a batch is running, when
+  other than exactly one operation was pushed, or while the result FIFO or the
+  descriptor crossing is not ready. A ``CTRL`` write with bits 3 to 0 all 0 is
   acknowledged and does nothing (bits 2 to 0 in release 1.0).
 - ``ARM_WRITE`` arms a write-back batch, whose single operation must be
   WRITE_GRAD. The array first streams the gradient into the result FIFO, and
@@ -436,9 +438,10 @@ write-back batch) if OPEN with the operation's row.
 In DRAM cycle T, candidate A is line i's needed command. Candidate B is line
 i+1's needed command if line i+1 exists in the same operation and that command
 is ACT or PREpb. The accelerator sends A if A is legal, else B if B is legal,
-else nothing. An operation whose two banks are not both set in the shared-bank
-mask is skipped in the cycle it becomes current, with ``BAD_OP``, and so is a
-WRITE_GRAD in a read batch or any other operation in a write-back batch.
+else nothing. An operation other than CLEAR_GRAD whose two banks are not both
+set in the shared-bank mask is skipped in the cycle it becomes current, with
+``BAD_OP``, and so is a WRITE_GRAD in a read batch or any other operation in a
+write-back batch.
 CLEAR_GRAD is complete in the cycle it becomes current. A skipped operation or
 a CLEAR_GRAD is current for that one DRAM cycle and sends nothing in it. The
 next operation becomes current in the cycle after the last line's RD or WR, or
@@ -508,6 +511,24 @@ kept or dropped as a whole, by the FIFO's state at its first half; a dropped
 line sets ``RD_OVERFLOW``. After ``RD_OVERFLOW`` the array's sample framing is
 lost, and a later operation may wait until a reset of either fast domain.
 
+Every READ_SAMPLES, LOAD_WEIGHTS and CLEAR_GRAD that the batch does not skip is
+passed to the array through the 16-entry descriptor crossing when it becomes
+current, and so is the gradient request of an ``ARM_WRITE`` when the arm is
+taken (unless its operation will be skipped). Such an operation is in flight
+until the array takes it. The array takes them in order: a READ_SAMPLES with
+the ``FEATURES`` and ``SCALE`` of the samples ahead of it at once, and any
+other operation once every complete sample ahead of it has updated the gradient
+and its own work is done (its lines loaded as weights, or the gradient streamed
+into the result FIFO). At most 16 operations can be in flight, and ``clk_mc``
+sees a freed entry a few cycles after the array takes it. An operation that
+becomes current with 16 in flight is not passed and sets ``DESC_OVERFLOW``,
+but its lines are still issued. The array then takes later lines against the
+wrong operations, and a later operation may wait until a reset of either fast
+domain. The weights, the gradient and ``GRAD_VALID`` are undefined until that
+reset and a following LOAD_WEIGHTS and CLEAR_GRAD. An ``ARM_WRITE`` whose
+gradient request finds the crossing full waits until such a reset, which
+refuses it with ``ARM_ERROR``.
+
 Array
 -----
 
@@ -568,7 +589,8 @@ Arithmetic
   below the smallest normal becomes +0; an overflow becomes the largest finite
   value with its sign.
 - Every input with a zero exponent field is read as +0. An input with an
-  exponent field of 255 is read as the largest finite value with its sign.
+  exponent field of 255 is read as the largest finite value of its own format
+  (BF16 0x7F7F, FP32 0x7F7FFFFF) with its sign.
 - BF16(v) rounds FP32 v to nearest even at bit 16, with the same flushes.
 
 Summation order
@@ -601,8 +623,10 @@ The register port is a four-phase handshake in ``clk_reg``: the host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them;
 the block raises ``reg_ack`` when the access is done (with ``reg_rdata`` for a
 read) and holds it until ``reg_req`` falls; then it lowers ``reg_ack``, and the
-next request may start in the cycle after. A read takes 2 cycles; a write to
-``CTRL`` or ``QUEUE_PUSH`` waits for ``clk_mc`` and takes about 6 cycles, or
+next request may start in the cycle after. ``reg_ack`` for a read (and for any
+write that does not wait for ``clk_mc``) rises on the second rising edge of
+``clk_reg`` after ``reg_req`` rises. A write to ``QUEUE_PUSH``, or to ``CTRL``
+with any of bits 3 to 0 set, waits for ``clk_mc`` and takes about 6 cycles, or
 longer while ``clk_mc`` is in reset or an arm waits for the result FIFO.
 Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
 
@@ -634,7 +658,7 @@ Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
      - ``QUEUE_PUSH``
      - W
      -
-     - ``[27:0]`` operation
+     - ``[27:0]`` operation; reads 0
    * - 0x004
      - ``MASK_RANK0``
      - RW
@@ -949,13 +973,17 @@ reset would take such a request as a push or an arm.
   predicts: its read data is dropped, also for its reads still in flight after
   it ends, its writes send zeros, and ``MAC_ABORT`` is set (only when the
   crossing's ready state falls while a batch runs). Its remaining operations are
-  not passed to the array.
+  not passed to the array. If it is a write-back, ``RES_UNDERFLOW`` may or may
+  not be set.
   The traffic counters, the held set and the copy are unaffected, and the lines
   of the running batch keep counting as they are driven; so are the live and
   held ``COUNT_OVERFLOW`` flags (from release 1.2).
 
 ``rst_reg_n`` alone
-  The registers return to their reset values and the handshake ends. A batch
+  The registers return to their reset values and the handshake ends. When
+  ``rst_reg_n`` falls the host lowers ``reg_req``, and raises no request in
+  that ``clk_reg`` cycle or the next. A request that is up after the reset is a
+  new access, so a push held across the reset would be queued twice. A batch
   that is armed or running keeps its working copies and carries on. A push or an
   arm whose handshake is cut is either completed once, whole, or not at all;
   ``STATUS`` shows which.
@@ -991,7 +1019,10 @@ In functional mode (``test_mode`` = 0) ``scan_en`` only holds the memories
 the tracker keeps following the snoop port. The scan flops shift only while
 ``scan_en`` and ``test_mode`` are both 1. In capture mode the register domain
 runs on ``clk_scan`` and its reset pin acts directly, so register accesses
-complete on ``clk_scan`` edges.
+complete on ``clk_scan`` edges. When ``test_mode`` falls, the register domain's
+clock mux withholds the first three rising edges of ``clk_reg`` that see it low
+(as it can after power-up), and a register access in progress takes as much
+longer.
 
 Test mode is entered and left through capture: ``scan_en`` falls before
 ``test_mode``, and ``clk_scan`` runs or is held low while either changes. The
