@@ -642,8 +642,8 @@ Accesses to unlisted addresses are acknowledged, read 0 and write nothing.
    * - 0x000
      - ``ID``
      - R
-     - 0x4E44_4102
-     - block identifier; ``[7:0]`` is the revision: 0x01 in releases 1.0 and 1.1, 0x02 from release 1.2 (the reset column gives release 1.2's value)
+     - 0x4E44_4103
+     - block identifier; ``[7:0]`` is the revision: 0x01 in releases 1.0 and 1.1, 0x02 in release 1.2, 0x03 from release 1.3 (the reset column gives release 1.3's value)
    * - 0x001
      - ``CTRL``
      - W
@@ -995,7 +995,7 @@ reset would take such a request as a push or an arm.
   From release 1.2 the copy's ``COUNT_OVERFLOW`` clears with the counts, so
   bit 31 of 0x00C to 0x00F reads 0 from the first access after the reset; the
   live and held flags in ``clk_mc`` keep their values, so the next ``SNAPSHOT``
-  shows whether the interval it closes lost a line. ``ID`` reads 0x4E44_4102 in
+  shows whether the interval it closes lost a line. ``ID`` reads 0x4E44_4103 in
   every cycle, also in the first after each reset ends.
 
 Crossing FIFOs

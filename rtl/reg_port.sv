@@ -52,7 +52,7 @@ module reg_port (
   localparam logic [11:0] ADDR_WR_LINES_RANK0 = 12'h00E;
   localparam logic [11:0] ADDR_WR_LINES_RANK1 = 12'h00F;
 
-  localparam logic [31:0] BLOCK_ID     = 32'h4E44_4102;  // [7:0]: revision of release 1.2
+  localparam logic [31:0] BLOCK_ID     = 32'h4E44_4103;  // [7:0]: revision of release 1.3
   localparam logic [15:0] STATUS_RESET = 16'h0040;
 
   // PIN REGISTERS
