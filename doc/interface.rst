@@ -482,12 +482,93 @@ each DRAM cycle T of the batch:
 A batch with RATE = 0 never sends an RD, and one with ``WRITE_PROB`` = 0 never
 sends a WR, so neither ends before a reset of ``clk_mc``.
 
-RATE = 73 gives one line every 3.51 cycles (4.13 ns), 97% of the array's line
-rate at d of 256 or less. DEPTH lets the issue catch up after a row change, but
-its burst of reads lands in the read FIFO on top of the samples held there. At
-d = 256 the FIFO holds about 50 words in steady state, so DEPTH must be 4 or
-less: with DEPTH 8 the ``workload`` and ``refab_rate`` runs overflow it, with 4
-they pass at a rate of 0.965, and with 3 the rate falls to 0.950.
+With LANES 8, RATE = 73 gives one line every 3.51 cycles (4.13 ns), 97% of
+the array's line rate at d of 256 or less. With fewer lanes the line rate
+depends on d (section Array). At d = 256 the same share takes RATE 63 with 7
+lanes (4.78 ns a line against the array's 4.63) and RATE 54 with 6 lanes (5.58
+ns against 5.38), and both ran clean in r31. RATE 63 is too fast for 7 lanes
+at d = 64, where the array needs 5.0 cycles a line. It dropped lines there in
+r31, where RATE 58 ran clean.
+
+DEPTH lets the issue catch up after an operation boundary, but its burst of
+reads lands in the read FIFO on top of the samples held there. At d = 256 the
+FIFO holds about 50 words in steady state, so DEPTH must be 4 or less: with
+DEPTH 8 the ``workload`` and ``refab_rate`` runs overflow it, with 4 they pass
+at a rate of 0.965, and with 3 the rate falls to 0.950.
+
+The rate of 0.95 or more at d = 256 holds for operations whose two banks are
+closed when they start, for example operations that each have banks of their
+own after a precharge. Candidate B looks only inside the current operation, so
+a bank left open with another row is precharged only when its operation has
+become current. The first RD of that operation then waits tRP (14 DRAM
+cycles) longer, or about tRTP + tRP (20 cycles) when the banks are those of the
+operation just before, and DEPTH 4 wins back only part of this. These rates
+were measured at d = 256 with RATE 73 x LANES / 8 and DEPTH 4, in units of one
+line every 32 / LANES ``clk_mac`` cycles (r31, 16 operations of 64 lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks of each operation
+     - LANES 8
+     - LANES 7
+     - LANES 6
+   * - closed at its start
+     - 0.971
+     - 0.957
+     - 0.957
+   * - open with another row, last used two operations before
+     - 0.920
+     - 0.919
+     - 0.931
+   * - open with another row, used by the operation before
+     - 0.904
+     - 0.916
+     - 0.929
+
+Against closed banks, a row change at an operation's start cost 13.1, 11.3
+and 8.9 DRAM cycles with 8, 7 and 6 lanes when the banks were last used two
+operations before, and 17.5, 12.2 and 9.5 when the operation before used them.
+
+LOAD_WEIGHTS and CLEAR_GRAD wait until every sample ahead of them has updated
+the gradient (section Array), while the lines behind them keep arriving at
+RATE and stay in the read FIFO until the array takes them. Software must
+therefore place these operations first in a read batch and arm that batch
+only once ``ARRAY_BUSY`` reads 0, as it does after a write-back. They then
+wait for nothing, and the batch runs at the RATE of its samples. A batch that
+carries one of them behind samples must keep RATE low enough for the FIFO to
+hold every line that arrives until the samples ahead have finished their
+update passes. With one such operation in the batch these bounds held in r31,
+and one RATE step more dropped lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - samples
+     - DEPTH
+     - LANES 8
+     - LANES 7
+     - LANES 6
+   * - d = 256
+     - 4
+     - 49
+     - 44
+     - 41
+   * - d = 256
+     - 1
+     - 52
+     - 45
+     - 42
+   * - d = 512
+     - 1
+     - 34
+     - 29
+     - 26
+
+Each further one before the array has caught up lowers the bound. At d = 256
+with a CLEAR_GRAD after each of four samples, RATE 29, 26 and 24 was the
+largest clean setting with 8, 7 and 6 lanes. At d = 1,024 the bound is RATE 1
+as for samples alone.
 
 Data
 ~~~~
@@ -557,27 +638,46 @@ Operations reach the array in order.
   32 x P / d ``clk_mac`` cycles, where P = ceil(d / LANES) is the number of
   dot cycles of a sample (see the summation order below). That is one line
   every 32 / LANES cycles, or up to 10% more where d is not a multiple of
-  LANES. From d = 512 on, the read FIFO's 64 words set the rate.
+  LANES.
+- From d = 512 on, a sample fills half or all of the read FIFO's 64 words. A
+  dot pass starts only when the whole sample is in the FIFO, and each word
+  stays there until the update pass has read it. Because the FIFO takes lines
+  without back-pressure, the lines must come slowly enough that it never
+  fills, so RATE and not the array sets the rate. The table gives, for d =
+  512 and 1,024, the rate reached at the largest RATE with no line dropped,
+  and the RATE and DEPTH that software must use. Both rates are far below
+  the array's rate of one line every 32 / LANES cycles.
 
   .. list-table:: ``clk_mac`` cycles per line
      :header-rows: 1
 
      * - LANES
-       - d = 64 to 256
-       - d = 512
-       - d = 1,024
+       - d = 64 to 256, read FIFO kept full
+       - d = 512, paced reads
+       - d = 1,024, paced reads
      * - 8
        - 4.0
-       - 5.4
-       - 9.4
+       - 7.17 (RATE 42, DEPTH 2)
+       - 301 (RATE 1, DEPTH 1)
      * - 7
        - 4.57 to 5.0
-       - 5.9
-       - 10.6
+       - 7.92 (RATE 38, DEPTH 2)
+       - 301 (RATE 1, DEPTH 1)
      * - 6
        - 5.33 to 5.5
-       - 6.7
-       - 12.1
+       - 8.60 (RATE 35, DEPTH 2)
+       - 301 (RATE 1, DEPTH 1)
+
+  The figures come from run r31 with no host command on the samples' rank.
+  One RATE step more drops lines at every LANES. DEPTH 2 wins back the hold at
+  each operation boundary (DEPTH 1 gives 7.26, 8.02 and 8.70 cycles at d =
+  512 with 8, 7 and 6 lanes). A larger DEPTH gains nothing more, and it
+  returns the reads held by host traffic as a burst. With the bench's host
+  load on the other rank, d = 512 dropped lines from DEPTH 7 (LANES 8). At d =
+  1,024 the first line of a sample finds room only once the update pass of
+  the sample before has begun, so RATE 1 (one credit in 256 DRAM cycles) is
+  the only clean setting. Batches that mix LOAD_WEIGHTS or CLEAR_GRAD with
+  samples need a lower RATE or a rule (section Read credits and LFSR).
 
 Arithmetic
 ~~~~~~~~~~

@@ -76,7 +76,8 @@ macros bound rests on their typical-only Liberty and is an estimate.
 | clock controller simulation, final netlist | two pulses a trigger, no short pulse | pass | pass | r29 |
 | gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | 24 of 24 | r29 |
 | COUNT_OVERFLOW when set | each case of the specification | pass: the counter's unit bench at full length, and the preloaded top-level bench (lost lines before, in and after a copy cycle, across each reset) | | r29, `make eco2-saturation` |
-| sustained line rate at d = 256 | at least 0.95 | 0.970 | 0.970 | r29, bench `workload` |
+| sustained line rate at d = 256, operations whose banks are closed when they start | at least 0.95 | 0.970 (0.904 to 0.920 when every operation changes the row of its banks) | 0.970 | r29, bench `workload`; r31 for the row change |
+| line rate at d = 512 and 1,024 through paced reads | one line every 4 clk_mac cycles with 8 lanes, scaling with LANES (4.57 with 7, 5.33 with 6) | **not met**: d = 512 at 7.17, 7.92 and 8.60 cycles a line with 8, 7 and 6 lanes (RATE 42, 38 and 35, DEPTH 2); d = 1,024 at 301 cycles a line on every LANES (RATE 1) | | r31, bench `line_rate` |
 | coverage, release bars (main bench alone) | 90% of lines and branches | 99.63% and 99.64% (the line that sets the live flag among the misses) | 99.75% and 99.76% | r29 |
 | mutants, release bars (main bench alone) | 85% of all, 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | r29 |
 | own checks planted as faults | each fails on its bad input | 9 of 9 | 8 of 8 | r29, faults check |
