@@ -3,6 +3,7 @@
   "files": [
     "rtl/dram_timing_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_2ff_clear.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_or.sv",
     "rtl/sram_64x28.sv",

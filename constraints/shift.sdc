@@ -37,16 +37,18 @@ set_case_analysis 0 [get_ports {snoop_* rank0_rd_* rank1_rd_* reg_req reg_write 
 set tester_inputs [get_ports scan_in*]
 set tester_outputs [get_ports {scan_out* accel_* rank0_wr_* rank1_wr_* reg_ack reg_rdata*}]
 
-# The tester changes scan_in between 1.0 and 5.0 ns after clk_scan rises at the block's pin. The
-# 1.0 ns is a hold requirement on the source: clk_scan reaches each chain's first flop through a
-# clock controller and a core tree, several hundred picoseconds after scan_in does.
-set_input_delay -clock clk_scan -max 5000 $tester_inputs
-set_input_delay -clock clk_scan -min 1000 $tester_inputs
-
-# The tester strobes every output at a rising edge of clk_scan, with 5.0 ns of setup before it and
-# no hold after it. The earliest output change after the edge is in the integration notes.
-set_output_delay -clock clk_scan -max 5000 $tester_outputs
-set_output_delay -clock clk_scan -min 0 $tester_outputs
+# The tester changes scan_in between 1.0 and 5.0 ns after the registers' mean clk_scan arrival, and
+# strobes every output at a rising edge with the functional outputs' 470 ps of setup and no hold.
+# The specification gives these ports no budget, so the block states its own, and the 1.0 ns is a
+# hold requirement on the source: clk_scan reaches each chain's first flop through a clock
+# controller and a core tree, several hundred picoseconds after scan_in reaches its SI pin.
+set tester [at_mean_arrival clk_scan]
+set_input_delay {*}$tester -max 5000 $tester_inputs
+set_input_delay {*}$tester -min 1000 $tester_inputs
+# With test_mode the resets reach the accelerator pins directly, and their 1.0 ns bound then takes
+# the 470 ps as it does in capture.
+set_output_delay {*}$tester -max 470 $tester_outputs
+set_output_delay {*}$tester -min 0 $tester_outputs
 
 # CROSSINGS
 # In shift only the controllers' own functional-side flops keep clk_mc and clk_mac. Their

@@ -350,7 +350,10 @@ runs on the values that were current when it was armed.
   the arm is acknowledged only when the result FIFO is full. The acknowledgement
   therefore takes a few hundred ``clk_mac`` cycles after the array finishes its
   work. If either crossing loses its ready state while the arm waits, the arm
-  is acknowledged with ``ARM_ERROR`` and nothing is armed.
+  is acknowledged with ``ARM_ERROR`` and nothing is armed. The batch holds the
+  one operation counted at the arm. A push taken while the arm waits, which is
+  possible only after a ``rst_reg_n`` has cut the arm's request, belongs to the
+  next batch.
 - A write-back batch whose operation will be skipped (not a WRITE_GRAD, or a
   bank of its pair not set in the ``MASK_RANKn`` value taken at the arm) gets
   no gradient. Its arm is acknowledged as soon as it is stored, the batch skips
@@ -904,7 +907,8 @@ which an arm in the same write takes its working copies):
 - the counters restart from the lines driven in the copy cycle itself, so a line
   in that cycle counts in the new interval, and no line is lost or counted twice;
 - the write is acknowledged only after the copy, and after whatever else its
-  other bits ask for (for ``ARM_WRITE``, once the result FIFO is full).
+  other bits ask for (for ``ARM_WRITE``, once the result FIFO is full, or at
+  once for a write-back whose operation will be skipped).
 
 The copy is made whatever the other bits do, also when an arm in the same write
 is refused. With ``ARM_WRITE`` the copy cycle is the cycle in which ``clk_mc``
@@ -1116,7 +1120,8 @@ are not written while ``scan_en`` is 1.
 
 In functional mode (``test_mode`` = 0) ``scan_en`` only holds the memories
 (queue, weights, gradient and the crossing FIFOs); every clock keeps running and
-the tracker keeps following the snoop port. The scan flops shift only while
+the tracker keeps following the snoop port. A ``QUEUE_PUSH`` waits, without
+``reg_ack``, until ``scan_en`` falls. The scan flops shift only while
 ``scan_en`` and ``test_mode`` are both 1. In capture mode the register domain
 runs on ``clk_scan`` and its reset pin acts directly, so register accesses
 complete on ``clk_scan`` edges. When ``test_mode`` falls, the register domain's

@@ -1087,3 +1087,53 @@ check's figures, as goals in signoff/hoki_nda_eco2.toml:
      - the spares' own nets, the reused nets that gain an input, the tie nets
        that lose one, three clock leaves, three scan links and the three read
        data inputs (83 in r27), with room for a repair by rewiring
+
+Release 1.3: a new layout
+-------------------------
+
+Release 1.3 is release 1.2's function with three mends, laid out anew from its
+RTL by the flow of release 1.0. The sources in rtl/ and tb/ are release 1.0's
+with both ECOs' patches applied, so the block is one design again and make
+builds one layout. The ECO stages, their patches in eco/ and their sign-off
+configurations stay in the tree and run at tag ``v1.2``.
+
+A new layout was chosen over a third ECO because the write-back mend needs seven
+registers and two 64-to-1 lookups of the mask in ``batch_ctrl``, some 400 gates
+of the spare types against 358 free spares outside the I/O band, and because it
+makes the block one design again. The flow reaches closure on the merged RTL
+without new settings, and the spine trim puts every PHY-facing register inside
+300 to 350 ps as it did for release 1.0 (runs/r33).
+
+The mends:
+
+- A write-back batch whose operation will be skipped gets no gradient.
+  ``batch_ctrl`` keeps the type and banks of the last pushed operation, which
+  is a write-back batch's only one, and checks them against the mask when the
+  arm is taken, as ``cmd_queue`` does when the operation becomes current. Such
+  an arm is acknowledged once stored, and the array and the result FIFO are
+  left as they were (doc/interface.rst, Batches).
+- The scan-side flops of each fast clock controller (the open flag and its
+  three synchronizers) are cleared without a clock while ``scan_en`` is low,
+  and those of the register domain's clock mux while ``test_mode`` is low,
+  with the mux's copy of the functional gate's state taken as open. Before
+  ``clk_scan`` has run these ``clk_scan`` flops hold their power-up values,
+  which could hold capture off or open a scan gate while a functional one was
+  still open. Every shift and every entry into test mode now starts from a
+  closed scan side and waits for the functional side's handshake. They are
+  the only flops with an asynchronous clear (``sync_2ff_clear`` and
+  ``DFFASRHQNx1``), and stay off the chains as every controller flop does.
+- The write-back batch holds the one operation counted at its arm, and a push
+  waits while ``scan_en`` holds the queue, so the arm's check always sees the
+  operation that the queue will run.
+- In shift, ``scan_in`` changes 1.0 to 5.0 ns after the registers' mean
+  ``clk_scan`` arrival, and the outputs are strobed with 470 ps of setup and
+  no hold (constraints/shift.sdc, and as ``[[timing.port]]`` entries of the
+  sign-off configuration, since the specification gives the scan ports no
+  budget). The 1.0 ns is the source's hold requirement, because ``clk_scan``
+  reaches a chain's first flop through its controller and a core tree,
+  several hundred picoseconds after ``scan_in`` reaches its SI pin
+  (doc/integration.rst, Port timing).
+
+``ID`` reads 0x4E44_4103. Release 1.3 holds no spare cells: the spare islands
+of release 1.1 were cells of the ECO, not of the flow, so a later metal-only
+change of this layout would first need spares placed by the flow.

@@ -31,11 +31,12 @@ set slow_libs [corner_libs SS]
 
 # CELL CHOICE
 # The weakest sizes crowd the routing, scan flops and clock gates come from the scan swap and
-# the RTL, and every flop that synthesis picks is an LVT one with a scan twin.
+# the RTL, and every flop that synthesis picks is an LVT one with a scan twin, except the clock
+# controllers' scan-side flops, which need an asynchronous clear and stay off the chains.
 set dont_use_cells {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   SDF* ICG*
-  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*
+  DFFHQx4_* DFFLQ* DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_SL DHLx* DLLx*
   DFFHQN*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R
 }
 

@@ -154,7 +154,9 @@ module batch_ctrl
   assign gradient_in = waiting & (resf_count == 7'd64);
   assign wait_lost = waiting & ~gradient_in & (~resf_ready | ~desc_ready);
   assign commit = (arm_read_cmd & read_ok) | gradient_in | write_skipped;
-  assign commit_count = pushed;
+  // A write-back batch is its one operation. Pushes taken while its arm waited, which only a
+  // rst_reg_n cutting that arm allows, belong to the next batch.
+  assign commit_count = gradient_in ? 7'd1 : pushed;
   assign arm_error = (ctrl_new & ctrl_cmd[0] & ctrl_cmd[1])
                    | (arm_read_cmd & ~read_ok)
                    | (arm_write_cmd & ~write_ok)
@@ -188,7 +190,7 @@ module batch_ctrl
       end
 
       if (commit) begin
-        pushed <= {6'd0, push_write & push_done};
+        pushed <= pushed - commit_count + {6'd0, push_write & push_done};
       end else if (push_write && push_done) begin
         pushed <= pushed + 7'd1;
       end

@@ -11,7 +11,6 @@ module clock_mux (
   // FUNCTIONAL SIDE
   logic test_mode_func;
   logic func_open;
-  logic func_closed;
 
   sync_2ff u_sync_test_mode_func (
     .clk (clk_func),
@@ -22,7 +21,6 @@ module clock_mux (
 
   always_ff @(posedge clk_func) begin
     func_open <= ~test_mode_func;
-    func_closed <= ~func_open;
   end
 
   logic clk_func_gated;
@@ -37,36 +35,45 @@ module clock_mux (
   // SCAN SIDE
   // Opens only once the functional gate is seen closed. test_mode also cuts
   // the enable directly, so the scan clock stops at its next low phase when
-  // test mode ends, well before the functional side opens. Before clk_scan has
-  // run, its flops keep their power-up values, so the functional side's own
-  // closed flag also holds the enable until the functional gate has shut.
+  // test mode ends, well before the functional side opens. clk_scan may never
+  // have run, so these flops are cleared without a clock while test_mode is
+  // low, the functional gate taken as open, and every entry starts closed.
+  logic scan_clear;
   logic test_mode_scan;
   logic func_on_scan;
   logic scan_open;
 
-  sync_2ff u_sync_test_mode_scan (
-    .clk (clk_scan),
-    .rst (1'b0),
-    .d   (test_mode),
-    .q   (test_mode_scan)
+  assign scan_clear = ~test_mode;
+
+  sync_2ff_clear u_sync_test_mode_scan (
+    .clk   (clk_scan),
+    .clear (scan_clear),
+    .d     (test_mode),
+    .q     (test_mode_scan)
   );
 
-  sync_2ff u_sync_func_on (
-    .clk (clk_scan),
-    .rst (1'b0),
-    .d   (func_open),
-    .q   (func_on_scan)
+  sync_2ff_clear #(
+    .CLEAR_VALUE (1'b1)
+  ) u_sync_func_on (
+    .clk   (clk_scan),
+    .clear (scan_clear),
+    .d     (func_open),
+    .q     (func_on_scan)
   );
 
-  always_ff @(posedge clk_scan) begin
-    scan_open <= test_mode_scan & ~func_on_scan;
+  always_ff @(posedge clk_scan or posedge scan_clear) begin
+    if (scan_clear) begin
+      scan_open <= 1'b0;
+    end else begin
+      scan_open <= test_mode_scan & ~func_on_scan;
+    end
   end
 
   logic clk_scan_gated;
 
   clock_gate u_scan_gate (
     .clk         (clk_scan),
-    .enable      (scan_open & test_mode & func_closed),
+    .enable      (scan_open & test_mode),
     .test_enable (1'b0),
     .gated_clk   (clk_scan_gated)
   );

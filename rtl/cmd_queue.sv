@@ -44,7 +44,8 @@ module cmd_queue
   logic [5:0]  fetch_addr;
   logic [27:0] ram_data;
 
-  assign write = push_write & ~fetch;
+  // scan_en holds the queue, so a push waits for it to fall rather than be counted and lost.
+  assign write = push_write & ~fetch & ~scan_en;
   assign push_done = write;
 
   sram_64x28 u_ram (

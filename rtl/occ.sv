@@ -56,11 +56,7 @@ module occ (
   logic       func_open;
   logic       func_parked;
 
-  // The scan side's flag counts only once this test session has shifted. Before clk_scan has run
-  // the flag keeps its power-up value, which would otherwise hold capture off.
-  logic shifted;
-
-  assign capture_mode = test_mode_func & ~scan_en_func & ~(scan_on_func & shifted);
+  assign capture_mode = test_mode_func & ~scan_en_func & ~scan_on_func;
   assign trigger_rise = trigger_func & ~trigger_last;
 
   always_comb begin
@@ -82,7 +78,6 @@ module occ (
     pulse_count <= pulse_count_next;
     func_open <= ~test_mode_func | (pulse_count_next != 2'd0);
     func_parked <= test_mode_func & scan_en_func;
-    shifted <= test_mode_func & (shifted | scan_en_func);
   end
 
   logic clk_func_gated;
@@ -98,33 +93,42 @@ module occ (
   // The scan gate opens only after the functional side has parked. Its enable
   // is also cut by the pins directly, so that the scan clock stops at its next
   // low phase when scan_en or test_mode falls, before the functional side opens.
+  // clk_scan may never have run, so these flops are cleared without a clock
+  // while scan_en is low, and every shift starts from a closed scan side.
+  logic scan_clear;
   logic test_mode_scan;
   logic scan_en_scan;
   logic parked_scan;
 
-  sync_2ff u_sync_test_mode_scan (
-    .clk (clk_scan),
-    .rst (1'b0),
-    .d   (test_mode),
-    .q   (test_mode_scan)
+  assign scan_clear = ~scan_en;
+
+  sync_2ff_clear u_sync_test_mode_scan (
+    .clk   (clk_scan),
+    .clear (scan_clear),
+    .d     (test_mode),
+    .q     (test_mode_scan)
   );
 
-  sync_2ff u_sync_scan_en_scan (
-    .clk (clk_scan),
-    .rst (1'b0),
-    .d   (scan_en),
-    .q   (scan_en_scan)
+  sync_2ff_clear u_sync_scan_en_scan (
+    .clk   (clk_scan),
+    .clear (scan_clear),
+    .d     (scan_en),
+    .q     (scan_en_scan)
   );
 
-  sync_2ff u_sync_parked (
-    .clk (clk_scan),
-    .rst (1'b0),
-    .d   (func_parked),
-    .q   (parked_scan)
+  sync_2ff_clear u_sync_parked (
+    .clk   (clk_scan),
+    .clear (scan_clear),
+    .d     (func_parked),
+    .q     (parked_scan)
   );
 
-  always_ff @(posedge clk_scan) begin
-    scan_open <= test_mode_scan & scan_en_scan & parked_scan;
+  always_ff @(posedge clk_scan or posedge scan_clear) begin
+    if (scan_clear) begin
+      scan_open <= 1'b0;
+    end else begin
+      scan_open <= test_mode_scan & scan_en_scan & parked_scan;
+    end
   end
 
   logic clk_scan_gated;

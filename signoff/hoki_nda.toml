@@ -134,6 +134,37 @@ scheme = "synchroniser"
 from = ["u_mc.u_batch.status_mc*", "u_mac.u_sequencer.array_busy*", "u_mac.u_sequencer.grad_valid*"]
 reason = "status bits, each brought into clk_reg by its own synchronizer and read independently"
 
+# SHIFT-MODE TESTER TIMING
+# The specification gives the scan ports no budget. In shift the tester drives scan_in and strobes
+# every output on clk_scan; these entries are the block's own requirement on it
+# (doc/integration.rst), so that hold at those ports is checked at every corner. scan_in changes 1.0
+# to 5.0 ns after the registers' mean clk_scan arrival, and the outputs are strobed with the
+# functional outputs' 470 ps of setup and no hold.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [1.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "accel_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "rank*_wr_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
 # EXTRA BENCHES AND COVERAGE
 # A second bench of hoki_nda that shares the main bench's code, for the runs
 # beyond its twelve: the directed cases of the protocol models'
@@ -158,7 +189,7 @@ reason = "the first operand of every FP32 adder is a product, an adder's own sum
 name = "chain_two_domains"
 build = "python3 tests/faults/chain_two_domains.py"
 command = "make -o build/layout/final.v -o build/layout/final.def scan-structure"
-says = "domains clk_mac 1, clk_mc 348"
+says = 'FAIL: domains clk_mac 1, clk_mc [0-9]+'
 needs = ["build/layout/final.v", "build/layout/final.def"]
 
 [[fault]]
@@ -186,7 +217,7 @@ needs = ["build/layout/final.v"]
 name = "chain_cut"
 build = "python3 tests/faults/chain_cut.py"
 command = "make -o build/layout/final.v scan-sim SIM_THREADS=1"
-says = "chain  5 FAIL: pattern never appears"
+says = 'chain +[0-9]+ FAIL: pattern never appears'
 needs = ["build/layout/final.v"]
 
 [[fault]]

@@ -1,5 +1,5 @@
-# deliberate test bug: the scan input of the last flop of chain 5 is tied to 0 in a copy of
-# deliberate test bug: the final netlist, so that the chain's pattern never reaches scan_out[5]
+# deliberate test bug: the scan input of the last flop of a chain is tied to 0 in a copy of
+# deliberate test bug: the final netlist, so that the chain's pattern never reaches its scan_out
 import pathlib
 import re
 import sys

@@ -1,4 +1,4 @@
-# deliberate test bug: one clk_mc flop of scan chain 5 is clocked from a clk_mac leaf in a
+# deliberate test bug: one clk_mc flop of a scan chain is clocked from a clk_mac leaf in a
 # deliberate test bug: copy of the final netlist, so that the chain mixes two domains
 import pathlib
 import re
