@@ -9,9 +9,9 @@ sign-off command builds it) and in the simulator of tools/, with the same
 results and the same command checksums in both. A second top,
 ``hoki_nda_cases_tb``, holds the same code and carries the runs beyond the
 twelve of design.json: the directed cases of the protocol models'
-counterexamples, every bank under host traffic, cut write-backs and capture
-mode. The sign-off command runs it for coverage and mutants as an extra
-bench.
+counterexamples, every bank under host traffic, cut and skipped write-backs,
+and capture mode, also from a power-up that never ran ``clk_scan``. The
+sign-off command runs it for coverage and mutants as an extra bench.
 
 Bench
 -----
@@ -56,13 +56,17 @@ lambdas once coverage was on, which the C++ compiler cannot assemble.
 
 Every clock is generated in the bench. ``clk_mc`` takes ``+period_ns``,
 ``clk_mac`` is 1.0 ns unless ``+mac_period_ps`` or ``+mac_phase_ps`` say
-otherwise, and ``clk_reg`` and ``clk_scan`` are 10 ns. The ``clk_reg`` edges
+otherwise, and ``clk_reg`` and ``clk_scan`` are 10 ns. In ``capture_cold``
+``clk_scan`` stays low from power-up. The ``clk_reg`` edges
 are placed off the grid of the ``clk_mc`` edges, so that no register access
 coincides with a ``clk_mc`` edge. ``scan_in`` is 0 in every run, and
-``capture_trigger`` pulses only in ``capture``. ``scan_en`` is 1 for 50
+``capture_trigger`` pulses only in ``capture`` and ``capture_cold``. ``scan_en`` is 1 for 50
 cycles of ``reset_mc`` in functional mode, and ``test_mode`` is 1 at the end
-of ``reset_reg`` and of ``capture`` (capture mode); both are 0 everywhere
-else.
+of ``reset_reg``, of ``capture`` and in the sessions of ``capture_cold``
+(capture mode); both are 0 everywhere else. Both start at 1 and fall at 1 ps,
+before any clock edge. A flop that the pins clear asynchronously then sees its
+clear arrive after power-up, as in silicon. An RTL flop whose clear is held
+from time 0 never sees the edge that fires it.
 
 At power-up all three resets are low from time 0. ``rst_reg_n`` rises at
 25 ns, and ``rst_mac_n`` and ``rst_mc_n`` at 47 ns (cycle 40), after the
@@ -110,6 +114,10 @@ What is compared
 - Registers: reset values, read-back of written values with reserved bits 0,
   unlisted addresses, and ``STATUS`` at points where its value follows from the
   state (after the array is idle, sticky bits as caused by the run).
+- The handshake of an ARM_WRITE whose operation the batch will skip (not a
+  WRITE_GRAD, or a bank that the working copy of the mask does not share):
+  ``reg_ack`` within 10 ``clk_reg`` cycles of the request, as for an
+  ARM_READ. An ARM_WRITE that waits for the gradient takes about 25.
 - ``reg_rdata`` in every ``clk_reg`` cycle after the first reset: 0 unless
   ``reg_ack`` answers a read, and unchanged while it does. Unknown bits of
   ``reg_ack`` or ``reg_rdata`` fail.
@@ -320,6 +328,20 @@ coverage and mutants on the main bench alone, so ``one_pair`` and
    * - ``capture``
      - capture mode with a write-back running (below)
      - 2 us
+   * - ``write_skip``
+     - RATE 67, DEPTH 4, d = 256 and no host traffic. After a first read
+       batch, three write-backs whose operation is skipped: a WRITE_GRAD on a
+       bank pair that ``MASK_RANK1`` does not share, a READ_SAMPLES as the
+       write-back's operation, and an ARM_WRITE right after ``rst_reg_n``,
+       which takes the reset masks. Each skipped batch must set ``BAD_OP`` and
+       nothing else, and each is followed by a read batch after which the array
+       must go idle, and by a write-back that must carry the model's gradient
+       word for word.
+     - 9 us
+   * - ``capture_cold``
+     - capture sessions from a power-up with ``clk_scan`` held low, started
+       with ``+verilator+rand+reset+1`` (below)
+     - 4 us
 
 All runs of both benches together take about 6 s of processor time in
 Verilator. The twelve main runs take 2.5 s of it (build/so-bench), against
@@ -405,6 +427,32 @@ of 12 and 13 cycles before it, with the current cycle two further on at each
 edge. Exactly one offset must fit all 64 readings. The WR pattern (4, 13, 4,
 13 cycles, from tCCD_L_WR) makes a fit at any other step unlikely.
 
+``capture_cold`` starts from a power-up with ``clk_scan`` held low, so the
+scan side of each clock controller keeps its power-up state. Its sign-off run
+passes ``+verilator+rand+reset+1``, which starts every flop at 1, the state in
+which a scan-side flag would hold capture off. The simulator of tools/ starts
+flops at X, which the RTL's controllers read as 0, so there the run needs that
+simulator's own option for a start at 1.
+
+A read batch of eight lines at RATE 1, on a bank pair that ``MASK_RANK0``
+shares alone, sends its two ACTs and then one RD every 256 cycles. The cycle
+process stops after the ACTs, and the replica's stream is carried on with
+empty snoops. From there the bench compares the pins with that stream moved by
+an offset, and the PHY returns each RD's line. Between two RDs it runs one
+capture session:
+
+- ``test_mode`` rises with ``scan_en`` at 0.
+- ``capture_trigger`` rises six cycles later and holds each level for 3 to 6
+  cycles, drawn from ``+seed``.
+- ``test_mode`` falls eight cycles after the last fall of the trigger.
+
+A session moves the later commands by its cycles of test mode and the
+controllers' delay at entry and exit, less the pulses that it gave. The first
+session has no trigger and measures that delay. The sessions of 1 to 6
+triggers must then give exactly two pulses for each. At the end every RD of the
+stream must have been seen, the array must be idle and ``STATUS`` must read
+0x0040 with ``GRAD_VALID`` left out, since no CLEAR_GRAD ran.
+
 Figures
 ~~~~~~~
 
@@ -418,6 +466,22 @@ weights and the first operation) and closes at the batch's last RD.
 
 The rate is lines x 32 / (mac_cycles x lanes), one line every four ``clk_mac``
 cycles being 1.0. The other runs print the same quantities on ``RATE`` lines.
+
+The line rate of long samples is measured by ``line_rate``, a run of a group
+of its own that the sign-off's lists do not hold. It reads one batch of
+LOAD_WEIGHTS (32 lines, on rank 1), CLEAR_GRAD and ``+samples`` samples of
+``+d`` elements (4 and 1,024 by default) in operations of 64 lines on rank 0,
+with ``+rate`` and ``+depth`` in ``CREDIT`` and no host traffic unless
+``+host_load`` is given. ``+banks=N`` puts the operations on N bank pairs and
+banks in turn, each with a new row, so that N of 1 or 2 makes every operation
+change the row of its banks. ``+batch`` gives the batch as a list instead
+(``S32,C,S24,L28`` for sample lines, CLEAR_GRAD and weight lines), read after a
+batch that loads the weights, and ``|`` in the list starts a new batch once
+``ARRAY_BUSY`` reads 0. The window opens at the end of the first sample. The
+run fails on ``RD_OVERFLOW`` and on any gradient word of the write-back that
+differs from the model, so ``+test=line_rate +d=512 +samples=16 +rate=42
++depth=2`` passes and the same with ``+rate=43`` fails. Other LANES need a copy
+of the top and of the block with that LANES.
 
 Determinism
 ~~~~~~~~~~~
@@ -563,7 +627,7 @@ Revision and count overflow (release 1.2)
 
 The bench changes of release 1.2 are the patch eco/eco2_bench.patch, applied
 after ECO 1's patches and the RTL patch of ECO 2. ``ID`` is expected at
-0x4E44_4102. The counter model also keeps ``COUNT_OVERFLOW``: a live flag that a
+0x4E44_4102 (0x4E44_4103 from release 1.3). The counter model also keeps ``COUNT_OVERFLOW``: a live flag that a
 line for a counter at 0xFFFFF sets outside the copy cycle, which the copy
 cycle hands to the held flag and clears. A SNAPSHOT check now needs one cycle in
 its window that explains the four counts and bit 31 together. Every read of
@@ -634,6 +698,36 @@ none in the logic of either ECO. Under the release bars, with the main bench
 alone, release 1.2's configuration in r29 caught 28 of 30 and 18 of 20, with
 release 1.1's survivors 0, 9, 90 and 101, and covered 99.63% of lines and
 99.64% of branches (1,595 of 1,601 and 830 of 833).
+
+Skipped write-backs and capture from power-up
+---------------------------------------------
+
+The replica applies one rule to an operation that its batch skips, both when
+the operation becomes current and at the arm of a write-back, which it then
+marks as getting no gradient. A skipped operation feeds nothing to the array
+model, so the gradient of the next write-back is the model's at its own
+WRITE_GRAD.
+
+In r32 ``write_skip`` and ``capture_cold`` passed at seed 1 in the simulator of
+tools/ and in Verilator, built as the sign-off command builds the benches,
+and so did every other run of both benches.
+Both also passed in Verilator at seeds 1 to 8 with random start values
+(``+verilator+rand+reset+2``). On release 1.2's RTL, with ``ID`` set to
+0x4E44_4103 so that the start-up read passes, both failed at seed 1, in
+Verilator and in the simulator of tools/ with the controllers started at 1:
+
+.. code-block:: text
+
+   ERROR cycle 1565 (1840301): ARM_WRITE of an operation that will be skipped: reg_ack after 213 clk_mc cycles
+   ERROR cycle 1161 (1365336): capture_cold, session of 1 triggers: 0 clk_mc pulses, expected 2
+
+With ``+max_errors`` the first run goes on to ``ARRAY_BUSY stays set, STATUS
+0858`` after the skipped batch and to write-back words that differ from the
+model. Each of its three skipped write-backs, run alone, failed the same way.
+The second run fails only where the controllers start at 1: with every flop
+at 0, or at X in the simulator of tools/, it passed on release 1.2, and with
+random start values it failed at 4 of 10 seeds. The sign-off command was not
+run.
 
 Not checked
 -----------
@@ -957,7 +1051,9 @@ clock tree still captures its neighbour's old value.
    * - ``tests/occ/run.sh --netlist``
      - The clock-controller bench on the whole block, probed at each
        controller's output cell (``u_occ_mc.u_or.u_or`` and its two
-       counterparts, named in the RTL).
+       counterparts, named in the RTL). ``clk_scan`` is held low from
+       power-up, so the first capture runs with every scan-side flop still at
+       X (below).
    * - ``tests/scan/check_chains.py``
      - On a netlist or a DEF: every chain traced from ``scan_in[k]`` through
        buffers, inverters and SI/QN to ``scan_out[k]``, and every flop's clock
@@ -976,6 +1072,35 @@ flops, split by domain as the design plan derives it (section Scan) into 20 on
 flushed lengths equal the traced ones, every control output
 is known and 0 after reset, and the controllers give 48 pulse pairs on each
 fast clock over 24 mode switches.
+
+The clock-controller bench also runs on the RTL of the controllers alone
+(``tests/occ/run.sh``, ``make occ-sim``). Its sequence is the same at both
+levels:
+
+- Functional mode, with ``clk_scan`` not yet started.
+- Capture with ``clk_scan`` never run since power-up. Every trigger must give
+  exactly two pulses on each fast clock.
+- Functional mode again.
+- Capture with ``clk_scan`` started at a random point within one period after
+  ``test_mode`` rises. The register domain's clock must show no high phase
+  other than a whole ``clk_reg`` or ``clk_scan`` one, no low phase under 5 ns,
+  and at least 25 rising edges.
+- Shift, capture and functional mode, then five rounds of capture, shift,
+  capture and functional mode.
+
+In the RTL each scan-side flop is put at time 0 to the value that holds its
+scan side open longest: the scan gates enabled, test mode and parking seen,
+and the register mux's functional gate seen closed. The values stay, since
+``clk_scan`` does not run, unless the design clears them. The test pins fall
+from 1 to 0 at 1 ps, after the values are put in, so that a clear from the
+pins acts on them. The netlist keeps them at X. In r32 the bench gave
+52 pulse pairs on each fast clock over 26 mode switches, on the RTL at seeds 1
+to 13 and on the final netlist of the RTL of commit 9b1a00f at seed 1. It
+failed on
+release 1.2's controllers with ``clk_mc: 0 rising edges where 2 were
+expected``, and with release 1.2's register mux alone with ``clk_reg: high
+phase of 8185 ps ends at 1015346``. The ``occ_gate_open`` fault still prints
+its line below.
 
 The faults check of the sign-off command plants a bad input for each own check,
 the four above and the floorplan and clock targets of the layout. Each is a

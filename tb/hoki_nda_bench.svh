@@ -23,7 +23,7 @@
   localparam logic [11:0] REG_SCALE    = 12'h00B;
   localparam logic [11:0] REG_LINES    = 12'h00C;      // RD_LINES_RANK0, the first of four
   localparam logic [11:0] REG_UNLISTED = 12'h010;
-  localparam logic [31:0] ID_VALUE     = 32'h4E44_4102;      // revision 0x02 from release 1.2
+  localparam logic [31:0] ID_VALUE     = 32'h4E44_4103;      // revision 0x03 from release 1.3
 
   localparam int ARMED          = 0;
   localparam int RUNNING        = 1;
@@ -84,8 +84,8 @@
   logic [31:0]  reg_wdata = '0;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
-  logic         test_mode = 0;
-  logic         scan_en   = 0;
+  logic         test_mode = 1;            // falls at 1 ps, with scan_en
+  logic         scan_en   = 1;
   logic         capture_trigger = 0;
 
   hoki_nda dut (
@@ -197,9 +197,22 @@
     forever #(reg_period / 2.0) clk_reg = ~clk_reg;
   end
 
+  // The test pins fall at 1 ps, before any clock edge. A flop cleared from them
+  // then sees its clear arrive after power-up, as a level clear acts in silicon,
+  // where a clear held from time 0 would never fire in an edge-triggered RTL flop.
   initial begin
+    #0.001;
+    test_mode = 0;
+    scan_en = 0;
+  end
+
+  initial begin
+    string name;
+    void'($value$plusargs("test=%s", name));
     #0.7;
-    forever #5.0 clk_scan = ~clk_scan;
+    // capture_cold starts from a power-up with clk_scan never run
+    if (name != "capture_cold")
+      forever #5.0 clk_scan = ~clk_scan;
   end
 
   longint cycle = 0;
@@ -936,6 +949,7 @@
   endtask
 
   logic [3:0] arm_extra = '0;             // CTRL bits added to every arm
+  localparam int SKIPPED_ARM_CYCLES = 10;   // clk_reg cycles, against about 25 for a gradient
 
   task automatic arm(input bit write, output bit accepted);
     arm_bits((write ? 4'b0010 : 4'b0001) | arm_extra, accepted);
@@ -950,6 +964,12 @@
       return;
     if (ctrl[1:0] != 0)
       accepted = replica.arm(ctrl[1:0], settings_now(), 1);
+    // A write-back that will skip its operation gets no gradient, so its arm
+    // is acknowledged as soon as it is stored, like an ARM_READ.
+    if (accepted && ctrl[1] && replica.armed_skip &&
+        real'(ack_cycle - from) * mc_period > SKIPPED_ARM_CYCLES * reg_period)
+      fail($sformatf("ARM_WRITE of an operation that will be skipped: reg_ack after %0d clk_mc cycles",
+                     ack_cycle - from));
     if (ctrl[1:0] != 0 && !accepted)
       sticky_expect[ARM_ERROR] = 1;
     if (ctrl[2])
@@ -3237,6 +3257,407 @@
   int run_group = -1;
   bit test_done = 0;
 
+  // LINE RATE
+  // Paced reads of long samples at a given RATE and DEPTH, for the largest
+  // clean settings at each d and LANES. Sample operations go round the first
+  // +banks pairs and banks of rank 0 with a new row each, and the weights sit
+  // on rank 1.
+  int rate_sample_ops = 0;
+  int rate_weight_ops = 0;
+
+  function logic [27:0] rate_samples(int lines, int banks, int d);
+    logic [27:0] op;
+    int          combo;
+    combo = rate_sample_ops % banks;
+    op = make_op(OP_READ_SAMPLES, 0, combo % 4, combo / 4, 16'h1000 + rate_sample_ops, lines / 2 - 1);
+    put_samples(op, d);
+    rate_sample_ops++;
+    return op;
+  endfunction
+
+  function logic [27:0] rate_weights(int lines);
+    logic [27:0] op;
+    op = make_op(OP_LOAD_WEIGHTS, 1, rate_weight_ops % 4, (rate_weight_ops / 4) % 4, 16'h0100 + rate_weight_ops,
+                 lines / 2 - 1);
+    put_weights(op);
+    rate_weight_ops++;
+    return op;
+  endfunction
+
+  // A batch written as a list such as S32,C,S24,L28: sample lines, CLEAR_GRAD
+  // and weight lines.
+  function automatic void rate_list(string spec, int banks, int d, ref logic [27:0] ops [$]);
+    string item;
+    int    from;
+    int    lines;
+    from = 0;
+    for (int i = 0; i <= spec.len(); i++)
+      if (i == spec.len() || spec.getc(i) == ",") begin
+        item = spec.substr(from, i - 1);
+        from = i + 1;
+        lines = item.substr(1, item.len() - 1).atoi();
+        if (item.getc(0) == "S" && lines > 0 && lines <= 64)
+          ops.push_back(rate_samples(lines, banks, d));
+        else if (item.getc(0) == "L" && lines > 0 && lines <= 64)
+          ops.push_back(rate_weights(lines));
+        else if (item == "C")
+          ops.push_back(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+        else
+          fail($sformatf("line_rate: batch item '%s' not understood", item));
+      end
+  endfunction
+
+  // The batch's last RD can come later than run_batch waits for.
+  task automatic rate_batch(input string where);
+    int batches_before;
+    batches_before = replica.batches;
+    marker(1);
+    wait_mc(2);
+    if (replica.batches == batches_before)
+      fail($sformatf("%s: the marker started no batch in the replica", where));
+    while (replica.running && !finished)
+      @(posedge clk_mc);
+    wait_mc(SNOOP_LAG + 20);
+  endtask
+
+  task automatic test_line_rate();
+    logic [27:0] ops [$];
+    logic [15:0] status;
+    string       spec;
+    int          d;
+    int          rate;
+    int          depth;
+    int          samples;
+    int          banks;
+    int          first;
+    int          split;
+    real         cycles;
+
+    if (!$value$plusargs("d=%d", d))
+      d = 1024;
+    if (!$value$plusargs("rate=%d", rate))
+      rate = LINE_CREDIT & 255;
+    if (!$value$plusargs("depth=%d", depth))
+      depth = 1;
+    if (!$value$plusargs("samples=%d", samples))
+      samples = 4;
+    if (!$value$plusargs("banks=%d", banks))
+      banks = 16;
+    if ($test$plusargs("host_load"))
+      host_normal();
+    $display("NOTE line_rate: d %0d, RATE %0d, DEPTH %0d, LANES %0d, banks %0d", d, rate, depth, LANES, banks);
+    configure('1, '1, 16, depth << 8 | rate, 64, 16'hACE1, d / 32 - 1, 16'hBF00);
+
+    // OPERATIONS
+    if ($value$plusargs("batch=%s", spec)) begin
+      push(rate_weights(32));
+      push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+      arm_ok(0);
+      rate_batch("line_rate weights");
+      wait_array_idle("line_rate weights");
+      first = d / 32;
+    end
+    else begin
+      ops.push_back(rate_weights(32));
+      ops.push_back(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+      for (int left = samples * d / 32; left > 0; left -= 64)
+        ops.push_back(rate_samples(left < 64 ? left : 64, banks, d));
+      first = 32 + d / 32;
+    end
+
+    // READ BATCHES
+    // The parts of a list such as S64,S64|C,S64 are batches of their own,
+    // each armed once the array is idle.
+    open_window(first);
+    forever begin
+      if (spec != "") begin
+        split = 0;
+        while (split < spec.len() && spec.getc(split) != "|")
+          split++;
+        rate_list(spec.substr(0, split - 1), banks, d, ops);
+        spec = split < spec.len() ? spec.substr(split + 1, spec.len() - 1) : "";
+      end
+      foreach (ops[i])
+        push(ops[i]);
+      ops.delete();
+      arm_ok(0);
+      rate_batch("line_rate read batch");
+      if (spec == "")
+        break;
+      wait_array_idle("line_rate read batch");
+    end
+    report_rate("line_rate", 1);
+    cycles = real'(window_last_edges - window_start_edges) / real'(window_last_rd - window_start_rd);
+    $display("NOTE line_rate: %0.2f clk_mac cycles a line", cycles);
+
+    // DROPPED LINES
+    wait_mc(200);
+    read_status(status);
+    if (status[RD_OVERFLOW])
+      fail($sformatf("line_rate: RD_OVERFLOW at RATE %0d DEPTH %0d, STATUS %04h", rate, depth, status));
+    wait_array_idle("line_rate");
+    push(make_op(OP_WRITE_GRAD, 0, 0, 1, 16'h3000, 0));
+    write_back(1, "line_rate write-back");
+    expect_quiet("line_rate end");
+  endtask
+
+  // SKIPPED WRITE-BACKS
+  // A write-back whose operation its batch will skip gets no gradient, so the
+  // read batch and the write-back after it must find the array and the result
+  // FIFO as they were.
+  function logic [31:0] pair_banks(int pair, int ba);
+    return (32'd1 << (8 * pair + ba)) | (32'd1 << (8 * pair + 4 + ba));
+  endfunction
+
+  task automatic write_skip_settings();
+    configure(pair_banks(0, 0) | pair_banks(1, 1) | pair_banks(2, 2) | pair_banks(3, 3),
+              pair_banks(0, 1) | pair_banks(1, 2) | pair_banks(3, 0), 16, 32'h0400 | (67 * LANES / 8), 256, 16'h5C1F,
+              7, 16'h3E00);
+  endtask
+
+  // The marker of each batch goes to the other rank, which leaves its own
+  // rank's idle window alone.
+  task automatic skip_then_write(input logic [27:0] skipped_op, input bit reg_reset, input logic [27:0] samples,
+                                 input logic [27:0] grad_op, input string where);
+    bit accepted;
+    int bad_before;
+
+    push(skipped_op);
+    if (reg_reset)
+      reg_reset_pulse(2);
+    arm(1, accepted);
+    if (!accepted || !replica.armed_skip)
+      fail($sformatf("%s: the replica has no skipped write-back armed", where));
+    bad_before = bad_ops;
+    run_batch(!skipped_op[25], {where, ", skipped batch"});
+    if (bad_ops != bad_before + 1)
+      fail($sformatf("%s: the write-back's operation was not skipped", where));
+    expect_quiet({where, ", after the skipped batch"});
+    clear_errors();
+    if (reg_reset)
+      write_skip_settings();
+
+    put_samples(samples, 256);
+    push(samples);
+    arm_ok(0);
+    run_batch(!samples[25], {where, ", read batch"});
+    expect_quiet({where, ", after the read batch"});
+
+    push(grad_op);
+    write_back(!grad_op[25], {where, ", write-back"});
+    expect_quiet({where, ", after the write-back"});
+  endtask
+
+  task automatic test_write_skip();
+    logic [27:0] op;
+
+    host_quiet();
+    write_skip_settings();
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0500, 15);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    op = make_op(OP_READ_SAMPLES, 0, 1, 1, 16'h0510, 15);
+    put_samples(op, 256);
+    push(op);
+    arm_ok(0);
+    run_batch(1, "write_skip, first read batch");
+    expect_quiet("write_skip, after the first read batch");
+
+    skip_then_write(make_op(OP_WRITE_GRAD, 1, 2, 3, 16'h0520, 0), 0, make_op(OP_READ_SAMPLES, 1, 1, 2, 16'h0530, 15),
+                    make_op(OP_WRITE_GRAD, 1, 3, 0, 16'h0540, 0), "write_skip, WRITE_GRAD on unshared banks");
+    skip_then_write(make_op(OP_READ_SAMPLES, 0, 1, 1, 16'h0550, 0), 0, make_op(OP_READ_SAMPLES, 0, 2, 2, 16'h0560, 15),
+                    make_op(OP_WRITE_GRAD, 0, 3, 3, 16'h0570, 0), "write_skip, READ_SAMPLES in a write-back");
+    skip_then_write(make_op(OP_WRITE_GRAD, 1, 3, 0, 16'h0580, 0), 1, make_op(OP_READ_SAMPLES, 1, 0, 1, 16'h0590, 15),
+                    make_op(OP_WRITE_GRAD, 0, 0, 0, 16'h05A0, 0), "write_skip, ARM_WRITE after rst_reg_n");
+  endtask
+
+  // CAPTURE FROM POWER-UP
+  // In capture_cold clk_scan stays low from power-up, so the scan side of each
+  // clock controller keeps its power-up state. A read batch at RATE 1 waits
+  // for its credits with no host command, and the cycle process stops. A
+  // capture session between two RDs moves the later commands by the clk_mc
+  // cycles that it held back, less the pulses that it gave. The first session
+  // has no trigger and measures the controllers' own delay at entry and exit.
+  localparam int COLD_SESSIONS = 7;
+
+  dram_cmd_t   cold_stream [$];
+  longint      cold_stream_at [$];
+  int          cold_next = 0;
+  longint      cold_offset = 0;        // cycles from the stream to the pins
+  bit          cold_moved = 0;         // a session has moved the offset
+  logic [27:0] cold_op;
+
+  // One clk_mc cycle with the cycle process stopped: the pins against the
+  // moved stream, and the PHY's data for each RD.
+  task automatic cold_cycle(input bit in_session, input string where);
+    dram_cmd_t    got;
+    logic [511:0] data;
+    longint       first;
+    bit           valid;
+    logic [255:0] word;
+    int           r;
+
+    @(negedge clk_mc);
+    got = accel_now();
+    if ((rank0_wr_valid | rank1_wr_valid) !== 1'b0)
+      fail($sformatf("%s: write data in a read batch", where));
+    if (got.valid) begin
+      if (in_session)
+        fail($sformatf("%s: %s at the pins in capture mode", where, cmd_text(got)));
+      else if (cold_next >= cold_stream.size())
+        fail($sformatf("%s: %s beyond the batch's stream", where, cmd_text(got)));
+      else if (!same_command(got, cold_stream[cold_next]))
+        fail($sformatf("%s: cycle %0d has %s where the stream has %s", where, cycle, cmd_text(got),
+                       cmd_text(cold_stream[cold_next])));
+      else if (!cold_moved && cycle - cold_stream_at[cold_next] != cold_offset)
+        fail($sformatf("%s: %s %0d cycles after the stream, expected %0d", where, cmd_text(got),
+                       cycle - cold_stream_at[cold_next], cold_offset));
+      if (cold_next < cold_stream.size())
+        cold_offset = cycle - cold_stream_at[cold_next];
+      cold_moved = 0;
+      cold_next++;
+      if (line_kind(got) >= 0)
+        traffic.add(line_kind(got), 1);
+      if (got.code == CMD_RD) begin
+        r = int'(got.rank);
+        data = dram_read(dram_key(r, got.bank, {2'b00, cold_op[20:5]}, got.col));
+        first = (4 * cycle + got.slot + RL) / 4 + PHY_READ;
+        schedule_read(r, first, data[255:0], 1);
+        schedule_read(r, first + 1, data[511:256], 1);
+      end
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      valid = rd_tag[k][int'(cycle & 63)] == cycle && rd_flag[k][int'(cycle & 63)];
+      word = rd_tag[k][int'(cycle & 63)] == cycle ? rd_word[k][int'(cycle & 63)] : noise();
+      if (k == 0) begin
+        rank0_rd_valid = valid;
+        rank0_rd_data = word;
+      end
+      else begin
+        rank1_rd_valid = valid;
+        rank1_rd_data = word;
+      end
+    end
+  endtask
+
+  // test_mode and capture_trigger change at falling edges of clk_mc. 'held'
+  // is the number of cycles from the rise of test_mode to its fall.
+  task automatic cold_session(input int triggers, output longint held);
+    longint from;
+    string  where;
+    where = $sformatf("capture_cold, session of %0d triggers", triggers);
+    from = cycle;
+    test_mode = 1;
+    repeat (6)
+      cold_cycle(1, where);
+    for (int k = 0; k < triggers; k++) begin
+      capture_trigger = 1;
+      repeat (3 + below(4))
+        cold_cycle(1, where);
+      capture_trigger = 0;
+      repeat (3 + below(4))
+        cold_cycle(1, where);
+    end
+    repeat (8)
+      cold_cycle(1, where);
+    test_mode = 0;
+    held = cycle - from;
+  endtask
+
+  task automatic test_capture_cold();
+    hoki_replica probe;
+    dram_cmd_t   stream [longint];
+    dram_cmd_t   empty [4];
+    longint      now;
+    longint      start;
+    longint      limit;
+    longint      held;
+    longint      earlier;
+    longint      latency;
+    longint      pulses;
+    string       where;
+
+    host_quiet();
+    configure(pair_banks(0, 2), '0, 16, 32'h0401, 64, 16'hC01D, 7, 16'h3E00);
+    cold_op = make_op(OP_READ_SAMPLES, 0, 0, 2, 16'h0D00, COLD_SESSIONS / 2);
+    put_samples(cold_op, 256);
+    push(cold_op);
+    arm_ok(0);
+    start = cycle;
+    marker(1);
+    limit = cycle + 200;
+    while (accel_count(start, cycle, CMD_ACT, -1) < 2 && cycle < limit)
+      @(posedge clk_mc);
+    wait_mc(4);
+
+    // the stream that the block follows from here, with every snoop empty
+    now_cycle(now);
+    mc_frozen = 1;
+    foreach (empty[i])
+      empty[i] = NO_CMD;
+    drive_snoop(empty);
+    for (longint d = now; d <= now + SNOOP_LAG - 1; d++)
+      if (predicted(d))
+        stream[d] = pred_ring[int'(d & 15)];
+    probe = new replica;
+    for (longint d = now + SNOOP_LAG; probe.running && d < now + 20000; d++) begin
+      dram_cmd_t c;
+      c = probe.step(d, empty);
+      if (c.valid)
+        stream[d] = c;
+    end
+    foreach (stream[d]) begin
+      cold_stream.push_back(stream[d]);
+      cold_stream_at.push_back(d);
+      if (stream[d].code != CMD_RD)
+        fail($sformatf("capture_cold: %s in the stream after the ACTs", cmd_text(stream[d])));
+    end
+    if (cold_stream.size() != COLD_SESSIONS + 1 || accel_count(start, now, CMD_ACT, -1) != 2)
+      fail($sformatf("capture_cold: %0d ACTs before the sessions and %0d RDs after them, expected 2 and %0d",
+                     accel_count(start, now, CMD_ACT, -1), cold_stream.size(), COLD_SESSIONS + 1));
+
+    // one session after each RD, clear of its data
+    latency = 0;
+    for (int s = 0; s < COLD_SESSIONS && !finished; s++) begin
+      where = $sformatf("capture_cold, session of %0d triggers", s);
+      repeat (24)
+        cold_cycle(0, where);
+      earlier = cold_offset;
+      cold_session(s, held);
+      cold_moved = 1;
+      limit = cycle + 1000;
+      while (cold_moved && cycle < limit && !finished)
+        cold_cycle(0, where);
+      if (cold_moved) begin
+        fail($sformatf("%s: no command after it", where));
+        break;
+      end
+      if (s == 0) begin
+        latency = cold_offset - earlier - held;
+        $display("NOTE capture_cold: test mode for %0d cycles held the batch for %0d", held, cold_offset - earlier);
+      end
+      else begin
+        pulses = earlier + held + latency - cold_offset;
+        $display("NOTE capture_cold: %0d triggers in %0d cycles of test mode, %0d clk_mc pulses", s, held, pulses);
+        if (pulses != 2 * s)
+          fail($sformatf("%s: %0d clk_mc pulses, expected %0d", where, pulses, 2 * s));
+      end
+    end
+
+    // the last RD and its data
+    limit = cycle + 1000;
+    while (cold_next < cold_stream.size() && cycle < limit && !finished)
+      cold_cycle(0, "capture_cold, last RD");
+    repeat (24)
+      cold_cycle(0, "capture_cold, last RD");
+    if (cold_next != cold_stream.size())
+      fail($sformatf("capture_cold: %0d of %0d RDs seen", cold_next, cold_stream.size()));
+    wait_array_idle("capture_cold end");
+    expect_status(16'hFF6F, 16'h0040, "capture_cold end");
+  endtask
+
   function int group_of(string name);
     case (name)
       "workload", "rate_d64", "host_mix", "refab_rate", "one_pair": return 0;
@@ -3244,6 +3665,8 @@
       "protocol_cases", "reset_cases", "reset_fall": return 2;
       "every_bank", "write_cut", "capture": return 3;
       "overflow_edges", "overflow_resets": return 4;
+      "write_skip", "capture_cold": return 5;
+      "line_rate": return 6;
       default: return -1;
     endcase
   endfunction
@@ -3297,6 +3720,21 @@
       test_write_cut();
     else
       test_capture();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (run_group == 6);
+    test_line_rate();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (run_group == 5);
+    if (test_name == "write_skip")
+      test_write_skip();
+    else
+      test_capture_cold();
     test_done = 1;
   end
 

@@ -99,6 +99,7 @@ package hoki_replica_pkg;
     logic [27:0]    pushed [$];
     bit             armed;
     bit             armed_write;
+    bit             armed_skip;        // the armed write-back's operation will be skipped
     logic [27:0]    armed_ops [$];
     hoki_settings_t armed_settings;
     bit             running;
@@ -172,6 +173,7 @@ package hoki_replica_pkg;
       armed_ops.delete();
       ops.delete();
       armed = 0;
+      armed_skip = 0;
       running = 0;
       clear_events();
     endfunction
@@ -206,6 +208,7 @@ package hoki_replica_pkg;
         return 0;
       armed = 1;
       armed_write = write;
+      armed_skip = write && skipped(pushed[0], 1, values);
       armed_ops = pushed;
       armed_settings = values;
       pushed.delete();
@@ -315,6 +318,15 @@ package hoki_replica_pkg;
     // COMMAND CHOICE
     function bit in_mask(int r, int b);
       return r == 0 ? settings.mask_rank0[b] : settings.mask_rank1[b];
+    endfunction
+
+    // An operation that a batch of this kind, on these settings, skips with BAD_OP.
+    function bit skipped(logic [27:0] op, bit write, hoki_settings_t s);
+      logic [31:0] mask;
+      if ((op_type(op) == OP_WRITE_GRAD) != write)
+        return 1;
+      mask = op[25] ? s.mask_rank1 : s.mask_rank0;
+      return op_type(op) != OP_CLEAR_GRAD && !(mask[line_bank(op, 0)] && mask[line_bank(op, 1)]);
     endfunction
 
     function dram_cmd_t needed(logic [27:0] op, int i);
@@ -448,17 +460,12 @@ package hoki_replica_pkg;
       if (fresh) begin
         ev_current = 1;
         ev_op = op;
-        if ((op_type(op) == OP_WRITE_GRAD) != run_write) begin
+        if (skipped(op, run_write, settings)) begin
           ev_bad_op = 1;
           next_op();
           return NO_CMD;
         end
         if (op_type(op) == OP_CLEAR_GRAD) begin
-          next_op();
-          return NO_CMD;
-        end
-        if (!in_mask(int'(op[25]), int'(line_bank(op, 0))) || !in_mask(int'(op[25]), int'(line_bank(op, 1)))) begin
-          ev_bad_op = 1;
           next_op();
           return NO_CMD;
         end

@@ -13,8 +13,8 @@ module occ_tb;
   logic clk_mac = 0;
   logic clk_reg = 0;
   logic clk_scan = 0;
-  logic test_mode = 0;
-  logic scan_en = 0;
+  logic test_mode = 1;                                     // falls at 1 ps, with scan_en
+  logic scan_en = 1;
   logic capture_trigger = 0;
 
   logic clk_mc_out;
@@ -22,7 +22,10 @@ module occ_tb;
   logic clk_reg_out;
 
   // CLOCKS
-  // Each clock starts at its own random phase.
+  // Each clock starts at its own random phase. clk_scan stays low from power-up
+  // until the sequence starts it.
+  bit scan_running = 0;
+
   initial begin
     #($urandom_range(MC_PS - 1));
     forever #(MC_PS / 2) clk_mc = ~clk_mc;
@@ -39,7 +42,10 @@ module occ_tb;
   end
 
   initial begin
-    #($urandom_range(SCAN_PS - 1));
+    int phase;
+    phase = $urandom_range(SCAN_PS - 1);
+    wait (scan_running);
+    #(phase);
     forever #(SCAN_PS / 2) clk_scan = ~clk_scan;
   end
 
@@ -115,8 +121,57 @@ module occ_tb;
     .clk_func  (clk_reg),
     .clk_scan  (clk_scan),
     .test_mode (test_mode),
-    .clk_out   (clk_reg_out)
+    .rst_n     (1'b0),
+    .clk_out   (clk_reg_out),
+    .rst       ()
   );
+
+  // SCAN SIDES AT POWER-UP
+  // Until clk_scan runs, the scan-side flops keep their power-up values. Each
+  // starts at the value that holds the scan side open longest: the scan gates
+  // enabled, test mode and parking seen, and the register mux's functional
+  // gate seen closed. The netlist starts them at X instead.
+  initial begin
+    force u_occ_mc.scan_open = 1'b1;
+    force u_occ_mc.u_sync_test_mode_scan.meta = 1'b1;
+    force u_occ_mc.u_sync_test_mode_scan.q = 1'b1;
+    force u_occ_mc.u_sync_scan_en_scan.meta = 1'b1;
+    force u_occ_mc.u_sync_scan_en_scan.q = 1'b1;
+    force u_occ_mc.u_sync_parked.meta = 1'b1;
+    force u_occ_mc.u_sync_parked.q = 1'b1;
+    force u_occ_mac.scan_open = 1'b1;
+    force u_occ_mac.u_sync_test_mode_scan.meta = 1'b1;
+    force u_occ_mac.u_sync_test_mode_scan.q = 1'b1;
+    force u_occ_mac.u_sync_scan_en_scan.meta = 1'b1;
+    force u_occ_mac.u_sync_scan_en_scan.q = 1'b1;
+    force u_occ_mac.u_sync_parked.meta = 1'b1;
+    force u_occ_mac.u_sync_parked.q = 1'b1;
+    force u_clkmux_reg.scan_open = 1'b1;
+    force u_clkmux_reg.u_sync_test_mode_scan.meta = 1'b1;
+    force u_clkmux_reg.u_sync_test_mode_scan.q = 1'b1;
+    force u_clkmux_reg.u_sync_func_on.meta = 1'b0;
+    force u_clkmux_reg.u_sync_func_on.q = 1'b0;
+    #1;
+    release u_occ_mc.scan_open;
+    release u_occ_mc.u_sync_test_mode_scan.meta;
+    release u_occ_mc.u_sync_test_mode_scan.q;
+    release u_occ_mc.u_sync_scan_en_scan.meta;
+    release u_occ_mc.u_sync_scan_en_scan.q;
+    release u_occ_mc.u_sync_parked.meta;
+    release u_occ_mc.u_sync_parked.q;
+    release u_occ_mac.scan_open;
+    release u_occ_mac.u_sync_test_mode_scan.meta;
+    release u_occ_mac.u_sync_test_mode_scan.q;
+    release u_occ_mac.u_sync_scan_en_scan.meta;
+    release u_occ_mac.u_sync_scan_en_scan.q;
+    release u_occ_mac.u_sync_parked.meta;
+    release u_occ_mac.u_sync_parked.q;
+    release u_clkmux_reg.scan_open;
+    release u_clkmux_reg.u_sync_test_mode_scan.meta;
+    release u_clkmux_reg.u_sync_test_mode_scan.q;
+    release u_clkmux_reg.u_sync_func_on.meta;
+    release u_clkmux_reg.u_sync_func_on.q;
+  end
 `endif
 
   // CHECKERS
@@ -174,9 +229,24 @@ module occ_tb;
 
   initial begin
     check_func();
+
+    // Capture with clk_scan never run since power-up, then the register mux
+    // as clk_scan starts at or just after the rise of test_mode.
+    test_mode = 1;
+    check_capture();
+    test_mode = 0;
+    check_func();
+    test_mode = 1;
+    scan_running = 1;
+    u_check_reg.mark(-1);
+    check_capture();
+    u_check_reg.expect_at_least(250000 / SCAN_PS);
+
     for (int round = 0; round < ROUNDS; round++) begin
-      test_mode = 1;
-      check_capture();
+      if (round > 0) begin
+        test_mode = 1;
+        check_capture();
+      end
       scan_en = 1;
       check_shift();
       scan_en = 0;
@@ -187,7 +257,7 @@ module occ_tb;
 
     if (u_check_mc.errors + u_check_mac.errors + u_check_reg.errors == 0) begin
       $display("OCC PASS: %0d pulse pairs on clk_mc, %0d on clk_mac, %0d mode switches",
-               u_check_mc.pairs, u_check_mac.pairs, 4 * ROUNDS);
+               u_check_mc.pairs, u_check_mac.pairs, 4 * ROUNDS + 2);
     end else begin
       $display("OCC FAIL: %0d errors", u_check_mc.errors + u_check_mac.errors + u_check_reg.errors);
     end
@@ -199,6 +269,15 @@ module occ_tb;
     #100us;
     $error("watchdog expired");
     $finish;
+  end
+
+  // The test pins fall at 1 ps, after the scan sides' values are put in, so that
+  // a clear from the pins acts on those values as it would in silicon. This
+  // process comes last, so that the random phases of the others stay.
+  initial begin
+    #1;
+    test_mode = 0;
+    scan_en = 0;
   end
 
 endmodule

@@ -26,21 +26,19 @@ while [ $# -gt 0 ]; do
 done
 
 # RTL
-# occ_check.sv comes first because its timescale then holds for the files without one.
+# occ_check.sv comes first because its timescale then holds for the files without one. The
+# whole RTL of design.json goes in, so that the list follows the controllers' submodules, and
+# only occ_tb is elaborated.
 if [ -z "$netlist" ]; then
   work=${work:-build/occ}
   mkdir -p $work || exit 2
-  cat > $work/files.f <<LIST
-tests/occ/occ_check.sv
-rtl/sync_2ff.sv
-rtl/clock_gate.sv
-rtl/clock_or.sv
-rtl/occ.sv
-rtl/clock_mux.sv
-tb/models/ICGx2_ASAP7_75t_L.sv
-tb/models/OR2x2_ASAP7_75t_L.sv
-tests/occ/occ_tb.sv
-LIST
+  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 2
+  {
+    echo tests/occ/occ_check.sv
+    for file in $rtl; do echo "$file"; done
+    ls tb/models/*.sv
+    echo tests/occ/occ_tb.sv
+  } > $work/files.f
   "$simulate" $work/files.f occ_tb "$seed" rtl > $work/seed$seed.log 2>&1
   status=$?
   cat $work/seed$seed.log
