@@ -346,3 +346,108 @@ sinks on ``clk_reg`` leaves, the crossing wire of 95 to 145 um inside the
 1.0 ns bound and the slew limit (a spare buffer past about 140 um, estimates),
 the copy-cycle exclusion, ``rst_mac_n`` alone, hold on the counters' leaf (1 to
 2.5 ps less, estimate) and no load on the held controller net.
+
+Release 1.3
+-----------
+
+Four faults were found in signed-off release 1.2 at its ports and in its
+constraints, and one shortfall against the line-rate requirement (rows F1 to
+F4). The mends of release 1.3 (doc/plan.rst, Release 1.3) were then reviewed
+against the specification by working cases through the RTL, in simulation
+(rows R1 to R6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - F1
+     - A write-back batch on an unshared bank (or with a READ_SAMPLES as its
+       operation) is skipped with ``BAD_OP`` after its arm has filled the
+       result FIFO. No WR drains it, the sequencer stays in its write state,
+       the next read batch's samples are never processed (``STATUS`` 0x0058),
+       and the next write-back sends the stale stream.
+     - high
+     - The arm checks the last pushed operation against the mask, as the
+       skip rule does, and a write-back that will be skipped gets no gradient.
+     - bench runs of the skipped write-back (both reasons, and after a
+       ``rst_reg_n``), each followed by a read batch and a compared
+       write-back; runs/r32.
+   * - F2
+     - With ``clk_scan`` held low from power-up, a fast clock controller's
+       scan-side open flag keeps its power-up value. At 1 it holds capture
+       off, and no pulse reaches the domain in any capture.
+     - high
+     - The controllers' scan-side flops are cleared without a clock while
+       ``scan_en`` is low, and the register clock mux's while ``test_mode``
+       is low (its functional side then taken as open).
+     - the capture from power-up in the bench, the controller simulations
+       from stale scan-side flops on RTL and netlist; runs/r32.
+   * - F3
+     - The shift constraints cut hold from ``scan_in`` and into the strobed
+       outputs. ``clk_scan`` reaches a chain's first flop 230 to 370 ps after
+       ``scan_in`` does, so a source with less delay shifts every pattern by
+       one bit, and no check sees it.
+     - medium
+     - ``scan_in`` changes 1.0 to 5.0 ns after ``clk_scan`` rises, and the
+       outputs are strobed with 470 ps of setup and no hold; hold is checked
+       at every corner and the requirement is in doc/integration.rst.
+     - sign-off's slack check in shift at SS, TT and FF.
+   * - F4
+     - The Array table gave 5.4 and 9.4 cycles a line at d = 512 and 1,024
+       with the read FIFO kept full, which paced reads cannot give: RATE 50
+       at d = 512 and RATE 2 at d = 1,024 drop lines.
+     - medium
+     - Not mended. The specification gives the rate that paced reads reach
+       and the RATE and DEPTH software must use, and the README lists it as
+       not met.
+     - bench ``line_rate``; runs/r31.
+   * - R1
+     - The first mend of F2 counted the scan side's flag only after a shift.
+       With a stale flag at 1, ``scan_en`` rising 1.5 ns into a capture pulse
+       pair opened the scan gate at once, and a 36 ps low phase split the
+       pair.
+     - medium
+     - The asynchronous clear of F2, under which every shift starts from a
+       closed scan side and waits for the functional side to park.
+     - controller simulation from stale flops; runs/r32.
+   * - R2
+     - The first mend of the register mux gated its scan enable with a
+       ``clk_reg`` flag, a crossing into a ``clk_scan`` clock gate without a
+       synchronizer (sign-off's crossings check listed it).
+     - medium
+     - Removed with the asynchronous clear.
+     - sign-off's crossings check.
+   * - R3
+     - Leaving test mode and entering it again about 23 ns later, with
+       ``clk_scan`` held low, gave a scan pulse and a ``clk_reg`` pulse 6 ns
+       apart at the register mux.
+     - low
+     - The clear sets the mux's synchronized functional-gate flag to open, so
+       every entry waits for the functional gate to be seen closed.
+     - controller simulation.
+   * - R4
+     - A ``QUEUE_PUSH`` while ``scan_en`` holds the queue in functional mode
+       was acknowledged and counted but not written, so the arm's check and
+       the queue saw different operations.
+     - low
+     - A push waits until ``scan_en`` falls.
+     - no bench run yet (open).
+   * - R5
+     - After ``rst_reg_n`` cuts a waiting ``ARM_WRITE``, a new push counted
+       into the write-back batch, which then held two operations.
+     - medium
+     - The write-back batch takes the one operation counted at its arm, and
+       later pushes go to the next batch.
+     - no bench run yet (open).
+   * - R6
+     - The shift hold requirement at the scan ports stood only in the
+       constraints.
+     - medium
+     - doc/integration.rst gives it with the earliest output change at each
+       corner.
+     - doc/integration.rst, port timing.
