@@ -46,11 +46,11 @@ set tester [at_mean_arrival clk_scan]
 set_input_delay {*}$tester -max 5000 $tester_inputs
 set_input_delay {*}$tester -min 1000 $tester_inputs
 # With test_mode the resets reach the accelerator pins directly, and their 1.0 ns bound then takes
-# the 470 ps as it does in capture. The strobe needs no hold, which the minimum of -1.0 ns states:
-# a minimum of 0 from the mean arrival made hold repair put buffers between a chain's last flop
-# and scan_out, on the flop's functional net (r34).
+# the 470 ps as it does in capture. The strobe needs no hold, so an output may change up to 470 ps
+# before the mean arrival: a minimum of 0 from the mean arrival made hold repair put buffers
+# between a chain's last flop and scan_out, on the flop's functional net (r34).
 set_output_delay {*}$tester -max 470 $tester_outputs
-set_output_delay {*}$tester -min -1000 $tester_outputs
+set_output_delay {*}$tester -min 470 $tester_outputs
 
 # CROSSINGS
 # In shift only the controllers' own functional-side flops keep clk_mc and clk_mac. Their

@@ -139,7 +139,8 @@ reason = "status bits, each brought into clk_reg by its own synchronizer and rea
 # every output on clk_scan; these entries are the block's own requirement on it
 # (doc/integration.rst), so that hold at those ports is checked at every corner. scan_in changes 1.0
 # to 5.0 ns after the registers' mean clk_scan arrival, and the outputs are strobed with the
-# functional outputs' 470 ps of setup and no hold (a minimum of -1.0 ns).
+# functional outputs' 470 ps of setup and no hold (an output may change 470 ps before the mean
+# arrival, which the minimum of 0.470 states).
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -148,22 +149,22 @@ input_ns = [1.0, 5.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-1.0, 0.470]
+output_ns = [0.470, 0.470]
 
 [[timing.port]]
 name = "accel_*"
 modes = ["shift"]
-output_ns = [-1.0, 0.470]
+output_ns = [0.470, 0.470]
 
 [[timing.port]]
 name = "rank*_wr_*"
 modes = ["shift"]
-output_ns = [-1.0, 0.470]
+output_ns = [0.470, 0.470]
 
 [[timing.port]]
 name = "reg_*"
 modes = ["shift"]
-output_ns = [-1.0, 0.470]
+output_ns = [0.470, 0.470]
 
 # EXTRA BENCHES AND COVERAGE
 # A second bench of hoki_nda that shares the main bench's code, for the runs
