@@ -8,7 +8,36 @@ two ranks and sends its own commands and write data. The register port, the
 array clock and the test pins are on the north edge. These notes are for the
 team that places the block in the level above. Every figure comes from run r22,
 the release run of release 1.0 (commit ``228968c``, tag ``v1.0``), unless
-another run is named.
+another run is named; release 1.3's own figures are in its section below and
+in the port tables.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function with three mends
+(doc/plan.rst, Release 1.3), laid out from its RTL by release 1.0's flow. For
+integration:
+
+- Outline, pins, pin order, layers and the power grid are made by the same
+  scripts as before and are unchanged. Cells, wires and the LEF abstract's
+  inside are new, so the block's GDS, netlist, SPEF and timing models must all
+  be taken again.
+- ``ID`` reads 0x4E44_4103. A write-back whose operation will be skipped is
+  acknowledged at once and leaves the array as it was, a ``QUEUE_PUSH`` waits
+  while ``scan_en`` holds the queue, and the clock controllers start capture
+  from any power-up state (doc/interface.rst). No new port or register.
+- In shift the tester must change ``scan_in`` 1.0 to 5.0 ns after the
+  registers' mean ``clk_scan`` arrival (Port timing below).
+- There are no spare cells. Release 1.1's islands were cells of its ECO, and
+  a later metal-only change of this layout would first need spares placed by
+  the flow.
+- The PHY window is not met at every register (below and in signoff/pending):
+  66 of the 1,298 PHY-facing registers arrive up to 0.7 ps before 300 ps at
+  SS with the derates.
+
+The port tables under Port timing are release 1.3's, from its sign-off. Where
+a figure below names an earlier run, it is that release's and was not measured
+again on release 1.3.
 
 Release 1.2
 -----------
@@ -382,15 +411,33 @@ above applies its own and must meet these at every corner.
      - ``clk_reg``
      - 4.5 / 0 ns
      - 4.5 / 0 ns
-   * - resets, ``capture_trigger``, scan ends
+   * - ``scan_in*`` in shift
+     - ``clk_scan``
+     - 5.0 / 1.0 ns
+     -
+   * - every output in shift
+     - ``clk_scan``
+     -
+     - 470 ps / no hold (470 ps)
+   * - resets, ``capture_trigger``, scan ends outside shift
      - none
      - bounded at 1.0 ns, no hold check
      - bounded at 1.0 ns, no hold check
 
 The ports are driven in the constraints by ``BUFx4_ASAP7_75t_L`` and each
 output carries 4 fF. In shift the functional inputs are held at 0 by case
-analysis and every output is bounded like an asynchronous path. In capture the
-register port is worked on ``clk_scan`` and bounded the same way.
+analysis. The specification gives the scan ports no budget, so the block states
+its own for the tester in shift (from release 1.3), counted like the others
+from the registers' mean clock arrival: ``scan_in`` changes between 1.0 and
+5.0 ns after it, and the tester strobes every output at a rising edge of
+``clk_scan`` with 470 ps of setup and no hold, which the constraints state as a
+minimum output delay of 470 ps (an output may change up to 470 ps before the
+mean arrival). The 1.0 ns minimum of ``scan_in`` is a hold
+requirement on the source. ``clk_scan`` reaches the first flop of a chain
+through its clock controller and a core tree, so a ``scan_in`` that changes
+sooner after the edge can be taken a cycle early, which shifts every pattern
+of the chain by one bit. In capture the register port is worked on
+``clk_scan`` and bounded like an asynchronous path.
 
 The tables below are release 1.2's. They come from sign-off's own timing
 reports of the ECO 2 layout in r29, the release run of release 1.2

@@ -1127,7 +1127,7 @@ The mends:
   operation that the queue will run.
 - In shift, ``scan_in`` changes 1.0 to 5.0 ns after the registers' mean
   ``clk_scan`` arrival, and the outputs are strobed with 470 ps of setup and
-  no hold (constraints/shift.sdc, and as ``[[timing.port]]`` entries of the
+  no hold, a minimum output delay of 470 ps (constraints/shift.sdc, and as ``[[timing.port]]`` entries of the
   sign-off configuration, since the specification gives the scan ports no
   budget). The 1.0 ns is the source's hold requirement, because ``clk_scan``
   reaches a chain's first flop through its controller and a core tree,
