@@ -439,6 +439,37 @@ sooner after the edge can be taken a cycle early, which shifts every pattern
 of the chain by one bit. In capture the register port is worked on
 ``clk_scan`` and bounded like an asynchronous path.
 
+The shift figures of release 1.3 from sign-off's hold reports (r36), as times
+after the rising edge of ``clk_scan`` at the block's pin, give the level above
+what the budgets leave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers' mean ``clk_scan`` arrival
+     - ``scan_in`` must not change before
+     - earliest output change
+     - hold slack of ``scan_in`` with the 1.0 ns minimum
+   * - SS
+     - 300.0 ps
+     - 388.5 ps
+     - 338.5 ps (``scan_out[6]``)
+     - +911.5 ps
+   * - TT
+     - 223.1 ps
+     - 293.7 ps
+     - 241.4 ps
+     - +929.4 ps
+   * - FF
+     - 179.3 ps
+     - 238.2 ps
+     - 187.3 ps
+     - +941.1 ps
+
+The worst ``scan_in`` path at each corner is ``scan_in[23]`` into the SI pin of
+``u_mc.u_tracker.pre_ready[159]``.
+
 The tables below are release 1.2's. They come from sign-off's own timing
 reports of the ECO 2 layout in r29, the release run of release 1.2
 (``build/signoff-eco2/timing``), made by

@@ -592,7 +592,7 @@ in its window, so its four values are exact, and reads the registers again.
 Saturation at 0xFFFFF takes 2^20 lines, about 4 ms at the array's full rate,
 which no bench run can reach, and the bench may not preload the counter from
 inside the design. The counter module therefore has a unit bench,
-tests/eco1/traffic_count_tb.sv (``make eco1-saturation``): it runs each
+tests/traffic/traffic_count_tb.sv (``make saturation``; ``make eco1-saturation`` at ``v1.1``): it runs each
 counter up to one below, exactly at and past 0xFFFFF, copies at the ceiling
 with a line in the copy cycle, then 200,000 cycles of random lines, copies and
 resets against a model. It passes (5.77 million cycles, 5,028 copies, three
@@ -655,14 +655,14 @@ No bench run reaches 0xFFFFF, and the benches of the sign-off may not reach
 into the design: its design check refuses hierarchical references in the main
 bench, and its mutants run on a flattened netlist whose register names are
 gone. Two benches outside the sign-off therefore cover the flag when it is set
-(``make eco2-saturation``):
+(``make saturation``; ``make eco2-saturation`` at ``v1.2``):
 
-- The counter's unit bench (tests/eco1/traffic_count_tb.sv, patched) models
+- The counter's unit bench (tests/traffic/traffic_count_tb.sv) models
   ``held_overflow`` every cycle at full length (about 10 million cycles): a
   line in the copy cycle and in the cycle after it set nothing, a line lost in
   the cycle before the copy is held, and a line lost in the new interval,
   followed by a reset, clears the live flag and keeps the held one.
-- tests/eco2/hoki_nda_overflow_tb.sv runs the top level with the counter
+- tests/overflow/hoki_nda_overflow_tb.sv runs the top level with the counter
   register of rank-0 reads deposited at 0xFFFFF just before a chosen line, a
   preload that stands in for 2^20 lines (about 4 ms). The counter of rank-1
   writes, which a read batch leaves alone, is stamped with the cycle number,

@@ -3,19 +3,19 @@ hoki_nda,array_line_rate,0.969697
 hoki_nda,bench_lanes,8
 hoki_nda,bench_lines,384
 hoki_nda,bench_mac_cycles,1584
-hoki_nda,cell_area_um2,13057.9
+hoki_nda,cell_area_um2,13525.7
 hoki_nda,core_area_um2,29785.2
 hoki_nda,die_area_um2,31390.2
-hoki_nda,excepted_endpoints,37268
-hoki_nda,exceptions,53
-hoki_nda,hold_slack_ns,0.009315
+hoki_nda,excepted_endpoints,37805
+hoki_nda,exceptions,49
+hoki_nda,hold_slack_ns,0.009382
 hoki_nda,max_delays_ns,1
 hoki_nda,period_ns,1.1765
-hoki_nda,power_mw,114.303
-hoki_nda,setup_slack_ns,0.021545
-hoki_nda,synth_cells,80893
-hoki_nda,timed_endpoints,89902
-hoki_nda,wire_length_um,567279
+hoki_nda,power_mw,114.589
+hoki_nda,setup_slack_ns,0.020229
+hoki_nda,synth_cells,83030
+hoki_nda,timed_endpoints,91432
+hoki_nda,wire_length_um,594753
 hoki_nda_eco1,array_line_rate,0.969697
 hoki_nda_eco1,bench_lanes,8
 hoki_nda_eco1,bench_lines,384

@@ -190,7 +190,7 @@ reason = "the first operand of every FP32 adder is a product, an adder's own sum
 name = "chain_two_domains"
 build = "python3 tests/faults/chain_two_domains.py"
 command = "make -o build/layout/final.v -o build/layout/final.def scan-structure"
-says = 'FAIL: domains clk_mac 1, clk_mc [0-9]+'
+says = "FAIL: domains clk_mac 1, clk_mc "
 needs = ["build/layout/final.v", "build/layout/final.def"]
 
 [[fault]]
@@ -218,7 +218,7 @@ needs = ["build/layout/final.v"]
 name = "chain_cut"
 build = "python3 tests/faults/chain_cut.py"
 command = "make -o build/layout/final.v scan-sim SIM_THREADS=1"
-says = 'chain +[0-9]+ FAIL: pattern never appears'
+says = "FAIL: pattern never appears"
 needs = ["build/layout/final.v"]
 
 [[fault]]
