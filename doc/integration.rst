@@ -470,24 +470,23 @@ what the budgets leave:
 The worst ``scan_in`` path at each corner is ``scan_in[23]`` into the SI pin of
 ``u_mc.u_tracker.pre_ready[159]``.
 
-The tables below are release 1.2's. They come from sign-off's own timing
-reports of the ECO 2 layout in r29, the release run of release 1.2
-(``build/signoff-eco2/timing``), made by
+The tables below are release 1.3's. They come from sign-off's own timing
+reports of the layout in r36, its whole sign-off (``build/signoff/timing``),
+made by
 
 .. code-block:: text
 
-   python3 scripts/port_timing.py build/signoff-eco2/timing --run r29 \
-     --netlist build/eco2/layout/final.v \
-     --hidden 'capture:reg_*' --hidden 'rst_*_n'
+   python3 scripts/port_timing.py build/signoff/timing --run r36 \
+     --netlist build/layout/final.v --hidden 'capture:reg_*' --hidden 'rst_*_n' \
+     --hidden 'capture:rank0_rd_*' --hidden 'capture:rank1_rd_*'
 
 and pasted here unchanged. They are the evidence that the south-edge ports
-meet their delays at every corner. The worst internal paths of each mode, from
-the same run of the script, are in the run record of r29. Release 1.1's tables
-(r26) stand in this document at tag ``v1.1``, and release 1.0's (r22) at tag
-``v1.0``.
+meet their delays at every corner. Release 1.2's tables (r29) stand in this
+document at tag ``v1.2``, release 1.1's (r26) at ``v1.1`` and release 1.0's
+(r22) at ``v1.0``.
 
 The script reads three of sign-off's files in each mode and corner, and the
-netlist of the timed layout (``build/eco2/layout/final.v``):
+netlist of the timed layout (``build/layout/final.v``):
 
 - ``sta.tsv`` holds one row for each timed endpoint and path group (about 30,000
   a side), with the worst slack there and the start of that path. Output ports
@@ -504,34 +503,35 @@ netlist of the timed layout (``build/eco2/layout/final.v``):
   holds the five worst of the mode. Port paths appear there only when they are
   among those.
 
-Two groups are hidden in r29, both on setup:
+Four groups are hidden in r36, all on setup:
 
 - In capture the register port's inputs are bounded like the resets, and
   ``reg_req`` meets ``rst_reg_n`` (which acts directly in test mode) in the
   logic ahead of ``u_reg.req_in``. That flop's row starts at ``rst_reg_n``
-  (610.4 ps at SS, 739.4 ps at TT, 810.2 ps at FF; 646.1, 761.8 and 825.4 ps
-  in release 1.1), so the register port's own worst setup path in capture is
-  not on record at any corner.
+  (504.6 ps at SS, 675.2 ps at TT, 766.9 ps at FF), so the register port's own
+  worst setup path in capture is not on record at any corner.
+- In capture at SS, ``rank0_rd_valid`` and ``rank1_rd_valid`` meet
+  ``rst_mc_n`` ahead of ``u_mc.u_rd_capture.pin_valid[0]`` and ``[1]``, whose
+  rows start at ``rst_mc_n`` (358.3 and 418.6 ps), so the two read groups'
+  worst setup path at that corner is not on record. Their paths into those two
+  flops have at least that slack, and the groups' figures at TT and FF and in
+  func at every corner are on record.
 - The resets reach most registers through logic that other registers share.
   Their worst setup path is on record in shift and in capture at TT and FF,
   and hidden in func at every corner and in capture at SS. Their hold is not
   checked in any mode.
 
-Neither group faces the PHY, and every south-edge group has its figure at
-every corner in func and capture. In capture the resets act directly, so the
-worst path into ``accel_cmd[0]`` starts at ``rst_mc_n`` and is bounded at
-1.0 ns less the 470 ps output budget (104.4 ps of slack at SS, 104.6 ps in
-release 1.1 and 108.1 ps in release 1.0).
+In capture and shift the resets act directly, so the worst path into
+``accel_valid[0]`` starts at ``rst_mc_n`` and is bounded at 1.0 ns less the
+470 ps output budget (84.9 ps of slack at SS, 104.4 ps in release 1.2).
 
 A setup figure of about 5 ns on ``reg_*`` is the 4.5 ns budget in a 10 ns
-period. The least hold slack of a port, 7.1 ps at FF on ``reg_wdata[8]``
-(7.4 ps on the same port in release 1.1, 9.3 ps on ``reg_wdata[6]`` in release
-1.0), lies above the 5 ps margin that the flow's last hold repair keeps on extracted
-wires and below the 10 ps of the repair after the clock trees.
+period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
+(7.1 ps on ``reg_wdata[8]`` in release 1.2).
 
-.. Tables made by scripts/port_timing.py from run r29; do not edit by hand.
+.. Tables made by scripts/port_timing.py from run r36; do not edit by hand.
 
-.. list-table:: Port groups in func mode (r29), worst slack (ps)
+.. list-table:: Port groups in func mode (r36), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -545,65 +545,65 @@ wires and below the 10 ps of the repair after the clock trees.
      - Far register
    * - ``snoop_*``
      - SS
-     - 231.0
-     - ``snoop_row[67]``
-     - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 41.0
-     - ``snoop_valid[0]``
-     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
+     - 227.4
+     - ``snoop_row[32]``
+     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
+     - 54.1
+     - ``snoop_valid[1]``
+     - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 451.8
-     - ``rank0_rd_data[91]``
-     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 47.4
-     - ``rank0_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+     - 446.0
+     - ``rank0_rd_data[112]``
+     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
+     - 71.5
+     - ``rank0_rd_data[47]``
+     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
    * - ``rank1_rd_*``
      - SS
-     - 451.7
-     - ``rank1_rd_data[107]``
-     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 37.7
+     - 444.4
+     - ``rank1_rd_data[105]``
+     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
+     - 67.9
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - SS
-     - 515.1
-     - ``rank0_wr_data[111]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
-     - 115.4
-     - ``rank0_wr_data[230]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[230]$_DFF_P_``
+     - 511.6
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 111.2
+     - ``rank0_wr_data[68]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[68]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 501.1
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 116.1
-     - ``rank1_wr_data[230]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[230]$_DFF_P_``
+     - 517.3
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 111.1
+     - ``rank1_wr_data[188]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[188]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 246.8
-     - ``accel_cmd[0]``
+     - 235.8
+     - ``accel_valid[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 118.1
-     - ``accel_col[36]``
-     - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
+     - 109.8
+     - ``accel_col[24]``
+     - ``u_mc.u_issue.pin_col[24]$_DFF_P_``
    * - ``reg_*``
      - SS
-     - 5035.6
-     - ``reg_req``
-     - ``u_reg.req_in$_DFF_P_``
-     - 34.7
-     - ``reg_wdata[21]``
-     - ``u_reg.wdata_in[21]$_DFF_P_``
+     - 4969.2
+     - ``reg_rdata[25]``
+     - ``u_reg.reg_rdata[25]$_DFFE_PP_``
+     - 27.5
+     - ``reg_addr[1]``
+     - ``u_reg.addr_in[1]$_DFF_P_``
    * - scan and test
      - SS
-     - 726.7
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
+     - 779.9
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -617,65 +617,65 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - TT
-     - 328.1
-     - ``snoop_row[67]``
-     - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 23.6
-     - ``snoop_valid[0]``
-     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
+     - 324.5
+     - ``snoop_row[32]``
+     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
+     - 29.4
+     - ``snoop_valid[1]``
+     - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 548.8
-     - ``rank0_rd_data[91]``
-     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 25.8
-     - ``rank0_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+     - 543.8
+     - ``rank0_rd_data[112]``
+     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
+     - 38.9
+     - ``rank0_rd_data[47]``
+     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
    * - ``rank1_rd_*``
      - TT
-     - 548.7
-     - ``rank1_rd_data[107]``
-     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 20.0
+     - 542.7
+     - ``rank1_rd_data[105]``
+     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
+     - 40.6
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - TT
-     - 559.8
-     - ``rank0_wr_data[78]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 80.7
-     - ``rank0_wr_data[220]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[220]$_DFF_P_``
+     - 559.1
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 77.1
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 550.4
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 80.8
-     - ``rank1_wr_data[223]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
+     - 562.6
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 77.3
+     - ``rank1_wr_data[154]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[154]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 370.5
-     - ``accel_cmd[0]``
+     - 370.3
+     - ``accel_valid[0]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 82.5
-     - ``accel_col[36]``
-     - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
+     - 77.9
+     - ``accel_col[42]``
+     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
    * - ``reg_*``
      - TT
-     - 5091.3
-     - ``reg_ack``
-     - ``u_reg.reg_ack$_DFFE_PP_``
-     - 15.8
-     - ``reg_wdata[8]``
-     - ``u_reg.wdata_in[8]$_DFF_P_``
+     - 5029.3
+     - ``reg_rdata[19]``
+     - ``u_reg.reg_rdata[19]$_DFFE_PP_``
+     - 19.3
+     - ``reg_addr[1]``
+     - ``u_reg.addr_in[1]$_DFF_P_``
    * - scan and test
      - TT
-     - 814.5
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
+     - 855.7
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -689,65 +689,65 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - FF
-     - 376.9
-     - ``snoop_bank[19]``
-     - ``u_mc.u_snoop.pin_bank[19]$_DFF_P_``
-     - 14.6
-     - ``snoop_valid[0]``
-     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
+     - 374.6
+     - ``snoop_row[32]``
+     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
+     - 17.4
+     - ``snoop_valid[1]``
+     - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 597.6
-     - ``rank0_rd_data[91]``
-     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 15.3
-     - ``rank0_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+     - 594.3
+     - ``rank0_rd_data[112]``
+     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
+     - 19.4
+     - ``rank0_rd_data[47]``
+     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
    * - ``rank1_rd_*``
      - FF
-     - 597.6
-     - ``rank1_rd_data[107]``
-     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 11.5
-     - ``rank1_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+     - 593.5
+     - ``rank1_rd_data[105]``
+     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
+     - 21.4
+     - ``rank1_rd_data[214]``
+     - ``u_mc.u_rd_capture.pin_data[470]$_DFF_P_``
    * - ``rank0_wr_*``
      - FF
-     - 585.5
-     - ``rank0_wr_data[78]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 59.8
-     - ``rank0_wr_data[232]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[232]$_DFF_P_``
+     - 586.3
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 56.9
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 579.8
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 60.1
-     - ``rank1_wr_data[223]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
+     - 588.1
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 57.2
+     - ``rank1_wr_data[155]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[155]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 439.4
-     - ``accel_cmd[0]``
+     - 436.7
+     - ``accel_cmd[4]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 61.7
-     - ``accel_cmd[3]``
-     - ``u_mc.u_issue.pin_cmd[3]$_DFF_P_``
+     - 58.8
+     - ``accel_col[42]``
+     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
    * - ``reg_*``
      - FF
-     - 5117.7
-     - ``reg_req``
-     - ``u_reg.req_in$_DFF_P_``
-     - 7.1
-     - ``reg_wdata[8]``
-     - ``u_reg.wdata_in[8]$_DFF_P_``
+     - 5062.0
+     - ``reg_rdata[19]``
+     - ``u_reg.reg_rdata[19]$_DFFE_PP_``
+     - 11.8
+     - ``reg_wdata[5]``
+     - ``u_reg.wdata_in[5]$_DFF_P_``
    * - scan and test
      - FF
-     - 867.8
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
+     - 896.5
+     - ``scan_out[33]``
+     - ``u_mc.u_rd_capture.pin_data[506]$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -760,7 +760,7 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
      - 
 
-.. list-table:: Port groups in shift mode (r29), worst slack (ps)
+.. list-table:: Port groups in shift mode (r36), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -798,49 +798,49 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rank0_wr_*``
      - SS
-     - 868.7
-     - ``rank0_wr_data[111]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
-     - false path
-     - 
-     - 
+     - 9004.0
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 634.9
+     - ``rank0_wr_data[68]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[68]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 854.7
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - false path
-     - 
-     - 
+     - 9009.7
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 634.9
+     - ``rank1_wr_data[188]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[188]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 574.4
-     - ``accel_cmd[0]``
+     - 84.9
+     - ``accel_valid[0]``
      - ``rst_mc_n`` (port)
-     - false path
-     - 
-     - 
+     - 633.6
+     - ``accel_col[24]``
+     - ``u_mc.u_issue.pin_col[24]$_DFF_P_``
    * - ``reg_*``
      - SS
-     - 843.2
-     - ``reg_ack``
-     - ``u_reg.reg_ack$_DFFE_PP_``
-     - constant, false path
-     - 
-     - 
+     - 9088.9
+     - ``reg_rdata[25]``
+     - ``u_reg.reg_rdata[25]$_DFFE_PP_``
+     - 526.7
+     - ``reg_rdata[8]``
+     - ``u_reg.reg_rdata[8]$_DFFE_PP_``
    * - scan and test
      - SS
-     - 726.7
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
-     - constant, false path
-     - 
-     - 
+     - 779.9
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
+     - 508.5
+     - ``scan_out[6]``
+     - ``u_reg.addr_in[3]$_DFF_P_``
    * - ``rst_*_n``
      - SS
-     - 148.3
+     - 84.9
      - ``rst_mc_n``
-     - ``u_read_xfer.wr_gray[1]$_DFF_P_``
+     - ``accel_valid[0]`` (port)
      - false path
      - 
      - 
@@ -870,49 +870,49 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rank0_wr_*``
      - TT
-     - 909.9
-     - ``rank0_wr_data[111]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
-     - false path
-     - 
-     - 
+     - 9066.2
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 589.6
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 900.7
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - false path
-     - 
-     - 
+     - 9069.7
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 589.8
+     - ``rank1_wr_data[154]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[154]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 696.0
-     - ``accel_cmd[0]``
+     - 221.1
+     - ``accel_valid[0]``
      - ``rst_mc_n`` (port)
-     - false path
-     - 
-     - 
+     - 590.4
+     - ``accel_col[42]``
+     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
    * - ``reg_*``
      - TT
-     - 893.0
-     - ``reg_ack``
-     - ``u_reg.reg_ack$_DFFE_PP_``
-     - constant, false path
-     - 
-     - 
+     - 9127.3
+     - ``reg_rdata[19]``
+     - ``u_reg.reg_rdata[19]$_DFFE_PP_``
+     - 504.3
+     - ``reg_rdata[8]``
+     - ``u_reg.reg_rdata[8]$_DFFE_PP_``
    * - scan and test
      - TT
-     - 814.5
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
-     - constant, false path
-     - 
-     - 
+     - 855.7
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
+     - 488.3
+     - ``scan_out[6]``
+     - ``u_reg.addr_in[3]$_DFF_P_``
    * - ``rst_*_n``
      - TT
-     - 418.4
+     - 221.1
      - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
+     - ``accel_valid[0]`` (port)
      - false path
      - 
      - 
@@ -942,54 +942,54 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``rank0_wr_*``
      - FF
-     - 933.6
-     - ``rank0_wr_data[78]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - false path
-     - 
-     - 
+     - 9101.8
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 563.2
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 927.7
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - false path
-     - 
-     - 
+     - 9103.7
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 563.5
+     - ``rank1_wr_data[155]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[155]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 763.3
-     - ``accel_cmd[0]``
+     - 287.5
+     - ``accel_cmd[4]``
      - ``rst_mc_n`` (port)
-     - false path
-     - 
-     - 
+     - 565.1
+     - ``accel_col[42]``
+     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
    * - ``reg_*``
      - FF
-     - 921.2
-     - ``reg_ack``
-     - ``u_reg.reg_ack$_DFFE_PP_``
-     - constant, false path
-     - 
-     - 
+     - 9147.3
+     - ``reg_rdata[19]``
+     - ``u_reg.reg_rdata[19]$_DFFE_PP_``
+     - 491.8
+     - ``reg_rdata[8]``
+     - ``u_reg.reg_rdata[8]$_DFFE_PP_``
    * - scan and test
      - FF
-     - 867.8
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
-     - constant, false path
-     - 
-     - 
+     - 897.6
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
+     - 478.0
+     - ``scan_out[6]``
+     - ``u_reg.addr_in[3]$_DFF_P_``
    * - ``rst_*_n``
      - FF
-     - 555.1
+     - 287.5
      - ``rst_mc_n``
-     - ``u_mc.u_tracker.col_ready[369]$_SDFF_PP0_``
+     - ``accel_cmd[4]`` (port)
      - false path
      - 
      - 
 
-.. list-table:: Port groups in capture mode (r29), worst slack (ps)
+.. list-table:: Port groups in capture mode (r36), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -1003,52 +1003,52 @@ wires and below the 10 ps of the repair after the clock trees.
      - Far register
    * - ``snoop_*``
      - SS
-     - 231.0
-     - ``snoop_row[67]``
-     - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 41.0
-     - ``snoop_valid[0]``
-     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
+     - 227.4
+     - ``snoop_row[32]``
+     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
+     - 54.1
+     - ``snoop_valid[1]``
+     - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 451.8
-     - ``rank0_rd_data[91]``
-     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 47.4
-     - ``rank0_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+     - not in the reports
+     - 
+     - 
+     - 71.5
+     - ``rank0_rd_data[47]``
+     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
    * - ``rank1_rd_*``
      - SS
-     - 451.7
-     - ``rank1_rd_data[107]``
-     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 37.7
+     - not in the reports
+     - 
+     - 
+     - 67.9
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - SS
-     - 515.1
-     - ``rank0_wr_data[111]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[111]$_DFF_P_``
-     - 115.4
-     - ``rank0_wr_data[230]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[230]$_DFF_P_``
+     - 511.6
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 111.2
+     - ``rank0_wr_data[68]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[68]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 501.1
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 116.1
-     - ``rank1_wr_data[230]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[230]$_DFF_P_``
+     - 517.3
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 111.1
+     - ``rank1_wr_data[188]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[188]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 104.4
-     - ``accel_cmd[0]``
+     - 84.9
+     - ``accel_valid[0]``
      - ``rst_mc_n`` (port)
-     - 118.1
-     - ``accel_col[36]``
-     - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
+     - 109.8
+     - ``accel_col[24]``
+     - ``u_mc.u_issue.pin_col[24]$_DFF_P_``
    * - ``reg_*``
      - SS
      - not in the reports
@@ -1059,9 +1059,9 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - scan and test
      - SS
-     - 726.7
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
+     - 779.9
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -1075,52 +1075,52 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - ``snoop_*``
      - TT
-     - 328.1
-     - ``snoop_row[67]``
-     - ``u_mc.u_snoop.pin_row[67]$_DFF_P_``
-     - 23.6
-     - ``snoop_valid[0]``
-     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
+     - 324.5
+     - ``snoop_row[32]``
+     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
+     - 29.4
+     - ``snoop_valid[1]``
+     - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 548.8
-     - ``rank0_rd_data[91]``
-     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 25.8
-     - ``rank0_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+     - 543.8
+     - ``rank0_rd_data[112]``
+     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
+     - 38.9
+     - ``rank0_rd_data[47]``
+     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
    * - ``rank1_rd_*``
      - TT
-     - 548.7
-     - ``rank1_rd_data[107]``
-     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 20.0
+     - 542.7
+     - ``rank1_rd_data[105]``
+     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
+     - 40.6
      - ``rank1_rd_valid``
      - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_wr_*``
      - TT
-     - 559.8
-     - ``rank0_wr_data[78]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 80.7
-     - ``rank0_wr_data[220]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[220]$_DFF_P_``
+     - 559.1
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 77.1
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 550.4
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 80.8
-     - ``rank1_wr_data[223]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
+     - 562.6
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 77.3
+     - ``rank1_wr_data[154]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[154]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 226.0
-     - ``accel_cmd[0]``
+     - 221.1
+     - ``accel_valid[0]``
      - ``rst_mc_n`` (port)
-     - 82.5
-     - ``accel_col[36]``
-     - ``u_mc.u_issue.pin_col[36]$_DFF_P_``
+     - 77.9
+     - ``accel_col[42]``
+     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
    * - ``reg_*``
      - TT
      - not in the reports
@@ -1131,68 +1131,68 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - scan and test
      - TT
-     - 814.5
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
+     - 855.7
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
      - 
      - 
    * - ``rst_*_n``
      - TT
-     - 226.0
+     - 221.1
      - ``rst_mc_n``
-     - ``accel_cmd[0]`` (port)
+     - ``accel_valid[0]`` (port)
      - false path
      - 
      - 
    * - ``snoop_*``
      - FF
-     - 376.9
-     - ``snoop_bank[19]``
-     - ``u_mc.u_snoop.pin_bank[19]$_DFF_P_``
-     - 14.6
-     - ``snoop_valid[0]``
-     - ``u_mc.u_snoop.pin_valid[0]$_SDFF_PP0_``
+     - 374.6
+     - ``snoop_row[32]``
+     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
+     - 17.4
+     - ``snoop_valid[1]``
+     - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 597.6
-     - ``rank0_rd_data[91]``
-     - ``u_mc.u_rd_capture.pin_data[91]$_DFF_P_``
-     - 15.3
-     - ``rank0_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
+     - 594.3
+     - ``rank0_rd_data[112]``
+     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
+     - 19.4
+     - ``rank0_rd_data[47]``
+     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
    * - ``rank1_rd_*``
      - FF
-     - 597.6
-     - ``rank1_rd_data[107]``
-     - ``u_mc.u_rd_capture.pin_data[363]$_DFF_P_``
-     - 11.5
-     - ``rank1_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+     - 593.5
+     - ``rank1_rd_data[105]``
+     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
+     - 21.4
+     - ``rank1_rd_data[214]``
+     - ``u_mc.u_rd_capture.pin_data[470]$_DFF_P_``
    * - ``rank0_wr_*``
      - FF
-     - 585.5
-     - ``rank0_wr_data[78]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[78]$_DFF_P_``
-     - 59.8
-     - ``rank0_wr_data[232]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[232]$_DFF_P_``
+     - 586.3
+     - ``rank0_wr_data[20]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
+     - 56.9
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 579.8
-     - ``rank1_wr_valid``
-     - ``u_mc.u_wr_stage.rank1_wr_valid$_SDFF_PP0_``
-     - 60.1
-     - ``rank1_wr_data[223]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[223]$_DFF_P_``
+     - 588.1
+     - ``rank1_wr_data[29]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
+     - 57.2
+     - ``rank1_wr_data[155]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[155]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 293.3
-     - ``accel_cmd[0]``
+     - 287.5
+     - ``accel_cmd[4]``
      - ``rst_mc_n`` (port)
-     - 61.7
-     - ``accel_cmd[3]``
-     - ``u_mc.u_issue.pin_cmd[3]$_DFF_P_``
+     - 58.8
+     - ``accel_col[42]``
+     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
    * - ``reg_*``
      - FF
      - not in the reports
@@ -1203,22 +1203,22 @@ wires and below the 10 ps of the repair after the clock trees.
      - 
    * - scan and test
      - FF
-     - 867.8
-     - ``scan_out[9]``
-     - ``u_mac.u_reduce.g_pair[0].u_add.sum[27]$_DFF_P_``
+     - 896.5
+     - ``scan_out[33]``
+     - ``u_mc.u_rd_capture.pin_data[506]$_DFF_P_``
      - constant, false path
      - 
      - 
    * - ``rst_*_n``
      - FF
-     - 293.3
+     - 287.5
      - ``rst_mc_n``
-     - ``accel_cmd[0]`` (port)
+     - ``accel_cmd[4]`` (port)
      - false path
      - 
      - 
 
-.. list-table:: Ports without data timing (r29)
+.. list-table:: Ports without data timing (r36)
    :header-rows: 1
    :widths: 20 30
 
@@ -1234,7 +1234,6 @@ wires and below the 10 ps of the repair after the clock trees.
      - clock
    * - ``snoop_col[43:0]``
      - not connected inside
-
 
 Views
 -----
@@ -1320,3 +1319,7 @@ Release 1.2's views are built in the same way from the ECO 2 layout by
 at most 10.64 ps, 1.19% of the path, with the model the slower. Each of the six Liberty models
 is written in a session of its own with one corner loaded, so that the fast
 model never takes the slow corner's clock-to-output.
+
+Release 1.3's views are built by ``make views`` from its own layout and checked
+by ``make check-views``. On the layout of r36 their 636 arcs differ from the
+flat block by at most 1.77 ps, 0.21% of the path.
