@@ -28,3 +28,9 @@ r27,2026-12-23,work tree of 5e28396 (ECO 2; first whole sign-off),whole sign-off
 r28,2026-12-23,7b97f1b (clean clone),"whole sign-off of the three configurations side by side with release bars; release 1.1's ended for memory, 1.0 and 1.2 SIGNOFF PASS",21.5,0.0,6.3,0,0,16773,81993
 r29,2026-12-23,fb7ac59 (release 1.2; clean clone),whole sign-off of the three configurations in turn with release bars,21.5,0.0,6.3,0,0,16773,81993
 r30,2026-12-23,9cbd6bb (clean clone; empty HOME),CI (.ci/run): benches with mutants and coverage; flow through detailed placement; early checks of the three configurations,,,,,,,
+r31,2026-12-23,5e2e7f6 with the line_rate bench run,bench runs: line rate at d = 512 and 1024 on LANES 8 7 6 (bisection on RATE),,,,,,,
+r32,2026-12-23,release 1.2 RTL (6187a74) and 493fe81,bench runs write_skip and capture_cold and the controller bench before and after the mends,,,,,,,
+r33,2026-12-23,6187a74 to 5e2e7f6 (new layouts of the merged RTL),final layout; trial whole sign-off of 5e2e7f6 (SIGNOFF FAIL: crossings slack sdc faults record),-4423.7,,,0,0,,81758
+r34,2026-12-23,493fe81 to the +470 ps shift output minimum,final layouts; whole sign-off of 493fe81 stopped at slack (-71.8 ps),-71.8,,,0,0,,83043
+r35,2026-12-23,a46bb05 (clean clone; empty HOME),CI (.ci/run) 1661 s exit 0,,,,,,,
+r36,2026-12-23,45e2ae7 sources (work tree),whole sign-off with --record (SIGNOFF FAIL: faults),20.2,0.0,9.4,0,0,13525.7,83030
