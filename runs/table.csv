@@ -34,3 +34,4 @@ r33,2026-12-23,6187a74 to 5e2e7f6 (new layouts of the merged RTL),final layout; 
 r34,2026-12-23,493fe81 to the +470 ps shift output minimum,final layouts; whole sign-off of 493fe81 stopped at slack (-71.8 ps),-71.8,,,0,0,,83043
 r35,2026-12-23,a46bb05 (clean clone; empty HOME),CI (.ci/run) 1661 s exit 0,,,,,,,
 r36,2026-12-23,45e2ae7 sources (work tree),whole sign-off with --record (SIGNOFF FAIL: faults),20.2,0.0,9.4,0,0,13525.7,83030
+r37,2026-12-24,3b4f20d (release 1.3; clean clone),whole sign-off with release bars (SIGNOFF FAIL: faults; own checks fail on the PHY window),20.2,0.0,9.4,0,0,13525.7,83030

@@ -10,147 +10,140 @@ multiply and FP32 accumulate at 1 GHz that compute the full gradient of
 variance-reduced logistic regression; the gradient goes back to DRAM as
 accelerator writes.
 
-![Release 1.2 layout: the 42 spare cells that ECO 2 uses in magenta, the free spares in cyan, the rest of release 1.1 pale by owner (command path blue, array orange, register port green, crossings purple, the PHY-facing clock spine red), macros black](doc/img/layout_eco2.png)
+![Release 1.3 layout: cells by owner (command path blue, array orange, register port green, crossings purple, the PHY-facing clock spine red), macros black](doc/img/layout.png)
 
-Release 1.2 is release 1.1 with ECO 2, a metal-only revision: ``ID[7:0]``
-becomes the revision field (0x02) and bit 31 of the traffic counter registers
-0x00C to 0x00F becomes ``COUNT_OVERFLOW``, which tells software that the
-interval it reads lost a line to a saturated counter (doc/interface.rst). The
-change is made in wires and vias alone on release 1.1's routed layout, with 42
-of ECO 1's spare cells: no cell is added, removed, moved or resized.
-Release 1.2 is commit `fb7ac59`, tagged `v1.2`. Its release run, r29,
-rebuilt the three layouts from a clean clone and gave SIGNOFF PASS under the
-release bars for release 1.0's, 1.1's and 1.2's configurations, and the
-project's own checks passed on all three layouts
-([runs/r29_release_1_2.rst](runs/r29_release_1_2.rst)). Release 1.1 is commit
-`8247cda`, tagged `v1.1` (runs/r26, its layout in doc/img/layout_eco1.png),
-and release 1.0 is commit `228968c`, tagged `v1.0` (runs/r22,
-doc/img/layout.png). The team that places the block finds the outline, pins,
-power, clocks, resets, port timing and views, and what each release changes,
-in [doc/integration.rst](doc/integration.rst).
+Release 1.3 is release 1.2's function with three mends, laid out anew from its
+RTL: a write-back whose operation will be skipped no longer leaves the
+gradient stream in the array, the clock controllers give their capture pulses
+from any power-up state of ``clk_scan``'s flops, and in shift ``scan_in`` and
+the strobed outputs carry real input and output delays, so hold at the scan
+ports is checked at every corner. ``ID`` reads 0x4E44_4103
+(doc/interface.rst, doc/plan.rst section Release 1.3). The sources in rtl/ and
+tb/ are release 1.0's with both ECOs' patches applied, so the block is one
+design again. Release 1.3 is commit `3b4f20d`. It is not signed off: its
+release run r37 gave SIGNOFF FAIL with 29 checks passing, the faults check failing only because its window fault cannot be judged while the window misses, and the PHY-facing clock window misses by 0.7 ps
+at one leaf (Status below).
+
+Release 1.2 is commit `fb7ac59`, tagged `v1.2` (runs/r29, SIGNOFF PASS), the
+metal-only ECO 2 on release 1.1; release 1.1 is `8247cda`, tagged `v1.1`
+(runs/r26), release 1.0 with ECO 1; release 1.0 is `228968c`, tagged `v1.0`
+(runs/r22). The ECO stages (flow/eco1_*.tcl, flow/eco2_*.tcl,
+scripts/eco_patch.py, scripts/eco2_patch.py and the others), their patches in
+eco/ and their sign-off configurations signoff/hoki_nda_eco1.toml and
+signoff/hoki_nda_eco2.toml stay in the tree, outside the build and CI, and run
+at tag `v1.2`. The team that places the block finds the outline, pins, power,
+clocks, resets, port timing and views, and what each release changes, in
+[doc/integration.rst](doc/integration.rst).
 
 | document | contents |
 |---|---|
-| [doc/interface.rst](doc/interface.rst) | ports, commands, DRAM timing, operations, batches, issue rules, arithmetic, registers (the traffic counters from release 1.1, the revision and COUNT_OVERFLOW from 1.2), resets |
-| [doc/plan.rst](doc/plan.rst) | units, clocks and modes, pipeline, floorplan, clock trees, scan, derived sizes, ECO 1, ECO 2 with the spare inventory |
+| [doc/interface.rst](doc/interface.rst) | ports, commands, DRAM timing, operations, batches, issue rules, arithmetic, registers (the traffic counters from release 1.1, the revision and COUNT_OVERFLOW from 1.2), resets, test modes |
+| [doc/plan.rst](doc/plan.rst) | units, clocks and modes, pipeline, floorplan, clock trees, scan, derived sizes, ECO 1, ECO 2 with the spare inventory, release 1.3 |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration: outline, pin order, power, clocks, resets, port timing at every corner, views |
-| [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the run that covers each, ECO 1 and ECO 2 included |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the run that covers each, ECO 1, ECO 2 and release 1.3 included |
 | [doc/models.rst](doc/models.rst) | the Murphi models of the tracker and issue pipeline |
 | [doc/verification.rst](doc/verification.rst) | the testbench, its runs, the gate-level checks, the planted faults and what they check |
-| [eco/](eco/) | the RTL and testbench patches of ECO 1 and ECO 2, and ECO 1's list of spare flops |
+| [eco/](eco/) | the RTL and testbench patches of ECO 1 and ECO 2 and ECO 1's list of spare flops, which apply at `v1.0` and run at `v1.2` |
 | [runs/](runs/) | run table and records |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and the step each runs |
 
 ## Targets and results
 
-Figures are those of release 1.2's layout in r29, the release run of commit
-`fb7ac59`, unless another run is named; release 1.1's figure follows
-(r26, and its configuration in r29, which gave the same). Timing and drop are
-sign-off's own, on its extraction, at every corner. Every figure that the SRAM
-macros bound rests on their typical-only Liberty and is an estimate.
+Figures are those of release 1.3's layout in r37, the release run of commit
+`3b4f20d` (the same layout and figures as r36, its whole sign-off with `--record` on the work tree),
+unless another run is named; release 1.2's figure follows (r29). Timing and
+drop are sign-off's own, on its extraction, at every corner. Every figure that
+the SRAM macros bound rests on their typical-only Liberty and is an estimate.
 
-| target | limit | release 1.2 | release 1.1 | run |
+| target | limit | release 1.3 | release 1.2 | run |
 |---|---|---|---|---|
-| functional and capture setup, SS, 5% OCV, uncertainties | met | +21.5 ps | +21.5 ps | r29 |
-| hold, FF, every mode | met | +6.3 ps (the counters' scan link, whose leaf took the live flag's flop) | +6.5 ps | r29 |
-| shift setup | met | +148.3 ps (SS; new wires' coupling on the ``rst_mc_n`` buffer tree, runs/r27) | +148.7 ps | r29 |
-| south-edge ports at SS, TT and FF | their stated delays | met in every mode | met | r29, doc/integration.rst |
-| crossings bound | 1.0 ns, `set_max_delay -ignore_clock_latency` | met in every mode; crossings check 19 of 19 (the held overflow flag one more) | 18 of 18 | r29 |
-| clk_mc insertion at the 1,298 PHY-facing registers, SS, derates | 300 to 350 ps | early 300.0 to 302.3, late 347.0 to 350.0 ps; none outside; no register moved against release 1.1 | the same ends | r29, `make check-clocks-signoff-eco2 check-arrivals-eco2` |
-| ECO 2: base layers, cells | metal only; none added, removed, moved or resized | 0, 0, 0, 0; the GDS differs from release 1.1's on M2 to M7 and vias alone | | r29, frozen check, goals, `make check-gds-eco2` |
-| ECO 2: nets rerouted | at most 150 (own target) | 83 | | r29, frozen check and goals |
-| ECO 2: spares | from ECO 1's islands outside the I/O band | 39 gates and 3 flops in 9 islands; 358 left outside the band | | r29, `make check-spares-eco2`, doc/plan.rst |
-| frozen paths against release 1.1 | the 20 worst of each clock and of shift from ``rst_mc_n`` within 0.5 ps | clk_mc, clk_mac, clk_reg within 0.2 ps, shift within 0.45 ps | | r29, `make compare-paths-eco2` |
-| clk_mac insertion | at most 350 ps | 312.7 ps (latest late) | 312.7 ps | r29, `make check-clocks-eco2` |
-| skew per domain (spread of mean arrivals) | at most 80 ps | clk_mc 36.0, clk_mac 15.5, clk_reg 8.0 ps | the same | r29 |
-| static IR drop, SS, 2 mW per macro | 3% per rail | 1.65% (estimate) | 1.65% | r29 |
-| routing, LVS | no marker, no class beyond a stock block's | router check 6 of 6, LVS 7 of 7 | the same | r29 |
-| constraints audit | clocks, sdc, constrained, exceptions | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 15 of 15 | the same | r29 |
-| DRC | no class beyond a stock block's | pass, 3 of 3 (the deck on a draw of the die's windows) | pass | r29 |
-| outline and pins | 2:1, long edge south, die at most 31,400 um2; kept by the ECOs | 250.56 x 125.28 um (31,390 um2); pins, pin order and outline 0 changes | the same | r29, frozen check |
-| cells | about 50,000 (ceiling 100,000) | 81,993 synthesized (the doubly patched RTL), 95,818 placed | 82,931 and 95,818 | r29 |
-| starting utilization | 52% | 51.5% at floorplan, 56.3% placed | the same | r29, `make check-layout-eco2` |
-| Vt mix | SLVT at most 32% | SLVT 3.1% | 3.1% | r29 |
-| scan chains | at most 400 flops, one domain a chain | 40 chains, 14,459 flops, longest 400; flushed at gate level | 14,456 flops | r29, `make eco2-netlist-checks` |
-| four-state reset simulation | no control output unknown after reset | pass | pass | r29 |
-| clock controller simulation, final netlist | two pulses a trigger, no short pulse | pass | pass | r29 |
-| gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | 24 of 24 | r29 |
-| COUNT_OVERFLOW when set | each case of the specification | pass: the counter's unit bench at full length, and the preloaded top-level bench (lost lines before, in and after a copy cycle, across each reset) | | r29, `make eco2-saturation` |
-| sustained line rate at d = 256, operations whose banks are closed when they start | at least 0.95 | 0.970 (0.904 to 0.920 when every operation changes the row of its banks) | 0.970 | r29, bench `workload`; r31 for the row change |
-| line rate at d = 512 and 1,024 through paced reads | one line every 4 clk_mac cycles with 8 lanes, scaling with LANES (4.57 with 7, 5.33 with 6) | **not met**: d = 512 at 7.17, 7.92 and 8.60 cycles a line with 8, 7 and 6 lanes (RATE 42, 38 and 35, DEPTH 2); d = 1,024 at 301 cycles a line on every LANES (RATE 1) | | r31, bench `line_rate` |
-| coverage, release bars (main bench alone) | 90% of lines and branches | 99.63% and 99.64% (the line that sets the live flag among the misses) | 99.75% and 99.76% | r29 |
-| mutants, release bars (main bench alone) | 85% of all, 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | r29 |
-| own checks planted as faults | each fails on its bad input | 9 of 9 | 8 of 8 | r29, faults check |
-| timing models against the flat block | 1 ps or 0.5%, 2% where slower | 628 arcs, largest 10.64 ps (1.19%, the model the slower) | 9.04 ps (1.21%) | r29, `make check-views-eco2` |
-| power, workload, SS | | 114.3 mW (estimate) | 114.3 mW | r29 |
+| functional and capture setup, SS, 5% OCV, uncertainties | met | +20.2 ps | +21.5 ps | r37 |
+| hold, FF, every mode | met | +9.4 ps | +6.3 ps | r37 |
+| shift setup | met | +84.9 ps (SS; the resets' 1.0 ns bound less the strobe's 470 ps) | +148.3 ps (outputs bounded at 1.0 ns alone) | r37 |
+| hold at the scan ports in shift | checked at every corner | ``scan_in`` +911.5 ps at SS with its 1.0 ns minimum, so the source must hold it 388.5 ps after the pin's edge at SS (238.2 ps at FF); outputs change no sooner than 338.5 ps after the edge at SS (187.3 ps at FF) | not checked (cut) | r37, doc/integration.rst |
+| south-edge ports at SS, TT and FF | their stated delays | met in every mode | met | r37, doc/integration.rst |
+| crossings bound | 1.0 ns, `set_max_delay -ignore_clock_latency` | met in every mode; crossings check 18 of 18 | 19 of 19 | r37 |
+| clk_mc insertion at the 1,298 PHY-facing registers, SS, derates | 300 to 350 ps | **not met**: early 299.3 to 301.6, late 347.8 to 350.0 ps, 66 registers below 300 ps, all on one leaf's group (signoff/pending) | early 300.0 to 302.3, late 347.0 to 350.0 ps | r34, `make check-clocks`; the same on sign-off's SPEF, r37, `make check-clocks-signoff` |
+| clk_mac insertion | at most 350 ps | 308.6 ps (latest late) | 312.7 ps | r34, `make check-clocks` |
+| skew per domain (spread of mean arrivals) | at most 80 ps | clk_mc 31.7, clk_mac 15.1, clk_reg 4.1 ps | 36.0, 15.5, 8.0 ps | r34, `make check-clocks` |
+| static IR drop, SS, 2 mW per macro | 3% per rail | 1.64% VDD, 1.62% VSS (estimate) | 1.65% | r37 |
+| routing, LVS | no marker, no class beyond a stock block's | router check 6 of 6, LVS 7 of 7 | the same | r37 |
+| constraints audit | clocks, sdc, constrained, exceptions | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 18 of 18 | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 15 of 15 | r37 |
+| DRC | no class beyond a stock block's | pass, 3 of 3 (the deck on a draw of the die's windows) | pass | r37 |
+| outline and pins | 2:1, long edge south, die at most 31,400 um2 | 250.56 x 125.28 um (31,390 um2); pins and pin order from the same scripts | the same | r37, `make check-layout` |
+| cells | about 50,000 (ceiling 100,000) | 83,030 synthesized, 98,033 placed | 81,993 and 95,818 | r34 |
+| starting utilization | 52% | 52.4% at floorplan, 57.1% placed | 51.5% and 56.3% | r34, `make check-layout` |
+| Vt mix | SLVT at most 32% | SLVT 3.5% | 3.1% | r34 |
+| scan chains | at most 400 flops, one domain a chain | 40 chains, 14,466 flops, longest 366; flushed at gate level | 14,459 flops, longest 400 | r34, `make netlist-checks` |
+| four-state reset simulation | no control output unknown after reset | pass | pass | r34 |
+| clock controller simulation, RTL and final netlist | two pulses a trigger, no short pulse, also with ``clk_scan`` never run since power-up | pass on both (52 pulse pairs a domain, 26 mode switches) | pass on the netlist; the RTL run did not compile, and no run started from stale scan-side flops | r34, `make occ-sim occ-netlist` |
+| skipped write-back, capture from power-up | as specified | bench ``write_skip`` and ``capture_cold`` pass | both fail | r32, r37 |
+| gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | 24 of 24 | r37 |
+| COUNT_OVERFLOW when set | each case of the specification | pass: the counter's unit bench at full length, and the preloaded top-level bench | pass | r34, `make saturation` |
+| sustained line rate at d = 256, operations whose banks are closed when they start | at least 0.95 | 0.970 (0.904 to 0.920 when every operation changes the row of its banks) | 0.970 | r37, bench `workload`; r31 for the row change |
+| line rate at d = 512 and 1,024 through paced reads | one line every 4 clk_mac cycles with 8 lanes, scaling with LANES (4.57 with 7, 5.33 with 6) | **not met**: d = 512 at 7.17, 7.92 and 8.60 cycles a line with 8, 7 and 6 lanes (RATE 42, 38 and 35, DEPTH 2); d = 1,024 at 301 cycles a line on every LANES (RATE 1) | the same | r31, bench `line_rate` |
+| coverage, release bars (main bench alone) | 90% of lines and branches | 99.6% and 99.6% | 99.63% and 99.64% | r37 |
+| mutants, release bars (main bench alone) | 85% of all, 70% in control | 90.0% of all, 90.0% in control; survivors 0, 90 and 101 | 28 of 30, 18 of 20 | r37 |
+| own checks planted as faults | each fails on its bad input | 5 of 6: weak_phy_leaf is not judged, since the window check fails on the clean layout | 9 of 9 | r37, faults check |
+| timing models against the flat block | 1 ps or 0.5%, 2% where slower | 636 arcs, largest 1.77 ps (0.21%) | 628 arcs, 10.64 ps (1.19%) | r34, `make check-views` |
+| power, workload, SS | | 114.6 mW (estimate) | 114.3 mW | r37 |
 
 ## Status
 
-Release 1.2 is signed off: r29 gave SIGNOFF PASS for the three configurations
-under the release bars, with the outline goal, the ECOs' own goals and the
-planted faults, and the own checks passed on the three layouts. No check of a
-whole run is pending. signoff/pending holds four rows, two for each ECO's
-early check on its synthesized netlist, which has no scan chains yet (below).
-The commits after `fb7ac59` change documents and records only. A first
-try, r28 on `7b97f1b`, ran the three sign-offs side by side at four cores each;
-they outgrew the machine's 48 GB and the kernel ended release 1.1's, so from
-`fb7ac59` the whole sign-off runs them one after the other
-([runs/r28_release_trial_memory.rst](runs/r28_release_trial_memory.rst)).
+Release 1.3 is not signed off. Its release run r37, from a clean clone of `3b4f20d` with an empty build folder (`make -j 5 signoff SIGNOFF_FLAGS=--release NUM_CORES=8`, 3,698 s), rebuilt the layout with r36's final DEF checksum (SHA-256 prefix 900c5ddb) and gave SIGNOFF FAIL: 29 checks passed, record 19 of 19 included, and faults failed on one item, because the fault planted for the window check cannot be judged while that check fails on the clean layout. The own checks passed but the window. The PHY-facing clock window, an
+own check, misses: the registers of one leaf of the ``clk_mc`` spine
+(``clk_mc_leaf_4_1``) arrive about 0.7 ps early as a group, and the spine trim
+ends at a least room of -0.58 ps. signoff/pending holds that row.
 
 Closed in this state:
 
-- Release 1.0 as signed off in r22, and release 1.1 as signed off in r26. Their
-  sources, patches, constraints and flow are unchanged, and in r29 a clean
-  clone rebuilt both final DEFs with r26's checksums.
-- ECO 2 (doc/plan.rst, ECO 2): the specification of the revision and the flag,
-  the second pair of patches in eco/, and scripted stages from release 1.1's
-  final database (`make eco2`): the changed cones cut at nets that release
-  1.1's layout already has, each proved by a solver, mapped onto the spare
-  types and placed on the nearest free spares outside the I/O band; the three
-  flops on existing core leaves and in chains of their own domain; every
-  unchanged net held as special wiring while the 83 changed nets route;
-  extraction with sign-off's extractor and GDS.
-- The own checks on the three layouts. ECO 2's configuration plants nine
-  faults in its layout's files, its own (a used spare input back on its tie)
-  among them, and each fails its check (r29). The GDS check and the path
-  comparison against release 1.1 were seen to fail on release 1.0 against
-  1.1 (runs/r27).
-- The cause of release 1.1's shift-path loss (+157.9 to +148.7 ps): a new
-  load on the ``rst_mc_n`` port buffer's net and coupling from ECO 1's new
-  wires on its buffer tree (runs/r27).
-- CI runs the three benches with mutants and coverage, the two ECOs' early
-  checks and the ECO benches outside sign-off, beside release 1.0's steps.
-  On a clean clone of `9cbd6bb` (release 1.2 with its records) with an empty
-  HOME, `.ci/run` took 1,181 s and exited 0 (r30; 1,138 s on `7b97f1b`).
+- The three mends of release 1.3 (doc/plan.rst, Release 1.3), each with a
+  bench run that fails on release 1.2's RTL and passes now (runs/r32): a
+  write-back whose operation will be skipped gets no gradient
+  (``write_skip``), the controllers' scan-side flops are cleared without a
+  clock (``capture_cold`` and the controller bench from stale flops), and the
+  shift ports have input and output delays with true minimums, so sign-off
+  checks hold there at every corner.
+- A review of the first mends worked cases in simulation and found six faults,
+  each mended before layout (doc/design_review.rst, R1 to R6).
+- The array's line rate at d = 512 and 1,024 through paced reads is listed as
+  not met, with the rates reached and the RATE and DEPTH software must use
+  (doc/interface.rst, Array; runs/r31).
+- The specification's points that a host, driver or bench had to guess, and
+  RATE for 7 and 6 lanes (doc/interface.rst).
+- CI on a clean clone of `a46bb05` with an empty HOME: `.ci/run` took 1,661 s
+  beside a whole sign-off and exited 0 (r35).
 
 Open:
 
-- Hold is +6.3 ps, 0.15 ps below release 1.1's. The live flag's flop hangs on
-  the leaf that clocks ``count[35]``; a leaf without counter flops would give
-  the 0.15 ps back, and it was left since hold meets.
-- The PHY window holds with under 0.03 ps of room at both ends, release 1.0's
-  room; ECO 2 moved no register.
-- The sign-off benches cannot set ``COUNT_OVERFLOW``: 2^20 lines take about
-  4 ms, and they may not preload a counter, since the design check refuses
-  hierarchical references and the mutants run on a flattened netlist. The
-  flag when set is covered by the unit bench and a preloaded top-level bench
-  outside sign-off (`make eco2-saturation`), whose mutants do not count; the
-  line that sets the live flag is the one line that sign-off's coverage misses.
-- The ECOs' early checks run on their synthesized netlists, where the scan
-  chains do not exist yet, so two rows of signoff/pending stand for each. The
-  whole runs check the same items on the layouts.
-- Under the release bars mutants 0, 9, 90 and 101 (release 1.1's) survive, none in the logic of
-  either ECO (doc/verification.rst).
+- The PHY window (above and signoff/pending). A change of leaf size moves the
+  routed wires again, and no threshold flavour of the leaf's tap with the
+  best flavour of each of its leaves gives more room on the held wires (r34).
+- The line rate at d = 512 and 1,024 (above).
+- Release 1.3 has no spare cells; a metal-only change would first need spares
+  placed by the flow.
+- No bench run covers a push while ``scan_en`` holds the queue in functional
+  mode, or a push after ``rst_reg_n`` cuts a waiting ``ARM_WRITE``
+  (doc/design_review.rst, R4 and R5); both were found by a review bench
+  outside the tree and mended.
+- The benches start ``test_mode`` and ``scan_en`` at 1 and lower them at 1 ps,
+  since an RTL flop cleared by a pin held low from time 0 sees no clear edge;
+  ``capture_cold`` fails on release 1.2 only where flops power up at 1
+  (runs/r32).
+- The sign-off benches cannot set ``COUNT_OVERFLOW`` (2^20 lines take about
+  4 ms, and they may not preload a counter); `make saturation` covers it
+  outside sign-off, and the line that sets the live flag is one that
+  sign-off's coverage misses.
+- Under the release bars mutants 0, 90 and 101 survive (doc/verification.rst).
 - The DRC deck runs on a draw of the die's windows in each run; windows that no
   draw reached were not checked.
 - The timing models leave out the crossings' path exceptions, which their
   writer drops, so they may be tighter than the block. The views are not
   committed (doc/integration.rst, Views).
 - LANES of 6 and 7 are built and checked by the unit bench and the top-level
-  bench at 6, but not carried through layout, coverage or mutants (r10).
-- Release 1.0's flow counts its port budgets from a memory's clock pin, where
-  sign-off counts from a register near the mean arrival. ECO 1's repair counts
-  them as sign-off does, but release 1.0's stages are frozen.
+  bench, but not carried through layout, coverage or mutants (r10, r31).
+- The flow counts its port budgets from a memory's clock pin, where sign-off
+  counts from a register near the mean arrival.
 
 ## Use
 
@@ -161,23 +154,19 @@ signs the design off.
 | command | does |
 |---|---|
 | `bash .ci/run` | what CI runs: `make ci` |
-| `make ci` | bench and mutants through sign-off, the flow through detailed placement, equivalence with the RTL, early sign-off and the floorplan check; each ECO's bench, mutants and coverage, its early check and its benches outside sign-off |
+| `make ci` | bench, mutants and coverage through sign-off, the flow through detailed placement, equivalence with the RTL, early sign-off, the floorplan check, the saturation benches and the RTL controller bench |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, scan stitch, detailed placement |
 | `make gds final` | clock trees, global and detailed routing, repair on extracted wires (functional and shift), the spine trim on the routed database, fillers, extraction, the final DEF, netlist and GDS |
-| `make signoff` | the three layouts to GDS and their views, the whole sign-off of release 1.0's, 1.1's and 1.2's configurations one after the other, then the project's own checks on the three layouts; `SIGNOFF_FLAGS=--release` gives the release bars |
+| `make signoff` | the layout to GDS and its views, the whole sign-off, then the project's own checks; `SIGNOFF_FLAGS=--release` gives the release bars |
 | `make views` | the hand-off views: a Liberty model per mode at the slow and fast corners, the LEF abstract, the pin order and the constraints of each mode, with the GDS, netlist and SPEF, in build/layout/views |
-| `make netlist-checks check-layout check-clocks` | the own checks: scan shift, reset from unknown, clock controllers and chains on the final netlist; floorplan, scan and Vt targets; insertion window and skew on the extracted layout |
+| `make occ-sim netlist-checks check-layout check-clocks` | the own checks: the controller bench on the RTL; scan shift, reset from unknown, clock controllers and chains on the final netlist; floorplan, scan and Vt targets; insertion window and skew on the extracted layout |
 | `make check-clocks-signoff check-views` | the window and skew on sign-off's own SPEF, after a whole sign-off; the timing models and constraints of the views against the flat block |
-| `make eco1 eco1-gds eco1-views` | ECO 1 on release 1.0's final database: synthesis of the patched sources, the netlist edits and spare islands, placement of new cells, routing with the held clock nets, repair, the trim's Vt-only pass when needed, fillers, extraction, GDS and views, in build/eco1 |
-| `make eco1-netlist-checks check-layout-eco1 check-clocks-eco1 check-views-eco1` | the own checks on the ECO's layout |
-| `make check-arrivals-eco1` | the 1,298 PHY-facing arrivals of the ECO against release 1.0's, register by register |
-| `make eco1-saturation` | the traffic counter's unit bench, saturation included |
-| `make eco2 eco2-gds eco2-views` | ECO 2 on release 1.1's final database: synthesis of the doubly patched sources, the patch mapped onto spares, the spare edits, routing with every unchanged net held, extraction, GDS and views, in build/eco2 |
-| `make eco2-netlist-checks check-spares-eco2 check-gds-eco2 check-layout-eco2 check-clocks-eco2 check-views-eco2` | the own checks on the ECO 2 layout, the spare mapping and the GDS's layers against release 1.1 |
-| `make check-arrivals-eco2 compare-paths-eco2` | the PHY-facing arrivals and the worst paths of release 1.2 against release 1.1's |
-| `make eco2-saturation` | the counter's unit bench and the preloaded top-level bench of COUNT_OVERFLOW |
-| `make picture picture-eco1 picture-eco2` | the layout pictures of release 1.0, 1.1 and 1.2 |
+| `make saturation` | the traffic counter's unit bench and the preloaded top-level bench of COUNT_OVERFLOW |
+| `make picture` | the layout picture |
 | `make model` | the two Murphi models (outside CI) |
+
+The ECO stages of releases 1.1 and 1.2 (`make eco1`, `make eco2` and their
+checks) run at tag `v1.2`.
 
 `build/` holds every generated file and is never committed; a stage reruns
 when the content of its inputs changes.
