@@ -20,7 +20,7 @@ the strobed outputs carry real input and output delays, so hold at the scan
 ports is checked at every corner. ``ID`` reads 0x4E44_4103
 (doc/interface.rst, doc/plan.rst section Release 1.3). The sources in rtl/ and
 tb/ are release 1.0's with both ECOs' patches applied, so the block is one
-design again. Release 1.3 is commit `3b4f20d`. It is not signed off: its
+design again. Release 1.3 is commit `3b4f20d`, tagged `v1.3`. It is not signed off: its
 release run r37 gave SIGNOFF FAIL with 29 checks passing, the faults check failing only because its window fault cannot be judged while the window misses, and the PHY-facing clock window misses by 0.7 ps
 at one leaf (Status below).
 
@@ -111,8 +111,8 @@ Closed in this state:
   (doc/interface.rst, Array; runs/r31).
 - The specification's points that a host, driver or bench had to guess, and
   RATE for 7 and 6 lanes (doc/interface.rst).
-- CI on a clean clone of `a46bb05` with an empty HOME: `.ci/run` took 1,661 s
-  beside a whole sign-off and exited 0 (r35).
+- CI on a clean clone of `bcf2b6f` with an empty HOME: `.ci/run` took 1,470 s
+  and exited 0 (r38; 1,661 s on `a46bb05` beside a whole sign-off, r35).
 
 Open:
 
