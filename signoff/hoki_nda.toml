@@ -175,7 +175,7 @@ output_ns = [0.470, 0.470]
 top = "hoki_nda_cases_tb"
 files = ["tb/ref/hoki_ddr5_pkg.sv", "tb/ref/hoki_fp_pkg.sv", "tb/ref/hoki_replica_pkg.sv", "tb/hoki_dram_check_pkg.sv", "tb/hoki_host_pkg.sv", "tests/bench/hoki_nda_cases_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=protocol_cases", "+test=reset_cases", "+test=reset_fall", "+test=every_bank", "+test=write_cut", "+test=capture", "+test=capture +shift_first", "+test=write_skip", "+test=capture_cold +verilator+rand+reset+1"]
+plusargs = ["+test=protocol_cases", "+test=reset_cases", "+test=reset_fall", "+test=every_bank", "+test=write_cut", "+test=capture", "+test=capture +shift_first", "+test=write_skip", "+test=capture_cold +verilator+rand+reset+1", "+test=push_scan_en", "+test=arm_write_reset"]
 
 [[coverage.exclude]]
 module = "fp32_add"

@@ -3658,6 +3658,202 @@
     expect_status(16'hFF6F, 16'h0040, "capture_cold end");
   endtask
 
+  // PUSH HELD BY SCAN_EN
+  // In functional mode scan_en holds the queue, so a QUEUE_PUSH gets no
+  // reg_ack until scan_en falls. Host traffic runs throughout, and the batch
+  // after the push shows that the tracker kept following it.
+  localparam int SCAN_HOLD = 400;           // clk_reg cycles with the push held
+  localparam int SCAN_RELEASE_ACK = 40;     // clk_reg cycles from the fall of scan_en to reg_ack
+
+  task automatic test_push_scan_en();
+    logic [27:0] op;
+    logic [27:0] samples;
+    int          held;
+    int          waited;
+    int          rd_before;
+
+    host_normal();
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h5CA7, 7, 16'h3E00);
+
+    // weights and a cleared gradient
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0600, 15);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    arm_ok(0);
+    run_batch(1, "push_scan_en, weights");
+    expect_quiet("push_scan_en, after the weights");
+
+    // push raised with scan_en at 1
+    samples = make_op(OP_READ_SAMPLES, 0, 1, 1, 16'h0610, 15);
+    put_samples(samples, 256);
+    @(negedge clk_reg);
+    scan_en = 1;
+    settle_reg(4);
+    held = 0;
+    waited = 0;
+    fork
+      push(samples);
+      begin
+        wait (reg_req === 1'b1);
+        while (held < SCAN_HOLD && !finished) begin
+          @(negedge clk_reg);
+          held++;
+          if (reg_ack === 1'b1) begin
+            fail($sformatf("push_scan_en: reg_ack for the QUEUE_PUSH with scan_en at 1, %0d clk_reg cycles after reg_req",
+                           held));
+            break;
+          end
+        end
+        scan_en = 0;
+        while (reg_ack !== 1'b1 && waited < 3000 && !finished) begin
+          @(negedge clk_reg);
+          waited++;
+        end
+      end
+    join
+    $display("NOTE push_scan_en: push held for %0d clk_reg cycles, reg_ack %0d cycles after scan_en fell", held, waited);
+    if (waited > SCAN_RELEASE_ACK)
+      fail($sformatf("push_scan_en: reg_ack for the QUEUE_PUSH %0d clk_reg cycles after scan_en fell, limit %0d", waited,
+                     SCAN_RELEASE_ACK));
+    expect_status(16'h0047, 16'h0000, "push_scan_en, after the push");
+
+    // the operation runs once
+    rd_before = rd_count;
+    arm_ok(0);
+    run_batch(1, "push_scan_en, read batch");
+    if (rd_count - rd_before != op_lines(samples))
+      fail($sformatf("push_scan_en: %0d RDs in the read batch, expected %0d", rd_count - rd_before, op_lines(samples)));
+    expect_quiet("push_scan_en, after the read batch");
+
+    // gradient of the held push
+    push(make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h0620, 0));
+    write_back(1, "push_scan_en, write-back");
+    expect_quiet("push_scan_en end");
+  endtask
+
+  // PUSH DURING A CUT ARM_WRITE
+  // An ARM_WRITE waits for the result FIFO, and a rst_reg_n in that wait
+  // lets a QUEUE_PUSH through to clk_mc. The arm holds only the WRITE_GRAD
+  // counted when clk_mc took it, so the READ_SAMPLES pushed meanwhile must
+  // stay in the queue for the next batch.
+  localparam int ARM_POLLS = 100;           // STATUS reads while the cut arm completes
+
+  task automatic test_arm_write_reset();
+    logic [27:0]    op;
+    logic [27:0]    grad_op;
+    logic [27:0]    late_op;
+    hoki_settings_t taken;
+    logic [15:0]    status;
+    int             waited;
+    int             polls;
+    int             rd_before;
+
+    host_normal();
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'hA3C5, 7, 16'h3D4D);
+
+    // read batch of four operations of 64 lines
+    op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0700, 15);
+    put_weights(op);
+    push(op);
+    push(make_op(OP_CLEAR_GRAD, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 4; k++) begin
+      op = make_op(OP_READ_SAMPLES, 0, (k + 1) % 4, (k + 1) / 4, 16'h0710 + k, 31);
+      put_samples(op, 256);
+      push(op);
+    end
+    grad_op = make_op(OP_WRITE_GRAD, 0, 2, 1, 16'h0720, 0);
+    late_op = make_op(OP_READ_SAMPLES, 0, 3, 1, 16'h0730, 15);
+    put_samples(late_op, 256);
+    arm_ok(0);
+    fork
+      run_batch(1, "arm_write_reset, read batch");
+      begin
+        wait_mc(300);
+        push(grad_op);
+      end
+    join
+
+    // ARM_WRITE cut by rst_reg_n, with a push raised during the reset
+    taken = settings_now();
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_write = 1;
+    reg_addr = REG_CTRL;
+    reg_wdata = 32'd2;
+    settle_reg(2);
+    rst_reg_n = 0;
+    reg_req = 0;
+    settle_reg(2);
+    reg_req = 1;
+    reg_addr = REG_PUSH;
+    reg_wdata = 32'(late_op);
+    settle_reg(1);
+    rst_reg_n = 1;
+    registers_reset();
+    clear_copy();
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 100) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("arm_write_reset: no reg_ack for the QUEUE_PUSH raised during rst_reg_n");
+    reg_req = 0;
+    while (reg_ack !== 1'b0 && waited < 200) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+
+    // The case needs the push taken before the arm completes.
+    read_status(status);
+    if (status[ARMED])
+      fail($sformatf("arm_write_reset: STATUS %04h, the ARM_WRITE completed before the push was taken", status));
+
+    // the cut arm completes once the gradient is in
+    polls = 0;
+    while (polls < ARM_POLLS && !status[ARMED]) begin
+      read_status(status);
+      polls++;
+    end
+    $display("NOTE arm_write_reset: STATUS %04h after the cut ARM_WRITE, %0d STATUS reads after the push", status, polls);
+    if (!status[ARMED] || !status[WRITE_BATCH])
+      fail($sformatf("arm_write_reset: STATUS %04h, the cut ARM_WRITE did not complete", status));
+    if (status[ARM_ERROR] || status[QUEUE_EMPTY])
+      fail($sformatf("arm_write_reset: STATUS %04h with the write-back armed, expected ARM_ERROR 0 and QUEUE_EMPTY 0",
+                     status));
+    if (!replica.arm(2'b10, taken, 1))
+      fail("arm_write_reset: the replica refuses the ARM_WRITE that STATUS shows");
+    if (!replica.push(late_op))
+      fail("arm_write_reset: the replica's queue refuses the READ_SAMPLES");
+
+    // write-back of the WRITE_GRAD alone
+    grad_lines_zero = 0;
+    grad_lines_done = '0;
+    run_batch(1, "arm_write_reset, write-back");
+    if (grad_lines_done != '1)
+      fail($sformatf("arm_write_reset: write-back left lines out (%016h)", grad_lines_done));
+    settle_reg(4);
+    read_status(status);
+    if (status[QUEUE_EMPTY] || status[BAD_OP])
+      fail($sformatf({"arm_write_reset: STATUS %04h after the write-back, expected QUEUE_EMPTY 0 and BAD_OP 0 ",
+                      "with the READ_SAMPLES pushed during the arm's wait left for the next batch"}, status));
+    expect_quiet("arm_write_reset, after the write-back");
+
+    // the READ_SAMPLES in a batch of its own
+    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'hA3C5, 7, 16'h3D4D);
+    rd_before = rd_count;
+    arm_ok(0);
+    run_batch(1, "arm_write_reset, late read batch");
+    if (rd_count - rd_before != op_lines(late_op))
+      fail($sformatf("arm_write_reset: %0d RDs in the late read batch, expected %0d", rd_count - rd_before,
+                     op_lines(late_op)));
+    expect_quiet("arm_write_reset, after the late read batch");
+    push(make_op(OP_WRITE_GRAD, 0, 1, 1, 16'h0740, 0));
+    write_back(1, "arm_write_reset, second write-back");
+    expect_quiet("arm_write_reset end");
+  endtask
+
   function int group_of(string name);
     case (name)
       "workload", "rate_d64", "host_mix", "refab_rate", "one_pair": return 0;
@@ -3665,7 +3861,7 @@
       "protocol_cases", "reset_cases", "reset_fall": return 2;
       "every_bank", "write_cut", "capture": return 3;
       "overflow_edges", "overflow_resets": return 4;
-      "write_skip", "capture_cold": return 5;
+      "write_skip", "capture_cold", "push_scan_en", "arm_write_reset": return 5;
       "line_rate": return 6;
       default: return -1;
     endcase
@@ -3733,6 +3929,10 @@
     wait (run_group == 5);
     if (test_name == "write_skip")
       test_write_skip();
+    else if (test_name == "push_scan_en")
+      test_push_scan_en();
+    else if (test_name == "arm_write_reset")
+      test_arm_write_reset();
     else
       test_capture_cold();
     test_done = 1;
