@@ -772,8 +772,9 @@ PHY-facing registers and one for the rest of the domain.
   leaves' own loads differ by a few registers (runs/r14).
 - A delay line of buffers at the spine's head takes the registers' window to
   its centre, 325 ps. The line is cut in whole buffers and then trimmed by
-  choosing the size of the head, of each delay buffer and of each spine level
-  as a whole.
+  choosing the size of the head and of each delay buffer. The spine's root and
+  levels keep a BUFx8, chosen for the spread between early and late arrival
+  (below).
 - The rest of ``clk_mc`` is built by the tree builder behind its own head,
   with a delay line centred on 310 ps, so that paths between the port
   registers and the core see little skew.
@@ -786,12 +787,20 @@ PHY-facing registers and one for the rest of the domain.
 
 At SS with the 5% derates the late arrival at a register is about 1.16 times
 its early arrival, not 1.105, because the kit's pin capacitances are given as
-ranges and the early analysis takes the smaller value. A register whose early
-arrival is 300 ps thus arrives late at about 348 ps, and the 300 to 350 ps
-window leaves about 2 ps for the spread between registers and for centring
-together (runs/r08). The spine is built for the least spread, but it is
-balanced on placement estimates, and the routed leaf wires spread the leaves
-over 5 ps (runs/r17).
+ranges, 25 to 38% apart, and the early analysis takes the smaller value. A
+register whose early arrival is 300 ps thus arrives late at about 348 ps, and
+the 300 to 350 ps window leaves about 2 ps for the spread between registers
+and for centring together (runs/r08). How far apart a stage's early and late
+delays lie depends on how much of its load is pins rather than wire. With the
+spine's levels at BUFx12f and a longer delay line, release 1.3's first layout
+came to a late/early ratio of 1.163 at the registers, which leaves about 1 ps.
+On that layout a smaller buffer at the root and the three levels above the
+taps added delay at about 1.05 ps late per ps early on the long spine wires,
+where the delay line's buffers cost about 1.14, so the levels take a BUFx8
+and the line is shorter by the delay they add. The ratio fell to about 1.153,
+which leaves about 4 ps (runs/r40). The spine is built for the least spread,
+but it is balanced on placement estimates, and the routed leaf wires spread
+the leaves over 5 ps (runs/r17).
 
 After routing, an ECO stage (``flow/clock_trim.tcl``) therefore sizes the
 spine again on the extracted wires. Each leaf is judged by its earliest early
@@ -800,7 +809,8 @@ to move all leaves to where most of them have room, then each tap and each
 leaf that is still short of room takes the drive and Vt flavour, of 24, that
 leaves its registers the most room, with at most 45 ps of edge at SS. The
 changed cells are legalized and routed again, and the passes repeat until
-every leaf has 0.25 ps of room at both ends. Each reroute moves the leaves
+every leaf has 0.5 ps of room at both ends, or until a pass changes no cell.
+Each reroute moves the leaves
 again by up to 1 ps, so only the first two passes size the delay line, which
 moves every leaf, and a last pass changes only Vt flavours, whose cells have
 the same outline and pins, so that the wires stay as extracted (runs/r20).

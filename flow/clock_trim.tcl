@@ -200,21 +200,22 @@ for {set pass 1} {$pass <= $leaf_trim_passes} {incr pass} {
   puts [format "clk_mc leaves, pass %d: leaves sized, score %.2f, least room %.2f ps" $pass {*}[spine_score]]
 
   # The trial swaps are undone, and only the chosen cells change while the router follows the edits.
+  # A pass that changes no cell ends the passes, since the next would find the same.
   set chosen [dict create]
-  foreach cell $cells {
-    dict set chosen [$cell getName] [[$cell getMaster] getName]
-    $cell swapMaster [$db findMaster [dict get $before [$cell getName]]]
-  }
-  global_route -start_incremental
   set changed 0
   foreach cell $cells {
-    set master [dict get $chosen [$cell getName]]
-    if {$master ne [dict get $before [$cell getName]]} {
-      $cell swapMaster [$db findMaster $master]
-      incr changed
-    }
+    set master [[$cell getMaster] getName]
+    dict set chosen [$cell getName] $master
+    if {$master ne [dict get $before [$cell getName]]} { incr changed }
+    $cell swapMaster [$db findMaster [dict get $before [$cell getName]]]
   }
   puts "clk_mc leaves, pass $pass: $changed cells resized"
+  if {!$changed} break
+  global_route -start_incremental
+  foreach cell $cells {
+    set master [dict get $chosen [$cell getName]]
+    if {$master ne [dict get $before [$cell getName]]} { $cell swapMaster [$db findMaster $master] }
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7

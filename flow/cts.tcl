@@ -99,7 +99,7 @@ puts [format "spine: %d registers from x %.1f to %.1f, %d taps" [llength $regist
 set spine_input [odb::dbNet_create $block clk_mc_spine_in]
 set level_nets [list [odb::dbNet_create $block clk_mc_spine_root_out]]
 set spine_cells {}
-lappend spine_cells [new_buffer clk_mc_spine_root $spine_buffer \
+lappend spine_cells [new_buffer clk_mc_spine_root $spine_level_buffer \
   [expr {$band_x0 + $band_width / 2.0}] $band_y $spine_input [lindex $level_nets 0]]
 for {set level 1} {$level <= $spine_levels} {incr level} {
   set count [expr {1 << $level}]
@@ -107,7 +107,7 @@ for {set level 1} {$level <= $spine_levels} {incr level} {
   for {set index 0} {$index < $count} {incr index} {
     set x [expr {$band_x0 + $band_width * ($index + 0.5) / $count}]
     set net [odb::dbNet_create $block clk_mc_spine_${level}_${index}_out]
-    set master [expr {$level == $spine_levels ? $spine_tap_buffer : $spine_buffer}]
+    set master [expr {$level == $spine_levels ? $spine_tap_buffer : $spine_level_buffer}]
     lappend spine_cells [new_buffer clk_mc_spine_${level}_$index $master $x $band_y \
       [lindex $level_nets [expr {$index / 2}]] $net]
     lappend nets $net
@@ -254,16 +254,16 @@ proc pad_root {name root target insts} {
   puts [format "%s: %d delay buffers, arrival %.1f to %.1f ps, centre %.1f" $name $count $low $high $centre]
 }
 
-# Then each group of the line takes the size that brings the centre closest to the target: the
-# head, each delay buffer, and for the spine each of its levels as a whole, which keeps its
-# branches equal. This trims finer than a whole buffer delay.
-proc trim_line {name groups target insts} {
+# Then each cell of the line takes the size that brings the centre closest to the target: the
+# head and each delay buffer. This trims finer than a whole buffer delay. The spine's levels keep
+# their size, which was chosen for the spread between early and late arrival.
+proc trim_line {name cells target insts} {
   global db trim_buffers
-  foreach cells $groups {
+  foreach cell $cells {
     set best ""
     set best_error 1e9
     foreach master $trim_buffers {
-      foreach cell $cells { $cell swapMaster [$db findMaster $master] }
+      $cell swapMaster [$db findMaster $master]
       lassign [arrival_range $insts] low high
       set error [expr {abs(($low + $high) / 2.0 - $target)}]
       if {$error < $best_error} {
@@ -271,29 +271,19 @@ proc trim_line {name groups target insts} {
         set best_error $error
       }
     }
-    foreach cell $cells { $cell swapMaster [$db findMaster $best] }
+    $cell swapMaster [$db findMaster $best]
   }
   lassign [arrival_range $insts] low high
   puts [format "%s: trimmed, arrival %.1f to %.1f ps, centre %.1f" $name $low $high [expr {($low + $high) / 2.0}]]
 }
 
-proc line_groups {name levels} {
+proc line_cells {name} {
   global block
-  set groups [list [list [$block findInst ${name}_head]]]
+  set cells [list [$block findInst ${name}_head]]
   foreach inst [$block getInsts] {
-    if {[string match ${name}_pad_* [$inst getName]]} { lappend groups [list $inst] }
+    if {[string match ${name}_pad_* [$inst getName]]} { lappend cells $inst }
   }
-  if {$levels} {
-    lappend groups [list [$block findInst ${name}_root]]
-    for {set level 1} {$level < $levels} {incr level} {
-      set cells {}
-      foreach inst [$block getInsts] {
-        if {[string match ${name}_${level}_* [$inst getName]]} { lappend cells $inst }
-      }
-      lappend groups $cells
-    }
-  }
-  return $groups
+  return $cells
 }
 
 # The delay lines are cut on legal places, so that the later legalizing moves little.
@@ -353,15 +343,14 @@ proc trim_leaves {registers} {
 trim_leaves $registers
 detailed_placement
 estimate_parasitics -placement
-trim_line clk_mc_spine [line_groups clk_mc_spine $spine_levels] $spine_centre $registers
-trim_line clk_mc_core [line_groups clk_mc_core 0] $core_centre $core_registers
+trim_line clk_mc_spine [line_cells clk_mc_spine] $spine_centre $registers
+trim_line clk_mc_core [line_cells clk_mc_core] $core_centre $core_registers
 detailed_placement
 estimate_parasitics -placement
 
-# Legalizing the resized spine moves its arrival by a few picoseconds, which the delay lines
-# take back once more on their own.
-set spine_line [lrange [line_groups clk_mc_spine 0] 0 end]
-trim_line clk_mc_spine $spine_line $spine_centre $registers
+# Legalizing the resized line moves the spine's arrival by a few picoseconds, which the line
+# takes back once more.
+trim_line clk_mc_spine [line_cells clk_mc_spine] $spine_centre $registers
 detailed_placement
 estimate_parasitics -placement
 

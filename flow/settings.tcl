@@ -58,6 +58,12 @@ set clock_sink_cluster 36        ;# registers under a leaf buffer; fewer gave cl
 # PHY-FACING SPINE
 set spine_levels 4               ;# 16 taps along the I/O band
 set spine_buffer BUFx12f_ASAP7_75t_L
+# The kit's input pins are 25 to 38% lighter in the early analysis than in the late one, so a
+# stage that drives pins more than wire arrives later by more than the 5% derates, and the spine
+# came to a late/early ratio of 1.163 against the 350/300 that the window allows. The root and
+# the levels above the taps take a smaller buffer, whose delay on the long spine wires cost about
+# 1.05 ps late per ps early on release 1.3's layout against 1.14 for the delay line it replaces.
+set spine_level_buffer BUFx8_ASAP7_75t_L
 set spine_tap_buffer BUFx12f_ASAP7_75t_L
 set spine_leaf_buffer BUFx8_ASAP7_75t_L
 set spine_leaf_size 20           ;# registers under one leaf buffer
@@ -76,9 +82,9 @@ foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
     lappend clock_eco_buffers ${size}_ASAP7_75t_$flavour
   }
 }
-set leaf_trim_room 0.8           ;# ps left at both ends of the window, below which a leaf is sized again
+set leaf_trim_room 1.0           ;# ps left at both ends of the window, below which a leaf is sized again
 set leaf_trim_slew 45.0          ;# ps at the registers, slow corner
-set leaf_trim_goal 0.25          ;# ps of room at every leaf that ends the passes
+set leaf_trim_goal 0.5           ;# ps of room at every leaf that ends the passes
 set leaf_trim_passes 6           ;# sizing and routing rounds on the routed database
 set spine_trim_passes 2          ;# of those, the first that also size the delay line
 set core_centre 310.0            ;# ps, the rest of clk_mc a little ahead of the ports
