@@ -436,14 +436,14 @@ against the specification by working cases through the RTL, in simulation
        the queue saw different operations.
      - low
      - A push waits until ``scan_en`` falls.
-     - no bench run yet (open).
+     - bench run ``push_scan_en`` (r39).
    * - R5
      - After ``rst_reg_n`` cuts a waiting ``ARM_WRITE``, a new push counted
        into the write-back batch, which then held two operations.
      - medium
      - The write-back batch takes the one operation counted at its arm, and
        later pushes go to the next batch.
-     - no bench run yet (open).
+     - bench run ``arm_write_reset`` (r39).
    * - R6
      - The shift hold requirement at the scan ports stood only in the
        constraints.

@@ -342,6 +342,24 @@ coverage and mutants on the main bench alone, so ``one_pair`` and
      - capture sessions from a power-up with ``clk_scan`` held low, started
        with ``+verilator+rand+reset+1`` (below)
      - 4 us
+   * - ``push_scan_en``
+     - functional mode with host traffic and ``clk_scan`` running. ``scan_en``
+       rises, and 4 ``clk_reg`` cycles later a ``QUEUE_PUSH`` of a
+       READ_SAMPLES of 32 lines is raised and held. ``reg_ack`` must stay 0
+       for 400 ``clk_reg`` cycles, come within 40 cycles of the fall of
+       ``scan_en``, and an ``ARM_READ`` and marker must then run the operation
+       exactly once; a write-back checks its gradient.
+     - 8 us
+   * - ``arm_write_reset``
+     - RATE 73, DEPTH 4, d = 256: a read batch of four READ_SAMPLES of 64
+       lines, with a WRITE_GRAD pushed while it runs. Its ``ARM_WRITE`` is cut
+       2 ``clk_reg`` cycles later by ``rst_reg_n`` held low for 3 cycles, and a
+       ``QUEUE_PUSH`` of a READ_SAMPLES raised in the reset is acknowledged
+       after it, while the arm still waits (``ARMED`` reads 0). The cut arm
+       must complete, the write-back must carry the model's gradient, after it
+       ``QUEUE_EMPTY`` and ``BAD_OP`` must read 0, and an ``ARM_READ`` and
+       marker must run the READ_SAMPLES once.
+     - 6 us
 
 All runs of both benches together take about 6 s of processor time in
 Verilator. The twelve main runs take 2.5 s of it (build/so-bench), against
@@ -728,6 +746,29 @@ The second run fails only where the controllers start at 1: with every flop
 at 0, or at X in the simulator of tools/, it passed on release 1.2, and with
 random start values it failed at 4 of 10 seeds. The sign-off command was not
 run.
+
+Pushes that the queue must hold back
+------------------------------------
+
+``push_scan_en`` and ``arm_write_reset`` cover the two ways in which the arm's
+count and the queue could disagree (doc/design_review.rst, R4 and R5). In r39
+both passed at seed 1 in the simulator of tools/ and in Verilator, built as
+the sign-off command builds the benches, ``arm_write_reset`` also at seeds 2
+to 9. On release 1.2's RTL, with ``ID`` set as above, both failed at seed 1:
+
+.. code-block:: text
+
+   ERROR cycle 1063 (1250301): push_scan_en: reg_ack for the QUEUE_PUSH with scan_en at 1, 5 clk_reg cycles after reg_req
+   ERROR cycle 2976 (3500301): arm_write_reset: STATUS 0850 after the write-back, expected QUEUE_EMPTY 0 and BAD_OP 0 with the READ_SAMPLES pushed during the arm's wait left for the next batch
+
+The runs leave out a push raised before ``scan_en`` rises, a push with
+``clk_scan`` stopped or into a queue that already holds operations, and the
+contents of the queue, weights and gradient while ``scan_en`` is held. The
+reset cuts the arm at one point and for one length only. The push is taken
+100 to 200 ns before the cut arm completes, so a change of the array's timing
+shows as a failure of the run's own set-up check (``ARMED`` read as 1). The
+run takes a cut arm that is dropped as a failure, although the specification
+also allows that outcome.
 
 Not checked
 -----------

@@ -36,3 +36,4 @@ r35,2026-12-23,a46bb05 (clean clone; empty HOME),CI (.ci/run) 1661 s exit 0,,,,,
 r36,2026-12-23,45e2ae7 sources (work tree),whole sign-off with --record (SIGNOFF FAIL: faults),20.2,0.0,9.4,0,0,13525.7,83030
 r37,2026-12-24,3b4f20d (release 1.3; clean clone),whole sign-off with release bars (SIGNOFF FAIL: faults; own checks fail on the PHY window),20.2,0.0,9.4,0,0,13525.7,83030
 r38,2026-12-24,bcf2b6f (clean clone; empty HOME),CI (.ci/run) 1470 s exit 0,,,,,,,
+r39,2026-12-24,922c931,bench runs push_scan_en and arm_write_reset on release 1.2's RTL (both fail) and on the current RTL (both pass),,,,,,,
