@@ -8,15 +8,15 @@ two ranks and sends its own commands and write data. The register port, the
 array clock and the test pins are on the north edge. These notes are for the
 team that places the block in the level above. Every figure comes from run r22,
 the release run of release 1.0 (commit ``228968c``, tag ``v1.0``), unless
-another run is named; release 1.3's own figures are in its section below and
-in the port tables.
+another run is named; release 1.3.1's own figures are in its section below,
+under Clocks and in the port tables.
 
-Release 1.3
------------
+Release 1.3.1
+-------------
 
-Release 1.3 is a new layout of release 1.2's function with three mends
-(doc/plan.rst, Release 1.3), laid out from its RTL by release 1.0's flow. For
-integration:
+Release 1.3.1 is release 1.3's RTL, a new layout of release 1.2's function with
+three mends (doc/plan.rst, Release 1.3), laid out by release 1.0's flow with
+one change to the ``clk_mc`` spine. For integration:
 
 - Outline, pins, pin order, layers and the power grid are made by the same
   scripts as before and are unchanged. Cells, wires and the LEF abstract's
@@ -27,17 +27,17 @@ integration:
   while ``scan_en`` holds the queue, and the clock controllers start capture
   from any power-up state (doc/interface.rst). No new port or register.
 - In shift the tester must change ``scan_in`` 1.0 to 5.0 ns after the
-  registers' mean ``clk_scan`` arrival (Port timing below).
+  registers' reference ``clk_scan`` arrival (Port timing below).
+- The PHY-facing registers' ``clk_mc`` insertion lies inside 300 to 350 ps at
+  SS with the derates, with 0.6 ps of room at the early end and 0.4 ps at the
+  late end (Clocks below).
 - There are no spare cells. Release 1.1's islands were cells of its ECO, and
   a later metal-only change of this layout would first need spares placed by
   the flow.
-- The PHY window is not met at every register (below and in signoff/pending):
-  66 of the 1,298 PHY-facing registers arrive up to 0.7 ps before 300 ps at
-  SS with the derates.
 
-The port tables under Port timing are release 1.3's, from its sign-off. Where
-a figure below names an earlier run, it is that release's and was not measured
-again on release 1.3.
+The figures under Clocks and the port tables under Port timing are release
+1.3.1's, from its sign-off (r41). Where a figure below names an earlier run, it
+is that release's and was not measured again on release 1.3.1.
 
 Release 1.2
 -----------
@@ -306,47 +306,47 @@ reference pin.
 
    * - figure
      - limit
-     - r22
+     - r41
      - made by
    * - ``clk_mc`` at the PHY-facing registers, SS, early
      - 300 to 350 ps
-     - 300.0 to 302.3 ps
+     - 300.6 to 302.9 ps
      - ``make check-clocks``, and ``make check-clocks-signoff`` on sign-off's
        own SPEF
    * - ``clk_mc`` at the PHY-facing registers, SS, late
      - 300 to 350 ps
-     - 347.0 to 350.0 ps
+     - 346.2 to 349.6 ps
      - the same
    * - least room to the window
      - above 0
-     - 0.008 ps early, 0.029 ps late
-     - the arrivals of ``make check-clocks-signoff``, printed to four
-       decimals by a copy of its script
+     - 0.6 ps early, 0.4 ps late; at least 0.40 ps at both ends of every leaf
+     - the same, and the spine trim's report
    * - ``clk_mc`` reference arrival for the port delays (SS / TT / FF)
      -
-     - 299.2 / 220.1 / 176.5 ps
+     - 303.5 / 224.4 / 179.2 ps
      - sign-off, reference rows of the timing facts
    * - spread of the registers on port paths about their mean
      - 5% of the period (58.8 ps)
-     - 26.6 ps
+     - 22.5 ps
      - sign-off, clocks check
    * - ``clk_mac`` latest late arrival
      - at most 350 ps
-     - 309.5 ps
+     - 306.3 ps
      - ``make check-clocks``
    * - skew (spread of mean arrivals) ``clk_mc`` / ``clk_mac`` / ``clk_reg``
      - at most 80 ps each
-     - 36.8 / 15.5 / 1.9 ps
+     - 33.0 / 14.2 / 3.8 ps
      - ``make check-clocks``
 
 The final SPEF is made by the same extraction as sign-off's, so both window
-checks read the same figures. The window holds, but with almost no room: the
-spine trim stage aims at 0.8 ps at both ends of every leaf and ends its six
-passes at a least room of -0.00 ps in its own session. Any change of the
-layout, the extraction rules or the derates will move registers out, so the
-window must be checked again after every ECO. Sign-off itself does not measure
-it. The ``clk_reg`` reference arrival for the register port is 160.1 ps at SS,
-117.0 ps at TT and 92.7 ps at FF.
+checks read the same figures. At SS with the derates a register's late arrival
+is 1.151 to 1.156 times its early one, so the window leaves about 3 ps for the
+spread between registers (doc/plan.rst, Clock trees). The spine trim stage aims
+at 0.5 ps at both ends of every leaf and ends at a least room of 0.40 ps.
+Any change of the layout, the extraction rules or the derates can move
+registers out, so the window must be checked again after every ECO. Sign-off
+itself does not measure it. The ``clk_reg`` reference arrival for the register
+port is 201.2 ps at SS, 149.9 ps at TT and 120.6 ps at FF.
 
 In shift the tester holds ``test_mode`` and ``scan_en`` at 1 and drives
 ``clk_scan`` at up to 100 MHz, ``scan_in`` and the strobe of ``scan_out`` on
@@ -439,51 +439,56 @@ sooner after the edge can be taken a cycle early, which shifts every pattern
 of the chain by one bit. In capture the register port is worked on
 ``clk_scan`` and bounded like an asynchronous path.
 
-The shift figures of release 1.3 from sign-off's hold reports (r36), as times
-after the rising edge of ``clk_scan`` at the block's pin, give the level above
-what the budgets leave:
+The shift figures of release 1.3.1 from sign-off's hold reports (r41), as
+times after the rising edge of ``clk_scan`` at the block's pin, give the level
+above what the budgets leave. Sign-off counts the budgets from the register
+whose arrival lies nearest the registers' mean at every corner. In shift the
+``clk_scan`` registers fall into groups some 50 ps apart, so at SS that
+register (``u_mc.u_issue.desc_overflow``) arrives 26 ps after the mean.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - registers' mean ``clk_scan`` arrival
+     - reference ``clk_scan`` arrival (mean of the port registers)
      - ``scan_in`` must not change before
      - earliest output change
      - hold slack of ``scan_in`` with the 1.0 ns minimum
    * - SS
-     - 300.0 ps
-     - 388.5 ps
-     - 338.5 ps (``scan_out[6]``)
-     - +911.5 ps
+     - 350.8 ps (324.7 ps)
+     - 395.7 ps
+     - 339.6 ps (``scan_out[6]``)
+     - +955.1 ps
    * - TT
-     - 223.1 ps
-     - 293.7 ps
-     - 241.4 ps
-     - +929.4 ps
+     - 221.6 ps (242.5 ps)
+     - 296.1 ps
+     - 240.2 ps
+     - +925.5 ps
    * - FF
-     - 179.3 ps
-     - 238.2 ps
-     - 187.3 ps
-     - +941.1 ps
+     - 178.2 ps (195.7 ps)
+     - 240.3 ps
+     - 187.2 ps
+     - +937.9 ps
 
-The worst ``scan_in`` path at each corner is ``scan_in[23]`` into the SI pin of
-``u_mc.u_tracker.pre_ready[159]``.
+The worst ``scan_in`` path is ``scan_in[23]`` into the SI pin of
+``u_mc.u_tracker.pre_ready[159]`` at SS and TT, and ``scan_in[24]`` into
+``u_mc.u_tracker.pre_ready[95]`` at FF.
 
-The tables below are release 1.3's. They come from sign-off's own timing
-reports of the layout in r36, its whole sign-off (``build/signoff/timing``),
+The tables below are release 1.3.1's. They come from sign-off's own timing
+reports of the layout in r41, its whole sign-off (``build/signoff/timing``),
 made by
 
 .. code-block:: text
 
-   python3 scripts/port_timing.py build/signoff/timing --run r36 \
+   python3 scripts/port_timing.py build/signoff/timing --run r41 \
      --netlist build/layout/final.v --hidden 'capture:reg_*' --hidden 'rst_*_n' \
-     --hidden 'capture:rank0_rd_*' --hidden 'capture:rank1_rd_*'
+     --hidden 'capture:rank0_rd_*' --hidden 'capture:rank1_rd_*' \
+     --hidden 'func:rank0_rd_*' --hidden 'func:rank1_rd_*'
 
 and pasted here unchanged. They are the evidence that the south-edge ports
-meet their delays at every corner. Release 1.2's tables (r29) stand in this
-document at tag ``v1.2``, release 1.1's (r26) at ``v1.1`` and release 1.0's
-(r22) at ``v1.0``.
+meet their delays at every corner. Release 1.3's tables (r36) stand in this
+document at tag ``v1.3``, release 1.2's (r29) at ``v1.2``, release 1.1's
+(r26) at ``v1.1`` and release 1.0's (r22) at ``v1.0``.
 
 The script reads three of sign-off's files in each mode and corner, and the
 netlist of the timed layout (``build/layout/final.v``):
@@ -503,35 +508,38 @@ netlist of the timed layout (``build/layout/final.v``):
   holds the five worst of the mode. Port paths appear there only when they are
   among those.
 
-Four groups are hidden in r36, all on setup:
+Four groups are hidden in r41, all on setup:
 
 - In capture the register port's inputs are bounded like the resets, and
   ``reg_req`` meets ``rst_reg_n`` (which acts directly in test mode) in the
   logic ahead of ``u_reg.req_in``. That flop's row starts at ``rst_reg_n``
-  (504.6 ps at SS, 675.2 ps at TT, 766.9 ps at FF), so the register port's own
+  (451.7 ps at SS, 640.6 ps at TT, 742.4 ps at FF), so the register port's own
   worst setup path in capture is not on record at any corner.
-- In capture at SS, ``rank0_rd_valid`` and ``rank1_rd_valid`` meet
-  ``rst_mc_n`` ahead of ``u_mc.u_rd_capture.pin_valid[0]`` and ``[1]``, whose
-  rows start at ``rst_mc_n`` (358.3 and 418.6 ps), so the two read groups'
-  worst setup path at that corner is not on record. Their paths into those two
-  flops have at least that slack, and the groups' figures at TT and FF and in
-  func at every corner are on record.
+- ``rank0_rd_valid`` and ``rank1_rd_valid`` meet the ``clk_mc`` reset ahead of
+  ``u_mc.u_rd_capture.pin_valid[0]`` and ``[1]``. In func at SS those flops'
+  rows start at the reset synchronizer (368.9 and 352.0 ps), and in capture at
+  SS and TT at ``rst_mc_n`` (250.5 and 234.7 ps at SS, 493.7 and 483.3 ps at
+  TT), so the two read groups' worst setup path there is not on record. Their
+  paths into those two flops have at least that slack, and the groups' figures
+  at the other corners are on record.
 - The resets reach most registers through logic that other registers share.
   Their worst setup path is on record in shift and in capture at TT and FF,
   and hidden in func at every corner and in capture at SS. Their hold is not
   checked in any mode.
 
-In capture and shift the resets act directly, so the worst path into
-``accel_valid[0]`` starts at ``rst_mc_n`` and is bounded at 1.0 ns less the
-470 ps output budget (84.9 ps of slack at SS, 104.4 ps in release 1.2).
+In capture and shift the resets act directly. In shift the worst path is from
+``rst_reg_n`` into ``u_reg.cfg_scale[3]``, bounded at 1.0 ns (58.7 ps of slack
+at SS), and the worst into the command outputs starts at ``rst_mc_n`` and is
+bounded at 1.0 ns less the 470 ps output budget (136.3 ps at SS into
+``accel_bank[3]``).
 
 A setup figure of about 5 ns on ``reg_*`` is the 4.5 ns budget in a 10 ns
-period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
-(7.1 ps on ``reg_wdata[8]`` in release 1.2).
+period. The least hold slack of a port is 8.6 ps at FF on ``reg_wdata[30]``
+(11.8 ps on ``reg_wdata[5]`` in release 1.3).
 
-.. Tables made by scripts/port_timing.py from run r36; do not edit by hand.
+.. Tables made by scripts/port_timing.py from run r41; do not edit by hand.
 
-.. list-table:: Port groups in func mode (r36), worst slack (ps)
+.. list-table:: Port groups in func mode (r41), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -545,63 +553,63 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - Far register
    * - ``snoop_*``
      - SS
-     - 227.4
-     - ``snoop_row[32]``
-     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
-     - 54.1
+     - 247.8
+     - ``snoop_rank[0]``
+     - ``u_mc.u_snoop.pin_rank[0]$_DFF_P_``
+     - 51.4
      - ``snoop_valid[1]``
      - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - SS
-     - 446.0
-     - ``rank0_rd_data[112]``
-     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
-     - 71.5
-     - ``rank0_rd_data[47]``
-     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
+     - not in the reports
+     - 
+     - 
+     - 55.3
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - SS
-     - 444.4
-     - ``rank1_rd_data[105]``
-     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
-     - 67.9
-     - ``rank1_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+     - not in the reports
+     - 
+     - 
+     - 60.7
+     - ``rank1_rd_data[72]``
+     - ``u_mc.u_rd_capture.pin_data[328]$_DFF_P_``
    * - ``rank0_wr_*``
      - SS
-     - 511.6
+     - 514.7
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 111.2
-     - ``rank0_wr_data[68]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[68]$_DFF_P_``
+     - 113.0
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 517.3
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 111.1
-     - ``rank1_wr_data[188]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[188]$_DFF_P_``
+     - 518.4
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 113.4
+     - ``rank1_wr_data[228]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[228]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 235.8
-     - ``accel_valid[0]``
+     - 290.9
+     - ``accel_bank[3]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 109.8
-     - ``accel_col[24]``
-     - ``u_mc.u_issue.pin_col[24]$_DFF_P_``
+     - 111.4
+     - ``accel_col[0]``
+     - ``u_mc.u_issue.pin_col[0]$_DFF_P_``
    * - ``reg_*``
      - SS
-     - 4969.2
+     - 4958.7
      - ``reg_rdata[25]``
      - ``u_reg.reg_rdata[25]$_DFFE_PP_``
-     - 27.5
-     - ``reg_addr[1]``
-     - ``u_reg.addr_in[1]$_DFF_P_``
+     - 21.6
+     - ``reg_wdata[30]``
+     - ``u_reg.wdata_in[30]$_DFF_P_``
    * - scan and test
      - SS
-     - 779.9
+     - 778.3
      - ``capture_trigger``
      - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
@@ -617,63 +625,63 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - ``snoop_*``
      - TT
-     - 324.5
-     - ``snoop_row[32]``
-     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
-     - 29.4
+     - 334.5
+     - ``snoop_row[68]``
+     - ``u_mc.u_snoop.pin_row[68]$_DFF_P_``
+     - 26.9
      - ``snoop_valid[1]``
      - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 543.8
-     - ``rank0_rd_data[112]``
-     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
-     - 38.9
-     - ``rank0_rd_data[47]``
-     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
+     - 552.7
+     - ``rank0_rd_data[27]``
+     - ``u_mc.u_rd_capture.pin_data[27]$_DFF_P_``
+     - 30.6
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - TT
-     - 542.7
-     - ``rank1_rd_data[105]``
-     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
-     - 40.6
-     - ``rank1_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+     - 552.4
+     - ``rank1_rd_data[147]``
+     - ``u_mc.u_rd_capture.pin_data[403]$_DFF_P_``
+     - 37.8
+     - ``rank1_rd_data[72]``
+     - ``u_mc.u_rd_capture.pin_data[328]$_DFF_P_``
    * - ``rank0_wr_*``
      - TT
-     - 559.1
+     - 564.1
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 77.1
+     - 75.2
      - ``rank0_wr_data[14]``
      - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 562.6
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 77.3
-     - ``rank1_wr_data[154]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[154]$_DFF_P_``
+     - 566.1
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 75.8
+     - ``rank1_wr_data[191]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[191]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 370.3
-     - ``accel_valid[0]``
+     - 404.0
+     - ``accel_bank[3]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 77.9
-     - ``accel_col[42]``
-     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
+     - 75.5
+     - ``accel_col[0]``
+     - ``u_mc.u_issue.pin_col[0]$_DFF_P_``
    * - ``reg_*``
      - TT
-     - 5029.3
-     - ``reg_rdata[19]``
-     - ``u_reg.reg_rdata[19]$_DFFE_PP_``
-     - 19.3
-     - ``reg_addr[1]``
-     - ``u_reg.addr_in[1]$_DFF_P_``
+     - 5033.0
+     - ``reg_rdata[25]``
+     - ``u_reg.reg_rdata[25]$_DFFE_PP_``
+     - 13.0
+     - ``reg_wdata[30]``
+     - ``u_reg.wdata_in[30]$_DFF_P_``
    * - scan and test
      - TT
-     - 855.7
+     - 854.6
      - ``capture_trigger``
      - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
@@ -689,65 +697,65 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - ``snoop_*``
      - FF
-     - 374.6
-     - ``snoop_row[32]``
-     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
-     - 17.4
+     - 377.7
+     - ``snoop_row[68]``
+     - ``u_mc.u_snoop.pin_row[68]$_DFF_P_``
+     - 14.7
      - ``snoop_valid[1]``
      - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 594.3
-     - ``rank0_rd_data[112]``
-     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
-     - 19.4
-     - ``rank0_rd_data[47]``
-     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
+     - 596.5
+     - ``rank0_rd_data[186]``
+     - ``u_mc.u_rd_capture.pin_data[186]$_DFF_P_``
+     - 18.5
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - FF
-     - 593.5
-     - ``rank1_rd_data[105]``
-     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
-     - 21.4
-     - ``rank1_rd_data[214]``
-     - ``u_mc.u_rd_capture.pin_data[470]$_DFF_P_``
+     - 597.1
+     - ``rank1_rd_data[147]``
+     - ``u_mc.u_rd_capture.pin_data[403]$_DFF_P_``
+     - 21.2
+     - ``rank1_rd_data[72]``
+     - ``u_mc.u_rd_capture.pin_data[328]$_DFF_P_``
    * - ``rank0_wr_*``
      - FF
-     - 586.3
+     - 593.2
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 56.9
+     - 53.4
      - ``rank0_wr_data[14]``
      - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 588.1
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 57.2
-     - ``rank1_wr_data[155]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[155]$_DFF_P_``
+     - 593.7
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 53.2
+     - ``rank1_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[143]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 436.7
+     - 460.8
      - ``accel_cmd[4]``
      - ``u_rst_mc.u_sync.q$_DFF_P_``
-     - 58.8
-     - ``accel_col[42]``
-     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
+     - 53.4
+     - ``accel_row[8]``
+     - ``u_mc.u_issue.pin_row[8]$_SDFF_PP0_``
    * - ``reg_*``
      - FF
-     - 5062.0
-     - ``reg_rdata[19]``
-     - ``u_reg.reg_rdata[19]$_DFFE_PP_``
-     - 11.8
-     - ``reg_wdata[5]``
-     - ``u_reg.wdata_in[5]$_DFF_P_``
+     - 5074.6
+     - ``reg_rdata[25]``
+     - ``u_reg.reg_rdata[25]$_DFFE_PP_``
+     - 8.6
+     - ``reg_wdata[30]``
+     - ``u_reg.wdata_in[30]$_DFF_P_``
    * - scan and test
      - FF
-     - 896.5
-     - ``scan_out[33]``
-     - ``u_mc.u_rd_capture.pin_data[506]$_DFF_P_``
+     - 896.9
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
      - 
      - 
@@ -760,7 +768,7 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
      - 
 
-.. list-table:: Port groups in shift mode (r36), worst slack (ps)
+.. list-table:: Port groups in shift mode (r41), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -798,49 +806,49 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - ``rank0_wr_*``
      - SS
-     - 9004.0
+     - 9062.2
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 634.9
-     - ``rank0_wr_data[68]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[68]$_DFF_P_``
+     - 593.0
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 9009.7
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 634.9
-     - ``rank1_wr_data[188]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[188]$_DFF_P_``
+     - 9065.9
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 593.4
+     - ``rank1_wr_data[228]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[228]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 84.9
-     - ``accel_valid[0]``
+     - 136.3
+     - ``accel_bank[3]``
      - ``rst_mc_n`` (port)
-     - 633.6
-     - ``accel_col[24]``
-     - ``u_mc.u_issue.pin_col[24]$_DFF_P_``
+     - 591.4
+     - ``accel_col[0]``
+     - ``u_mc.u_issue.pin_col[0]$_DFF_P_``
    * - ``reg_*``
      - SS
-     - 9088.9
+     - 9134.6
      - ``reg_rdata[25]``
      - ``u_reg.reg_rdata[25]$_DFFE_PP_``
-     - 526.7
-     - ``reg_rdata[8]``
-     - ``u_reg.reg_rdata[8]$_DFFE_PP_``
+     - 487.3
+     - ``reg_rdata[5]``
+     - ``u_reg.reg_rdata[5]$_DFFE_PP_``
    * - scan and test
      - SS
-     - 779.9
+     - 778.3
      - ``capture_trigger``
      - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
-     - 508.5
+     - 458.8
      - ``scan_out[6]``
      - ``u_reg.addr_in[3]$_DFF_P_``
    * - ``rst_*_n``
      - SS
-     - 84.9
-     - ``rst_mc_n``
-     - ``accel_valid[0]`` (port)
+     - 58.7
+     - ``rst_reg_n``
+     - ``u_reg.cfg_scale[3]$_DFFE_PP_``
      - false path
      - 
      - 
@@ -870,49 +878,49 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - ``rank0_wr_*``
      - TT
-     - 9066.2
+     - 9070.3
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 589.6
+     - 590.9
      - ``rank0_wr_data[14]``
      - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 9069.7
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 589.8
-     - ``rank1_wr_data[154]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[154]$_DFF_P_``
+     - 9072.3
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 591.4
+     - ``rank1_wr_data[191]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[191]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 221.1
-     - ``accel_valid[0]``
+     - 253.0
+     - ``accel_bank[3]``
      - ``rst_mc_n`` (port)
-     - 590.4
-     - ``accel_col[42]``
-     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
+     - 591.2
+     - ``accel_col[0]``
+     - ``u_mc.u_issue.pin_col[0]$_DFF_P_``
    * - ``reg_*``
      - TT
-     - 9127.3
-     - ``reg_rdata[19]``
-     - ``u_reg.reg_rdata[19]$_DFFE_PP_``
-     - 504.3
-     - ``reg_rdata[8]``
-     - ``u_reg.reg_rdata[8]$_DFFE_PP_``
+     - 9130.0
+     - ``reg_rdata[25]``
+     - ``u_reg.reg_rdata[25]$_DFFE_PP_``
+     - 513.1
+     - ``reg_rdata[5]``
+     - ``u_reg.reg_rdata[5]$_DFFE_PP_``
    * - scan and test
      - TT
-     - 855.7
+     - 854.6
      - ``capture_trigger``
      - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
-     - 488.3
+     - 488.6
      - ``scan_out[6]``
      - ``u_reg.addr_in[3]$_DFF_P_``
    * - ``rst_*_n``
      - TT
-     - 221.1
+     - 253.0
      - ``rst_mc_n``
-     - ``accel_valid[0]`` (port)
+     - ``accel_bank[3]`` (port)
      - false path
      - 
      - 
@@ -942,54 +950,54 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - ``rank0_wr_*``
      - FF
-     - 9101.8
+     - 9108.2
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 563.2
+     - 561.3
      - ``rank0_wr_data[14]``
      - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 9103.7
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 563.5
-     - ``rank1_wr_data[155]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[155]$_DFF_P_``
+     - 9108.8
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 561.1
+     - ``rank1_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[143]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 287.5
+     - 310.4
      - ``accel_cmd[4]``
      - ``rst_mc_n`` (port)
-     - 565.1
-     - ``accel_col[42]``
-     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
+     - 561.2
+     - ``accel_row[8]``
+     - ``u_mc.u_issue.pin_row[8]$_SDFF_PP0_``
    * - ``reg_*``
      - FF
-     - 9147.3
-     - ``reg_rdata[19]``
-     - ``u_reg.reg_rdata[19]$_DFFE_PP_``
-     - 491.8
-     - ``reg_rdata[8]``
-     - ``u_reg.reg_rdata[8]$_DFFE_PP_``
+     - 9159.0
+     - ``reg_rdata[25]``
+     - ``u_reg.reg_rdata[25]$_DFFE_PP_``
+     - 499.7
+     - ``reg_rdata[7]``
+     - ``u_reg.reg_rdata[7]$_DFFE_PP_``
    * - scan and test
      - FF
-     - 897.6
+     - 896.9
      - ``capture_trigger``
      - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
-     - 478.0
+     - 479.0
      - ``scan_out[6]``
      - ``u_reg.addr_in[3]$_DFF_P_``
    * - ``rst_*_n``
      - FF
-     - 287.5
+     - 310.4
      - ``rst_mc_n``
      - ``accel_cmd[4]`` (port)
      - false path
      - 
      - 
 
-.. list-table:: Port groups in capture mode (r36), worst slack (ps)
+.. list-table:: Port groups in capture mode (r41), worst slack (ps)
    :header-rows: 1
    :widths: 10 6 7 14 26 7 14 26
 
@@ -1003,10 +1011,10 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - Far register
    * - ``snoop_*``
      - SS
-     - 227.4
-     - ``snoop_row[32]``
-     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
-     - 54.1
+     - 247.8
+     - ``snoop_rank[0]``
+     - ``u_mc.u_snoop.pin_rank[0]$_DFF_P_``
+     - 51.4
      - ``snoop_valid[1]``
      - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
@@ -1014,41 +1022,41 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - not in the reports
      - 
      - 
-     - 71.5
-     - ``rank0_rd_data[47]``
-     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
+     - 55.3
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - SS
      - not in the reports
      - 
      - 
-     - 67.9
-     - ``rank1_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+     - 60.7
+     - ``rank1_rd_data[72]``
+     - ``u_mc.u_rd_capture.pin_data[328]$_DFF_P_``
    * - ``rank0_wr_*``
      - SS
-     - 511.6
+     - 514.7
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 111.2
-     - ``rank0_wr_data[68]``
-     - ``u_mc.u_wr_stage.rank0_wr_data[68]$_DFF_P_``
+     - 113.0
+     - ``rank0_wr_data[14]``
+     - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - SS
-     - 517.3
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 111.1
-     - ``rank1_wr_data[188]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[188]$_DFF_P_``
+     - 518.4
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 113.4
+     - ``rank1_wr_data[228]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[228]$_DFF_P_``
    * - ``accel_*``
      - SS
-     - 84.9
-     - ``accel_valid[0]``
+     - 136.3
+     - ``accel_bank[3]``
      - ``rst_mc_n`` (port)
-     - 109.8
-     - ``accel_col[24]``
-     - ``u_mc.u_issue.pin_col[24]$_DFF_P_``
+     - 111.4
+     - ``accel_col[0]``
+     - ``u_mc.u_issue.pin_col[0]$_DFF_P_``
    * - ``reg_*``
      - SS
      - not in the reports
@@ -1059,7 +1067,7 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - scan and test
      - SS
-     - 779.9
+     - 778.3
      - ``capture_trigger``
      - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
@@ -1075,52 +1083,52 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - ``snoop_*``
      - TT
-     - 324.5
-     - ``snoop_row[32]``
-     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
-     - 29.4
+     - 334.5
+     - ``snoop_row[68]``
+     - ``u_mc.u_snoop.pin_row[68]$_DFF_P_``
+     - 26.9
      - ``snoop_valid[1]``
      - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - TT
-     - 543.8
-     - ``rank0_rd_data[112]``
-     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
-     - 38.9
-     - ``rank0_rd_data[47]``
-     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
+     - not in the reports
+     - 
+     - 
+     - 30.6
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - TT
-     - 542.7
-     - ``rank1_rd_data[105]``
-     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
-     - 40.6
-     - ``rank1_rd_valid``
-     - ``u_mc.u_rd_capture.pin_valid[1]$_SDFF_PP0_``
+     - not in the reports
+     - 
+     - 
+     - 37.8
+     - ``rank1_rd_data[72]``
+     - ``u_mc.u_rd_capture.pin_data[328]$_DFF_P_``
    * - ``rank0_wr_*``
      - TT
-     - 559.1
+     - 564.1
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 77.1
+     - 75.2
      - ``rank0_wr_data[14]``
      - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - TT
-     - 562.6
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 77.3
-     - ``rank1_wr_data[154]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[154]$_DFF_P_``
+     - 566.1
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 75.8
+     - ``rank1_wr_data[191]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[191]$_DFF_P_``
    * - ``accel_*``
      - TT
-     - 221.1
-     - ``accel_valid[0]``
+     - 253.0
+     - ``accel_bank[3]``
      - ``rst_mc_n`` (port)
-     - 77.9
-     - ``accel_col[42]``
-     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
+     - 75.5
+     - ``accel_col[0]``
+     - ``u_mc.u_issue.pin_col[0]$_DFF_P_``
    * - ``reg_*``
      - TT
      - not in the reports
@@ -1131,7 +1139,7 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - scan and test
      - TT
-     - 855.7
+     - 854.6
      - ``capture_trigger``
      - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
@@ -1139,60 +1147,60 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - ``rst_*_n``
      - TT
-     - 221.1
+     - 253.0
      - ``rst_mc_n``
-     - ``accel_valid[0]`` (port)
+     - ``accel_bank[3]`` (port)
      - false path
      - 
      - 
    * - ``snoop_*``
      - FF
-     - 374.6
-     - ``snoop_row[32]``
-     - ``u_mc.u_snoop.pin_row[32]$_DFF_P_``
-     - 17.4
+     - 377.7
+     - ``snoop_row[68]``
+     - ``u_mc.u_snoop.pin_row[68]$_DFF_P_``
+     - 14.7
      - ``snoop_valid[1]``
      - ``u_mc.u_snoop.pin_valid[1]$_SDFF_PP0_``
    * - ``rank0_rd_*``
      - FF
-     - 594.3
-     - ``rank0_rd_data[112]``
-     - ``u_mc.u_rd_capture.pin_data[112]$_DFF_P_``
-     - 19.4
-     - ``rank0_rd_data[47]``
-     - ``u_mc.u_rd_capture.pin_data[47]$_DFF_P_``
+     - 596.5
+     - ``rank0_rd_data[186]``
+     - ``u_mc.u_rd_capture.pin_data[186]$_DFF_P_``
+     - 18.5
+     - ``rank0_rd_valid``
+     - ``u_mc.u_rd_capture.pin_valid[0]$_SDFF_PP0_``
    * - ``rank1_rd_*``
      - FF
-     - 593.5
-     - ``rank1_rd_data[105]``
-     - ``u_mc.u_rd_capture.pin_data[361]$_DFF_P_``
-     - 21.4
-     - ``rank1_rd_data[214]``
-     - ``u_mc.u_rd_capture.pin_data[470]$_DFF_P_``
+     - 597.1
+     - ``rank1_rd_data[147]``
+     - ``u_mc.u_rd_capture.pin_data[403]$_DFF_P_``
+     - 21.2
+     - ``rank1_rd_data[72]``
+     - ``u_mc.u_rd_capture.pin_data[328]$_DFF_P_``
    * - ``rank0_wr_*``
      - FF
-     - 586.3
+     - 593.2
      - ``rank0_wr_data[20]``
      - ``u_mc.u_wr_stage.rank0_wr_data[20]$_DFF_P_``
-     - 56.9
+     - 53.4
      - ``rank0_wr_data[14]``
      - ``u_mc.u_wr_stage.rank0_wr_data[14]$_DFF_P_``
    * - ``rank1_wr_*``
      - FF
-     - 588.1
-     - ``rank1_wr_data[29]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[29]$_DFF_P_``
-     - 57.2
-     - ``rank1_wr_data[155]``
-     - ``u_mc.u_wr_stage.rank1_wr_data[155]$_DFF_P_``
+     - 593.7
+     - ``rank1_wr_data[132]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[132]$_DFF_P_``
+     - 53.2
+     - ``rank1_wr_data[143]``
+     - ``u_mc.u_wr_stage.rank1_wr_data[143]$_DFF_P_``
    * - ``accel_*``
      - FF
-     - 287.5
+     - 310.4
      - ``accel_cmd[4]``
      - ``rst_mc_n`` (port)
-     - 58.8
-     - ``accel_col[42]``
-     - ``u_mc.u_issue.pin_col[42]$_DFF_P_``
+     - 53.4
+     - ``accel_row[8]``
+     - ``u_mc.u_issue.pin_row[8]$_SDFF_PP0_``
    * - ``reg_*``
      - FF
      - not in the reports
@@ -1203,22 +1211,22 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - 
    * - scan and test
      - FF
-     - 896.5
-     - ``scan_out[33]``
-     - ``u_mc.u_rd_capture.pin_data[506]$_DFF_P_``
+     - 896.9
+     - ``capture_trigger``
+     - ``u_occ_mc.u_sync_trigger.meta$_DFF_P_``
      - constant, false path
      - 
      - 
    * - ``rst_*_n``
      - FF
-     - 287.5
+     - 310.4
      - ``rst_mc_n``
      - ``accel_cmd[4]`` (port)
      - false path
      - 
      - 
 
-.. list-table:: Ports without data timing (r36)
+.. list-table:: Ports without data timing (r41)
    :header-rows: 1
    :widths: 20 30
 
@@ -1234,6 +1242,396 @@ period. The least hold slack of a port is 11.8 ps at FF on ``reg_wdata[5]``
      - clock
    * - ``snoop_col[43:0]``
      - not connected inside
+
+.. list-table:: Worst setup paths in func mode at SS (r41), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mac.u_array.g_direct.dot_x[45]$_DFFE_PP_``
+     - ``u_mac.u_array.g_lane[2].g_used.u_lane.u_dot_mul.product[21]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 34.0
+     - 904.3
+     - ``_119875_`` (XNOR2x2_ASAP7_75t_R) 60.2
+     - 0.0
+     - -8.6
+     - data path, 24 cells
+   * - ``u_mac.u_array.g_direct.dot_weight[105]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_mul.product[21]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 35.0
+     - 903.3
+     - ``_108445_`` (FAx1_ASAP7_75t_L) 79.0
+     - 0.0
+     - -7.4
+     - data path, 21 cells
+   * - ``u_mac.u_array.g_direct.dot_weight[8]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[0].g_used.u_lane.u_dot_mul.product[22]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 35.1
+     - 900.5
+     - ``_127577_`` (OA211x2_ASAP7_75t_R) 59.3
+     - 0.1
+     - -16.1
+     - data path, 25 cells
+   * - ``u_mac.u_array.g_direct.dot_x[45]$_DFFE_PP_``
+     - ``u_mac.u_array.g_lane[2].g_used.u_lane.u_dot_mul.product[17]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 35.3
+     - 903.3
+     - ``_119865_`` (AO331x1_ASAP7_75t_R) 58.9
+     - 0.0
+     - -8.6
+     - data path, 25 cells
+   * - ``u_mac.u_array.g_direct.dot_weight[8]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[0].g_used.u_lane.u_dot_mul.product[29]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 36.7
+     - 888.9
+     - ``_094445_`` (OR4x1_ASAP7_75t_SL) 52.6
+     - 0.3
+     - -17.2
+     - data path, 24 cells
+
+.. list-table:: Worst hold paths in func mode at FF (r41), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``reg_wdata[30]``
+     - ``u_reg.wdata_in[30]$_DFF_P_``
+     - clk_reg
+     - clk_reg
+     - 8.6
+     - 40.7
+     - ``input552`` (BUFx4_ASAP7_75t_L) 23.1
+     - 17.4
+     - 18.5
+     - port hold at zero input delay
+   * - ``u_mc.u_wr_stage.rank0_wr_data[130]$_DFF_P_``
+     - ``u_mc.u_wr_stage.rank0_wr_data[135]$_DFF_P_``
+     - clk_mc
+     - clk_mc
+     - 9.5
+     - 29.3
+     - 
+     - 0.1
+     - 5.0
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[613]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[648]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 9.7
+     - 29.6
+     - 
+     - 0.1
+     - 5.0
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_snoop.pin_row[4]$_DFF_P_``
+     - ``u_mc.u_snoop.pin_row[2]$_DFF_P_``
+     - clk_mc
+     - clk_mc
+     - 9.8
+     - 29.0
+     - 
+     - 0.1
+     - 4.6
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.rank0_wr_data[150]$_DFF_P_``
+     - ``u_mc.u_wr_stage.rank0_wr_data[145]$_DFF_P_``
+     - clk_mc
+     - clk_mc
+     - 9.8
+     - 29.2
+     - 
+     - 0.1
+     - 5.6
+     - clock-to-output alone, no logic
+
+.. list-table:: Worst setup paths in shift mode at SS (r41), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``rst_reg_n``
+     - ``u_reg.cfg_scale[3]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 58.7
+     - 918.8
+     - ``_123632_`` (AND3x1_ASAP7_75t_R) 105.7
+     - 2.0
+     - 
+     - path bound 1000 ps
+   * - ``rst_reg_n``
+     - ``u_reg.cfg_scale[1]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 59.0
+     - 918.5
+     - ``_123632_`` (AND3x1_ASAP7_75t_R) 105.7
+     - 2.0
+     - 
+     - path bound 1000 ps
+   * - ``rst_reg_n``
+     - ``u_reg.cfg_scale[2]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 59.0
+     - 918.5
+     - ``_123632_`` (AND3x1_ASAP7_75t_R) 105.7
+     - 2.0
+     - 
+     - path bound 1000 ps
+   * - ``rst_reg_n``
+     - ``u_reg.cfg_scale[7]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 67.3
+     - 910.3
+     - ``_123632_`` (AND3x1_ASAP7_75t_R) 105.7
+     - 2.0
+     - 
+     - path bound 1000 ps
+   * - ``rst_reg_n``
+     - ``u_reg.cfg_mask[55]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 68.0
+     - 909.5
+     - ``_123632_`` (AND3x1_ASAP7_75t_R) 105.7
+     - 2.0
+     - 
+     - path bound 1000 ps
+
+.. list-table:: Worst hold paths in shift mode at FF (r41), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mc.u_wr_stage.rank0_wr_data[130]$_DFF_P_``
+     - ``u_mc.u_wr_stage.rank0_wr_data[135]$_DFF_P_``
+     - clk_scan
+     - clk_scan
+     - 9.5
+     - 29.2
+     - 
+     - 0.1
+     - 5.0
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[613]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[648]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 9.7
+     - 29.5
+     - 
+     - 0.1
+     - 5.0
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_snoop.pin_row[4]$_DFF_P_``
+     - ``u_mc.u_snoop.pin_row[2]$_DFF_P_``
+     - clk_scan
+     - clk_scan
+     - 9.8
+     - 29.1
+     - 
+     - 0.1
+     - 4.5
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.rank0_wr_data[150]$_DFF_P_``
+     - ``u_mc.u_wr_stage.rank0_wr_data[145]$_DFF_P_``
+     - clk_scan
+     - clk_scan
+     - 9.8
+     - 29.2
+     - 
+     - 0.1
+     - 5.6
+     - clock-to-output alone, no logic
+   * - ``u_reg.cfg_scale[13]$_DFFE_PP_``
+     - ``u_reg.cfg_scale[12]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 9.9
+     - 28.8
+     - 
+     - 0.1
+     - 4.7
+     - clock-to-output alone, no logic
+
+.. list-table:: Worst setup paths in capture mode at SS (r41), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mac.u_array.g_direct.dot_x[45]$_DFFE_PP_``
+     - ``u_mac.u_array.g_lane[2].g_used.u_lane.u_dot_mul.product[21]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 34.0
+     - 904.3
+     - ``_119875_`` (XNOR2x2_ASAP7_75t_R) 60.2
+     - 0.0
+     - -8.6
+     - data path, 24 cells
+   * - ``u_mac.u_array.g_direct.dot_weight[105]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[6].g_used.u_lane.u_dot_mul.product[21]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 35.0
+     - 903.3
+     - ``_108445_`` (FAx1_ASAP7_75t_L) 79.0
+     - 0.0
+     - -7.4
+     - data path, 21 cells
+   * - ``u_mac.u_array.g_direct.dot_weight[8]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[0].g_used.u_lane.u_dot_mul.product[22]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 35.1
+     - 900.5
+     - ``_127577_`` (OA211x2_ASAP7_75t_R) 59.3
+     - 0.1
+     - -16.1
+     - data path, 25 cells
+   * - ``u_mac.u_array.g_direct.dot_x[45]$_DFFE_PP_``
+     - ``u_mac.u_array.g_lane[2].g_used.u_lane.u_dot_mul.product[17]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 35.3
+     - 903.3
+     - ``_119865_`` (AO331x1_ASAP7_75t_R) 58.9
+     - 0.0
+     - -8.6
+     - data path, 25 cells
+   * - ``u_mac.u_array.g_direct.dot_weight[8]$_DFF_P_``
+     - ``u_mac.u_array.g_lane[0].g_used.u_lane.u_dot_mul.product[29]$_DFF_P_``
+     - clk_mac
+     - clk_mac
+     - 36.7
+     - 888.9
+     - ``_094445_`` (OR4x1_ASAP7_75t_SL) 52.6
+     - 0.3
+     - -17.2
+     - data path, 24 cells
+
+.. list-table:: Worst hold paths in capture mode at FF (r41), times in ps
+   :header-rows: 1
+   :widths: 18 18 6 6 6 6 18 6 6 10
+
+   * - Start
+     - End
+     - Launch
+     - Capture
+     - Slack
+     - Data path
+     - Largest cell
+     - Largest wire
+     - Skew
+     - Limit
+   * - ``u_mc.u_wr_stage.rank0_wr_data[130]$_DFF_P_``
+     - ``u_mc.u_wr_stage.rank0_wr_data[135]$_DFF_P_``
+     - clk_mc
+     - clk_mc
+     - 9.5
+     - 29.3
+     - 
+     - 0.1
+     - 5.0
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_tracker.row[613]$_DFFE_PP_``
+     - ``u_mc.u_tracker.row[648]$_DFFE_PP_``
+     - clk_mc
+     - clk_mc
+     - 9.7
+     - 29.6
+     - 
+     - 0.1
+     - 5.0
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_snoop.pin_row[4]$_DFF_P_``
+     - ``u_mc.u_snoop.pin_row[2]$_DFF_P_``
+     - clk_mc
+     - clk_mc
+     - 9.8
+     - 29.0
+     - 
+     - 0.1
+     - 4.6
+     - clock-to-output alone, no logic
+   * - ``u_mc.u_wr_stage.rank0_wr_data[150]$_DFF_P_``
+     - ``u_mc.u_wr_stage.rank0_wr_data[145]$_DFF_P_``
+     - clk_mc
+     - clk_mc
+     - 9.8
+     - 29.2
+     - 
+     - 0.1
+     - 5.6
+     - clock-to-output alone, no logic
+   * - ``u_reg.cfg_scale[13]$_DFFE_PP_``
+     - ``u_reg.cfg_scale[12]$_DFFE_PP_``
+     - clk_scan
+     - clk_scan
+     - 9.9
+     - 28.8
+     - 
+     - 0.1
+     - 4.7
+     - clock-to-output alone, no logic
 
 Views
 -----
@@ -1320,6 +1718,8 @@ at most 10.64 ps, 1.19% of the path, with the model the slower. Each of the six 
 is written in a session of its own with one corner loaded, so that the fast
 model never takes the slow corner's clock-to-output.
 
-Release 1.3's views are built by ``make views`` from its own layout and checked
-by ``make check-views``. On the layout of r36 their 636 arcs differ from the
-flat block by at most 1.77 ps, 0.21% of the path.
+Release 1.3.1's views are built by ``make views`` from its own layout and
+checked by ``make check-views``. On the layout of r41 their 636 arcs differ
+from the flat block by at most 13.42 ps, 1.50% of the path, with the model the
+slower (``rst_mac_n`` setup in shift at SS), and by 1.86 ps (0.32%) at most
+where the model is the faster.

@@ -797,8 +797,8 @@ came to a late/early ratio of 1.163 at the registers, which leaves about 1 ps.
 On that layout a smaller buffer at the root and the three levels above the
 taps added delay at about 1.05 ps late per ps early on the long spine wires,
 where the delay line's buffers cost about 1.14, so the levels take a BUFx8
-and the line is shorter by the delay they add. The ratio fell to about 1.153,
-which leaves about 4 ps (runs/r40). The spine is built for the least spread,
+and the line is shorter by the delay they add. The ratio fell to 1.151 to 1.156,
+which leaves about 3 ps (runs/r40). The spine is built for the least spread,
 but it is balanced on placement estimates, and the routed leaf wires spread
 the leaves over 5 ps (runs/r17).
 
@@ -1111,8 +1111,10 @@ A new layout was chosen over a third ECO because the write-back mend needs seven
 registers and two 64-to-1 lookups of the mask in ``batch_ctrl``, some 400 gates
 of the spare types against 358 free spares outside the I/O band, and because it
 makes the block one design again. The flow reaches closure on the merged RTL
-without new settings, and the spine trim puts every PHY-facing register inside
-300 to 350 ps as it did for release 1.0 (runs/r33).
+without new settings but one: the clock spine's levels take a smaller buffer,
+so that the PHY-facing registers fit the window with room (Clock trees above,
+runs/r40). Release 1.3.1 is release 1.3's RTL laid out with that spine, and is
+the layout that make builds.
 
 The mends:
 

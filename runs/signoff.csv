@@ -3,19 +3,19 @@ hoki_nda,array_line_rate,0.969697
 hoki_nda,bench_lanes,8
 hoki_nda,bench_lines,384
 hoki_nda,bench_mac_cycles,1584
-hoki_nda,cell_area_um2,13525.7
+hoki_nda,cell_area_um2,13470.4
 hoki_nda,core_area_um2,29785.2
 hoki_nda,die_area_um2,31390.2
 hoki_nda,excepted_endpoints,37805
 hoki_nda,exceptions,49
-hoki_nda,hold_slack_ns,0.009382
+hoki_nda,hold_slack_ns,0.008636
 hoki_nda,max_delays_ns,1
 hoki_nda,period_ns,1.1765
-hoki_nda,power_mw,114.589
-hoki_nda,setup_slack_ns,0.020229
+hoki_nda,power_mw,114.431
+hoki_nda,setup_slack_ns,0.033965
 hoki_nda,synth_cells,83030
 hoki_nda,timed_endpoints,91432
-hoki_nda,wire_length_um,594753
+hoki_nda,wire_length_um,591973
 hoki_nda_eco1,array_line_rate,0.969697
 hoki_nda_eco1,bench_lanes,8
 hoki_nda_eco1,bench_lines,384

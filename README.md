@@ -10,19 +10,21 @@ multiply and FP32 accumulate at 1 GHz that compute the full gradient of
 variance-reduced logistic regression; the gradient goes back to DRAM as
 accelerator writes.
 
-![Release 1.3 layout: cells by owner (command path blue, array orange, register port green, crossings purple, the PHY-facing clock spine red), macros black](doc/img/layout.png)
+![Release 1.3.1 layout: cells by owner (command path blue, array orange, register port green, crossings purple, the PHY-facing clock spine red), macros black](doc/img/layout.png)
 
-Release 1.3 is release 1.2's function with three mends, laid out anew from its
-RTL: a write-back whose operation will be skipped no longer leaves the
+Release 1.3.1 is release 1.2's function with three mends, laid out anew from
+its RTL: a write-back whose operation will be skipped no longer leaves the
 gradient stream in the array, the clock controllers give their capture pulses
 from any power-up state of ``clk_scan``'s flops, and in shift ``scan_in`` and
 the strobed outputs carry real input and output delays, so hold at the scan
 ports is checked at every corner. ``ID`` reads 0x4E44_4103
 (doc/interface.rst, doc/plan.rst section Release 1.3). The sources in rtl/ and
 tb/ are release 1.0's with both ECOs' patches applied, so the block is one
-design again. Release 1.3 is commit `3b4f20d`, tagged `v1.3`. It is not signed off: its
-release run r37 gave SIGNOFF FAIL with 29 checks passing, the faults check failing only because its window fault cannot be judged while the window misses, and the PHY-facing clock window misses by 0.7 ps
-at one leaf (Status below).
+design. Release 1.3.1 has release 1.3's RTL and a ``clk_mc`` spine whose levels
+take a smaller buffer, which puts the PHY-facing registers inside their
+insertion window with room (doc/plan.rst, Clock trees). It is tagged `v1.3.1`, and its sign-off is Status below. Release 1.3
+(commit `3b4f20d`, tag `v1.3`, runs/r37) missed that window by 0.7 ps at one
+leaf and was not signed off.
 
 Release 1.2 is commit `fb7ac59`, tagged `v1.2` (runs/r29, SIGNOFF PASS), the
 metal-only ECO 2 on release 1.1; release 1.1 is `8247cda`, tagged `v1.1`
@@ -49,54 +51,60 @@ clocks, resets, port timing and views, and what each release changes, in
 
 ## Targets and results
 
-Figures are those of release 1.3's layout in r37, the release run of commit
-`3b4f20d` (the same layout and figures as r36, its whole sign-off with `--record` on the work tree),
-unless another run is named; release 1.2's figure follows (r29). Timing and
+Figures are those of release 1.3.1's layout in r41, its whole sign-off with
+`--record` on the work tree of the release's sources, unless another run is
+named; release 1.3's figure follows (r37, where the window missed). Timing and
 drop are sign-off's own, on its extraction, at every corner. Every figure that
 the SRAM macros bound rests on their typical-only Liberty and is an estimate.
 
-| target | limit | release 1.3 | release 1.2 | run |
+| target | limit | release 1.3.1 | release 1.3 | run |
 |---|---|---|---|---|
-| functional and capture setup, SS, 5% OCV, uncertainties | met | +20.2 ps | +21.5 ps | r37 |
-| hold, FF, every mode | met | +9.4 ps | +6.3 ps | r37 |
-| shift setup | met | +84.9 ps (SS; the resets' 1.0 ns bound less the strobe's 470 ps) | +148.3 ps (outputs bounded at 1.0 ns alone) | r37 |
-| hold at the scan ports in shift | checked at every corner | ``scan_in`` +911.5 ps at SS with its 1.0 ns minimum, so the source must hold it 388.5 ps after the pin's edge at SS (238.2 ps at FF); outputs change no sooner than 338.5 ps after the edge at SS (187.3 ps at FF) | not checked (cut) | r37, doc/integration.rst |
-| south-edge ports at SS, TT and FF | their stated delays | met in every mode | met | r37, doc/integration.rst |
-| crossings bound | 1.0 ns, `set_max_delay -ignore_clock_latency` | met in every mode; crossings check 18 of 18 | 19 of 19 | r37 |
-| clk_mc insertion at the 1,298 PHY-facing registers, SS, derates | 300 to 350 ps | **not met**: early 299.3 to 301.6, late 347.8 to 350.0 ps, 66 registers below 300 ps, all on one leaf's group (signoff/pending) | early 300.0 to 302.3, late 347.0 to 350.0 ps | r34, `make check-clocks`; the same on sign-off's SPEF, r37, `make check-clocks-signoff` |
-| clk_mac insertion | at most 350 ps | 308.6 ps (latest late) | 312.7 ps | r34, `make check-clocks` |
-| skew per domain (spread of mean arrivals) | at most 80 ps | clk_mc 31.7, clk_mac 15.1, clk_reg 4.1 ps | 36.0, 15.5, 8.0 ps | r34, `make check-clocks` |
-| static IR drop, SS, 2 mW per macro | 3% per rail | 1.64% VDD, 1.62% VSS (estimate) | 1.65% | r37 |
-| routing, LVS | no marker, no class beyond a stock block's | router check 6 of 6, LVS 7 of 7 | the same | r37 |
-| constraints audit | clocks, sdc, constrained, exceptions | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 18 of 18 | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 15 of 15 | r37 |
-| DRC | no class beyond a stock block's | pass, 3 of 3 (the deck on a draw of the die's windows) | pass | r37 |
-| outline and pins | 2:1, long edge south, die at most 31,400 um2 | 250.56 x 125.28 um (31,390 um2); pins and pin order from the same scripts | the same | r37, `make check-layout` |
-| cells | about 50,000 (ceiling 100,000) | 83,030 synthesized, 98,033 placed | 81,993 and 95,818 | r34 |
-| starting utilization | 52% | 52.4% at floorplan, 57.1% placed | 51.5% and 56.3% | r34, `make check-layout` |
-| Vt mix | SLVT at most 32% | SLVT 3.5% | 3.1% | r34 |
-| scan chains | at most 400 flops, one domain a chain | 40 chains, 14,466 flops, longest 366; flushed at gate level | 14,459 flops, longest 400 | r34, `make netlist-checks` |
-| four-state reset simulation | no control output unknown after reset | pass | pass | r34 |
-| clock controller simulation, RTL and final netlist | two pulses a trigger, no short pulse, also with ``clk_scan`` never run since power-up | pass on both (52 pulse pairs a domain, 26 mode switches) | pass on the netlist; the RTL run did not compile, and no run started from stale scan-side flops | r34, `make occ-sim occ-netlist` |
-| skipped write-back, capture from power-up | as specified | bench ``write_skip`` and ``capture_cold`` pass | both fail | r32, r37 |
-| gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | 24 of 24 | r37 |
-| COUNT_OVERFLOW when set | each case of the specification | pass: the counter's unit bench at full length, and the preloaded top-level bench | pass | r34, `make saturation` |
-| sustained line rate at d = 256, operations whose banks are closed when they start | at least 0.95 | 0.970 (0.904 to 0.920 when every operation changes the row of its banks) | 0.970 | r37, bench `workload`; r31 for the row change |
+| functional and capture setup, SS, 5% OCV, uncertainties | met | +34.0 ps | +20.2 ps | r41 |
+| hold, FF, every mode | met | +8.6 ps | +9.4 ps | r41 |
+| shift setup | met | +58.7 ps (SS, ``rst_reg_n`` into ``u_reg.cfg_scale[3]`` under the resets' 1.0 ns bound) | +84.9 ps | r41 |
+| hold at the scan ports in shift | checked at every corner | ``scan_in`` +955.1 ps at SS with its 1.0 ns minimum, so the source must hold it 395.7 ps after the pin's edge at SS (240.3 ps at FF); outputs change no sooner than 339.6 ps after the edge at SS (187.2 ps at FF) | 388.5 and 238.2 ps; 338.5 and 187.3 ps | r41, doc/integration.rst |
+| south-edge ports at SS, TT and FF | their stated delays | met in every mode | met | r41, doc/integration.rst |
+| crossings bound | 1.0 ns, `set_max_delay -ignore_clock_latency` | met in every mode; crossings check 18 of 18 | 18 of 18 | r41 |
+| clk_mc insertion at the 1,298 PHY-facing registers, SS, derates | 300 to 350 ps | early 300.6 to 302.9, late 346.2 to 349.6 ps; every leaf 0.40 ps or more inside | **not met**: early 299.3 to 301.6, late 347.8 to 350.0 ps, 66 registers below 300 ps | r41, `make check-clocks` and on sign-off's SPEF `make check-clocks-signoff` |
+| clk_mac insertion | at most 350 ps | 306.3 ps (latest late) | 308.6 ps | r41, `make check-clocks` |
+| skew per domain (spread of mean arrivals) | at most 80 ps | clk_mc 33.0, clk_mac 14.2, clk_reg 3.8 ps | 31.7, 15.1, 4.1 ps | r41, `make check-clocks` |
+| static IR drop, SS, 2 mW per macro | 3% per rail | 1.64% VDD, 1.61% VSS (estimate) | 1.64% VDD, 1.62% VSS | r41 |
+| routing, LVS | no marker, no class beyond a stock block's | router check 6 of 6, LVS 7 of 7 | the same | r41 |
+| constraints audit | clocks, sdc, constrained, exceptions | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 18 of 18 | the same | r41 |
+| DRC | no class beyond a stock block's | pass, 3 of 3 (the deck on a draw of the die's windows) | pass | r41 |
+| outline and pins | 2:1, long edge south, die at most 31,400 um2 | 250.56 x 125.28 um (31,390 um2); pins and pin order from the same scripts | the same | r41, `make check-layout` |
+| cells | about 50,000 (ceiling 100,000) | 83,030 synthesized, 96,884 placed | 83,030 and 98,033 | r41 |
+| starting utilization | 52% | 52.4% at floorplan, 56.9% placed | 52.4% and 57.1% | r41, `make check-layout` |
+| Vt mix | SLVT at most 32% | SLVT 3.4% | 3.5% | r41 |
+| scan chains | at most 400 flops, one domain a chain | 40 chains, 14,466 flops, longest 366; flushed at gate level | the same | r41, `make netlist-checks` |
+| four-state reset simulation | no control output unknown after reset | pass | pass | r41 |
+| clock controller simulation, RTL and final netlist | two pulses a trigger, no short pulse, also with ``clk_scan`` never run since power-up | pass on both (52 pulse pairs a domain, 26 mode switches) | pass | r41, `make occ-sim occ-netlist` |
+| skipped write-back, capture from power-up, pushes held by ``scan_en`` and by a waiting ``ARM_WRITE`` | as specified | bench ``write_skip``, ``capture_cold``, ``push_scan_en`` and ``arm_write_reset`` pass; release 1.2's RTL fails all four | no bench run for the last two | r32, r39 |
+| gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | 24 of 24 | r41 |
+| COUNT_OVERFLOW when set | each case of the specification | pass: the counter's unit bench at full length, and the preloaded top-level bench | pass | r41, `make saturation` |
+| sustained line rate at d = 256, operations whose banks are closed when they start | at least 0.95 | 0.970 (0.904 to 0.920 when every operation changes the row of its banks) | 0.970 | r41, bench `workload`; r31 for the row change |
 | line rate at d = 512 and 1,024 through paced reads | one line every 4 clk_mac cycles with 8 lanes, scaling with LANES (4.57 with 7, 5.33 with 6) | **not met**: d = 512 at 7.17, 7.92 and 8.60 cycles a line with 8, 7 and 6 lanes (RATE 42, 38 and 35, DEPTH 2); d = 1,024 at 301 cycles a line on every LANES (RATE 1) | the same | r31, bench `line_rate` |
-| coverage, release bars (main bench alone) | 90% of lines and branches | 99.6% and 99.6% | 99.63% and 99.64% | r37 |
-| mutants, release bars (main bench alone) | 85% of all, 70% in control | 90.0% of all, 90.0% in control; survivors 0, 90 and 101 | 28 of 30, 18 of 20 | r37 |
-| own checks planted as faults | each fails on its bad input | 5 of 6: weak_phy_leaf is not judged, since the window check fails on the clean layout | 9 of 9 | r37, faults check |
-| timing models against the flat block | 1 ps or 0.5%, 2% where slower | 636 arcs, largest 1.77 ps (0.21%) | 628 arcs, 10.64 ps (1.19%) | r34, `make check-views` |
-| power, workload, SS | | 114.6 mW (estimate) | 114.3 mW | r37 |
+| coverage | 90% of lines and branches | 99.9% and 99.9% with both benches (1,616 of 1,618 lines, 842 of 843 branches) | 99.6% and 99.6% (main bench alone) | r41 |
+| mutants | 85% of all, 70% in control | 29 of 30 (96.7%) and 18 of 20 (90.0%) with both benches | 90.0% and 90.0% (main bench alone) | r41 |
+| own checks planted as faults | each fails on its bad input | 6 of 6 | 5 of 6 (the window fault could not be judged) | r41, faults check |
+| timing models against the flat block | 1 ps or 0.5%, 2% where slower | 636 arcs, largest 13.42 ps (1.50%, the model the slower, ``rst_mac_n`` setup in shift at SS) | 636 arcs, largest 1.77 ps (0.21%) | r41, `make check-views` |
+| power, workload, SS | | 114.4 mW (estimate) | 114.6 mW | r41 |
 
 ## Status
 
-Release 1.3 is not signed off. Its release run r37, from a clean clone of `3b4f20d` with an empty build folder (`make -j 5 signoff SIGNOFF_FLAGS=--release NUM_CORES=8`, 3,698 s), rebuilt the layout with r36's final DEF checksum (SHA-256 prefix 900c5ddb) and gave SIGNOFF FAIL: 29 checks passed, record 19 of 19 included, and faults failed on one item, because the fault planted for the window check cannot be judged while that check fails on the clean layout. The own checks passed but the window. The PHY-facing clock window, an
-own check, misses: the registers of one leaf of the ``clk_mc`` spine
-(``clk_mc_leaf_4_1``) arrive about 0.7 ps early as a group, and the spine trim
-ends at a least room of -0.58 ps. signoff/pending holds that row.
+Release 1.3.1's whole sign-off with `--record` on the work tree (r41,
+`make -j 5 signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, 52 minutes) gave
+SIGNOFF PASS with 29 checks passing, faults 6 of 6 among them, and every own
+check passed, the PHY window on the flow's and on sign-off's SPEF included.
+The release run under the release bars, from a clean clone of the release
+commit, is recorded in runs/ and named here once it has run.
 
 Closed in this state:
 
+- The PHY window: the ``clk_mc`` spine's root and levels take a BUFx8, which
+  brings a register's late arrival from 1.163 to at most 1.156 times its early
+  one, and the trim leaves every leaf at least 0.40 ps inside the window
+  (runs/r40, r41). signoff/pending is empty and has been removed.
 - The three mends of release 1.3 (doc/plan.rst, Release 1.3), each with a
   bench run that fails on release 1.2's RTL and passes now (runs/r32): a
   write-back whose operation will be skipped gets no gradient
@@ -104,28 +112,26 @@ Closed in this state:
   clock (``capture_cold`` and the controller bench from stale flops), and the
   shift ports have input and output delays with true minimums, so sign-off
   checks hold there at every corner.
+- The two ways in which the arm's count and the queue could disagree, each
+  with a bench run that fails on release 1.2's RTL and passes now (runs/r39):
+  a push while ``scan_en`` holds the queue (``push_scan_en``) and a push after
+  ``rst_reg_n`` cuts a waiting ``ARM_WRITE`` (``arm_write_reset``).
 - A review of the first mends worked cases in simulation and found six faults,
   each mended before layout (doc/design_review.rst, R1 to R6).
 - The array's line rate at d = 512 and 1,024 through paced reads is listed as
   not met, with the rates reached and the RATE and DEPTH software must use
   (doc/interface.rst, Array; runs/r31).
-- The specification's points that a host, driver or bench had to guess, and
-  RATE for 7 and 6 lanes (doc/interface.rst).
-- CI on a clean clone of `bcf2b6f` with an empty HOME: `.ci/run` took 1,470 s
-  and exited 0 (r38; 1,661 s on `a46bb05` beside a whole sign-off, r35).
 
 Open:
 
-- The PHY window (above and signoff/pending). A change of leaf size moves the
-  routed wires again, and no threshold flavour of the leaf's tap with the
-  best flavour of each of its leaves gives more room on the held wires (r34).
 - The line rate at d = 512 and 1,024 (above).
-- Release 1.3 has no spare cells; a metal-only change would first need spares
-  placed by the flow.
-- No bench run covers a push while ``scan_en`` holds the queue in functional
-  mode, or a push after ``rst_reg_n`` cuts a waiting ``ARM_WRITE``
-  (doc/design_review.rst, R4 and R5); both were found by a review bench
-  outside the tree and mended.
+- Release 1.3.1 has no spare cells; a metal-only change would first need
+  spares placed by the flow.
+- The window's room is 0.40 ps at the tightest leaf, limited by that leaf's
+  own registers' spread; a later change of the layout must check it again.
+- The held-push runs each try one case: a push raised after ``scan_en``
+  with ``clk_scan`` running into an empty queue, and a cut at one point and
+  for one length (doc/verification.rst).
 - The benches start ``test_mode`` and ``scan_en`` at 1 and lower them at 1 ps,
   since an RTL flop cleared by a pin held low from time 0 sees no clear edge;
   ``capture_cold`` fails on release 1.2 only where flops power up at 1
@@ -134,7 +140,6 @@ Open:
   4 ms, and they may not preload a counter); `make saturation` covers it
   outside sign-off, and the line that sets the live flag is one that
   sign-off's coverage misses.
-- Under the release bars mutants 0, 90 and 101 survive (doc/verification.rst).
 - The DRC deck runs on a draw of the die's windows in each run; windows that no
   draw reached were not checked.
 - The timing models leave out the crossings' path exceptions, which their
