@@ -22,7 +22,7 @@ ports is checked at every corner. ``ID`` reads 0x4E44_4103
 tb/ are release 1.0's with both ECOs' patches applied, so the block is one
 design. Release 1.3.1 has release 1.3's RTL and a ``clk_mc`` spine whose levels
 take a smaller buffer, which puts the PHY-facing registers inside their
-insertion window with room (doc/plan.rst, Clock trees). It is tagged `v1.3.1`, and its sign-off is Status below. Release 1.3
+insertion window with room (doc/plan.rst, Clock trees). It is commit `28723b6`, tagged `v1.3.1`, signed off in its release run r42. Release 1.3
 (commit `3b4f20d`, tag `v1.3`, runs/r37) missed that window by 0.7 ps at one
 leaf and was not signed off.
 
@@ -51,53 +51,56 @@ clocks, resets, port timing and views, and what each release changes, in
 
 ## Targets and results
 
-Figures are those of release 1.3.1's layout in r41, its whole sign-off with
-`--record` on the work tree of the release's sources, unless another run is
-named; release 1.3's figure follows (r37, where the window missed). Timing and
+Figures are those of release 1.3.1's layout in r42, its release run from a
+clean clone of `28723b6`, which found r41's figures to the last digit, unless
+another run is named; release 1.3's figure follows (r37, where the window
+missed). Timing and
 drop are sign-off's own, on its extraction, at every corner. Every figure that
 the SRAM macros bound rests on their typical-only Liberty and is an estimate.
 
 | target | limit | release 1.3.1 | release 1.3 | run |
 |---|---|---|---|---|
-| functional and capture setup, SS, 5% OCV, uncertainties | met | +34.0 ps | +20.2 ps | r41 |
-| hold, FF, every mode | met | +8.6 ps | +9.4 ps | r41 |
-| shift setup | met | +58.7 ps (SS, ``rst_reg_n`` into ``u_reg.cfg_scale[3]`` under the resets' 1.0 ns bound) | +84.9 ps | r41 |
-| hold at the scan ports in shift | checked at every corner | ``scan_in`` +955.1 ps at SS with its 1.0 ns minimum, so the source must hold it 395.7 ps after the pin's edge at SS (240.3 ps at FF); outputs change no sooner than 339.6 ps after the edge at SS (187.2 ps at FF) | 388.5 and 238.2 ps; 338.5 and 187.3 ps | r41, doc/integration.rst |
-| south-edge ports at SS, TT and FF | their stated delays | met in every mode | met | r41, doc/integration.rst |
-| crossings bound | 1.0 ns, `set_max_delay -ignore_clock_latency` | met in every mode; crossings check 18 of 18 | 18 of 18 | r41 |
-| clk_mc insertion at the 1,298 PHY-facing registers, SS, derates | 300 to 350 ps | early 300.6 to 302.9, late 346.2 to 349.6 ps; every leaf 0.40 ps or more inside | **not met**: early 299.3 to 301.6, late 347.8 to 350.0 ps, 66 registers below 300 ps | r41, `make check-clocks` and on sign-off's SPEF `make check-clocks-signoff` |
-| clk_mac insertion | at most 350 ps | 306.3 ps (latest late) | 308.6 ps | r41, `make check-clocks` |
-| skew per domain (spread of mean arrivals) | at most 80 ps | clk_mc 33.0, clk_mac 14.2, clk_reg 3.8 ps | 31.7, 15.1, 4.1 ps | r41, `make check-clocks` |
-| static IR drop, SS, 2 mW per macro | 3% per rail | 1.64% VDD, 1.61% VSS (estimate) | 1.64% VDD, 1.62% VSS | r41 |
-| routing, LVS | no marker, no class beyond a stock block's | router check 6 of 6, LVS 7 of 7 | the same | r41 |
-| constraints audit | clocks, sdc, constrained, exceptions | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 18 of 18 | the same | r41 |
-| DRC | no class beyond a stock block's | pass, 3 of 3 (the deck on a draw of the die's windows) | pass | r41 |
-| outline and pins | 2:1, long edge south, die at most 31,400 um2 | 250.56 x 125.28 um (31,390 um2); pins and pin order from the same scripts | the same | r41, `make check-layout` |
-| cells | about 50,000 (ceiling 100,000) | 83,030 synthesized, 96,884 placed | 83,030 and 98,033 | r41 |
-| starting utilization | 52% | 52.4% at floorplan, 56.9% placed | 52.4% and 57.1% | r41, `make check-layout` |
-| Vt mix | SLVT at most 32% | SLVT 3.4% | 3.5% | r41 |
-| scan chains | at most 400 flops, one domain a chain | 40 chains, 14,466 flops, longest 366; flushed at gate level | the same | r41, `make netlist-checks` |
-| four-state reset simulation | no control output unknown after reset | pass | pass | r41 |
-| clock controller simulation, RTL and final netlist | two pulses a trigger, no short pulse, also with ``clk_scan`` never run since power-up | pass on both (52 pulse pairs a domain, 26 mode switches) | pass | r41, `make occ-sim occ-netlist` |
+| functional and capture setup, SS, 5% OCV, uncertainties | met | +34.0 ps | +20.2 ps | r42 |
+| hold, FF, every mode | met | +8.6 ps | +9.4 ps | r42 |
+| shift setup | met | +58.7 ps (SS, ``rst_reg_n`` into ``u_reg.cfg_scale[3]`` under the resets' 1.0 ns bound) | +84.9 ps | r42 |
+| hold at the scan ports in shift | checked at every corner | ``scan_in`` +955.1 ps at SS with its 1.0 ns minimum, so the source must hold it 395.7 ps after the pin's edge at SS (240.3 ps at FF); outputs change no sooner than 339.6 ps after the edge at SS (187.2 ps at FF) | 388.5 and 238.2 ps; 338.5 and 187.3 ps | r42, doc/integration.rst |
+| south-edge ports at SS, TT and FF | their stated delays | met in every mode | met | r42, doc/integration.rst |
+| crossings bound | 1.0 ns, `set_max_delay -ignore_clock_latency` | met in every mode; crossings check 18 of 18 | 18 of 18 | r42 |
+| clk_mc insertion at the 1,298 PHY-facing registers, SS, derates | 300 to 350 ps | early 300.6 to 302.9, late 346.2 to 349.6 ps; every leaf 0.40 ps or more inside | **not met**: early 299.3 to 301.6, late 347.8 to 350.0 ps, 66 registers below 300 ps | r42, `make check-clocks` and on sign-off's SPEF `make check-clocks-signoff` |
+| clk_mac insertion | at most 350 ps | 306.3 ps (latest late) | 308.6 ps | r42, `make check-clocks` |
+| skew per domain (spread of mean arrivals) | at most 80 ps | clk_mc 33.0, clk_mac 14.2, clk_reg 3.8 ps | 31.7, 15.1, 4.1 ps | r42, `make check-clocks` |
+| static IR drop, SS, 2 mW per macro | 3% per rail | 1.64% VDD, 1.61% VSS (estimate) | 1.64% VDD, 1.62% VSS | r42 |
+| routing, LVS | no marker, no class beyond a stock block's | router check 6 of 6, LVS 7 of 7 | the same | r42 |
+| constraints audit | clocks, sdc, constrained, exceptions | sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, clocks 18 of 18 | the same | r42 |
+| DRC | no class beyond a stock block's | pass, 3 of 3 (the deck on a draw of the die's windows) | pass | r42 |
+| outline and pins | 2:1, long edge south, die at most 31,400 um2 | 250.56 x 125.28 um (31,390 um2); pins and pin order from the same scripts | the same | r42, `make check-layout` |
+| cells | about 50,000 (ceiling 100,000) | 83,030 synthesized, 96,884 placed | 83,030 and 98,033 | r42 |
+| starting utilization | 52% | 52.4% at floorplan, 56.9% placed | 52.4% and 57.1% | r42, `make check-layout` |
+| Vt mix | SLVT at most 32% | SLVT 3.4% | 3.5% | r42 |
+| scan chains | at most 400 flops, one domain a chain | 40 chains, 14,466 flops, longest 366; flushed at gate level | the same | r42, `make netlist-checks` |
+| four-state reset simulation | no control output unknown after reset | pass | pass | r42 |
+| clock controller simulation, RTL and final netlist | two pulses a trigger, no short pulse, also with ``clk_scan`` never run since power-up | pass on both (52 pulse pairs a domain, 26 mode switches) | pass | r42, `make occ-sim occ-netlist` |
 | skipped write-back, capture from power-up, pushes held by ``scan_en`` and by a waiting ``ARM_WRITE`` | as specified | bench ``write_skip``, ``capture_cold``, ``push_scan_en`` and ``arm_write_reset`` pass; release 1.2's RTL fails all four | no bench run for the last two | r32, r39 |
-| gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | 24 of 24 | r41 |
-| COUNT_OVERFLOW when set | each case of the specification | pass: the counter's unit bench at full length, and the preloaded top-level bench | pass | r41, `make saturation` |
-| sustained line rate at d = 256, operations whose banks are closed when they start | at least 0.95 | 0.970 (0.904 to 0.920 when every operation changes the row of its banks) | 0.970 | r41, bench `workload`; r31 for the row change |
+| gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | 24 of 24 | r42 |
+| COUNT_OVERFLOW when set | each case of the specification | pass: the counter's unit bench at full length, and the preloaded top-level bench | pass | r42, `make saturation` |
+| sustained line rate at d = 256, operations whose banks are closed when they start | at least 0.95 | 0.970 (0.904 to 0.920 when every operation changes the row of its banks) | 0.970 | r42, bench `workload`; r31 for the row change |
 | line rate at d = 512 and 1,024 through paced reads | one line every 4 clk_mac cycles with 8 lanes, scaling with LANES (4.57 with 7, 5.33 with 6) | **not met**: d = 512 at 7.17, 7.92 and 8.60 cycles a line with 8, 7 and 6 lanes (RATE 42, 38 and 35, DEPTH 2); d = 1,024 at 301 cycles a line on every LANES (RATE 1) | the same | r31, bench `line_rate` |
-| coverage | 90% of lines and branches | 99.9% and 99.9% with both benches (1,616 of 1,618 lines, 842 of 843 branches) | 99.6% and 99.6% (main bench alone) | r41 |
-| mutants | 85% of all, 70% in control | 29 of 30 (96.7%) and 18 of 20 (90.0%) with both benches | 90.0% and 90.0% (main bench alone) | r41 |
-| own checks planted as faults | each fails on its bad input | 6 of 6 | 5 of 6 (the window fault could not be judged) | r41, faults check |
-| timing models against the flat block | 1 ps or 0.5%, 2% where slower | 636 arcs, largest 13.42 ps (1.50%, the model the slower, ``rst_mac_n`` setup in shift at SS) | 636 arcs, largest 1.77 ps (0.21%) | r41, `make check-views` |
-| power, workload, SS | | 114.4 mW (estimate) | 114.6 mW | r41 |
+| coverage, release bars (main bench alone) | 90% of lines and branches | 99.6% and 99.6% (99.9% and 99.9% with both benches, r41) | 99.6% and 99.6% | r42 |
+| mutants, release bars (main bench alone) | 85% of all, 70% in control | 90.0% of all (27 of 30), 90.0% in control (18 of 20); survivors 0, 9, 28 and 90, 101 (with both benches 29 of 30, r41) | 90.0% and 90.0% | r42 |
+| own checks planted as faults | each fails on its bad input | 6 of 6 | 5 of 6 (the window fault could not be judged) | r42, faults check |
+| timing models against the flat block | 1 ps or 0.5%, 2% where slower | 636 arcs, largest 13.42 ps (1.50%, the model the slower, ``rst_mac_n`` setup in shift at SS) | 636 arcs, largest 1.77 ps (0.21%) | r42, `make check-views` |
+| power, workload, SS | | 114.4 mW (estimate) | 114.6 mW | r42 |
 
 ## Status
 
-Release 1.3.1's whole sign-off with `--record` on the work tree (r41,
-`make -j 5 signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, 52 minutes) gave
-SIGNOFF PASS with 29 checks passing, faults 6 of 6 among them, and every own
-check passed, the PHY window on the flow's and on sign-off's SPEF included.
-The release run under the release bars, from a clean clone of the release
-commit, is recorded in runs/ and named here once it has run.
+Release 1.3.1 is signed off. Its release run r42, from a clean clone of
+`28723b6` with an empty build folder (`make -j 5 signoff
+SIGNOFF_FLAGS=--release NUM_CORES=8`, 4,030 s), rebuilt the layout with r41's
+final DEF checksum (SHA-256 prefix 2b2520c0) and gave SIGNOFF PASS: 30 checks
+passed, record 19 of 19 and faults 6 of 6 among them, and every own check
+passed, the PHY window on the flow's and on sign-off's SPEF included. Before it,
+r41 (the whole sign-off with `--record` on the work tree) gave SIGNOFF PASS
+with the same figures.
 
 Closed in this state:
 
@@ -132,6 +135,9 @@ Open:
 - The held-push runs each try one case: a push raised after ``scan_en``
   with ``clk_scan`` running into an empty queue, and a cut at one point and
   for one length (doc/verification.rst).
+- Under the release bars mutants 0, 9 and 28 of the whole draw and 90 and 101
+  of the control draw survive; 9 and 28, in the clock controller, are caught
+  only by the cases bench (runs/r42). None has a new test yet.
 - The benches start ``test_mode`` and ``scan_en`` at 1 and lower them at 1 ps,
   since an RTL flop cleared by a pin held low from time 0 sees no clear edge;
   ``capture_cold`` fails on release 1.2 only where flops power up at 1
