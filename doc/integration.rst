@@ -36,7 +36,7 @@ one change to the ``clk_mc`` spine. For integration:
   the flow.
 
 The figures under Clocks and the port tables under Port timing are release
-1.3.1's, from its sign-off (r41). Where a figure below names an earlier run, it
+1.3.1's, from its sign-off (r41; its release run r42 found the same). Where a figure below names an earlier run, it
 is that release's and was not measured again on release 1.3.1.
 
 Release 1.2

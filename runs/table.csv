@@ -40,3 +40,4 @@ r39,2026-12-24,922c931,bench runs push_scan_en and arm_write_reset on release 1.
 r40,2026-12-24,work tree of 44a3522 (release 1.3 layout rebuilt; spine levels BUFx8),final layouts; PHY window on the flow's extraction (least room -0.58 ps before and 0.40 ps after),32.6,0.0,9.5,0,0,,96884
 r41,2026-12-24,44a3522 sources (work tree),whole sign-off with --record (SIGNOFF PASS; own checks pass),34.0,0.0,8.6,0,0,13470.4,83030
 r42,2026-12-24,28723b6 (release 1.3.1; clean clone),whole sign-off with release bars (SIGNOFF PASS; own checks pass),34.0,0.0,8.6,0,0,13470.4,83030
+r43,2026-12-24,28723b6 (clean clone; empty HOME),CI (.ci/run) 1757 s exit 0,,,,,,,

@@ -124,6 +124,8 @@ Closed in this state:
 - The array's line rate at d = 512 and 1,024 through paced reads is listed as
   not met, with the rates reached and the RATE and DEPTH software must use
   (doc/interface.rst, Array; runs/r31).
+- CI on a clean clone of `28723b6` with an empty HOME: `.ci/run` took 1,757 s
+  and exited 0 (r43).
 
 Open:
 
