@@ -7,6 +7,8 @@
   // The array's line rate follows its lanes, so the read credits do too.
   // RATE 73 of 256 is 97% of the line rate at eight lanes.
   localparam int LINE_CREDIT = 32'h0400 | (73 * LANES / 8);
+  // At d = 64 seven lanes take a line every 5.0 cycles, which RATE 63 outruns.
+  localparam int SHORT_CREDIT = LANES == 7 ? 32'h0400 | 58 : LINE_CREDIT;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID       = 12'h000;
@@ -136,6 +138,13 @@
   hoki_host         host;
   hoki_array_model  array;
   hoki_traffic      traffic;
+
+  // A cut SNAPSHOT and the one after it can fit more than one pair of copy
+  // cycles when lines arrive in both windows. The pairs that end in other
+  // totals are kept as further origins of the traffic model until a later
+  // SNAPSHOT decides.
+  typedef longint   line_totals_t [LINE_KINDS];
+  line_totals_t     other_origins [$];
 
   string            test_name;
   int unsigned      seed;
@@ -639,6 +648,7 @@
     if (t == mc_reset_to) begin
       // The lines of f to f + 2 go out, and the reset then clears them from the counters.
       traffic.restart();
+      other_origins.delete();
       if (mc_rise_late) begin
         mc_pin_value = 1;
         -> mc_pin_late;
@@ -1004,6 +1014,13 @@
   // counts, and that cycle then starts the model's next interval. The sum of
   // the intervals is thus held to the lines driven.
 
+  function bit same_totals(longint a [LINE_KINDS], longint b [LINE_KINDS]);
+    foreach (a[k])
+      if (a[k] != b[k])
+        return 0;
+    return 1;
+  endfunction
+
   function string lines_text(logic [19:0] lines [LINE_KINDS]);
     return $sformatf("%0d %0d %0d %0d", lines[0], lines[1], lines[2], lines[3]);
   endfunction
@@ -1085,9 +1102,38 @@
       if (overflow != traffic.expected_overflow())
         fail($sformatf("%s: COUNT_OVERFLOW %0d, expected %0d", where, overflow, traffic.expected_overflow()));
       traffic.restart();
+      other_origins.delete();
       return;
     end
     copy = traffic.copy_cycle(from, to - 1, lines, overflow, traffic.start);
+    if (other_origins.size() > 0) begin
+      line_totals_t origins [$];
+      longint       fit;
+      longint       totals [LINE_KINDS];
+      longint       first [LINE_KINDS];
+      bit           seen;
+      origins = other_origins;
+      other_origins.delete();
+      if (copy >= 0)
+        traffic.totals_at(copy, first);
+      foreach (origins[i]) begin
+        fit = traffic.copy_cycle(from, to - 1, lines, overflow, origins[i]);
+        if (fit < 0)
+          continue;
+        if (copy < 0) begin
+          copy = fit;
+          traffic.totals_at(copy, first);
+          $display("NOTE %s: the lines fit an origin left open by a cut SNAPSHOT", where);
+          continue;
+        end
+        traffic.totals_at(fit, totals);
+        seen = same_totals(totals, first);
+        foreach (other_origins[k])
+          seen |= same_totals(totals, other_origins[k]);
+        if (!seen)
+          other_origins.push_back(totals);
+      end
+    end
     if (copy < 0) begin
       fail($sformatf("%s: lines %s overflow %0d fit no copy cycle from %0d (%s) to %0d (%s)", where, lines_text(lines),
                      overflow, from, model_text(from), to - 1, model_text(to - 1)));
@@ -1677,7 +1723,7 @@
     logic [27:0]  op;
     logic [511:0] data;
     host_normal();
-    configure(banks_with_ba(4'b0011), 32'h0, 16, LINE_CREDIT, 256, 16'h0001, 1, 16'h3F80);
+    configure(banks_with_ba(4'b0011), 32'h0, 16, SHORT_CREDIT, 256, 16'h0001, 1, 16'h3F80);
     op = make_op(OP_LOAD_WEIGHTS, 0, 0, 0, 16'h0200, 0);
     for (int i = 0; i < 2; i++) begin
       for (int e = 0; e < 32; e++)
@@ -2263,6 +2309,9 @@
     bit          overflow;
     longint      copy;
     string       what;
+    line_totals_t starts [$];
+    longint      start_cycles [$];
+    longint      first [LINE_KINDS];
     origin = traffic.start;
     cut_from = cycle;
     if (after < 0) begin
@@ -2293,16 +2342,50 @@
                        $sformatf("SNAPSHOT cut %0d clk_reg cycles after its request", after);
     if (traffic.quiet(cut_from, cut_to))
       $display("NOTE reset_reg: no line near the %0s", what);
-    copy = traffic.copy_cycle(from, ack_cycle - 1, lines, overflow, origin);
-    if (copy >= 0)
-      $display("NOTE reset_reg: %0s did not copy", what);
-    for (longint c = cut_from; c <= cut_to && copy < 0; c++)
+
+    // origins: the previous copy (and any origins still open), or a copy by
+    // the cut SNAPSHOT in any cycle of the cut
+    starts.push_back(origin);
+    start_cycles.push_back(-1);
+    foreach (other_origins[i]) begin
+      starts.push_back(other_origins[i]);
+      start_cycles.push_back(-1);
+    end
+    other_origins.delete();
+    for (longint c = cut_from; c <= cut_to; c++)
       if (traffic.known(c)) begin
         traffic.totals_at(c, origin);
-        copy = traffic.copy_cycle(from, ack_cycle - 1, lines, overflow, origin);
-        if (copy >= 0)
-          $display("NOTE reset_reg: %0s copied in cycle %0d", what, c);
+        starts.push_back(origin);
+        start_cycles.push_back(c);
       end
+
+    // the first copy cycle that fits, and the totals of any other fit
+    copy = -1;
+    foreach (starts[i]) begin
+      longint fit;
+      bit     seen;
+      fit = traffic.copy_cycle(from, ack_cycle - 1, lines, overflow, starts[i]);
+      if (fit < 0)
+        continue;
+      if (copy < 0) begin
+        copy = fit;
+        if (start_cycles[i] < 0)
+          $display("NOTE reset_reg: %0s did not copy", what);
+        else
+          $display("NOTE reset_reg: %0s copied in cycle %0d", what, start_cycles[i]);
+        continue;
+      end
+      traffic.totals_at(fit, origin);
+      traffic.totals_at(copy, first);
+      seen = same_totals(origin, first);
+      foreach (other_origins[k])
+        seen |= same_totals(origin, other_origins[k]);
+      if (!seen) begin
+        other_origins.push_back(origin);
+        $display("NOTE reset_reg: %0s also fits other lines at copy cycle %0d, kept until the next SNAPSHOT", what,
+                 fit);
+      end
+    end
     if (copy < 0)
       fail($sformatf("reset_reg: lines %s after a cut SNAPSHOT fit neither the previous copy nor a copy by the cut one",
                      lines_text(lines)));
