@@ -171,13 +171,19 @@ model:
 occ-sim:
 	sh tests/occ/run.sh --seed 1
 
+# The top-level bench's runs with 6 and 7 lanes. The sign-off's benches may not set a parameter,
+# and its coverage and mutants leave out the code that 8 lanes switch off.
+.PHONY: lanes-sim
+lanes-sim: | $(BUILD)
+	sh tests/lanes/run.sh --jobs $(BENCH_JOBS)
+
 # The whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then the
 # project's own checks, which run whatever the command found.
 signoff: gds final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff \
 	  > $(BUILD)/signoff.log 2>&1; status=$$?; cat $(BUILD)/signoff.log; \
 	  echo "sign-off exit status: $$status"; \
-	  $(MAKE) -k occ-sim netlist-checks saturation check-layout check-clocks check-clocks-signoff check-views; own=$$?; \
+	  $(MAKE) -k occ-sim lanes-sim netlist-checks saturation check-layout check-clocks check-clocks-signoff check-views; own=$$?; \
 	  test $$status -eq 0 -a $$own -eq 0
 
 # Saturation and COUNT_OVERFLOW of the traffic counters at full length on the counter alone, and
@@ -246,7 +252,7 @@ scan-structure: $(CHECK_NETLIST) $(CHECK_DEF_FILE)
 
 netlist-checks: scan-structure scan-sim reset-sim occ-netlist
 
-ci: bench place equiv early check-floorplan saturation occ-sim
+ci: bench place equiv early check-floorplan saturation occ-sim lanes-sim
 
 # PICTURE
 # Cells of the final layout coloured by owner, for the README.

@@ -42,12 +42,18 @@ Bench
      - the main top: ``LANES`` and the bench's code
    * - ``tests/bench/hoki_nda_cases_tb.sv``
      - the second top, the same for the extra runs
+   * - ``tests/lanes/hoki_nda_lanes_tb.sv``
+     - the third top, which sets the block's ``LANES`` to 6 or 7
 
-The bench cannot set the block's parameters, so each top declares its own
-``LANES``, which must equal the block's. The array model sums in the order
-of the specification for 6, 7 and 8 lanes, and the read credits of every run
-scale with ``LANES``: RATE 73 of 256 at eight lanes is 97% of the array's line
-rate at d = 256 or less, and the runs write 73 x LANES / 8 with DEPTH 4.
+The sign-off command's benches cannot set the block's parameters, so each top
+declares its own ``LANES``, which must equal the block's. The array model sums
+in the order of the specification for 6, 7 and 8 lanes, and the read credits of
+every run scale with ``LANES``: RATE 73 of 256 at eight lanes is 97% of the
+array's line rate at d = 256 or less, and the runs write 73 x LANES / 8 with
+DEPTH 4. ``rate_d64`` is the exception at 7 lanes, where it writes RATE 58,
+because at d = 64 seven lanes take a line every 5.0 cycles and RATE 63 outruns
+them (doc/interface.rst, Read credits and LFSR). A third top runs the same
+runs at 6 and 7 lanes (below, Top-level bench with 6 and 7 lanes).
 
 Each run's test sequence is one of four processes, one per group of runs.
 Verilator makes one C++ function of a process with all the tasks that it
@@ -568,7 +574,12 @@ with 20-bit saturation, and keeps its running totals for the last 16,384
 cycles. A SNAPSHOT's copy cycle can lie anywhere from the register request to
 ``reg_ack``. A SNAPSHOT check passes when one cycle in that window gives all
 four register values at once, and that cycle then starts the model's next
-interval, so the intervals must add up to the lines driven. Every run, the
+interval, so the intervals must add up to the lines driven. A SNAPSHOT cut by
+``rst_reg_n`` may have copied in any cycle of the cut, or not at all, so when
+lines arrive both in the cut and in the window of the SNAPSHOT after it, more
+than one pair of copy cycles can fit that SNAPSHOT's values. The model then
+keeps the totals of every pair that fits, and the next SNAPSHOT must fit one of
+them. Every run, the
 extra bench's included, ends with a SNAPSHOT after the last batch, with no line
 in its window, so its four values are exact, and reads the registers again.
 
@@ -1056,6 +1067,49 @@ FIFO words held. It passes at all three settings (runs/r10), and it was seen to
 fail on a collision of two samples at the reduction's top adder, on a collecting
 side that completes words one offset early, and on a reduction without its
 early capture.
+
+Top-level bench with 6 and 7 lanes
+----------------------------------
+
+``make lanes-sim`` (tests/lanes/run.sh) builds hoki_nda with 6 and with 7
+lanes and gives each the runs of both sign-off benches, 21 a setting: the main
+bench's twelve and the cases bench's, except ``capture +shift_first``, which
+needs the cases bench's own code, and ``capture_cold``, which needs the random
+power-up values of Verilator's option. Neither touches logic that ``LANES``
+changes. Its top sets the block's ``LANES`` by a defparam and stops at time 0
+if the block's value differs from the model's, which it was seen to do with
+the defparam taken out. The sign-off command cannot run it, and its coverage
+and mutants leave out the code that 8 lanes switch off: the rotation and
+collection stages, the window walks and the pass lengths. CI and ``make
+signoff`` run it in the simulator of tools/. In r44 all 42 runs passed.
+
+Two faults of the rotated array show only with fewer lanes, and each makes
+these runs fail at both settings (r44; the errors are those of 6 lanes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - fault
+     - runs failing
+     - first error
+   * - ``rtl/mac_array.sv`` line 333, the update window's valid line reset
+       to 7'd1 instead of 7'd0
+     - ``reset_mac`` alone
+     - ``write-back line 5 word 1: g[88] expected 00000000, got 3cbc7400``
+   * - ``rtl/mac_sequencer.sv`` line 89, a pass of
+       (32 (f + 1) - LANES - 1) / LANES cycles instead of
+       (32 (f + 1) + LANES - 1) / LANES
+     - 17 of 21 a setting
+     - ``workload``: ``write-back line 15 word 0: g[240] expected 3daac980,
+       got 00000000``
+
+The first fault sends one window through the update pipeline when a reset
+ends. The window walk keeps its position after a pass, so that window lands
+on the word after the sample's last and writes the lanes' stale sums there.
+It shows where a gradient word beyond d is known: after ``rst_mac_n`` every
+word must read +0 until a sample updates it, and ``reset_mac`` writes the whole
+gradient back. It is the only run that catches the fault, at either setting.
 
 Gate-level checks
 -----------------

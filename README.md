@@ -81,6 +81,7 @@ the SRAM macros bound rests on their typical-only Liberty and is an estimate.
 | four-state reset simulation | no control output unknown after reset | pass | pass | r42 |
 | clock controller simulation, RTL and final netlist | two pulses a trigger, no short pulse, also with ``clk_scan`` never run since power-up | pass on both (52 pulse pairs a domain, 26 mode switches) | pass | r42, `make occ-sim occ-netlist` |
 | skipped write-back, capture from power-up, pushes held by ``scan_en`` and by a waiting ``ARM_WRITE`` | as specified | bench ``write_skip``, ``capture_cold``, ``push_scan_en`` and ``arm_write_reset`` pass; release 1.2's RTL fails all four | no bench run for the last two | r32, r39 |
+| top-level bench with 6 and 7 lanes | every run of both benches but two that need the cases bench's code or Verilator | 42 of 42 pass; two faults of the rotated array fail 1 and 17 runs a setting | not run | r44, `make lanes-sim` |
 | gate-level bench, synthesized and final netlist | every run from three random starts and all ones | 24 of 24 | 24 of 24 | r42 |
 | COUNT_OVERFLOW when set | each case of the specification | pass: the counter's unit bench at full length, and the preloaded top-level bench | pass | r42, `make saturation` |
 | sustained line rate at d = 256, operations whose banks are closed when they start | at least 0.95 | 0.970 (0.904 to 0.920 when every operation changes the row of its banks) | 0.970 | r42, bench `workload`; r31 for the row change |
@@ -119,6 +120,9 @@ Closed in this state:
   with a bench run that fails on release 1.2's RTL and passes now (runs/r39):
   a push while ``scan_en`` holds the queue (``push_scan_en``) and a push after
   ``rst_reg_n`` cuts a waiting ``ARM_WRITE`` (``arm_write_reset``).
+- The top-level bench runs with 6 and 7 lanes as well (`make lanes-sim`, in
+  CI), and fails on the two faults of the rotated array that only fewer lanes
+  build (runs/r44).
 - A review of the first mends worked cases in simulation and found six faults,
   each mended before layout (doc/design_review.rst, R1 to R6).
 - The array's line rate at d = 512 and 1,024 through paced reads is listed as
@@ -153,8 +157,12 @@ Open:
 - The timing models leave out the crossings' path exceptions, which their
   writer drops, so they may be tighter than the block. The views are not
   committed (doc/integration.rst, Views).
-- LANES of 6 and 7 are built and checked by the unit bench and the top-level
-  bench, but not carried through layout, coverage or mutants (r10, r31).
+- LANES of 6 and 7 are checked by the unit bench and by the top-level bench's
+  runs (`make lanes-sim`, in CI), but not carried through layout, and the
+  sign-off command's coverage and mutants leave out the code that 8 lanes
+  switch off (r10, r31, r44). Of the two faults that only fewer lanes show
+  (doc/verification.rst), the update window's reset value is caught by one run
+  alone, ``reset_mac``.
 - The flow counts its port budgets from a memory's clock pin, where sign-off
   counts from a register near the mean arrival.
 
@@ -167,7 +175,7 @@ signs the design off.
 | command | does |
 |---|---|
 | `bash .ci/run` | what CI runs: `make ci` |
-| `make ci` | bench, mutants and coverage through sign-off, the flow through detailed placement, equivalence with the RTL, early sign-off, the floorplan check, the saturation benches and the RTL controller bench |
+| `make ci` | bench, mutants and coverage through sign-off, the flow through detailed placement, equivalence with the RTL, early sign-off, the floorplan check, the saturation benches, the RTL controller bench and the bench with 6 and 7 lanes |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, scan stitch, detailed placement |
 | `make gds final` | clock trees, global and detailed routing, repair on extracted wires (functional and shift), the spine trim on the routed database, fillers, extraction, the final DEF, netlist and GDS |
 | `make signoff` | the layout to GDS and its views, the whole sign-off, then the project's own checks; `SIGNOFF_FLAGS=--release` gives the release bars |
@@ -175,6 +183,7 @@ signs the design off.
 | `make occ-sim netlist-checks check-layout check-clocks` | the own checks: the controller bench on the RTL; scan shift, reset from unknown, clock controllers and chains on the final netlist; floorplan, scan and Vt targets; insertion window and skew on the extracted layout |
 | `make check-clocks-signoff check-views` | the window and skew on sign-off's own SPEF, after a whole sign-off; the timing models and constraints of the views against the flat block |
 | `make saturation` | the traffic counter's unit bench and the preloaded top-level bench of COUNT_OVERFLOW |
+| `make lanes-sim` | the top-level bench's runs with 6 and 7 lanes |
 | `make picture` | the layout picture |
 | `make model` | the two Murphi models (outside CI) |
 
