@@ -73,6 +73,12 @@ of lines and branches and 90.0% of mutants in both draws by the main bench
 alone, and with both benches survivor 0 of the whole draw and 90 and 101 of
 the control draw.
 
+The whole sign-off on ``2fa5ddb`` (r46, ``make -j 5 signoff NUM_CORES=8``, from
+an empty build folder) gave SIGNOFF PASS with 30 checks passing, record 19 of
+19 and faults 6 of 6 among them, and every own check passed, ``make
+lanes-sim`` (42 of 42) included. It rebuilt release 1.3.1's final DEF (SHA-256
+prefix 2b2520c0) and gave its figures.
+
 Not run
 -------
 

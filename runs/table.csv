@@ -43,3 +43,4 @@ r42,2026-12-24,28723b6 (release 1.3.1; clean clone),whole sign-off with release 
 r43,2026-12-24,28723b6 (clean clone; empty HOME),CI (.ci/run) 1757 s exit 0,,,,,,,
 r44,2026-12-25,work tree of f111129 (bench changes; RTL unchanged),top-level bench with 6 and 7 lanes: 42 of 42 runs pass; two faults of the rotated array fail 2 and 34 runs; sign-off bench 18/18 and mutants as r41,,,,,,,
 r45,2026-12-25,b47e18e (clean clone; empty HOME),CI (.ci/run) 1526 s exit 0; lanes-sim 42 of 42,,,,,,,
+r46,2026-12-25,2fa5ddb (work tree; empty build),whole sign-off (SIGNOFF PASS; own checks pass with lanes-sim),34.0,0.0,8.6,0,0,13470.4,83030

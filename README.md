@@ -122,7 +122,8 @@ Closed in this state:
   ``rst_reg_n`` cuts a waiting ``ARM_WRITE`` (``arm_write_reset``).
 - The top-level bench runs with 6 and 7 lanes as well (`make lanes-sim`, in
   CI), and fails on the two faults of the rotated array that only fewer lanes
-  build (runs/r44).
+  build (runs/r44). The whole sign-off with it, r46 on `2fa5ddb`, gave SIGNOFF
+  PASS with every own check passing and release 1.3.1's layout and figures.
 - A review of the first mends worked cases in simulation and found six faults,
   each mended before layout (doc/design_review.rst, R1 to R6).
 - The array's line rate at d = 512 and 1,024 through paced reads is listed as
